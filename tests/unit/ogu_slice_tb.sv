@@ -1,0 +1,588 @@
+// Slice unit testbench
+
+`timescale 1ns / 1ps
+
+module ogu_slice_tb;
+  import ogu_pkg::*;
+
+  localparam logic [1:0] SLICE = 2'd2;
+  localparam logic [2:0] STATION = 3'd6;
+  localparam int PROBE_BANK = 5;
+  localparam int TIMEOUT_CYCLES = 400000;
+
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [1:0]  upd_valid = '0;
+  logic [1:0]  upd_ready;
+  logic [21:0] upd_data [2];
+  logic        chg_valid;
+  logic        chg_ready = 1'b0;
+  logic [31:0] chg_data;
+  logic        slice_busy;
+  logic        ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic [SLICE_SCAN_CHAINS-1:0] scan_out;
+
+  always #0.5 clk = ~clk;
+  always #5 ring_clk = ~ring_clk;
+
+  ogu_slice u_slice2 (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .slice_id(SLICE),
+    .upd0_valid(upd_valid[0]),
+    .upd0_ready(upd_ready[0]),
+    .upd0_data(upd_data[0]),
+    .upd1_valid(upd_valid[1]),
+    .upd1_ready(upd_ready[1]),
+    .upd1_data(upd_data[1]),
+    .chg_valid(chg_valid),
+    .chg_ready(chg_ready),
+    .chg_data(chg_data),
+    .slice_busy(slice_busy),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // Reference grid and expected records
+  logic signed [7:0] model_level [16384];
+  logic [5:0]        model_stamp [16384];
+  logic [1:0]        model_state [16384];
+  logic [14:0]       expected [16384][$];
+  logic signed [7:0] hit_inc = 8'sd7;
+  logic signed [7:0] free_inc = -8'sd3;
+  logic signed [7:0] threshold = 8'sd8;
+  int                expected_total = 0;
+
+  int   errors = 0;
+  int   cycle = 0;
+  int   records_seen = 0;
+  logic [2:0] seq_expected = '0;
+  logic [21:0] lane_items [2][$];
+  logic [5:0]  last_stamp = 6'd0;
+  logic [6:0]  pool_x [48];
+  logic [6:0]  pool_y [48];
+  logic        stall_chg = 1'b0;
+  int          ready_percent = 70;
+  int          valid_percent = 85;
+
+  function automatic void fail(string message);
+    if (errors < 10) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+    errors++;
+  endfunction
+
+  function automatic logic signed [7:0] saturate_add(logic signed [7:0] a, logic signed [7:0] b);
+    logic signed [8:0] sum;
+    sum = 9'(a) + 9'(b);
+    if (sum > 9'sd127) begin
+      return 8'sd127;
+    end
+    if (sum < -9'sd128) begin
+      return -8'sd128;
+    end
+    return sum[7:0];
+  endfunction
+
+  // Retire a cell's pending state and note a threshold crossing
+  function automatic void model_retire(int cell_index);
+    logic signed [7:0] old_level;
+    logic signed [7:0] new_level;
+    old_level = model_level[cell_index];
+    new_level = saturate_add(old_level, (model_state[cell_index] == ST_HIT) ? hit_inc : free_inc);
+    if ((old_level > threshold) != (new_level > threshold)) begin
+      expected[cell_index].push_back({model_stamp[cell_index], new_level > threshold, new_level});
+      expected_total++;
+    end
+    model_level[cell_index] = new_level;
+  endfunction
+
+  function automatic void model_update(logic [1:0] op, logic [5:0] stamp, int cell_index);
+    if (model_state[cell_index] != ST_NONE && model_stamp[cell_index] == stamp) begin
+      if (op == OP_HIT) begin
+        model_state[cell_index] = ST_HIT;
+      end
+      return;
+    end
+    if (model_state[cell_index] != ST_NONE) begin
+      model_retire(cell_index);
+    end
+    model_stamp[cell_index] = stamp;
+    model_state[cell_index] = op;
+  endfunction
+
+  function automatic void model_close(logic [5:0] stamp);
+    for (int cell_index = 0; cell_index < 16384; cell_index++) begin
+      if (model_state[cell_index] != ST_NONE && model_stamp[cell_index] == stamp) begin
+        model_retire(cell_index);
+        model_state[cell_index] = ST_NONE;
+      end
+    end
+  endfunction
+
+  function automatic void model_reset();
+    for (int cell_index = 0; cell_index < 16384; cell_index++) begin
+      model_level[cell_index] = '0;
+      model_stamp[cell_index] = '0;
+      model_state[cell_index] = ST_NONE;
+      expected[cell_index].delete();
+    end
+    expected_total = 0;
+  endfunction
+
+  // Pick a cell of this slice, mostly from a small pool on three banks
+  int burst_bank = -1;
+  int pool_percent = 60;
+
+  function automatic void pick_cell(output logic [6:0] x, output logic [6:0] y);
+    int k;
+    if (burst_bank >= 0) begin
+      y = 7'($urandom_range(127));
+      x = {2'($urandom_range(3)), 3'(burst_bank) ^ y[3:1], SLICE[1] ^ y[0], SLICE[0]};
+    end else if ($urandom_range(99) < pool_percent) begin
+      k = $urandom_range(47);
+      x = pool_x[k];
+      y = pool_y[k];
+    end else begin
+      x = 7'($urandom_range(127));
+      y = 7'($urandom_range(127));
+      x[0] = SLICE[0];
+      x[1] = SLICE[1] ^ y[0];
+    end
+  endfunction
+
+  function automatic void make_pool();
+    for (int k = 0; k < 48; k++) begin
+      pool_y[k] = 7'($urandom_range(15));
+      pool_x[k] = {2'($urandom_range(3)), 3'($urandom_range(2)) ^ pool_y[k][3:1], SLICE[1] ^ pool_y[k][0], SLICE[0]};
+    end
+  endfunction
+
+  // A phase with fresh stamps never reuses one, so a close that a bank
+  // missed cannot be covered by a later scan of the same number.
+  bit fresh_stamps = 1'b0;
+  bit stamp_used [64];
+
+  // Queue one scan on both lanes and apply it to the model
+  function automatic void make_scan(int lane0_count, int lane1_count, int hit_percent);
+    logic [5:0] stamp;
+    logic [6:0] x;
+    logic [6:0] y;
+    logic [1:0] op;
+    int counts [2];
+    do begin
+      stamp = 6'($urandom_range(63));
+    end while (stamp == last_stamp || (fresh_stamps && stamp_used[stamp]));
+    stamp_used[stamp] = 1'b1;
+    last_stamp = stamp;
+    counts[0] = lane0_count;
+    counts[1] = lane1_count;
+    for (int l = 0; l < 2; l++) begin
+      for (int n = 0; n < counts[l]; n++) begin
+        pick_cell(x, y);
+        op = ($urandom_range(99) < hit_percent) ? OP_HIT : OP_FREE;
+        lane_items[l].push_back({op, stamp, y, x});
+        model_update(op, stamp, 128 * int'(y) + int'(x));
+      end
+      lane_items[l].push_back({OP_CLOSE, stamp, 14'd0});
+    end
+    model_close(stamp);
+  endfunction
+
+  function automatic void make_scans(int count);
+    int hit_percent;
+    for (int s = 0; s < count; s++) begin
+      case ($urandom_range(2))
+        0: hit_percent = 10;
+        1: hit_percent = 50;
+        default: hit_percent = 90;
+      endcase
+      if (s % 11 == 5) begin
+        make_scan(0, 0, hit_percent);
+      end else if (s % 9 == 1) begin
+        // Queue short scans on one bank. A close waits at the bank queue
+        // head for the previous sweep, and three updates behind it fill the
+        // queue just as the next close reaches the lane heads.
+        burst_bank = $urandom_range(7);
+        for (int k = 0; k < 6; k++) begin
+          if (k % 2 == 0) begin
+            make_scan(3, 0, hit_percent);
+          end else begin
+            make_scan(2, 1, hit_percent);
+          end
+        end
+        burst_bank = -1;
+      end else if (s % 7 == 3) begin
+        make_scan($urandom_range(150), 0, hit_percent);
+      end else begin
+        make_scan($urandom_range(150), $urandom_range(150), hit_percent);
+      end
+    end
+  endfunction
+
+  // Drive the lanes
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int l = 0; l < 2; l++) begin
+      if (upd_valid[l] && upd_ready[l]) begin
+        void'(lane_items[l].pop_front());
+      end
+      if (lane_items[l].size() > 0 && ($urandom_range(99) < valid_percent || (upd_valid[l] && !upd_ready[l]))) begin
+        upd_valid[l] <= 1'b1;
+        upd_data[l] <= lane_items[l][0];
+      end else begin
+        upd_valid[l] <= 1'b0;
+        upd_data[l] <= 'x;
+      end
+    end
+    chg_ready <= !stall_chg && ($urandom_range(99) < ready_percent);
+  end
+
+  // Check records as they leave
+  always @(posedge clk) begin
+    logic [6:0]  x;
+    logic [6:0]  y;
+    logic [14:0] want;
+    int          cell_index;
+    if (chg_valid && chg_ready) begin
+      x = chg_data[6:0];
+      y = chg_data[13:7];
+      cell_index = 128 * int'(y) + int'(x);
+      records_seen++;
+      if (chg_data[31:29] != seq_expected) begin
+        fail($sformatf("record seq %0d, expected %0d", chg_data[31:29], seq_expected));
+      end
+      seq_expected <= chg_data[31:29] + 3'd1;
+      if (hash_slice(x, y) != SLICE) begin
+        fail($sformatf("record for (%0d,%0d) belongs to another slice", x, y));
+      end else if (expected[cell_index].size() == 0) begin
+        fail($sformatf("unexpected record %h for (%0d,%0d)", chg_data[28:14], x, y));
+      end else begin
+        want = expected[cell_index].pop_front();
+        if (chg_data[28:14] != want) begin
+          fail($sformatf("record for (%0d,%0d) is %h, expected %h", x, y, chg_data[28:14], want));
+        end
+      end
+    end
+  end
+
+  // Note each rise of slice_busy
+  int busy_rises = 0;
+  int busy_rise_cycle = 0;
+  logic busy_before = 1'b1;
+
+  always @(posedge clk) begin
+    busy_before <= slice_busy;
+    if (slice_busy && !busy_before) begin
+      busy_rises++;
+      busy_rise_cycle = cycle;
+    end
+  end
+
+  // Stop a hung run
+  always @(posedge clk) begin
+    if (cycle == TIMEOUT_CYCLES + 100) begin
+      fail("watchdog timeout");
+      finish_test();
+    end
+  end
+
+  // Check port rules
+  always @(posedge clk) begin
+    if (rst_n && (upd_ready[0] || upd_ready[1]) && slice_busy) begin
+      fail("upd_ready high while slice_busy");
+    end
+    if (!rst_n && chg_valid === 1'b1 && cycle > 4) begin
+      fail("chg_valid high in reset");
+    end
+    if (scan_out !== '0) begin
+      fail("scan_out not zero");
+    end
+  end
+
+  // Collect coverage
+  int collide_cycles = 0;
+  int split_closes = 0;
+  int list_full_cycles = 0;
+  int list_peak = 0;
+  int lane_full_cycles = 0;
+  int send_run = 0;
+  int send_run_peak = 0;
+
+  always @(posedge clk) begin
+    if (u_slice2.u_local_xbar.collide) begin
+      collide_cycles++;
+    end
+    if (u_slice2.u_local_xbar.both_close && u_slice2.u_local_xbar.req_ready != 8'hff) begin
+      split_closes++;
+    end
+    if (u_slice2.u_chg_list.count_q[7]) begin
+      list_full_cycles++;
+    end
+    if (int'(u_slice2.u_chg_list.count_q) > list_peak) begin
+      list_peak = int'(u_slice2.u_chg_list.count_q);
+    end
+    if (upd_valid[0] && !upd_ready[0] && !slice_busy) begin
+      lane_full_cycles++;
+    end
+    if (chg_valid && chg_ready) begin
+      send_run++;
+      if (send_run > send_run_peak) begin
+        send_run_peak = send_run;
+      end
+    end else begin
+      send_run = 0;
+    end
+  end
+
+  // Copy the grid macros
+  logic [63:0] grid_image [8][128];
+  event        take_image;
+
+  for (genvar b = 0; b < 8; b++) begin : g_image
+    always @(take_image) begin
+      for (int r = 0; r < 128; r++) begin
+        grid_image[b][r] = u_slice2.g_bank[b].u_grid_ram.u_macro.memory[r];
+      end
+    end
+  end
+
+  task automatic check_grid(string label);
+    logic [6:0]  x;
+    logic [6:0]  y;
+    logic [15:0] word;
+    logic [15:0] want;
+    int          cell_index;
+    int          mismatches;
+    -> take_image;
+    #0.01;
+    mismatches = 0;
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 128; r++) begin
+        for (int w = 0; w < 4; w++) begin
+          x = unhash_x(SLICE, 3'(b), 7'(r), 2'(w));
+          y = unhash_y(SLICE, 3'(b), 7'(r), 2'(w));
+          cell_index = 128 * int'(y) + int'(x);
+          word = grid_image[b][r][16 * w +: 16];
+          want = make_word(model_level[cell_index], model_stamp[cell_index], model_state[cell_index]);
+          if (word !== want) begin
+            mismatches++;
+            fail($sformatf("%s: cell (%0d,%0d) bank %0d row %0d word %0d is %h, expected %h", label, x, y, b, r, w,
+                           word, want));
+          end
+        end
+      end
+    end
+    $display("%s: grid compared, %0d of 4096 words differ", label, mismatches);
+  endtask
+
+  task automatic check_records(string label);
+    int left;
+    left = 0;
+    for (int cell_index = 0; cell_index < 16384; cell_index++) begin
+      left += expected[cell_index].size();
+    end
+    if (left != 0) begin
+      fail($sformatf("%s: %0d expected records never arrived", label, left));
+    end
+    $display("%s: %0d records expected, %0d received so far, %0d missing", label, expected_total, records_seen, left);
+  endtask
+
+  // Wait for empty lanes and a drained slice
+  task automatic wait_drained(string label);
+    int quiet;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      if (lane_items[0].size() == 0 && lane_items[1].size() == 0 && !upd_valid[0] && !upd_valid[1] &&
+          u_slice2.drained && !chg_valid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (cycle > TIMEOUT_CYCLES) begin
+        fail($sformatf("%s: timeout, lanes hold %0d and %0d items, lanes idle %b, banks idle %b, list empty %b",
+                       label, lane_items[0].size(), lane_items[1].size(), u_slice2.lanes_idle, u_slice2.bank_idle,
+                       u_slice2.list_empty));
+        finish_test();
+      end
+    end
+    $display("%s: drained at cycle %0d", label, cycle);
+  endtask
+
+  // Ring frames
+  logic [15:0] ring_seen [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      ring_seen.push_back(ring_out_data);
+    end
+  end
+
+  task automatic ring_write(logic [9:0] address, logic [15:0] data);
+    logic [15:0] header;
+    ring_seen.delete();
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b1, 2'b00, STATION, address};
+    @(posedge ring_clk);
+    ring_in_data <= data;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    repeat (4) @(posedge ring_clk);
+    if (ring_seen.size() != 2) begin
+      fail($sformatf("ring write to %h returned %0d flits", address, ring_seen.size()));
+    end else begin
+      header = ring_seen[0];
+      if (!header[14] || header[13]) begin
+        fail($sformatf("ring write to %h returned header %h", address, header));
+      end
+    end
+    repeat (20) @(posedge ring_clk);
+  endtask
+
+  task automatic finish_test();
+    $display("coverage: %0d collision cycles, %0d cycles of closes waiting for queue room, %0d list full cycles, list peak %0d, %0d lane stall cycles, %0d records on consecutive cycles",
+             collide_cycles, split_closes, list_full_cycles, list_peak, lane_full_cycles, send_run_peak);
+    if (errors == 0) begin
+      $display("PASS ogu_slice_tb (%0d records, %0d cycles)", records_seen, cycle);
+    end else begin
+      $display("FAIL ogu_slice_tb (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // Measure the lane to macro read latency on an idle slice
+  task automatic probe_latency();
+    logic [6:0] x;
+    logic [6:0] y;
+    int         start;
+    y = 7'd9;
+    x = {2'd1, 3'(PROBE_BANK) ^ y[3:1], SLICE[1] ^ y[0], SLICE[0]};
+    last_stamp = 6'd17;
+    lane_items[0].push_back({OP_HIT, 6'd17, y, x});
+    model_update(OP_HIT, 6'd17, 128 * int'(y) + int'(x));
+    do begin
+      @(posedge clk);
+    end while (!(upd_valid[0] && upd_ready[0]));
+    start = cycle;
+    do begin
+      @(posedge clk);
+    end while (!u_slice2.g_bank[PROBE_BANK].ram_ren && cycle < start + 20);
+    if (cycle - start != 2) begin
+      fail($sformatf("lane to macro read took %0d edges, expected 2", cycle - start));
+    end
+    $display("probe: update captured at edge %0d, macro read at edge %0d", start, cycle);
+    for (int l = 0; l < 2; l++) begin
+      lane_items[l].push_back({OP_CLOSE, 6'd17, 14'd0});
+    end
+    model_close(6'd17);
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    ogu_tb_pkg::clock_period = 1.0;
+    $display("ogu_slice_tb: slice %0d, seed %0d", SLICE, seed);
+    upd_data[0] = 'x;
+    upd_data[1] = 'x;
+    model_reset();
+    make_pool();
+
+    // reset both domains
+    repeat (5) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (12) @(posedge clk);
+    rst_n <= 1'b1;
+    if (!slice_busy || upd_ready != 2'b00) begin
+      fail("slice open during reset");
+    end
+    while (slice_busy) begin
+      @(posedge clk);
+      if (cycle > 5000) begin
+        fail("slice never left busy after reset");
+        finish_test();
+      end
+    end
+    $display("reset: slice open at cycle %0d", cycle);
+
+    // latency probe
+    probe_latency();
+
+    // random scans with a long stall on the changed-cell port
+    fresh_stamps = 1'b1;
+    stamp_used[17] = 1'b1;
+    make_scans(36);
+    fresh_stamps = 1'b0;
+    $display("phase 1: %0d and %0d lane items, %0d records expected", lane_items[0].size(), lane_items[1].size(),
+             expected_total);
+    fork
+      begin
+        repeat (3000) @(posedge clk);
+        stall_chg <= 1'b1;
+        $display("phase 1: changed-cell port stalled at cycle %0d", cycle);
+        repeat (4000) @(posedge clk);
+        stall_chg <= 1'b0;
+        $display("phase 1: changed-cell port released at cycle %0d", cycle);
+      end
+    join_none
+    wait_drained("phase 1");
+    check_grid("phase 1");
+    check_records("phase 1");
+
+    // stage a new configuration and clear through the ring
+    ring_write(10'h001, 16'h0005);
+    ring_write(10'h003, 16'h0003);
+    busy_rises = 0;
+    ring_write(10'h004, 16'h0001);
+    while (busy_rises == 0 || slice_busy) begin
+      @(posedge clk);
+    end
+    $display("phase 2: clear ran from cycle %0d, slice open again at cycle %0d", busy_rise_cycle, cycle);
+    hit_inc = 8'sd5;
+    threshold = 8'sd3;
+    model_reset();
+    seq_expected = '0;
+    check_grid("phase 2");
+
+    // traffic under the new configuration, stalled first and then at full rate
+    // Open with a scan of first hits on scattered cells, each of which crosses
+    // the lowered threshold, so the stalled list fills.
+    valid_percent = 100;
+    pool_percent = 0;
+    make_scan(200, 200, 100);
+    pool_percent = 60;
+    make_scans(10);
+    $display("phase 3: %0d and %0d lane items, %0d records expected", lane_items[0].size(), lane_items[1].size(),
+             expected_total);
+    stall_chg <= 1'b1;
+    repeat (3000) @(posedge clk);
+    stall_chg <= 1'b0;
+    ready_percent = 100;
+    $display("phase 3: changed-cell port released at cycle %0d", cycle);
+    wait_drained("phase 3");
+    check_grid("phase 3");
+    check_records("phase 3");
+    if (send_run_peak < 128) begin
+      fail($sformatf("longest run of records on consecutive cycles is %0d, expected a full list of 128", send_run_peak));
+    end
+    finish_test();
+  end
+
+endmodule
