@@ -5,6 +5,7 @@ module ogu_bank
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        clear_start,
   output logic        clear_busy,
@@ -185,12 +186,22 @@ module ogu_bank
   // Write every offered request into the free tail slot, so that the slot
   // enable does not wait for the issue decision. A bypassed request leaves
   // a copy there that the unchanged write pointer ignores.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (req_valid && !queue_full && (queue_write[1:0] == 2'(i))) begin
-        queue_entry[i] <= {req_op, req_stamp, req_row, req_word};
-      end
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic        entry_clock;
+    logic [16:0] entry;
+
+    ogu_clock_gate u_gate (
+      .clk(clk),
+      .enable(req_valid & ~queue_full & (queue_write[1:0] == 2'(i))),
+      .test_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {req_op, req_stamp, req_row, req_word};
     end
+
+    assign queue_entry[i] = entry;
   end
 
   // run close sweep
@@ -212,11 +223,20 @@ module ogu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sweep_clock;
+
+  ogu_clock_gate u_sweep_gate (
+    .clk(clk),
+    .enable(close_pop | issue_sweep),
+    .test_en(scan_en),
+    .gclk(sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock) begin
     if (close_pop) begin
       sweep_stamp <= head_stamp;
       sweep_index <= 9'd0;
-    end else if (issue_sweep) begin
+    end else begin
       sweep_index <= sweep_index + 9'd1;
     end
   end
@@ -382,14 +402,30 @@ module ogu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RECORD_DEPTH; i++) begin
-      if (record_push && (32'(record_count) == i + 32'(record_pop))) begin
-        record_entry[i] <= record_in;
-      end else if (record_pop && (i < RECORD_DEPTH - 1)) begin
-        record_entry[i] <= record_entry[(i + 1) % RECORD_DEPTH];
+  // The last entry never shifts, so its clock runs only for a new record.
+  for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_record
+    logic        take;
+    logic        entry_clock;
+    logic [23:0] entry;
+
+    assign take = record_push & (32'(record_count) == i + 32'(record_pop));
+
+    ogu_clock_gate u_gate (
+      .clk(clk),
+      .enable(take | (record_pop & (i < RECORD_DEPTH - 1))),
+      .test_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (take || (i == RECORD_DEPTH - 1)) begin
+        entry <= record_in;
+      end else begin
+        entry <= record_entry[(i + 1) % RECORD_DEPTH];
       end
     end
+
+    assign record_entry[i] = entry;
   end
 
   // report idle

@@ -37,6 +37,7 @@ module ogu_bank_tb;
   ogu_bank u_bank (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .enable      (enable),
     .clear_start (clear_start),
     .clear_busy  (clear_busy),
