@@ -1,0 +1,15 @@
+# Cresset-OGU slice, functional mode
+
+# Clocks
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan shift off in functional timing.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold the BIST select off at its own flop. The flop has only QN, so that pin is held at 1.
+set_case_analysis 1 [get_pins {*bist_sel$*/QN}]
+
+source [file join [file dirname [info script]] ogu_slice_common.sdc]

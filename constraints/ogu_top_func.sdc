@@ -1,0 +1,14 @@
+# Cresset-OGU top, functional mode
+
+set sdc_mode func
+
+# Clocks
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan shift off in functional timing.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ogu_top_common.sdc]

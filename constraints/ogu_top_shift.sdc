@@ -1,0 +1,11 @@
+# Cresset-OGU top, scan shift mode
+
+set sdc_mode shift
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+source [file join [file dirname [info script]] ogu_top_common.sdc]
