@@ -1,0 +1,465 @@
+// Top unit bench
+
+`timescale 1ns / 1ps
+
+module ogu_top_tb;
+  import ogu_pkg::*;
+
+  parameter int NUM_WALKERS = 8;
+  localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
+  localparam int WORKLOAD_RAYS = 720;
+  localparam int WORKLOAD_UPDATES = 39624;
+
+  // clocks and ports
+  logic                   clk = 1'b0;
+  logic                   ring_clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   ring_rst_n = 1'b0;
+  logic                   ray_valid = 1'b0;
+  logic                   ray_ready;
+  logic [71:0]            ray_data = '0;
+  logic                   chg_valid;
+  logic                   chg_ready = 1'b1;
+  logic [31:0]            chg_data;
+  logic                   ring_out_valid;
+  logic [15:0]            ring_out_data;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  always #0.5 clk = ~clk;
+  always #5 ring_clk = ~ring_clk;
+
+  ogu_top #(
+    .NUM_WALKERS(NUM_WALKERS)
+  ) dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_data(ray_data),
+    .chg_valid(chg_valid),
+    .chg_ready(chg_ready),
+    .chg_data(chg_data),
+    .ring_in_valid(1'b0),
+    .ring_in_data(16'd0),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  int  errors = 0;
+  longint cycle = 0;
+  int  chg_percent = 100;
+
+  // expected walks per walker
+  // The arrays are sized for eight walkers, because Verilator indexes an array of queues of six or seven entries
+  // wrongly.
+  typedef ogu_ref_pkg::cell_update_t cell_list_t[$];
+  cell_list_t walkable[$];
+  cell_list_t walking[8];
+  bit         walker_known[8];
+
+  // event totals
+  longint emitted_total = 0;
+  longint filtered_total = 0;
+  longint accepted_total = 0;
+  longint dropped_total = 0;
+  longint closed_total = 0;
+  longint reuse_total = 0;
+
+  // rate measurement
+  longint first_take = -1;
+  longint first_cell = -1;
+  longint first_valid = -1;
+  longint first_update = -1;
+  longint last_cell = -1;
+  longint close_seen = -1;
+
+  // records seen on the chg port, per cell
+  ogu_ref_pkg::record_t seen [ogu_ref_pkg::NUM_CELLS][$];
+  logic [2:0] seq_next [4];
+
+  function automatic void ogu_top_error(string text);
+    $display("ERROR %0d: %s", cycle, text);
+    errors++;
+  endfunction
+
+  function automatic logic [71:0] ogu_top_ray(int x0, int y0, int x1, int y1, bit max_range, bit last,
+                                             logic [5:0] scan);
+    return {scan, last, max_range, 16'(y1), 16'(x1), 16'(y0), 16'(x0)};
+  endfunction
+
+  // Monitor every edge
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n && ray_ready) ogu_top_error("ray_ready high in reset");
+    if (!rst_n && chg_valid) ogu_top_error("chg_valid high in reset");
+    if (ray_ready && (|dut.slice_busy)) ogu_top_error("ray_ready high while a slice is busy");
+
+    // port handshakes go to the reference
+    if (rst_n && ray_valid && ray_ready) begin
+      int count;
+      count = ogu_top_apply(ray_data);
+      if (first_take < 0) first_take = cycle;
+    end
+
+    // walker loads and cells against the exact walk
+    if (rst_n) begin
+      for (int w = 0; w < NUM_WALKERS; w++) begin
+        if (dut.cell_valid[w] && dut.advance) begin
+          ogu_ref_pkg::cell_update_t expect_cell;
+          if (!walker_known[w] || walking[w].size() == 0) begin
+            ogu_top_error($sformatf("walker %0d emits a cell with no ray", w));
+          end else begin
+            expect_cell = walking[w].pop_front();
+            if (dut.cell_x[7*w +: 7] != 7'(expect_cell.x) || dut.cell_y[7*w +: 7] != 7'(expect_cell.y) ||
+                dut.cell_hit[w] != (expect_cell.op == ogu_ref_pkg::OP_HIT)) begin
+              ogu_top_error($sformatf("walker %0d cell (%0d,%0d,%0d) expected (%0d,%0d,%0d)", w,
+                                      dut.cell_x[7*w +: 7], dut.cell_y[7*w +: 7], dut.cell_hit[w],
+                                      expect_cell.x, expect_cell.y, expect_cell.op));
+            end
+          end
+          if (first_cell < 0) first_cell = cycle;
+          last_cell = cycle;
+        end
+        if (dut.walker_load[w]) begin
+          if (walker_known[w] && walking[w].size() != 0) begin
+            ogu_top_error($sformatf("walker %0d loaded with %0d cells left", w, walking[w].size()));
+          end
+          if (walkable.size() == 0) begin
+            ogu_top_error($sformatf("walker %0d loaded with no ray", w));
+          end else begin
+            walking[w] = walkable.pop_front();
+            walker_known[w] = 1'b1;
+          end
+        end
+      end
+      emitted_total += dut.updates_emitted;
+      filtered_total += dut.updates_filtered;
+      accepted_total += dut.ray_accepted;
+      dropped_total += dut.ray_dropped;
+      closed_total += dut.scan_closed;
+      reuse_total += dut.scan_reuse;
+      if (first_valid < 0 && (|dut.cell_valid)) first_valid = cycle;
+      if (first_update < 0 && (|dut.upd_valid)) first_update = cycle;
+      if (close_seen < 0) begin
+        for (int k = 0; k < 8; k++) begin
+          if (dut.upd_valid[k] && dut.upd_data[22*k+20 +: 2] == OP_CLOSE) close_seen = cycle;
+        end
+      end
+    end
+
+    // changed records
+    if (rst_n && chg_valid && chg_ready) begin
+      ogu_top_take_record(chg_data);
+    end
+  end
+
+  always @(negedge clk) begin
+    chg_ready = $urandom_range(99) < chg_percent;
+  end
+
+  function automatic int ogu_top_apply(logic [71:0] data);
+    int count;
+    ogu_ref_pkg::cell_update_t cells[$];
+    count = ogu_ref_pkg::apply_ray(data);
+    if (count > 0) begin
+      ogu_ref_pkg::walk(ogu_ref_pkg::ray_t'(data), cells);
+      walkable.push_back(cells);
+    end
+    return count;
+  endfunction
+
+  function automatic void ogu_top_take_record(logic [31:0] data);
+    ogu_ref_pkg::record_t record;
+    int slice;
+    record.x = data[6:0];
+    record.y = data[13:7];
+    record.level = data[21:14];
+    record.occupied = data[22];
+    record.stamp = data[28:23];
+    slice = int'(hash_slice(record.x, record.y));
+    if (data[31:29] != seq_next[slice]) begin
+      ogu_top_error($sformatf("slice %0d seq %0d expected %0d", slice, data[31:29], seq_next[slice]));
+    end
+    seq_next[slice] = data[31:29] + 3'd1;
+    seen[int'(record.y) * 128 + int'(record.x)].push_back(record);
+  endfunction
+
+  // Send one ray, waiting for ready
+  // Inputs change at the falling edge only, so the bench never races a rising edge.
+  task automatic ogu_top_send(logic [71:0] data);
+    @(negedge clk);
+    ray_valid = 1'b1;
+    ray_data = data;
+    while (!ray_ready) @(negedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic ogu_top_idle(int cycles);
+    @(negedge clk);
+    ray_valid = 1'b0;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic ogu_top_reset();
+    @(negedge clk);
+    ray_valid = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (40) @(negedge clk);
+    ogu_ref_pkg::reset_core();
+    ogu_ref_pkg::reset_ring();
+    for (int i = 0; i < ogu_ref_pkg::NUM_CELLS; i++) seen[i].delete();
+    for (int k = 0; k < 4; k++) seq_next[k] = '0;
+    walkable.delete();
+    for (int w = 0; w < NUM_WALKERS; w++) begin
+      walking[w].delete();
+      walker_known[w] = 1'b0;
+    end
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    while (!ray_ready) @(negedge clk);
+  endtask
+
+  // Wait until walkers, spine and slices are empty and records are out
+  task automatic ogu_top_drain();
+    int quiet;
+    quiet = 0;
+    @(negedge clk);
+    ray_valid = 1'b0;
+    while (quiet < 40) begin
+      @(negedge clk);
+      if ((|dut.cell_valid) || !dut.spine_empty || dut.u_ray_in.dispatch_valid || dut.u_ray_in.main_valid ||
+          dut.u_ray_in.close_pending || chg_valid || dut.u_slice0.records.size() != 0 ||
+          dut.u_slice1.records.size() != 0 || dut.u_slice2.records.size() != 0 ||
+          dut.u_slice3.records.size() != 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+  endtask
+
+  function automatic logic [15:0] ogu_top_dut_word(int x, int y);
+    int key;
+    key = y * 128 + x;
+    case (hash_slice(7'(x), 7'(y)))
+      2'd0: return dut.u_slice0.grid[key];
+      2'd1: return dut.u_slice1.grid[key];
+      2'd2: return dut.u_slice2.grid[key];
+      default: return dut.u_slice3.grid[key];
+    endcase
+  endfunction
+
+  function automatic bit ogu_top_same_records(ogu_ref_pkg::record_t a[$], ogu_ref_pkg::record_t b[$]);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) begin
+      if (a[i] != b[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Compare grid words, records and event totals with the reference
+  task automatic ogu_top_check(string name);
+    int mismatches;
+    int records;
+    mismatches = 0;
+    records = 0;
+    for (int y = 0; y < 128; y++) begin
+      for (int x = 0; x < 128; x++) begin
+        int index;
+        index = y * 128 + x;
+        if (ogu_top_dut_word(x, y) != ogu_ref_pkg::word_at(x, y)) begin
+          if (mismatches < 5) begin
+            ogu_top_error($sformatf("%s word (%0d,%0d) %h expected %h", name, x, y, ogu_top_dut_word(x, y),
+                                    ogu_ref_pkg::word_at(x, y)));
+          end
+          mismatches++;
+        end
+        if (!ogu_top_same_records(seen[index], ogu_ref_pkg::expected[index])) begin
+          if (mismatches < 5) begin
+            ogu_top_error($sformatf("%s records of (%0d,%0d): %0d seen, %0d expected", name, x, y, seen[index].size(),
+                                    ogu_ref_pkg::expected[index].size()));
+          end
+          mismatches++;
+        end
+        records += seen[index].size();
+      end
+    end
+    if (mismatches != 0) ogu_top_error($sformatf("%s: %0d mismatches", name, mismatches));
+    if (emitted_total != ogu_ref_pkg::updates_emitted || accepted_total != ogu_ref_pkg::rays_taken ||
+        dropped_total != ogu_ref_pkg::rays_dropped || closed_total != ogu_ref_pkg::scans_closed) begin
+      ogu_top_error($sformatf("%s: updates %0d/%0d rays %0d/%0d dropped %0d/%0d closes %0d/%0d", name,
+                              emitted_total, ogu_ref_pkg::updates_emitted, accepted_total, ogu_ref_pkg::rays_taken,
+                              dropped_total, ogu_ref_pkg::rays_dropped, closed_total, ogu_ref_pkg::scans_closed));
+    end
+    $display("%s: %0d updates, %0d filtered, %0d rays, %0d dropped, %0d closes, %0d records so far, errors %0d",
+             name, ogu_ref_pkg::updates_emitted, filtered_total, ogu_ref_pkg::rays_taken, ogu_ref_pkg::rays_dropped,
+             ogu_ref_pkg::scans_closed, records, errors);
+  endtask
+
+  task automatic ogu_top_clear_totals();
+    emitted_total = ogu_ref_pkg::updates_emitted;
+    filtered_total = 0;
+    accepted_total = ogu_ref_pkg::rays_taken;
+    dropped_total = ogu_ref_pkg::rays_dropped;
+    closed_total = ogu_ref_pkg::scans_closed;
+    reuse_total = 0;
+  endtask
+
+  function automatic void ogu_top_stall(int percent);
+    dut.u_slice0.stall_percent = percent;
+    dut.u_slice1.stall_percent = percent;
+    dut.u_slice2.stall_percent = percent;
+    dut.u_slice3.stall_percent = percent;
+  endfunction
+
+  function automatic int ogu_top_coordinate();
+    case ($urandom_range(9))
+      0: return $urandom_range(65535) - 32768;
+      1: return $urandom_range(20) - 10;
+      2: return 117 + $urandom_range(20);
+      default: return $urandom_range(127);
+    endcase
+  endfunction
+
+  // Test sequence
+  initial begin
+    int slice_errors;
+    logic [5:0] scan;
+
+    $display("reset");
+    ogu_top_reset();
+    if (errors == 0) $display("ray_ready rose after reset at cycle %0d", cycle);
+
+    // directed rays: every octant, zero length, far ends, origin outside, reuse, implicit close
+    $display("directed rays");
+    ogu_top_clear_totals();
+    ogu_top_send(ogu_top_ray(64, 64, 64, 64, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(10, 10, 10, 10, 1, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 100, 80, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 80, 100, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 30, 90, 1, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 20, 50, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 50, 10, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 90, 5, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 127, 0, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(0, 0, 32767, 32767, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(127, 127, -32768, -32768, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(5, 120, -32768, 32767, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(0, 64, 200, 63, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 64, 127, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 64, 128, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 65, 32767, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, -32768, 63, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(127, 0, 32767, -32768, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(0, 127, -32767, 32766, 1, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(1, 126, -32768, 32767, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(-1, 64, 30, 30, 0, 1, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 70, 70, 0, 0, 6'd3));
+    ogu_top_send(ogu_top_ray(64, 64, 70, 70, 0, 1, 6'd4));
+    ogu_top_send(ogu_top_ray(64, 64, 71, 71, 0, 0, 6'd5));
+    ogu_top_send(ogu_top_ray(64, 64, 72, 60, 0, 0, 6'd6));
+    ogu_top_send(ogu_top_ray(64, 64, 72, 60, 0, 1, 6'd6));
+    ogu_top_drain();
+    ogu_top_check("directed");
+    if (reuse_total != 1) ogu_top_error($sformatf("%0d reuse drops, expected 1", reuse_total));
+
+    // random rays with back-pressure on both sides
+    $display("random rays with back-pressure");
+    ogu_top_stall(30);
+    chg_percent = 40;
+    scan = 6'd10;
+    for (int i = 0; i < 600; i++) begin
+      int x0, y0, x1, y1;
+      if ($urandom_range(99) < 6) scan = scan + 6'(1 + $urandom_range(2));
+      x0 = ($urandom_range(19) == 0) ? ogu_top_coordinate() : $urandom_range(127);
+      y0 = $urandom_range(127);
+      x1 = ogu_top_coordinate();
+      y1 = ogu_top_coordinate();
+      if ($urandom_range(9) == 0) begin
+        x1 = x0 + $urandom_range(4) - 2;
+        y1 = y0 + $urandom_range(4) - 2;
+      end
+      if ($urandom_range(3) == 0) begin
+        x0 = 60 + $urandom_range(8);
+        y0 = 60 + $urandom_range(8);
+      end
+      ogu_top_send(ogu_top_ray(x0, y0, x1, y1, $urandom_range(4) == 0, $urandom_range(40) == 0, scan));
+      if ($urandom_range(5) == 0) ogu_top_idle($urandom_range(6));
+    end
+    ogu_top_send(ogu_top_ray(64, 64, 64, 64, 0, 1, scan));
+    ogu_top_drain();
+    ogu_top_check("random");
+    ogu_top_stall(0);
+
+    // repeated fans that cross the threshold, so records meet back-pressure at the merge
+    $display("repeated scans with threshold crossings");
+    ogu_top_clear_totals();
+    chg_percent = 30;
+    for (int pass = 0; pass < 8; pass++) begin
+      scan = scan + 6'd1;
+      for (int k = 0; k < 96; k++) begin
+        real angle;
+        int r, x1, y1;
+        angle = 2.0 * 3.14159265358979323846 * ((pass % 2) ? 95 - k : k) / 96;
+        r = 12 + (k * 7) % 25;
+        x1 = 64 + int'($floor(r * $cos(angle) + 0.5));
+        y1 = 64 + int'($floor(r * $sin(angle) + 0.5));
+        ogu_top_send(ogu_top_ray(64, 64, x1, y1, (k % 3) == 0, k == 95, scan));
+      end
+    end
+    ogu_top_drain();
+    ogu_top_check("repeated");
+    chg_percent = 100;
+
+    // centre scan workload from a fresh reset
+    $display("scan workload");
+    ogu_top_reset();
+    ogu_top_clear_totals();
+    first_take = -1;
+    first_cell = -1;
+    first_valid = -1;
+    first_update = -1;
+    last_cell = -1;
+    close_seen = -1;
+    for (int k = 0; k < WORKLOAD_RAYS; k++) begin
+      real angle;
+      int x1, y1;
+      angle = 2.0 * 3.14159265358979323846 * k / WORKLOAD_RAYS;
+      x1 = 64 + int'($floor(60.0 * $cos(angle) + 0.5));
+      y1 = 64 + int'($floor(60.0 * $sin(angle) + 0.5));
+      ogu_top_send(ogu_top_ray(64, 64, x1, y1, (k % 7) == 0, k == WORKLOAD_RAYS - 1, 6'd1));
+    end
+    ogu_top_drain();
+    ogu_top_check("workload");
+    if (emitted_total != WORKLOAD_UPDATES) ogu_top_error($sformatf("workload has %0d updates", emitted_total));
+    $display("walker_rate %0.3f (first cell to last cell, %0d cycles)",
+             real'(emitted_total) / (NUM_WALKERS * (last_cell - first_cell + 1)), last_cell - first_cell + 1);
+    $display("walker_rate %0.3f (port view: first ray taken to close marker at a slice, %0d cycles)",
+             real'(emitted_total) / (NUM_WALKERS * (close_seen - 1 - first_take)), close_seen - 1 - first_take);
+    $display("K = %0d: first cell in a walker register %0d edges after the first ray was taken",
+             first_valid - 1 - first_take, first_valid - 1 - first_take);
+
+    $display("first update at the slice ports %0d edges after it entered the walker register",
+             first_update - first_valid);
+    if (first_update - first_valid != 3) ogu_top_error("walker to slice port latency is not 3 edges");
+    if (first_valid - 1 - first_take != 2) ogu_top_error("ray port to walker register latency is not 2 edges");
+
+    slice_errors = dut.u_slice0.errors + dut.u_slice1.errors + dut.u_slice2.errors + dut.u_slice3.errors;
+    if (slice_errors != 0) ogu_top_error($sformatf("%0d errors in the slices", slice_errors));
+    if (errors == 0) $display("PASS");
+    else $display("FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL (timeout)");
+    $finish;
+  end
+
+endmodule
