@@ -92,10 +92,14 @@ module ogu_top_tb;
     return {scan, last, max_range, 16'(y1), 16'(x1), 16'(y0), 16'(x0)};
   endfunction
 
+  int reset_edges = 0;
+
   // Monitor every edge
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n && ray_ready) ogu_top_error("ray_ready high in reset");
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    // Allow the first edge that samples rst_n low: the synchronized reset falls after it.
+    if (reset_edges > 1 && ray_ready) ogu_top_error("ray_ready high in reset");
     if (!rst_n && chg_valid) ogu_top_error("chg_valid high in reset");
     if (ray_ready && (|dut.slice_busy)) ogu_top_error("ray_ready high while a slice is busy");
 
