@@ -1,0 +1,1570 @@
+// Occupancy grid updater testbench
+
+module ogu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SCAN_CHAINS = ogu_pkg::TOP_SCAN_CHAINS + 4 * ogu_pkg::SLICE_SCAN_CHAINS;
+
+  // Cycles from ray acceptance to the first cell in the walker output register (K), as documented for ogu_top.
+  localparam int RAY_TO_WALKER_CYCLES = 2;
+  localparam int WALKER_TO_WRITE_CYCLES = 8;
+  localparam int WRITE_LATENCY_LIMIT = 9;
+
+  // reset lengths and ring timing
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_WAKE_CYCLES = 8;
+  localparam int CORE_WRITE_SPACING = 10;
+  localparam int RESET_GRACE_CYCLES = 4;
+
+  // Tasks drive just after a clock edge, because Verilator runs a non-blocking assignment in an initial block at once.
+  localparam realtime CORE_DRIVE_DELAY = 0.1;
+  localparam realtime RING_DRIVE_DELAY = 1.0;
+
+  // ring stations and registers
+  localparam int TOP_STATION = 0;
+  localparam int TOP_ID = 10'h000;
+  localparam int TOP_CONTROL = 10'h001;
+  localparam int TOP_STATUS = 10'h002;
+  localparam int TOP_RAYS_ACCEPTED = 10'h003;
+  localparam int TOP_RAYS_DROPPED = 10'h004;
+  localparam int TOP_UPDATES_EMITTED = 10'h005;
+  localparam int TOP_UPDATES_FILTERED = 10'h006;
+  localparam int TOP_RECORDS_OUT = 10'h007;
+  localparam int TOP_SCANS_CLOSED = 10'h008;
+  localparam int SLICE_ID = 10'h000;
+  localparam int SLICE_HIT_INC = 10'h001;
+  localparam int SLICE_FREE_INC = 10'h002;
+  localparam int SLICE_THRESHOLD = 10'h003;
+  localparam int SLICE_COMMAND = 10'h004;
+  localparam int SLICE_STATUS = 10'h005;
+  localparam int SLICE_BIST_ADDR = 10'h006;
+  localparam int SLICE_BIST_BIT = 10'h007;
+  localparam int SLICE_UPDATES_IN = 10'h008;
+  localparam int SLICE_RECORDS_OUT = 10'h009;
+  localparam logic [15:0] COMMAND_CLEAR = 16'd1;
+  localparam logic [15:0] COMMAND_BIST = 16'd2;
+
+  // ports
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ray_valid = 1'b0;
+  logic ray_ready;
+  logic [71:0] ray_data = '0;
+  logic chg_valid;
+  logic chg_ready = 1'b0;
+  logic [31:0] chg_data;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ogu_top dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_data(ray_data),
+    .chg_valid(chg_valid),
+    .chg_ready(chg_ready),
+    .chg_data(chg_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  int num_walkers = 8;
+
+  // report helpers
+  function automatic longint now();
+    return ogu_tb_pkg::cycle_now();
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR   cycle %0d: %s", now(), message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", now(), message);
+  endfunction
+
+  // core clock from +period_ns, ring clock at 10 ns with its own phase
+  real period_ns = 0.909;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    ogu_tb_pkg::clock_period = period_ns;
+    ogu_tb_pkg::clock_origin = 1.0;
+    #1.0;
+    forever begin
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+      #(period_ns - high_ns);
+    end
+  end
+
+  initial begin
+    #3.37;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  function automatic logic [71:0] make_ray(int x0, int y0, int x1, int y1, bit max_range, bit last, int scan);
+    return {6'(scan), last, max_range, 16'(y1), 16'(x1), 16'(y0), 16'(x0)};
+  endfunction
+
+  // address hash of the specification
+  function automatic int slice_of(int x, int y);
+    logic [6:0] cx;
+    logic [6:0] cy;
+    cx = 7'(x);
+    cy = 7'(y);
+    return int'({cx[1] ^ cy[0], cx[0]});
+  endfunction
+
+  function automatic int bank_of(int x, int y);
+    logic [6:0] cx;
+    logic [6:0] cy;
+    cx = 7'(x);
+    cy = 7'(y);
+    return int'(cx[4:2] ^ cy[3:1]);
+  endfunction
+
+  function automatic int macro_of(int x, int y);
+    return slice_of(x, y) * 9 + bank_of(x, y);
+  endfunction
+
+  //
+  // Ray port
+  //
+
+  logic [71:0] ray_queue [$];
+  int ray_gap_percent = 0;
+  longint accept_cycles [$];
+  longint first_accept_cycle = -1;
+  longint last_accept_cycle = -1;
+  int core_low_cycles = 0;
+  longint ray_held_cycles = 0;
+
+  function automatic void send_ray(logic [71:0] ray);
+    ray_queue.push_back(ray);
+  endfunction
+
+  function automatic bit rays_pending();
+    return ray_queue.size() != 0 || ray_valid;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_low_cycles <= core_low_cycles + 1;
+    else
+      core_low_cycles <= 0;
+
+    if (ray_valid && !ray_ready)
+      ray_held_cycles++;
+    if (ray_valid && ray_ready) begin
+      if (!rst_n && core_low_cycles >= RESET_GRACE_CYCLES)
+        fail("ray taken while the core is in reset");
+      if (first_accept_cycle < 0)
+        first_accept_cycle = now();
+      last_accept_cycle = now();
+      accept_cycles.push_back(now());
+      void'(ogu_ref_pkg::apply_ray(ray_data));
+    end
+
+    if (!(ray_valid && !ray_ready)) begin
+      if (ray_queue.size() != 0 && $urandom_range(99) >= ray_gap_percent) begin
+        ray_valid <= 1'b1;
+        ray_data <= ray_queue.pop_front();
+      end
+      else begin
+        ray_valid <= 1'b0;
+      end
+    end
+  end
+
+  //
+  // Changed-cell port
+  //
+
+  int chg_ready_percent = 100;
+  bit chg_hold = 1'b0;
+  logic [2:0] next_seq [4];
+  int slice_records [4];
+  int records_seen = 0;
+  longint last_record_cycle = 0;
+  logic chg_was_waiting = 1'b0;
+  logic [31:0] chg_waiting_data;
+
+  function automatic void reset_record_counts(int slice);
+    next_seq[slice] = '0;
+    slice_records[slice] = 0;
+  endfunction
+
+  function automatic void take_record(logic [31:0] data);
+    int x;
+    int y;
+    int index;
+    int slice;
+    ogu_ref_pkg::record_t expected;
+    x = int'(data[6:0]);
+    y = int'(data[13:7]);
+    slice = slice_of(x, y);
+    index = ogu_ref_pkg::cell_index(x, y);
+    records_seen++;
+    slice_records[slice]++;
+    last_record_cycle = now();
+
+    if (data[31:29] != next_seq[slice])
+      fail($sformatf("slice %0d record seq %0d, expected %0d (cell %0d,%0d)", slice, data[31:29], next_seq[slice], x, y));
+    next_seq[slice] = data[31:29] + 3'd1;
+
+    if (ogu_ref_pkg::expected[index].size() == 0) begin
+      fail($sformatf("unexpected record cell (%0d,%0d) L %0d occ %0d stamp %0d", x, y, $signed(data[21:14]), data[22],
+                     data[28:23]));
+      return;
+    end
+    expected = ogu_ref_pkg::expected[index].pop_front();
+    ogu_ref_pkg::expected_count--;
+    if (expected.level != data[21:14] || expected.occupied != data[22] || expected.stamp != data[28:23])
+      fail($sformatf("record cell (%0d,%0d): got L %0d occ %0d stamp %0d, expected L %0d occ %0d stamp %0d", x, y,
+                     $signed(data[21:14]), data[22], data[28:23], $signed(expected.level), expected.occupied,
+                     expected.stamp));
+  endfunction
+
+  always @(posedge clk) begin
+    if (chg_valid && !rst_n && core_low_cycles >= RESET_GRACE_CYCLES)
+      fail("chg_valid high while the core is in reset");
+    if (rst_n && chg_was_waiting && (!chg_valid || chg_data != chg_waiting_data))
+      fail("chg_data changed or chg_valid fell before the record was taken");
+
+    if (chg_valid && chg_ready && rst_n)
+      take_record(chg_data);
+
+    chg_was_waiting <= chg_valid && !chg_ready && rst_n;
+    chg_waiting_data <= chg_data;
+    chg_ready <= !chg_hold && ($urandom_range(99) < chg_ready_percent);
+  end
+
+  //
+  // Register ring
+  //
+
+  typedef struct {
+    logic [15:0] header;
+    logic [15:0] data;
+  } frame_t;
+
+  frame_t ring_frames [$];
+  bit ring_have_header = 1'b0;
+  logic [15:0] ring_header;
+
+  int ring_low_cycles = 0;
+
+  always @(posedge ring_clk) begin
+    ring_low_cycles = ring_rst_n ? 0 : ring_low_cycles + 1;
+    if (!ring_rst_n && ring_out_valid && ring_low_cycles > 4)
+      fail("ring_out_valid high while the ring is in reset");
+    if (!ring_rst_n) begin
+      ring_have_header = 1'b0;
+    end
+    else if (ring_out_valid) begin
+      if (!ring_have_header) begin
+        ring_header = ring_out_data;
+        ring_have_header = 1'b1;
+      end
+      else begin
+        ring_frames.push_back('{ring_header, ring_out_data});
+        ring_have_header = 1'b0;
+      end
+    end
+  end
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_send(bit write, int station, int address, logic [15:0] value);
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_in_valid = 1'b1;
+    ring_in_data = {write, 2'b00, 3'(station), 10'(address)};
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_in_data = value;
+  endtask
+
+  task automatic ring_idle();
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h5a5a;
+  endtask
+
+  // Wait for one returned frame
+  task automatic ring_receive(output frame_t frame, output bit returned);
+    int waited;
+    waited = 0;
+    returned = 1'b0;
+    while (ring_frames.size() == 0 && waited < 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_frames.size() != 0) begin
+      frame = ring_frames.pop_front();
+      returned = 1'b1;
+    end
+  endtask
+
+  task automatic ring_access(bit write, int station, int address, logic [15:0] value, output logic [15:0] data,
+                             output bit taken, output bit refused);
+    frame_t frame;
+    bit returned;
+    ring_frames.delete();
+    ring_send(write, station, address, value);
+    ring_idle();
+    ring_receive(frame, returned);
+    data = frame.data;
+    taken = frame.header[14];
+    refused = frame.header[13];
+    if (!returned) begin
+      fail($sformatf("ring frame to station %0d address 0x%03x did not return", station, address));
+      taken = 1'b0;
+      refused = 1'b1;
+      data = '0;
+    end
+    else if (frame.header[15] != write || frame.header[12:0] != {3'(station), 10'(address)}) begin
+      fail($sformatf("ring header returned as 0x%04x for station %0d address 0x%03x", frame.header, station, address));
+    end
+  endtask
+
+  task automatic ring_read(int station, int address, output logic [15:0] data);
+    bit taken;
+    bit refused;
+    ring_access(1'b0, station, address, '0, data, taken, refused);
+    if (!taken || refused)
+      fail($sformatf("read of station %0d address 0x%03x: A %0d E %0d", station, address, taken, refused));
+  endtask
+
+  task automatic ring_write(int station, int address, logic [15:0] value);
+    logic [15:0] data;
+    bit taken;
+    bit refused;
+    ring_access(1'b1, station, address, value, data, taken, refused);
+    if (!taken || refused)
+      fail($sformatf("write of 0x%04x to station %0d address 0x%03x: A %0d E %0d", value, station, address, taken, refused));
+  endtask
+
+  task automatic ring_expect(bit write, int station, int address, logic [15:0] value, bit expect_taken,
+                             bit expect_refused, string what);
+    logic [15:0] data;
+    bit taken;
+    bit refused;
+    ring_access(write, station, address, value, data, taken, refused);
+    if (taken != expect_taken || refused != expect_refused)
+      fail($sformatf("%s: A %0d E %0d, expected A %0d E %0d", what, taken, refused, expect_taken, expect_refused));
+    if (!write && refused && data != '0)
+      fail($sformatf("%s: refused read returned 0x%04x, expected 0", what, data));
+  endtask
+
+  task automatic check_register(int station, int address, logic [15:0] expected, logic [15:0] mask, string name);
+    logic [15:0] data;
+    ring_read(station, address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s reads 0x%04x, expected 0x%04x (mask 0x%04x)", name, data, expected, mask));
+  endtask
+
+  // Core-side write, then the spacing that avoids refusal
+  task automatic core_write(int station, int address, logic [15:0] value);
+    ring_write(station, address, value);
+    ring_cycles(CORE_WRITE_SPACING);
+  endtask
+
+  //
+  // Resets and start-up
+  //
+
+  task automatic wait_ray_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!ray_ready && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!ray_ready)
+      fail($sformatf("ray_ready still low %0d cycles after reset or clear", limit));
+  endtask
+
+  function automatic void after_core_reset();
+    ogu_ref_pkg::reset_core();
+    for (int slice = 0; slice < 4; slice++)
+      reset_record_counts(slice);
+    records_seen = 0;
+  endfunction
+
+  // Both resets from power-up
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ogu_tb_pkg::expect_clear();
+    ring_cycles(RING_RESET_CYCLES + 1);
+    @(posedge clk);
+    #(CORE_DRIVE_DELAY);
+    rst_n = 1'b1;
+    after_core_reset();
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b1;
+    ogu_ref_pkg::reset_ring();
+    ring_cycles(RING_WAKE_CYCLES);
+    wait_ray_ready(4000);
+    check_cleared("start-up");
+    note("start-up done");
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(CORE_DRIVE_DELAY);
+    rst_n = 1'b0;
+    ogu_tb_pkg::expect_clear();
+    clk_cycles(cycles);
+    #(CORE_DRIVE_DELAY);
+    rst_n = 1'b1;
+    after_core_reset();
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_cycles(cycles);
+    #(RING_DRIVE_DELAY);
+    ring_rst_n = 1'b1;
+    ogu_ref_pkg::reset_ring();
+    ring_frames.delete();
+  endtask
+
+  function automatic void check_cleared(string when);
+    int missing;
+    missing = ogu_tb_pkg::rows_not_cleared();
+    if (missing != 0)
+      fail($sformatf("%s: %0d grid rows were not cleared", when, missing));
+  endfunction
+
+  //
+  // Waiting and final checks
+  //
+
+  task automatic wait_rays_taken(int limit);
+    int waited;
+    waited = 0;
+    while (rays_pending() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rays_pending())
+      fail($sformatf("%0d rays still waiting after %0d cycles (ray_ready %0d)", ray_queue.size() + ray_valid, limit,
+                     ray_ready));
+  endtask
+
+  // Wait until the rays are taken, the grid is still, the records are out and every slice reports drained
+  task automatic wait_quiet(int limit = 100000);
+    longint start;
+    logic [15:0] status;
+    bit drained;
+    int rounds;
+    start = now();
+    wait_rays_taken(limit);
+    rounds = 0;
+    forever begin
+      while ((now() - ogu_tb_pkg::last_access_cycle < 48 || now() - last_record_cycle < 48 || chg_valid)
+             && now() - start < limit)
+        @(posedge clk);
+      drained = 1'b1;
+      for (int slice = 0; slice < 4; slice++) begin
+        ring_read(4 + slice, SLICE_STATUS, status);
+        drained &= status[1] && !status[0];
+      end
+      rounds = drained ? rounds + 1 : 0;
+      if (rounds == 2 || now() - start >= limit)
+        break;
+    end
+    if (rounds < 2)
+      fail($sformatf("block not quiet after %0d cycles", limit));
+  endtask
+
+  function automatic void check_grid(string when);
+    int mismatches;
+    logic [15:0] got;
+    logic [15:0] expected;
+    mismatches = 0;
+    for (int y = 0; y < 128; y++)
+      for (int x = 0; x < 128; x++) begin
+        got = ogu_tb_pkg::cell_word(macro_of(x, y), y, x / 32);
+        expected = ogu_ref_pkg::word_at(x, y);
+        if (got !== expected) begin
+          mismatches++;
+          if (mismatches <= 12)
+            fail($sformatf("%s: cell (%0d,%0d) macro %0d row %0d word %0d: got L %0d stamp %0d state %0d, expected L %0d stamp %0d state %0d",
+                           when, x, y, macro_of(x, y), y, x / 32, $signed(got[15:8]), got[7:2], got[1:0],
+                           $signed(expected[15:8]), expected[7:2], expected[1:0]));
+        end
+      end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d of 16384 cells differ from the model", when, mismatches));
+    else
+      note($sformatf("%s: all 16384 cells match the model", when));
+  endfunction
+
+  function automatic void check_records_done(string when);
+    int shown;
+    ogu_ref_pkg::record_t record;
+    if (ogu_ref_pkg::expected_count == 0) begin
+      note($sformatf("%s: %0d records seen, none missing", when, records_seen));
+      return;
+    end
+    fail($sformatf("%s: %0d expected records did not come out", when, ogu_ref_pkg::expected_count));
+    shown = 0;
+    for (int index = 0; index < ogu_ref_pkg::NUM_CELLS && shown < 6; index++)
+      if (ogu_ref_pkg::expected[index].size() != 0) begin
+        record = ogu_ref_pkg::expected[index][0];
+        fail($sformatf("%s: missing record cell (%0d,%0d) L %0d occ %0d stamp %0d", when, record.x, record.y,
+                       $signed(record.level), record.occupied, record.stamp));
+        shown++;
+      end
+  endfunction
+
+  function automatic void check_pairing(string when);
+    if (ogu_tb_pkg::pairing_check && ogu_tb_pkg::idle_writes != 0)
+      fail($sformatf("%s: %0d grid writes left their word unchanged; first: %s", when, ogu_tb_pkg::idle_writes,
+                     ogu_tb_pkg::idle_write_first));
+    if (ogu_tb_pkg::pairing_errors != 0)
+      fail($sformatf("%s: %0d grid writes without their read two cycles ahead; first: %s", when,
+                     ogu_tb_pkg::pairing_errors, ogu_tb_pkg::pairing_first_error));
+  endfunction
+
+  // Counters against the model; the snapshot may trail, so a mismatch is read again once
+  task automatic check_counter(int station, int address, longint expected, string name);
+    logic [15:0] data;
+    ring_read(station, address, data);
+    if (data != 16'(expected)) begin
+      ring_cycles(24);
+      ring_read(station, address, data);
+    end
+    if (data != 16'(expected))
+      fail($sformatf("%s reads %0d, expected %0d", name, data, 16'(expected)));
+  endtask
+
+  bit slice_counters_valid = 1'b1;
+
+  task automatic check_counters(string when);
+    logic [15:0] filtered;
+    logic [15:0] slice_in;
+    longint passed;
+    filtered = '0;
+    check_counter(TOP_STATION, TOP_RAYS_ACCEPTED, ogu_ref_pkg::rays_taken, "RAYS_ACCEPTED");
+    check_counter(TOP_STATION, TOP_RAYS_DROPPED, ogu_ref_pkg::rays_dropped, "RAYS_DROPPED");
+    check_counter(TOP_STATION, TOP_UPDATES_EMITTED, ogu_ref_pkg::updates_emitted, "UPDATES_EMITTED");
+    check_counter(TOP_STATION, TOP_RECORDS_OUT, records_seen, "top RECORDS_OUT");
+    check_counter(TOP_STATION, TOP_SCANS_CLOSED, ogu_ref_pkg::scans_closed, "SCANS_CLOSED");
+    if (slice_counters_valid) begin
+      ring_read(TOP_STATION, TOP_UPDATES_FILTERED, filtered);
+      passed = filtered;
+      for (int slice = 0; slice < 4; slice++) begin
+        ring_read(4 + slice, SLICE_UPDATES_IN, slice_in);
+        passed += slice_in;
+        check_counter(4 + slice, SLICE_RECORDS_OUT, slice_records[slice], $sformatf("slice %0d RECORDS_OUT", slice));
+      end
+      if (16'(passed) != 16'(ogu_ref_pkg::updates_emitted))
+        fail($sformatf("%s: UPDATES_FILTERED %0d plus the slices' UPDATES_IN give %0d, expected UPDATES_EMITTED %0d",
+                       when, filtered, 16'(passed), 16'(ogu_ref_pkg::updates_emitted)));
+    end
+    note($sformatf("%s: counters read (rays %0d, dropped %0d, updates %0d, filtered %0d, records %0d, scans %0d)", when,
+                   ogu_ref_pkg::rays_taken, ogu_ref_pkg::rays_dropped, ogu_ref_pkg::updates_emitted, filtered,
+                   records_seen, ogu_ref_pkg::scans_closed));
+  endtask
+
+  task automatic check_all(string when);
+    wait_quiet();
+    check_grid(when);
+    check_records_done(when);
+    check_pairing(when);
+  endtask
+
+  // Staged configuration on every slice, loaded by a clear of every slice
+  task automatic stage_config(int slice, logic [7:0] hit_inc, logic [7:0] free_inc, logic [7:0] threshold);
+    ring_write(4 + slice, SLICE_HIT_INC, {8'h00, hit_inc});
+    ring_write(4 + slice, SLICE_FREE_INC, {8'h00, free_inc});
+    ring_write(4 + slice, SLICE_THRESHOLD, {8'h00, threshold});
+    ogu_ref_pkg::staged_hit_inc[slice] = hit_inc;
+    ogu_ref_pkg::staged_free_inc[slice] = free_inc;
+    ogu_ref_pkg::staged_threshold[slice] = threshold;
+  endtask
+
+  task automatic wait_slices_idle(int limit);
+    logic [15:0] status;
+    longint start;
+    bit busy;
+    start = now();
+    do begin
+      busy = 1'b0;
+      for (int slice = 0; slice < 4; slice++) begin
+        ring_read(4 + slice, SLICE_STATUS, status);
+        busy |= status[0];
+      end
+    end while (busy && now() - start < limit);
+    if (busy)
+      fail($sformatf("a slice is still busy after %0d cycles", limit));
+  endtask
+
+  task automatic clear_slices();
+    ogu_tb_pkg::expect_clear();
+    for (int slice = 0; slice < 4; slice++) begin
+      ring_write(4 + slice, SLICE_COMMAND, COMMAND_CLEAR);
+      ogu_ref_pkg::clear_slice(slice);
+      reset_record_counts(slice);
+    end
+    slice_counters_valid = 1'b0;
+    ring_cycles(CORE_WRITE_SPACING);
+    wait_slices_idle(20000);
+    wait_ray_ready(4000);
+    check_cleared("clear command");
+  endtask
+
+  //
+  // Workload: the scan cast from the window centre
+  //
+
+  task automatic test_workload();
+    logic [15:0] id;
+    int rays;
+    real angle;
+    longint emitted;
+    longint cycles;
+    real rate;
+    int x1;
+    int y1;
+    ring_read(TOP_STATION, TOP_ID, id);
+    if (id[15:8] != 8'h4f || id[7:0] < 6 || id[7:0] > 8)
+      fail($sformatf("top ID reads 0x%04x", id));
+    else
+      num_walkers = int'(id[7:0]);
+
+    rays = 720;
+    for (int ray = 0; ray < rays; ray++) begin
+      angle = 2.0 * 3.14159265358979 * ray / rays;
+      x1 = 64 + int'(60.0 * $cos(angle));
+      y1 = 64 + int'(60.0 * $sin(angle));
+      send_ray(make_ray(64, 64, x1, y1, ray % 7 == 0, ray == rays - 1, 1));
+    end
+    note($sformatf("workload: %0d rays queued, %0d walkers", rays, num_walkers));
+    ogu_tb_pkg::pairing_check = 1'b1;
+    check_all("workload");
+
+    // The rate counts the model's cell updates over the walkers and the cycles from the first ray accepted to the
+    // last update emitted, taken as the last write of a pending state less the eight cycles from walker to write-back.
+    emitted = ogu_ref_pkg::updates_emitted;
+    cycles = ogu_tb_pkg::last_pending_write_cycle - WALKER_TO_WRITE_CYCLES - first_accept_cycle;
+    rate = real'(emitted) / (real'(num_walkers) * real'(cycles));
+    note($sformatf("workload: %0d updates emitted in %0d cycles, last ray taken at cycle %0d, ray port held %0d cycles",
+                   emitted, cycles, last_accept_cycle - first_accept_cycle, ray_held_cycles));
+    $display("FIGURE walker_rate %0.3f", rate);
+    $display("FIGURE cycles %0d", cycles);
+    if (rate < 0.75)
+      fail($sformatf("walker rate %0.3f is under the 0.75 limit", rate));
+    check_counters("workload");
+  endtask
+
+  //
+  // Uncontended latency and read-to-write spacing
+  //
+
+  task automatic test_latency();
+    int latency;
+    int worst;
+    longint accepted;
+    longint written;
+    int target;
+    int x0;
+    int y0;
+    worst = 0;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    ogu_tb_pkg::keep_log = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+      clk_cycles(60);
+      x0 = 10 + 17 * trial;
+      y0 = 20 + 9 * trial;
+      ogu_tb_pkg::access_log.delete();
+      accept_cycles.delete();
+      send_ray(make_ray(x0, y0, x0 + 3, y0 + 1, 1'b0, 1'b0, 3));
+      wait_rays_taken(200);
+      clk_cycles(40);
+      accepted = accept_cycles[0];
+      target = macro_of(x0, y0);
+      written = -1;
+      foreach (ogu_tb_pkg::access_log[i])
+        if (written < 0 && ogu_tb_pkg::access_log[i].write && ogu_tb_pkg::access_log[i].id == target
+            && ogu_tb_pkg::access_log[i].row == y0
+            && ogu_tb_pkg::access_log[i].mask[16 * (x0 / 32) +: 16] != '0)
+          written = ogu_tb_pkg::access_log[i].cycle;
+      if (written < 0) begin
+        fail($sformatf("no write-back of cell (%0d,%0d) within 40 cycles", x0, y0));
+        continue;
+      end
+      latency = int'(written - accepted) - RAY_TO_WALKER_CYCLES;
+      note($sformatf("latency: ray taken at %0d, cell (%0d,%0d) written at %0d: %0d cycles after the walker", accepted,
+                     x0, y0, written, latency));
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE write_latency %0d", worst);
+    if (worst > WRITE_LATENCY_LIMIT)
+      fail($sformatf("walker to write-back latency %0d is over %0d", worst, WRITE_LATENCY_LIMIT));
+    ogu_tb_pkg::keep_log = 1'b0;
+
+    send_ray(make_ray(64, 64, 70, 64, 1'b0, 1'b1, 3));
+    check_all("latency");
+    check_counters("latency");
+  endtask
+
+  //
+  // Random traffic with back-pressure on both ports
+  //
+
+  int open_scan = -1;
+  int closed_scan = -1;
+
+  // Pick a scan number that neither repeats the open scan nor the scan just closed
+  function automatic int next_scan_number();
+    int scan;
+    do
+      scan = $urandom_range(63);
+    while (scan == open_scan || scan == closed_scan);
+    return scan;
+  endfunction
+
+  function automatic logic [71:0] random_ray(int scan, bit first, bit last);
+    int kind;
+    int x0;
+    int y0;
+    int x1;
+    int y1;
+    kind = $urandom_range(99);
+    if (kind < 45) begin
+      x0 = 64 + $urandom_range(16) - 8;
+      y0 = 64 + $urandom_range(16) - 8;
+      x1 = $urandom_range(160) - 16;
+      y1 = $urandom_range(160) - 16;
+    end
+    else if (kind < 70) begin
+      x0 = 30 + $urandom_range(10);
+      y0 = 30 + $urandom_range(10);
+      x1 = x0 + $urandom_range(8) - 4;
+      y1 = y0 + $urandom_range(8) - 4;
+    end
+    else if (kind < 85) begin
+      y0 = 50 + $urandom_range(1);
+      x0 = 8 + 32 * $urandom_range(3) + $urandom_range(1);
+      x1 = x0;
+      y1 = y0;
+    end
+    else if (kind < 93) begin
+      x0 = $urandom_range(127);
+      y0 = $urandom_range(127);
+      x1 = ($urandom_range(1) != 0) ? 32767 : -32768;
+      y1 = $urandom_range(65535) - 32768;
+    end
+    else if (kind < 97 && !first && !last) begin
+      x0 = ($urandom_range(1) != 0) ? 128 + $urandom_range(200) : -1 - $urandom_range(200);
+      y0 = $urandom_range(127);
+      x1 = 64;
+      y1 = 64;
+    end
+    else begin
+      x0 = $urandom_range(127);
+      y0 = $urandom_range(127);
+      x1 = $urandom_range(127);
+      y1 = $urandom_range(127);
+    end
+    return make_ray(x0, y0, x1, y1, $urandom_range(5) == 0, last, scan);
+  endfunction
+
+  // Queue one scan; it closes by its last ray, or by the next scan's number
+  function automatic void queue_scan(int rays, bit close_by_last);
+    int scan;
+    scan = next_scan_number();
+    open_scan = scan;
+    for (int ray = 0; ray < rays; ray++)
+      send_ray(random_ray(scan, ray == 0, close_by_last && ray == rays - 1));
+    if (close_by_last) begin
+      closed_scan = scan;
+      open_scan = -1;
+    end
+    else begin
+      closed_scan = -1;
+    end
+  endfunction
+
+  task automatic close_open_scan();
+    if (open_scan >= 0) begin
+      send_ray(make_ray(64, 64, 64, 64, 1'b0, 1'b1, open_scan));
+      closed_scan = open_scan;
+      open_scan = -1;
+    end
+  endtask
+
+  task automatic test_random();
+    int rounds;
+    void'($urandom(seed));
+    ray_gap_percent = (seed == 1) ? 30 : 8;
+    chg_ready_percent = (seed == 1) ? 70 : 25;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    rounds = 3;
+    for (int round = 0; round < rounds; round++) begin
+      if (round == 1) begin
+        check_all("random before the new configuration");
+        if (seed == 1) begin
+          for (int slice = 0; slice < 4; slice++)
+            stage_config(slice, 8'sd5, -8'sd2, 8'sd3);
+        end
+        else begin
+          for (int slice = 0; slice < 4; slice++)
+            stage_config(slice, 8'sd1 + 8'(slice), -8'sd4, -8'sd1);
+        end
+        clear_slices();
+      end
+      for (int scan = 0; scan < 4; scan++)
+        queue_scan(20 + $urandom_range(30), $urandom_range(3) != 0);
+
+      // check once with the pending states of an open scan in the grid
+      if (round == 0) begin
+        queue_scan(40, 1'b0);
+        check_all("random with a scan open");
+      end
+      close_open_scan();
+      note($sformatf("random: round %0d queued", round));
+    end
+    check_all("random");
+    check_counters("random");
+  endtask
+
+  //
+  // Rays at the limits
+  //
+
+  task automatic test_limits();
+    logic [15:0] status;
+    ogu_tb_pkg::pairing_check = 1'b1;
+
+    // origin outside is dropped, end outside is walked to the edge
+    send_ray(make_ray(64, 64, 70, 80, 1'b0, 1'b0, 7));
+    send_ray(make_ray(-1, 64, 10, 64, 1'b0, 1'b0, 7));
+    send_ray(make_ray(128, 5, 100, 5, 1'b0, 1'b0, 7));
+    send_ray(make_ray(64, -1, 64, 10, 1'b0, 1'b0, 7));
+    send_ray(make_ray(64, 128, 64, 100, 1'b0, 1'b0, 7));
+    send_ray(make_ray(-32768, 32767, 1, 1, 1'b0, 1'b0, 7));
+    send_ray(make_ray(120, 64, 200, 64, 1'b0, 1'b0, 7));
+    send_ray(make_ray(5, 5, -32768, -32768, 1'b0, 1'b0, 7));
+    send_ray(make_ray(64, 64, 32767, 100, 1'b0, 1'b0, 7));
+    send_ray(make_ray(64, 64, 100, -32768, 1'b0, 1'b0, 7));
+    send_ray(make_ray(0, 0, -5, 3, 1'b0, 1'b0, 7));
+    send_ray(make_ray(127, 127, 300, 129, 1'b0, 1'b0, 7));
+    send_ray(make_ray(0, 127, 0, -1, 1'b0, 1'b0, 7));
+
+    // zero length and the max-range flag
+    send_ray(make_ray(30, 40, 30, 40, 1'b0, 1'b0, 7));
+    send_ray(make_ray(31, 40, 31, 40, 1'b1, 1'b0, 7));
+    send_ray(make_ray(0, 0, 127, 127, 1'b1, 1'b0, 7));
+    send_ray(make_ray(127, 0, 0, 127, 1'b0, 1'b0, 7));
+
+    // dropped ray with last closes the scan
+    send_ray(make_ray(-5, -5, 3, 3, 1'b0, 1'b1, 7));
+    check_all("limits: window edges");
+
+    // reuse of the closed scan number is dropped and flagged
+    send_ray(make_ray(10, 10, 12, 10, 1'b0, 1'b0, 7));
+    check_all("limits: reuse");
+    ring_read(TOP_STATION, TOP_STATUS, status);
+    if (!status[2] || status[1])
+      fail($sformatf("top STATUS 0x%04x after a reused scan number: SCAN_REUSE must be set and SCAN_OPEN clear", status));
+
+    // implicit close by a new number, and the open flag
+    send_ray(make_ray(10, 10, 20, 10, 1'b0, 1'b0, 8));
+    send_ray(make_ray(10, 10, 20, 10, 1'b0, 1'b0, 8));
+    send_ray(make_ray(10, 10, 10, 20, 1'b0, 1'b0, 9));
+    check_all("limits: implicit close");
+    ring_read(TOP_STATION, TOP_STATUS, status);
+    if (!status[1])
+      fail($sformatf("top STATUS 0x%04x with scan 9 open: SCAN_OPEN must be set", status));
+    send_ray(make_ray(10, 10, 10, 25, 1'b0, 1'b1, 9));
+
+    // wrap of the scan number
+    send_ray(make_ray(40, 40, 44, 44, 1'b0, 1'b1, 63));
+    send_ray(make_ray(40, 40, 44, 44, 1'b0, 1'b1, 0));
+    check_all("limits: scan numbers");
+    check_counters("limits: scan numbers");
+    ring_write(TOP_STATION, TOP_CONTROL, 16'h0003);
+    ring_cycles(CORE_WRITE_SPACING);
+    ogu_ref_pkg::rays_taken = 0;
+    ogu_ref_pkg::rays_dropped = 0;
+    ogu_ref_pkg::updates_emitted = 0;
+    ogu_ref_pkg::scans_closed = 0;
+    records_seen = 0;
+    slice_counters_valid = 1'b0;
+    check_register(TOP_STATION, TOP_STATUS, 16'h0000, 16'h000e, "top STATUS after CLEAR_COUNTERS");
+    check_register(TOP_STATION, TOP_CONTROL, 16'h0001, 16'hffff, "top CONTROL after CLEAR_COUNTERS");
+    check_counters("limits: counters cleared");
+
+    // saturation both ways with large increments
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd100, -8'sd100, 8'sd0);
+    clear_slices();
+    for (int scan = 0; scan < 4; scan++)
+      send_ray(make_ray(50, 60, 53, 60, 1'b0, 1'b1, 10 + scan));
+    check_all("limits: saturation up");
+    for (int scan = 0; scan < 5; scan++)
+      send_ray(make_ray(50, 60, 60, 60, 1'b1, 1'b1, 20 + scan));
+    check_all("limits: saturation down");
+
+    // the extreme increments and thresholds
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd127, -8'sd128, (slice < 2) ? 8'sd127 : -8'sd128);
+    clear_slices();
+    for (int scan = 0; scan < 6; scan++) begin
+      send_ray(make_ray(20, 20, 30, 24, scan % 2 == 1, 1'b1, 30 + scan));
+      send_ray(make_ray(21, 90, 24, 80, scan % 3 == 1, 1'b1, 40 + scan));
+    end
+    check_all("limits: extreme configuration");
+  endtask
+
+  //
+  // Resets
+  //
+
+  task automatic traffic_burst(int scans);
+    for (int scan = 0; scan < scans; scan++)
+      queue_scan(12 + $urandom_range(12), 1'b1);
+  endtask
+
+  // Staged writes of odd and even counts ahead of a core reset
+  task automatic stage_writes(int count);
+    for (int write = 0; write < count; write++)
+      for (int slice = 0; slice < 4; slice++)
+        stage_config(slice, 8'sd2 + 8'(write), -8'sd1 - 8'(write), 8'sd4 + 8'(slice));
+  endtask
+
+  task automatic reset_mid_traffic(bit core, bit ring, int extra_cycles, string what);
+    open_scan = -1;
+    closed_scan = -1;
+    traffic_burst(3);
+    clk_cycles(150 + $urandom_range(400));
+    note($sformatf("resets: %s", what));
+    fork
+      if (core)
+        core_reset(CORE_RESET_CYCLES + extra_cycles);
+      if (ring)
+        ring_reset(RING_RESET_CYCLES + extra_cycles);
+    join
+    if (ring) begin
+      ring_cycles(RING_WAKE_CYCLES - 2);
+      check_register(TOP_STATION, TOP_ID, 16'h4f00, 16'hff00, "first frame after the ring reset");
+    end
+    if (core) begin
+      slice_counters_valid = 1'b1;
+      wait_ray_ready(4000);
+      check_cleared(what);
+    end
+    open_scan = -1;
+    closed_scan = -1;
+    traffic_burst(1);
+    check_all(what);
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] data;
+    bit taken;
+    bit refused;
+    longint released;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    void'($urandom(seed + 100));
+    ray_gap_percent = 20;
+    chg_ready_percent = 60;
+
+    // core reset alone after an odd and an even count of staged writes
+    stage_writes(3);
+    reset_mid_traffic(1'b1, 1'b0, 0, "core reset alone after three staged writes");
+    stage_writes(2);
+    reset_mid_traffic(1'b1, 1'b0, 0, "core reset alone after two staged writes");
+    check_counters("core reset");
+
+    // ring reset alone returns the staged registers to their defaults
+    reset_mid_traffic(1'b0, 1'b1, 0, "ring reset alone");
+    check_register(4, SLICE_HIT_INC, 16'h0007, 16'h00ff, "slice 0 HIT_INC after ring reset");
+    check_register(5, SLICE_FREE_INC, 16'h00fd, 16'h00ff, "slice 1 FREE_INC after ring reset");
+    check_register(7, SLICE_THRESHOLD, 16'h0008, 16'h00ff, "slice 3 THRESHOLD after ring reset");
+    reset_mid_traffic(1'b1, 1'b1, 0, "both resets together");
+    reset_mid_traffic(1'b1, 1'b0, $urandom_range(20), "core reset from a random start");
+
+    // a ray offered during the reset is taken after it
+    wait_quiet();
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        clk_cycles(RESET_GRACE_CYCLES);
+        send_ray(make_ray(70, 70, 75, 71, 1'b0, 1'b1, 44));
+      end
+    join
+    released = now();
+    wait_rays_taken(4000);
+    if (accept_cycles.size() == 0 || accept_cycles[$] < released)
+      fail($sformatf("ray offered during the reset was not taken after it (released at %0d, last ray taken at %0d)",
+                     released, accept_cycles[$]));
+    check_all("ray offered during a core reset");
+
+    // writes to core-side registers are refused while the core is in reset
+    wait_quiet();
+    fork
+      core_reset(400);
+      begin
+        ring_cycles(3);
+        ring_access(1'b1, TOP_STATION, TOP_CONTROL, 16'h0001, data, taken, refused);
+        if (!taken || !refused)
+          fail($sformatf("CONTROL write during core reset: A %0d E %0d, expected a refusal", taken, refused));
+        ring_access(1'b1, 4, SLICE_COMMAND, COMMAND_CLEAR, data, taken, refused);
+        if (!taken || !refused)
+          fail($sformatf("COMMAND write during core reset: A %0d E %0d, expected a refusal", taken, refused));
+        ring_read(4, SLICE_STATUS, data);
+        if (!data[4] || !data[0])
+          fail($sformatf("slice 0 STATUS 0x%04x during core reset: BUSY and REFUSED expected", data));
+        ring_read(TOP_STATION, TOP_STATUS, data);
+        if (!data[3] || !data[0])
+          fail($sformatf("top STATUS 0x%04x during core reset: CORE_BUSY and REFUSED expected", data));
+      end
+    join
+    wait_ray_ready(4000);
+
+    // a frame sent during a ring reset is not taken
+    fork
+      ring_reset(RING_RESET_CYCLES + 2);
+      begin
+        ring_cycles(1);
+        ring_send(1'b1, 4, SLICE_HIT_INC, 16'h0033);
+        ring_idle();
+      end
+    join
+    ring_cycles(RING_WAKE_CYCLES - 2);
+    if (ring_frames.size() != 0)
+      fail("a frame sent during the ring reset came back");
+    check_register(4, SLICE_HIT_INC, 16'h0007, 16'h00ff, "slice 0 HIT_INC after a write during ring reset");
+
+    // resets swept over the cycles of a COMMAND handshake
+    for (int offset = 0; offset < 12; offset++)
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_quiet();
+        ring_send(1'b1, 5, SLICE_COMMAND, COMMAND_CLEAR);
+        ring_idle();
+        clk_cycles(offset * 11 + $urandom_range(10));
+        if (kind == 0) begin
+          core_reset(CORE_RESET_CYCLES);
+          wait_ray_ready(4000);
+        end
+        else begin
+          ring_reset(RING_RESET_CYCLES);
+          ring_cycles(RING_WAKE_CYCLES);
+          ring_frames.delete();
+        end
+        wait_slices_idle(4000);
+        ring_cycles(CORE_WRITE_SPACING);
+        reset_record_counts(1);
+        ogu_ref_pkg::clear_slice(1);
+        ring_write(5, SLICE_COMMAND, COMMAND_CLEAR);
+        ring_cycles(CORE_WRITE_SPACING);
+        wait_slices_idle(4000);
+        wait_ray_ready(4000);
+        send_ray(make_ray(60, 61, 68, 69, 1'b0, 1'b1, 50 + offset));
+      end
+    check_all("resets across a COMMAND handshake");
+  endtask
+
+  //
+  // Ring register access
+  //
+
+  // A COMMAND value other than CLEAR or BIST must change nothing and be flagged, by E or by STATUS.REFUSED
+  task automatic bad_command(logic [15:0] value);
+    logic [15:0] data;
+    logic [15:0] status;
+    bit taken;
+    bit refused;
+    longint writes;
+    writes = ogu_tb_pkg::write_count[18];
+    ring_access(1'b1, 6, SLICE_COMMAND, value, data, taken, refused);
+    ring_cycles(CORE_WRITE_SPACING);
+    ring_read(6, SLICE_STATUS, status);
+    if (!taken || (!refused && !status[4]))
+      fail($sformatf("COMMAND value 0x%04x: A %0d E %0d STATUS 0x%04x, expected E or STATUS.REFUSED", value, taken,
+                     refused, status));
+    if (status[0] || ogu_tb_pkg::write_count[18] != writes)
+      fail($sformatf("COMMAND value 0x%04x started a clear or BIST", value));
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] data;
+    frame_t first;
+    frame_t second;
+    bit returned;
+    ogu_tb_pkg::pairing_check = 1'b1;
+
+    // reset values of every register
+    check_register(TOP_STATION, TOP_ID, 16'h4f00, 16'hff00, "top ID");
+    check_register(TOP_STATION, TOP_CONTROL, 16'h0001, 16'hffff, "top CONTROL");
+    check_register(TOP_STATION, TOP_STATUS, 16'h0000, 16'h000f, "top STATUS");
+    for (int address = TOP_RAYS_ACCEPTED; address <= TOP_SCANS_CLOSED; address++)
+      check_register(TOP_STATION, address, 16'h0000, 16'hffff, $sformatf("top counter 0x%03x", address));
+    for (int slice = 0; slice < 4; slice++) begin
+      check_register(4 + slice, SLICE_ID, 16'h5300 + 16'(slice), 16'hffff, $sformatf("slice %0d ID", slice));
+      check_register(4 + slice, SLICE_HIT_INC, 16'h0007, 16'h00ff, $sformatf("slice %0d HIT_INC", slice));
+      check_register(4 + slice, SLICE_FREE_INC, 16'h00fd, 16'h00ff, $sformatf("slice %0d FREE_INC", slice));
+      check_register(4 + slice, SLICE_THRESHOLD, 16'h0008, 16'h00ff, $sformatf("slice %0d THRESHOLD", slice));
+      check_register(4 + slice, SLICE_COMMAND, 16'h0000, 16'hffff, $sformatf("slice %0d COMMAND", slice));
+      check_register(4 + slice, SLICE_STATUS, 16'h0002, 16'h001f, $sformatf("slice %0d STATUS", slice));
+      check_register(4 + slice, SLICE_BIST_ADDR, 16'h0000, 16'hffff, $sformatf("slice %0d BIST_ADDR", slice));
+      check_register(4 + slice, SLICE_BIST_BIT, 16'h0000, 16'hffff, $sformatf("slice %0d BIST_BIT", slice));
+      check_register(4 + slice, SLICE_UPDATES_IN, 16'h0000, 16'hffff, $sformatf("slice %0d UPDATES_IN", slice));
+      check_register(4 + slice, SLICE_RECORDS_OUT, 16'h0000, 16'hffff, $sformatf("slice %0d RECORDS_OUT", slice));
+    end
+
+    // read-only, unmapped and absent stations
+    ring_expect(1'b1, TOP_STATION, TOP_ID, 16'h1234, 1'b1, 1'b1, "write to top ID");
+    ring_expect(1'b1, TOP_STATION, TOP_RAYS_DROPPED, 16'h1234, 1'b1, 1'b1, "write to RAYS_DROPPED");
+    ring_expect(1'b0, TOP_STATION, 10'h009, '0, 1'b1, 1'b1, "read of unmapped top 0x009");
+    ring_expect(1'b0, TOP_STATION, 10'h3ff, '0, 1'b1, 1'b1, "read of unmapped top 0x3ff");
+    ring_expect(1'b1, TOP_STATION, 10'h201, 16'h0000, 1'b1, 1'b1, "write to unmapped top 0x201");
+    for (int slice = 0; slice < 4; slice++) begin
+      ring_expect(1'b1, 4 + slice, SLICE_STATUS, 16'h0000, 1'b1, 1'b1, $sformatf("write to slice %0d STATUS", slice));
+      ring_expect(1'b0, 4 + slice, 10'h00a, '0, 1'b1, 1'b1, $sformatf("read of unmapped slice %0d 0x00a", slice));
+      ring_expect(1'b1, 4 + slice, SLICE_BIST_BIT, 16'h0001, 1'b1, 1'b1, $sformatf("write to slice %0d BIST_BIT", slice));
+    end
+    for (int station = 1; station < 4; station++)
+      ring_expect(1'b0, station, TOP_ID, '0, 1'b0, 1'b0, $sformatf("read of absent station %0d", station));
+    bad_command(16'h0003);
+    bad_command(16'h0000);
+    bad_command(16'h8001);
+
+    // staged registers read back
+    for (int slice = 0; slice < 4; slice++) begin
+      ring_write(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice));
+      check_register(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice), 16'h00ff, "HIT_INC read back");
+      ring_write(4 + slice, SLICE_HIT_INC, 16'h0007);
+    end
+
+    // a second core-side write within the handshake is refused
+    ring_frames.delete();
+    ring_send(1'b1, TOP_STATION, TOP_CONTROL, 16'h0001);
+    ring_send(1'b1, TOP_STATION, TOP_CONTROL, 16'h0000);
+    ring_idle();
+    ring_receive(first, returned);
+    ring_receive(second, returned);
+    if (!returned || first.header[14:13] != 2'b10 || second.header[14:13] != 2'b11)
+      fail($sformatf("back-to-back CONTROL writes returned headers 0x%04x and 0x%04x: the second must be refused",
+                     first.header, second.header));
+    ring_cycles(CORE_WRITE_SPACING);
+    check_register(TOP_STATION, TOP_STATUS, 16'h0008, 16'h0008, "top STATUS.REFUSED after the refusal");
+    check_register(TOP_STATION, TOP_CONTROL, 16'h0001, 16'h0001, "top CONTROL after the refused write");
+    ring_frames.delete();
+    ring_send(1'b1, 7, SLICE_COMMAND, COMMAND_CLEAR);
+    ring_send(1'b1, 7, SLICE_COMMAND, COMMAND_CLEAR);
+    ring_idle();
+    ring_receive(first, returned);
+    ring_receive(second, returned);
+    if (!returned || first.header[14:13] != 2'b10 || second.header[14:13] != 2'b11)
+      fail($sformatf("back-to-back COMMAND writes returned headers 0x%04x and 0x%04x: the second must be refused",
+                     first.header, second.header));
+    reset_record_counts(3);
+    ogu_ref_pkg::clear_slice(3);
+    ring_cycles(CORE_WRITE_SPACING);
+    wait_slices_idle(4000);
+    check_register(7, SLICE_STATUS, 16'h0010, 16'h0010, "slice 3 STATUS.REFUSED after the refusal");
+    core_write(7, SLICE_COMMAND, COMMAND_CLEAR);
+    reset_record_counts(3);
+    ogu_ref_pkg::clear_slice(3);
+    wait_slices_idle(4000);
+    check_register(7, SLICE_STATUS, 16'h0000, 16'h0010, "slice 3 STATUS.REFUSED after an accepted write");
+
+    // core-side writes whose headers are the stated spacing apart are both taken
+    ring_frames.delete();
+    ring_send(1'b1, TOP_STATION, TOP_CONTROL, 16'h0001);
+    ring_idle();
+    ring_cycles(CORE_WRITE_SPACING - 3);
+    ring_send(1'b1, TOP_STATION, TOP_CONTROL, 16'h0001);
+    ring_idle();
+    ring_receive(first, returned);
+    ring_receive(second, returned);
+    if (!returned || first.header[14:13] != 2'b10 || second.header[14:13] != 2'b10)
+      fail($sformatf("CONTROL writes %0d ring cycles apart returned headers 0x%04x and 0x%04x: both must be taken",
+                     CORE_WRITE_SPACING, first.header, second.header));
+    ring_cycles(CORE_WRITE_SPACING);
+
+    // RAY_ENABLE holds the ray port
+    core_write(TOP_STATION, TOP_CONTROL, 16'h0000);
+    send_ray(make_ray(64, 64, 80, 70, 1'b0, 1'b0, 12));
+    clk_cycles(200);
+    if (!ray_valid || ray_ready)
+      fail("ray port took a ray with RAY_ENABLE clear");
+    core_write(TOP_STATION, TOP_CONTROL, 16'h0001);
+    check_register(TOP_STATION, TOP_STATUS, 16'h0000, 16'h0008, "top STATUS.REFUSED after an accepted write");
+
+    // staged configuration takes effect only at CLEAR
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd9, -8'sd5, 8'sd6);
+    send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 12));
+    send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 13));
+    send_ray(make_ray(64, 64, 20, 91, 1'b0, 1'b1, 14));
+    check_all("ring: staged configuration before CLEAR");
+    clear_slices();
+    send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 15));
+    send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 16));
+    send_ray(make_ray(64, 64, 20, 91, 1'b0, 1'b1, 17));
+    check_all("ring: staged configuration after CLEAR");
+    check_counters("ring");
+  endtask
+
+  //
+  // Memory BIST
+  //
+
+  task automatic run_bist(int slice, bit expect_fail, int macro, int row, int bit_index);
+    logic [15:0] status;
+    logic [15:0] address;
+    logic [15:0] bit_number;
+    longint start;
+    ogu_tb_pkg::pairing_check = 1'b0;
+    ogu_tb_pkg::expect_clear();
+    core_write(4 + slice, SLICE_COMMAND, COMMAND_BIST);
+    start = now();
+    do
+      ring_read(4 + slice, SLICE_STATUS, status);
+    while ((status[0] || !status[2]) && now() - start < 20000);
+    ogu_ref_pkg::clear_slice(slice);
+    reset_record_counts(slice);
+    if (!status[2])
+      fail($sformatf("slice %0d BIST not done after 20000 cycles (STATUS 0x%04x)", slice, status));
+    ring_read(4 + slice, SLICE_BIST_ADDR, address);
+    ring_read(4 + slice, SLICE_BIST_BIT, bit_number);
+    note($sformatf("bist: slice %0d STATUS 0x%04x BIST_ADDR 0x%04x BIST_BIT 0x%04x", slice, status, address, bit_number));
+    if (status[3] != expect_fail)
+      fail($sformatf("slice %0d BIST_FAIL is %0d, expected %0d", slice, status[3], expect_fail));
+    if (expect_fail && (address[15:12] != 4'(macro) || address[6:0] != 7'(row) || bit_number[5:0] != 6'(bit_index)))
+      fail($sformatf("slice %0d BIST flagged macro %0d row %0d bit %0d, expected macro %0d row %0d bit %0d", slice,
+                     address[15:12], address[6:0], bit_number[5:0], macro, row, bit_index));
+    wait_ray_ready(4000);
+    for (int id = 0; id < ogu_tb_pkg::NUM_MACROS; id++)
+      if (id / 9 != slice)
+        for (int line = 0; line < 128; line++)
+          ogu_tb_pkg::cleared[id][line] = 1'b1;
+    check_cleared($sformatf("after BIST on slice %0d", slice));
+    ogu_tb_pkg::pairing_check = 1'b1;
+  endtask
+
+  task automatic test_bist();
+    logic [15:0] data;
+    bit taken;
+    bit refused;
+    int seen;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    slice_counters_valid = 1'b0;
+
+    // passing on every macro of every slice
+    send_ray(make_ray(64, 64, 10, 10, 1'b0, 1'b1, 1));
+    check_all("bist: traffic ahead");
+    for (int slice = 0; slice < 4; slice++)
+      run_bist(slice, 1'b0, 0, 0, 0);
+
+    // stuck-at faults in a grid macro and in a list macro
+    ogu_tb_pkg::fault_macro = 2 * 9 + 5;
+    ogu_tb_pkg::fault_row = 77;
+    ogu_tb_pkg::fault_bit = 42;
+    ogu_tb_pkg::fault_value = 1'b1;
+    ogu_tb_pkg::fault_enable = 1'b1;
+    run_bist(2, 1'b1, 5, 77, 42);
+    ogu_tb_pkg::fault_macro = 1 * 9 + 8;
+    ogu_tb_pkg::fault_row = 33;
+    ogu_tb_pkg::fault_bit = 7;
+    ogu_tb_pkg::fault_value = 1'b0;
+    run_bist(1, 1'b1, 8, 33, 7);
+    ogu_tb_pkg::fault_macro = 0 * 9 + 0;
+    ogu_tb_pkg::fault_row = 0;
+    ogu_tb_pkg::fault_bit = 8;
+    ogu_tb_pkg::fault_value = 1'b1;
+    run_bist(0, 1'b1, 0, 0, 8);
+    ogu_tb_pkg::fault_macro = 3 * 9 + 7;
+    ogu_tb_pkg::fault_row = 127;
+    ogu_tb_pkg::fault_bit = 63;
+    ogu_tb_pkg::fault_value = 1'b0;
+    run_bist(3, 1'b1, 7, 127, 63);
+    ogu_tb_pkg::fault_enable = 1'b0;
+    run_bist(1, 1'b0, 0, 0, 0);
+
+    // filter entries of the slice are forgotten across its BIST
+    send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
+    send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b0, 9));
+    wait_quiet();
+    run_bist(slice_of(21, 37), 1'b0, 0, 0, 0);
+    run_bist(slice_of(22, 37), 1'b0, 0, 0, 0);
+    send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
+    send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b1, 9));
+    check_all("bist: same cells after BIST");
+
+    // refused while records wait, then run after the drain
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd7, -8'sd3, -8'sd1);
+    clear_slices();
+    chg_hold = 1'b1;
+    for (int ray = 0; ray < 16; ray++)
+      send_ray(make_ray(64, 64, 4 + 8 * ray, 2, 1'b1, ray == 15, 5));
+    wait_rays_taken(20000);
+    clk_cycles(1500);
+    ring_access(1'b1, 4, SLICE_COMMAND, COMMAND_BIST, data, taken, refused);
+    if (!taken || !refused)
+      fail($sformatf("BIST start with records waiting: A %0d E %0d, expected a refusal", taken, refused));
+    ring_cycles(CORE_WRITE_SPACING);
+    check_register(4, SLICE_STATUS, 16'h0010, 16'h0012, "slice 0 STATUS after the refused BIST");
+    chg_hold = 1'b0;
+    check_all("bist: records drained");
+    seen = records_seen;
+    run_bist(0, 1'b0, 0, 0, 0);
+    clk_cycles(500);
+    if (records_seen != seen || chg_valid)
+      fail("records came out after BIST with no traffic");
+    send_ray(make_ray(64, 64, 100, 4, 1'b0, 1'b1, 6));
+    check_all("bist: traffic after");
+  endtask
+
+  //
+  // Review cases: scan order and the sweep
+  //
+
+  // Cell (x) of a slice and bank on row y, word w
+  function automatic int cell_in_bank(int slice, int bank, int y, int word);
+    logic [6:0] row;
+    logic [2:0] bank_bits;
+    logic [6:0] x;
+    row = 7'(y);
+    bank_bits = 3'(bank);
+    x[6:5] = 2'(word);
+    x[4:2] = bank_bits ^ row[3:1];
+    x[1] = 1'(slice >> 1) ^ row[0];
+    x[0] = 1'(slice);
+    return int'(x);
+  endfunction
+
+  task automatic test_order();
+    int x;
+    ogu_tb_pkg::pairing_check = 1'b1;
+
+    // pending hits and frees in every bank, checked with the scan open
+    for (int x0 = 0; x0 < 32; x0++) begin
+      send_ray(make_ray(x0, 40, x0, 40, 1'b0, 1'b0, 60));
+      send_ray(make_ray(x0 + 64, 41, x0 + 64, 41, 1'b1, 1'b0, 60));
+    end
+    check_all("order: pending states in every bank");
+    send_ray(make_ray(31, 40, 31, 40, 1'b0, 1'b1, 60));
+    check_all("order: pending states retired");
+
+    // closes behind a backlog of updates on one bank, with both lanes busy
+    for (int scan = 0; scan < 6; scan++) begin
+      for (int ray = 0; ray < 33 + scan; ray++) begin
+        x = cell_in_bank(2, 3, (ray * 5 + scan) % 128, ray % 4);
+        send_ray(make_ray(x, (ray * 5 + scan) % 128, x, (ray * 5 + scan) % 128, ray % 3 == 0, 1'b0, 61 + scan % 2));
+      end
+      x = cell_in_bank(2, 3, 7, scan % 4);
+      send_ray(make_ray(x, 7, x, 7, 1'b0, 1'b1, 61 + scan % 2));
+    end
+    check_all("order: closes behind a bank backlog");
+
+    // last ray of a scan hits a cell freed earlier in that scan
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd7, -8'sd3, 8'sd5);
+    clear_slices();
+    send_ray(make_ray(64, 64, 64, 100, 1'b0, 1'b1, 1));
+    send_ray(make_ray(64, 64, 64, 100, 1'b0, 1'b1, 2));
+    for (int ray = 0; ray < 30; ray++)
+      send_ray(make_ray(64, 64, 64 + ray % 3 - 1, 110, 1'b1, 1'b0, 3));
+    for (int ray = 0; ray < 20; ray++)
+      send_ray(make_ray(64, 70 + ray, 90, 70 + ray, 1'b1, 1'b0, 3));
+    send_ray(make_ray(64, 64, 64, 90, 1'b0, 1'b1, 3));
+    check_all("order: hit in the last ray");
+
+    // first rays of a scan meet cells pending from the last one while its sweep runs
+    for (int scan = 0; scan < 4; scan++) begin
+      for (int ray = 0; ray < 12; ray++)
+        send_ray(make_ray(64, 64, 64 + 3 * ray - 18, 20, ray % 4 == 0, 1'b0, 10 + scan));
+    end
+    send_ray(make_ray(64, 64, 64, 20, 1'b0, 1'b1, 14));
+    check_all("order: next scan during the close sweep");
+
+    // sparse single cells on one bank row, one word each, while sweeps run
+    void'($urandom(seed + 7));
+    ray_gap_percent = 0;
+    for (int scan = 0; scan < 8; scan++) begin
+      for (int ray = 0; ray < 24; ray++) begin
+        int word;
+        word = $urandom_range(3);
+        send_ray(make_ray(9 + 32 * word, 50, 9 + 32 * word, 50, $urandom_range(2) == 0, 1'b0, 20 + scan));
+        if ($urandom_range(3) == 0)
+          send_ray(make_ray(-1, 0, 0, 0, 1'b0, 1'b0, 20 + scan));
+      end
+      send_ray(make_ray(9, 50, 9, 50, 1'b1, scan % 2 == 0, 20 + scan));
+    end
+    send_ray(make_ray(9, 50, 9, 50, 1'b1, 1'b1, 40));
+    check_all("order: one bank row");
+    for (int scan = 0; scan < 6; scan++) begin
+      ray_gap_percent = 40 + 10 * scan;
+      for (int ray = 0; ray < 16; ray++)
+        send_ray(make_ray(9 + 32 * (ray % 4), 50 + (ray / 4) % 2 * 2, 9 + 32 * (ray % 4), 50 + (ray / 4) % 2 * 2,
+                          ray % 3 == 0, 1'b0, 41 + scan));
+    end
+    send_ray(make_ray(9, 50, 9, 50, 1'b1, 1'b1, 60));
+    check_all("order: sparse traffic on one row");
+    check_counters("order");
+  endtask
+
+  //
+  // Review case: full list holds the banks
+  //
+
+  task automatic test_list_full();
+    int low_cycles;
+    ogu_tb_pkg::pairing_check = 1'b1;
+
+    // every first free crosses a threshold of -1
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd7, -8'sd3, -8'sd1);
+    clear_slices();
+    chg_hold = 1'b1;
+    for (int ray = 0; ray < 90; ray++)
+      send_ray(make_ray(64, 64, 4 + (ray % 30) * 4, (ray < 30) ? 4 : (ray < 60) ? 124 : 64 + ray - 75, 1'b1,
+                        ray == 89, 1));
+    for (int ray = 0; ray < 90; ray++)
+      send_ray(make_ray(64, 64, 4 + (ray % 30) * 4, (ray < 30) ? 4 : (ray < 60) ? 124 : 64 + ray - 75, 1'b0,
+                        ray == 89, 2));
+    low_cycles = 0;
+    for (int cycle = 0; cycle < 6000; cycle++) begin
+      @(posedge clk);
+      if (!ray_ready && ray_valid)
+        low_cycles++;
+    end
+    note($sformatf("list full: %0d records expected, %0d cycles with a ray held", ogu_ref_pkg::expected_count,
+                   low_cycles));
+    if (low_cycles < 1000)
+      fail("a full list did not hold the ray port");
+    if (chg_valid !== 1'b1)
+      fail("chg_valid low with records waiting");
+    chg_hold = 1'b0;
+    check_all("list full");
+    check_counters("list full");
+  endtask
+
+  //
+  // Review case: 70 short scans on one bank
+  //
+
+  task automatic test_alias();
+    int x;
+    int y;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    send_ray(make_ray(3, 17, 3, 17, 1'b1, 1'b0, 5));
+    for (int scan = 0; scan < 70; scan++) begin
+      for (int ray = 0; ray < 6; ray++) begin
+        x = 3 + 32 * (ray % 4);
+        y = (ray < 4) ? 33 : 49;
+        send_ray(make_ray(x, y, x, y, ray == 5, 1'b0, (5 + scan) % 64));
+      end
+      send_ray(make_ray(35, 17, 35, 17, scan % 2 == 1, 1'b1, (5 + scan) % 64));
+    end
+    send_ray(make_ray(3, 17, 3, 17, 1'b1, 1'b0, (5 + 70) % 64));
+    send_ray(make_ray(3, 17, 3, 17, 1'b0, 1'b1, (5 + 70) % 64));
+    check_all("alias");
+    check_counters("alias");
+  endtask
+
+  //
+  // Run selection and watchdog
+  //
+
+  initial begin
+    int limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    limit_us = 400;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns));
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("ERROR   watchdog: test %s still running after %0d us", test_name, limit_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "limits": test_limits();
+      "resets": test_resets();
+      "ring": test_ring();
+      "bist": test_bist();
+      "order": test_order();
+      "list_full": test_list_full();
+      "alias": test_alias();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (ogu_tb_pkg::unknown_paths != 0)
+      fail($sformatf("%0d macro paths gave no number, first %s", ogu_tb_pkg::unknown_paths, ogu_tb_pkg::unknown_path_first));
+    if (ogu_tb_pkg::bad_calls != 0)
+      fail($sformatf("%0d macro log calls with an id or row out of range", ogu_tb_pkg::bad_calls));
+    note($sformatf("test %s done with %0d errors", test_name, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
