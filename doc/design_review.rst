@@ -1,0 +1,142 @@
+Cresset-OGU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later for
+cases at the slice boundary, the scan rules, the configuration and the ring. Each finding below was worked through as a
+concrete case. The table gives the failing case, its severity, the fix now in the design and the test or run that covers
+it, by its name in the project. Bench runs are named by their plusargs (``test=order`` is the run ``+test=order`` of the
+top testbench). Murphi models are run by ``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - O1
+     - The close sweep ran when the last ray was accepted. A hit from that ray reached a cell 30 cycles after the sweep had
+       retired its free, so the cell ended at L 5 with an extra occupied record instead of L 6 with none.
+     - high
+     - A close marker follows the drain on both lanes of every slice, and each bank starts its close sweep when the marker
+       leaves its queue.
+     - bench ``test=order``; model ``ogu_update_path``
+   * - O2
+     - The close sweep retired every word, including the next scan's, so a scan-10 free was retired before the scan-10
+       hit on the same cell arrived (L 9 instead of 10).
+     - high
+     - The close sweep retires only words stamped with the closed scan.
+     - bench ``test=order``; model ``ogu_bank_pipe``
+   * - O3
+     - A sweep outside the forwarding read a row one cycle after an update and wrote the old word back over it.
+     - high
+     - Sweep operations use the same read, update and write-back stages and the same forwarding as updates.
+     - model ``ogu_bank_pipe`` (a sweep in every idle slot); bench ``test=random``
+   * - O4
+     - A filter that compared only with granted updates passed the copy one step behind, and a head-of-line crossbar
+       saturates near 0.81 even on distinct cells.
+     - medium
+     - Walker FIFOs, and a filter that compares with the previous ray's walker and the candidates waiting at the same
+       slice, sized by the spine cycle model.
+     - bench ``test=workload`` (FIGURE walker_rate); spine cycle model
+   * - O5
+     - chg_data defined only 29 of its 32 bits.
+     - medium
+     - A 3-bit per-slice sequence count fills bits 31 to 29.
+     - bench ``test=random`` checks the count of every record
+   * - L1
+     - A full list left a record found at the write-back nowhere to go, and the fixed pipeline cannot stall.
+     - high
+     - A bank issues a read only with a record slot reserved, and back-pressure reaches ray_ready.
+     - bench ``test=list_full``; model ``ogu_update_path``
+   * - L2
+     - The core configuration after a core-only reset depended on the parity of earlier ring writes, and a write during
+       a core reset was taken silently.
+     - high
+     - Four-phase handshakes, a configuration load at the end of every core reset, refusal with E during reset, load,
+       clear and BIST, and a stated wait after the ring reset.
+     - bench ``test=resets`` and ``test=ring``
+   * - L3
+     - scan_en and the BIST select were held in every mode, so their own switching was never timed.
+     - high
+     - scan_en is free in shift mode and the BIST select is free in bist mode.
+     - sign-off timing in the modes func, shift and bist
+   * - L4
+     - A bank kept busy by one line direction never swept, so a word pending from scan 5 aliased with scan 69.
+     - medium
+     - The close sweep takes every fourth slot, and the next close waits until the sweep is complete.
+     - bench ``test=alias``; model ``ogu_bank_pipe``
+   * - L5
+     - BIST started with 20 records queued left the list pointers apart, and 20 all-zero records came out afterwards.
+     - medium
+     - BIST starts only on a drained slice, the list pointers and the spine's filter entries for the slice are reset, and
+       the consumer discards its map after BIST.
+     - bench ``test=bist``
+   * - B1
+     - The update cycle had about 10 ps of slack with the threshold compare in it.
+     - high
+     - The threshold compare is in the write-back cycle, the match signals are registered a cycle early, and the macro is
+       budgeted at 240 ps.
+     - placed slice timing at SS, update path reported in the run records
+   * - B2
+     - The top's 2.0% IR share could not hold with one source per 50 um bump.
+     - high
+     - Pad-sized sources at a 40 um pitch per rail, wide M8 and M9 straps.
+     - sign-off ir at both levels
+   * - B3
+     - An insertion split of 260 and 310 ps reached 598 ps with the 5% late derate.
+     - medium
+     - 230 ps to the slice clock pins and 290 ps inside, 546 ps derated.
+     - the insertion script on flat timing at SS
+   * - B4
+     - A filter of 16 entries per slice compared with every walker's update would cost 8,000 to 12,000 cells.
+     - medium
+     - The filter compares only with the previous ray's walker and the waiting candidates.
+     - cell count of ogu_spine_xbar at the first synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The slice had no status towards the top but upd_ready, which also falls under back-pressure. After BIST cleared a
+       slice, the spine's filter still remembered a free for a cell, and dropped the next ray's free for it.
+     - high
+     - A registered ``slice_busy`` output, high during reset, configuration load, clearing and BIST. The top clears that
+       slice's filter entries and holds ray_ready low while it is high.
+     - bench ``test=bist``
+   * - R2
+     - A dropped ray carrying ``last`` removed the close marker, so two scans could be applied out of order in one bank.
+     - high
+     - ``last`` counts on a dropped ray, and a change of scan number closes the open scan.
+     - bench ``test=limits``; model ``ogu_update_path``
+   * - R3
+     - A threshold changed at run time left the consumer's map wrong, and an increment changed between two retirements
+       made L unpredictable.
+     - medium
+     - Thresholds and increments are staged and take effect only at a grid clear.
+     - bench ``test=ring``
+   * - R4
+     - The sweep did not finish within 64 short scans, so a 6-bit stamp could alias and drop an observation.
+     - medium
+     - Each bank holds the next close at its queue head until the running sweep has covered all 512 words.
+     - bench ``test=alias``; model ``ogu_bank_pipe``
+   * - R5
+     - A ring write that arrived during the previous write's handshake changed the ring-side copy but not the core.
+     - medium
+     - Core-side writes are refused and flagged until the previous handshake has finished. Headers 10 ring cycles apart
+       are never refused.
+     - bench ``test=ring``

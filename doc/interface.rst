@@ -1,0 +1,246 @@
+Cresset-OGU interface
+=====================
+
+This document gives what you see at the ports of ``ogu_top`` and ``ogu_slice``, fully enough to verify the block from its
+ports. The function behind it is in *Cresset-OGU specification* (sections Function and Scans), and the register map in
+*Cresset-OGU ring registers*.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.1 GHz
+   * - ring_clk
+     - in
+     - 1
+     -
+     - ring clock, 100 MHz, asynchronous to clk
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ray_valid
+     - in
+     - 1
+     - clk
+     - a ray descriptor is offered
+   * - ray_ready
+     - out
+     - 1
+     - clk
+     - the block takes the ray at this edge when ray_valid is also high
+   * - ray_data
+     - in
+     - 72
+     - clk
+     - ``{scan[5:0], last, max_range, y1[15:0], x1[15:0], y0[15:0], x0[15:0]}``, coordinates signed
+   * - chg_valid
+     - out
+     - 1
+     - clk
+     - a changed-cell record is offered
+   * - chg_ready
+     - in
+     - 1
+     - clk
+     - the consumer takes the record at this edge when chg_valid is also high
+   * - chg_data
+     - out
+     - 32
+     - clk
+     - ``{seq[2:0], stamp[5:0], occupied, L[7:0], y[6:0], x[6:0]}``
+   * - ring_in_valid, ring_in_data
+     - in
+     - 1, 16
+     - ring_clk
+     - ring flits from the host
+   * - ring_out_valid, ring_out_data
+     - out
+     - 1, 16
+     - ring_clk
+     - ring flits back to the host
+   * - scan_en
+     - in
+     - 1
+     - clk
+     - scan shift enable, also the test enable of every clock gate
+   * - scan_in, scan_out
+     - in, out
+     - C each
+     - clk
+     - scan chains; see *Cresset-OGU scan*
+
+Both valid/ready ports follow the usual rules: a transfer happens at a rising edge of ``clk`` where valid and ready are
+both high, valid must not fall and the data must not change while valid is high and ready is low, and ready may rise and
+fall at any time.
+
+Changed-cell record
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:29
+     - seq
+     - count of records sent by the slice that holds the cell, modulo 8, from 0 after a reset or clear
+   * - 28:23
+     - stamp
+     - scan number of the retired state
+   * - 22
+     - occupied
+     - ``L > THRESHOLD`` after the retirement
+   * - 21:14
+     - L
+     - new log-odds value, signed
+   * - 13:7
+     - y
+     - cell row
+   * - 6:0
+     - x
+     - cell column
+
+The slice of a record follows from x and y by the hash in the specification, so you can keep one sequence counter for
+each slice and detect a lost record by a gap in it.
+
+Slice ports
+-----------
+
+Every slice port lies on the spine-facing edge and is registered inside the slice within a few gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - clk, ring_clk, rst_n, ring_rst_n
+     - in
+     - 1 each
+     - as at the top; the slice synchronizes its own resets
+   * - slice_id
+     - in
+     - 2
+     - slice number, tied at the top
+   * - upd0_valid, upd0_ready, upd0_data
+     - in, out, in
+     - 1, 1, 22
+     - update lane 0: ``{op[1:0], stamp[5:0], y[6:0], x[6:0]}``, op 1 free, 2 hit, 3 close
+   * - upd1_valid, upd1_ready, upd1_data
+     - in, out, in
+     - 1, 1, 22
+     - update lane 1, the same
+   * - chg_valid, chg_ready, chg_data
+     - out, in, out
+     - 1, 1, 32
+     - changed-cell records of this slice, as at the top
+   * - slice_busy
+     - out
+     - 1
+     - high during reset, configuration load, clearing and BIST
+   * - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
+     - in, in, out, out
+     - 1, 16, 1, 16
+     - ring
+   * - scan_en, scan_in, scan_out
+     - in, in, out
+     - 1, S, S
+     - scan
+
+Where requests meet
+-------------------
+
+The block accepts requests that meet on one cell, one bank or one register. The outcome of each such case is given here.
+Where the order is free, any order gives the stated result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two updates to one cell in one scan
+     - The order is free. Free and free gives free, hit and free in either order gives hit, and hit and hit gives hit.
+       The cell is retired once, with one increment.
+   * - hit and free for one cell in one scan, in two rays handled by two walkers
+     - As above: the cell ends the scan as hit. The duplicate filter may drop the free or a second hit, which changes
+       nothing.
+   * - an update and the close sweep on one row
+     - Both pass through the same pipeline with forwarding in both directions. The sweep retires only words of the closed
+       scan, and an update of the new scan on a word pending from the closed scan retires it first. Either way the word is
+       retired exactly once.
+   * - updates of the next scan while the close sweep runs
+     - Allowed. They are applied in their slots, and the sweep takes every fourth slot.
+   * - a second close while a sweep runs
+     - The close waits at the head of the bank queue, and holds the updates behind it, until the sweep has covered all
+       512 words.
+   * - the last ray of a scan is dropped (origin outside)
+     - Its ``last`` bit closes the scan as if it had been walked.
+   * - a ray of another scan number without a preceding ``last``
+     - The open scan is closed first, then the ray opens the new scan.
+   * - a ray with the number of the scan just closed
+     - Dropped, counted in RAYS_DROPPED, and STATUS.SCAN_REUSE is set. Its ``last`` bit does not count.
+   * - a ray with its origin outside the window and a new scan number
+     - The open scan is closed, and the ray opens the new scan with no updates. With ``last`` it also closes it.
+   * - a full changed-cell list
+     - The banks stop issuing reads, their queues fill, and back-pressure reaches ray_ready. No record or word is lost,
+       and traffic resumes when chg_ready takes records.
+   * - ring writes while the core is in reset, loading, clearing or in BIST
+     - A write to a core-side register (top CONTROL, slice COMMAND) is refused: the header returns with A and E set and
+       nothing changes. Staged registers are written.
+   * - two core-side writes to one station close together
+     - The second is refused while the first handshake is still in progress. Writes whose headers are at least 10 ring
+       cycles apart are never refused for this reason.
+   * - BIST or CLEAR command while updates or records are waiting
+     - Refused and flagged (A and E set, STATUS.REFUSED set), unless STATUS.DRAINED is 1.
+   * - staged configuration written during a configuration load
+     - Refused and flagged, because the load is copying the staged registers.
+
+Resets and the ring
+-------------------
+
+Each reset must be held low for a minimum time while both clocks run: ``rst_n`` for 8 ``clk`` cycles and ``ring_rst_n``
+for 4 ``ring_clk`` cycles. The reset synchronizers need only 2 cycles of either clock, so the minimum lengths leave
+margin. The synchronized reset of a domain falls after the first edge that samples its pin low, and ray_ready and
+chg_valid fall with it, so a transfer can still complete at that first edge and is then lost with the rest of the state.
+No transfer is taken after it.
+
+A reset of one domain alone has these effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - rst_n alone
+     - Every core-domain state is reset: walkers, spine, lanes, bank queues and pipelines, list pointers, sequence counts
+       and counters. ray_ready, upd_ready and chg_valid are low during the reset. After it, each slice loads its staged
+       configuration from its ring station, clears its eight banks (128 cycles) and opens. ray_ready rises only when every
+       slice is open. The grid content and the records in flight are lost. The ring stations go on working, and refuse
+       core-side writes until the core is open.
+   * - ring_rst_n alone
+     - The ring stations and their registers return to their reset values: staged configuration to the defaults, status
+       copies to 0. Frames on the ring are lost. The core keeps its active configuration and its grid and goes on.
+   * - both
+     - As a core reset, after which the configuration loaded is the defaults.
+
+The first ring flit after ``ring_rst_n`` rises must come at least 8 ring cycles later.

@@ -1,0 +1,174 @@
+Cresset-OGU ring registers
+==========================
+
+The register ring is a 16-bit flit ring clocked by ``ring_clk`` at 100 MHz. It passes through the top station, then the
+stations of slices 0, 1, 3 and 2, and returns to the top's ``ring_out`` port. Every station forwards one flit per ring
+cycle through one register, so a flit takes six ring cycles from ``ring_in`` to ``ring_out``.
+
+Frames
+------
+
+A frame is two flits on consecutive ring cycles with ``ring_in_valid`` high on both: a header and a data flit. A valid flit
+that follows a header is always data. The first valid flit after the ring reset, and the first valid flit after an idle
+cycle, is a header, so a stray flit left by a reset cannot shift the framing for longer than one frame. Flits with valid
+low are idle and are forwarded unchanged.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15
+     - W
+     - 1 for a write, 0 for a read
+   * - 14
+     - A
+     - set by the station that took the frame; you send 0
+   * - 13
+     - E
+     - set with A when the access was refused or the address is not mapped; you send 0
+   * - 12:10
+     - station
+     - 0 for the top, 4 + slice number for a slice (4 to 7)
+   * - 9:0
+     - address
+     - register address in the station
+
+A station takes a header whose station field matches its own and whose A bit is 0. For a read it replaces the data flit
+with the register value (0 when E is set). For a write it stores the data flit, unless it sets E. A frame that returns with
+A at 0 named a station that does not exist.
+
+Top station
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - read only
+     - 0x4F00 + NUM_WALKERS
+     - block identity and walker count
+   * - 0x001
+     - CONTROL
+     - read/write, core side
+     - 0x0001
+     - bit 0 RAY_ENABLE, bit 1 CLEAR_COUNTERS (write 1 to clear every counter and SCAN_REUSE, reads 0)
+   * - 0x002
+     - STATUS
+     - read only
+     -
+     - bit 0 CORE_BUSY, bit 1 SCAN_OPEN, bit 2 SCAN_REUSE (sticky), bit 3 REFUSED (the last core-side write was refused)
+   * - 0x003
+     - RAYS_ACCEPTED
+     - read only
+     - 0
+     - rays taken at the ray port, modulo 2^16
+   * - 0x004
+     - RAYS_DROPPED
+     - read only
+     - 0
+     - rays dropped by the descriptor check or the scan-number rule
+   * - 0x005
+     - UPDATES_EMITTED
+     - read only
+     - 0
+     - cell updates emitted by the walkers, low 16 bits
+   * - 0x006
+     - UPDATES_FILTERED
+     - read only
+     - 0
+     - updates dropped by the duplicate filter
+   * - 0x007
+     - RECORDS_OUT
+     - read only
+     - 0
+     - records taken at the chg port
+   * - 0x008
+     - SCANS_CLOSED
+     - read only
+     - 0
+     - scans closed
+
+Slice stations
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - read only
+     - 0x5300 + slice number
+     - slice identity
+   * - 0x001
+     - HIT_INC
+     - read/write, staged
+     - 0x0007
+     - bits 7:0, signed increment for a hit
+   * - 0x002
+     - FREE_INC
+     - read/write, staged
+     - 0x00FD
+     - bits 7:0, signed increment for a free (-3)
+   * - 0x003
+     - THRESHOLD
+     - read/write, staged
+     - 0x0008
+     - bits 7:0, signed; a cell is occupied when L > THRESHOLD
+   * - 0x004
+     - COMMAND
+     - write, core side
+     - reads 0
+     - 1 CLEAR, 2 BIST; any other value is ignored and sets STATUS.REFUSED
+   * - 0x005
+     - STATUS
+     - read only
+     -
+     - bit 0 BUSY, bit 1 DRAINED, bit 2 BIST_DONE, bit 3 BIST_FAIL, bit 4 REFUSED
+   * - 0x006
+     - BIST_ADDR
+     - read only
+     - 0
+     - bits 15:12 failing macro (0 to 7 grid bank, 8 list), bits 6:0 failing row
+   * - 0x007
+     - BIST_BIT
+     - read only
+     - 0
+     - bits 5:0 failing bit
+   * - 0x008
+     - UPDATES_IN
+     - read only
+     - 0
+     - updates taken on both lanes, closes not counted, modulo 2^16
+   * - 0x009
+     - RECORDS_OUT
+     - read only
+     - 0
+     - records sent by this slice
+
+Writes to a read-only register, and accesses to an address not in the map, return with E set. Staged registers take
+effect at the next grid clear, as the specification describes under Configuration.
+
+Core-side writes
+----------------
+
+A write to CONTROL or COMMAND crosses into the ``clk`` domain by a four-phase handshake, with the data held on the ring
+side. The station refuses such a write while the core is busy (reset, configuration load, clearing or BIST) or while its
+previous handshake has not finished. A BIST or CLEAR command is also refused unless STATUS.DRAINED is 1. Two core-side writes to one station whose headers are
+at least 10 ring cycles apart are never refused for the handshake (8 cycles is the typical minimum, and the two extra
+cycles cover one extra synchronizer cycle on each side). After a COMMAND, wait for STATUS.BUSY to fall before the next one.
+The decision to refuse is taken when the header passes, before the data flit arrives, so a COMMAND value other than 1 or 2
+cannot set E and is reported in STATUS.REFUSED instead. Counters and
+status cross the other way through a snapshot loop, so a counter read is a few ring cycles old.

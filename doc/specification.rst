@@ -1,0 +1,390 @@
+Cresset-OGU specification
+=========================
+
+Cresset-OGU is the occupancy grid updater of a perception SoC. It takes lidar rays as 72-bit descriptors, walks each ray
+through a 128x128 grid centred on the robot, and keeps a saturating log-odds value for every cell in 32 two-port SRAM
+banks. Cells whose occupancy changes are reported on a 32-bit changed-cell port. Configuration, status and memory BIST run
+over a register ring on its own 100 MHz clock. The block is built in ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V,
+100 C) as two levels: the bank slice (``ogu_slice``), hardened once and placed four times, and the top (``ogu_top``).
+
+The ports, the ring frame and every outcome that can be seen at the ports are specified in the interface document
+(*Cresset-OGU interface*). The register map is in *Cresset-OGU ring registers*. This document gives the function, the
+structure, the timing and the physical plan.
+
+Function
+--------
+
+Rays
+~~~~
+
+A ray descriptor is ``{scan[5:0], last, max_range, y1, x1, y0, x0}``. Each coordinate is a signed 16-bit cell index, and
+the window holds the cells 0 to 127 in x and in y, with the robot at (64, 64).
+
+A walker turns a ray into cell updates with the Bresenham algorithm below, one cell per cycle. The origin cell is
+included, so every cell from the origin up to the end is visited once.
+
+.. code-block:: text
+
+   dx = |x1 - x0|    dy = |y1 - y0|    sx = (x1 >= x0) ? +1 : -1    sy = (y1 >= y0) ? +1 : -1
+   err = dx - dy     (x, y) = (x0, y0)
+   loop
+     if (x, y) is outside the window: stop
+     if (x, y) == (x1, y1): emit (max_range ? FREE : HIT) at (x, y); stop
+     emit FREE at (x, y)
+     e2 = 2 * err
+     if e2 > -dy: err = err - dy; x = x + sx
+     if e2 <  dx: err = err + dx; y = y + sy
+
+The rules at the limits follow from it:
+
+* A ray whose origin lies outside the window is counted in RAYS_DROPPED and gives no update. Its ``last`` bit still closes
+  the scan.
+* A ray whose end lies outside the window is walked to the window edge and gets no hit.
+* A zero-length ray gives one HIT at its origin, or one FREE with ``max_range``.
+* With ``max_range`` the end cell is marked FREE, because nothing was seen there.
+
+Scans
+~~~~~
+
+A scan is the sequence of rays between two closes. The scan number is the stamp that the grid keeps with each cell's
+pending state. A scan is closed by either of these events:
+
+* A ray with ``last`` set is accepted, whether it is walked or dropped.
+* A ray arrives whose scan number differs from the open scan's. This implicit close ends the open scan, and the ray opens
+  the next one.
+
+Two consecutive scans must carry different numbers, because the bank tells scans apart by the stamp alone. A ray that
+arrives directly after a close with the number of the scan just closed is therefore dropped, counted in RAYS_DROPPED, and
+flagged in the sticky STATUS.SCAN_REUSE bit of the top station. Such a ray is ignored entirely: its ``last`` bit does not
+count and no scan opens. A ray whose origin lies outside the window, on the other hand, takes part in the scan rules like
+any ray. It opens its scan (closing the open one if the number differs), and with ``last`` it closes that scan, which may
+then be empty.
+
+Scan order is kept in two steps. ``ogu_ray_in`` holds the first ray of a new scan until every walker and the spine have
+drained the old one. The spine then sends a close marker, carrying the closed scan's number, on both update lanes of every
+slice, ahead of any update of the new scan. The local crossbar of each slice passes the close to its eight bank queues
+only when both lanes hold their close at the head, so no update of the new scan can overtake an update of the old one.
+
+Cell word and update rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell's address (x, y) is hashed to a slice, a bank, a row and a word in the row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - function
+   * - slice
+     - 2
+     - ``{x[1] ^ y[0], x[0]}``
+   * - bank
+     - 3
+     - ``x[4:2] ^ y[3:1]``
+   * - row
+     - 7
+     - ``y[6:0]``
+   * - word
+     - 2
+     - ``x[6:5]``, bits ``16*word+15`` down to ``16*word`` of the 64-bit row
+
+The hash is a bijection: ``y = row``, ``x[6:5] = word``, ``x[0] = slice[0]``, ``x[1] = slice[1] ^ y[0]`` and
+``x[4:2] = bank ^ y[3:1]``. Along a horizontal line the slice cycles through all four values and each slice sees eight
+banks in turn. Along a diagonal and an anti-diagonal the slice also cycles through all four values. Along a vertical line
+it alternates between two slices. No hash over four slices spreads all four directions evenly, and the spine's walker
+FIFOs absorb the imbalance.
+
+Every 16-bit word holds the log-odds ``L`` in bits 15 to 8 (signed, saturating at -128 and +127), the stamp of the scan
+that its state belongs to in bits 7 to 2, and the state in bits 1 and 0 (0 none, 1 free, 2 hit).
+
+Updates are applied lazily, so that a hit can override a free of the same scan exactly. An update of kind ``op`` in scan
+``s`` on a word (``L``, ``stamp``, ``state``) does the following:
+
+* If the state is pending and the stamp is ``s``, the update merges. A hit on a free sets the state to hit. Every other
+  merge (free on free, anything on hit) changes nothing and writes nothing.
+* Otherwise, a pending state is first retired into ``L`` by adding FREE_INC or HIT_INC with saturation. The stamp then
+  becomes ``s`` and the state becomes ``op``.
+
+A retirement that moves ``L`` across the threshold, in either direction, produces a changed-cell record. A cell is
+occupied when ``L > THRESHOLD`` (signed). The record carries x, y, the new ``L``, the new occupied flag and the stamp of the
+retired scan. Within a scan the merge gives the same word whatever the order of its updates, so only the order of scans
+matters, and the records of one cell come out in the order of its scans. The order of records between cells is free.
+
+Close sweep
+~~~~~~~~~~~
+
+When a close for scan ``s`` leaves the head of a bank queue, the bank starts a sweep over its 512 words, row by row with
+the word index fastest. The sweep retires every word whose state is pending with stamp ``s``, and leaves its state none.
+Sweep operations pass through the same read, update and write-back stages as updates, with the same forwarding, so a sweep
+never writes over an update in flight. The sweep takes idle slots, and every fourth slot while it runs, so that a bank kept
+busy by one line direction still finishes its sweep within 2,048 cycles.
+
+The next close waits at the head of the bank queue until the running sweep has covered all 512 words. At most two scans
+are then pending in a bank at any time, the open one and the one being swept, so the 6-bit stamp never aliases however
+short the scans are.
+
+Configuration
+~~~~~~~~~~~~~
+
+HIT_INC, FREE_INC and THRESHOLD are staged in the slice ring stations. They take effect only when the grid is cleared: at
+the end of a core reset, after BIST, and on the CLEAR command. A clear writes zero to every word and sends no records, so
+you must discard your map after any clear. A change of threshold on a running grid would leave cells whose reported state
+no longer matches the threshold, which is why staging is used. The reset values are HIT_INC = +7, FREE_INC = -3 and
+THRESHOLD = +8.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - ogu_top
+     - ogu_ray_in
+     - ray port skid buffer, descriptor checks, scan rules and barrier, close issue, dispatch of one ray per cycle
+   * - ogu_top
+     - ogu_walker
+     - Bresenham walk, one cell per cycle, free cells then the hit cell
+   * - ogu_top
+     - ogu_spine_xbar
+     - walker FIFOs, address hash, duplicate filter, two grants per slice per cycle, mid-spine registers, close markers
+   * - ogu_top
+     - ogu_chg_merge
+     - round-robin merge of the four changed-cell streams onto the chg port
+   * - ogu_top
+     - ogu_top_regs, ogu_ring_node
+     - top ring station: control, status and counters
+   * - ogu_slice
+     - ogu_slice_in
+     - two update lanes with skid buffers
+   * - ogu_slice
+     - ogu_local_xbar
+     - two lanes to eight bank queues, close alignment
+   * - ogu_slice
+     - ogu_bank
+     - bank queue, read, update and write-back pipeline, forwarding, close sweep, threshold detection, record buffer
+   * - ogu_slice
+     - ogu_chg_list
+     - records from eight banks into a FIFO held in the list macro, read out with a sequence count
+   * - ogu_slice
+     - ogu_mbist
+     - March C- controller for the nine macros
+   * - ogu_slice
+     - ogu_slice_regs, ogu_ring_node
+     - slice ring station: staged configuration, commands, BIST status, counters, slice control
+   * - both
+     - ogu_grid_ram, ogu_list_ram
+     - macro wrappers with the BIST input multiplexers
+   * - both
+     - ogu_sync, ogu_reset_sync, ogu_clock_gate
+     - synchronizer, reset synchronizer and clock gate wrappers
+
+Pipeline and latency
+--------------------
+
+Without contention an update takes the path below. Edge 0 is the rising edge at which the walker's output register first
+holds the cell, and a ray taken at the ray port at edge -2 gives its first cell at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - -2
+     - ray port register (descriptor taken)
+   * - -1
+     - dispatch register: differences, signs and window checks done
+   * - 0
+     - walker output register
+   * - 1
+     - walker FIFO entry, with the hash and the filter decision
+   * - 2
+     - lane register after slice arbitration, two grants per slice
+   * - 3
+     - mid-spine register, which drives the slice's update lane
+   * - 4
+     - slice input register
+   * - 5
+     - bank read-address register, through the local crossbar (an empty queue is bypassed)
+   * - 6
+     - macro read: the macro captures the read address, data follows 218 ps later in the typical view
+   * - 7
+     - write register: forwarding select, merge, retirement with saturation
+   * - 8
+     - macro write-back; the threshold crossing is found from the registered old and new L after it
+
+The walker-to-write-back latency is therefore 8 cycles, one under the limit of 9. While a close sweep runs, a request
+that finds its bank queue empty is queued rather than bypassed, which adds one cycle (9 in all). Each bank's read, update
+and write-back take exactly three cycles.
+
+Forwarding covers the two operations ahead in the same bank, the one in the write register and the one written at the
+last edge (held in a one-deep written-data register), matched on row and word. The match bits are registered one cycle
+early, and the register always holds the operation's resulting word, written or not, so a dropped merge still forwards
+correctly. A read is issued, for an update or a sweep, only when a slot can be reserved in the bank's five-entry record
+buffer, so a full list holds updates in the queues and never stalls the fixed pipeline.
+
+The update cycle is the tightest path in the slice. Of 909 ps the macro takes 240 ps (its typical 218 ps with the 10% derate), and
+uncertainty, setup and variation take about 90 ps. The remaining 580 ps hold the word select, both saturating sums (one
+for each increment, built in parallel and chosen late by the old state) and the merge. The threshold compare is in the
+write-back cycle.
+
+Throughput
+----------
+
+The limit is 0.75 updates per walker per cycle over a scan cast from the window centre. The scan workload is 720 rays from
+(64, 64) at angles of ``k * 0.5`` degrees, ending at ``(64 + round(60 cos a), 64 + round(60 sin a))``, every seventh ray at
+max range, all in one scan. It gives 39,624 walker updates. The rate is the number of walker updates divided by
+NUM_WALKERS times the cycles from the first ray taken at the ray port to the first close marker at a slice.
+
+Rays are dispatched one per cycle in angular order, so concurrent walkers follow nearly the same line a step apart, and
+most of their cells near the centre are duplicates. Each slice takes two updates per cycle, so eight walkers need a
+perfect spread. The spine therefore has a FIFO of three entries for each walker, so that a blocked walker's neighbours go
+on, and a duplicate filter. The filter compares each candidate with the last two cells of the walker holding the previous
+ray and drops a free that follows a free, or any update that follows a hit, of the same cell in the same scan. Dropped
+updates count as accepted. The filter is cleared at each close and, for one slice, while that slice is busy. All walkers
+stall together when any walker FIFO is full, which keeps each walker one or two cells behind its neighbour so that the
+filter keeps finding the copies. The plan also compared with the candidates waiting at the same slice. The spine cycle
+model (``model/spine/spine_model.py``) shows that this adds 0.002 to the rate for about 600 cells on the arbitration
+path, so it is left out.
+
+.. list-table:: Spine cycle model on the scan workload
+   :header-rows: 1
+
+   * - walkers
+     - FIFO depth
+     - filter history
+     - walker rate
+   * - 8
+     - 2
+     - 1
+     - 0.680
+   * - 8
+     - 2
+     - 2
+     - 0.757
+   * - 8
+     - 3
+     - 1
+     - 0.804
+   * - 8
+     - 3
+     - 2
+     - 0.889
+   * - 8
+     - 3
+     - 3
+     - 0.956
+   * - 7
+     - 3
+     - 2
+     - 0.907
+   * - 6
+     - 3
+     - 2
+     - 0.941
+
+FIFOs of three and a history of two are chosen, the smallest pair above 0.80 with margin. The filter costs 1,130 cells.
+
+Model checking
+--------------
+
+The update ordering is the block's main job, so two Murphi models check it (``make model``, with rumur). They run at the
+smallest size at which updates collide, and each stays under five minutes.
+
+``model/murphi/ogu_bank_pipe.m`` steps one bank cycle by cycle: the queue, the read-address register, the macro read with
+old data at a write edge, the update stage, both forwarding registers, the close sweep with its forced slots, the close
+held at the queue head, and the record buffer with reservation at issue. It checks the final words and the records of
+every cell against sequential application, that records never exceed the reserved slots, and that no merge meets a stamp
+of another scan with the same number. It uses one row of two words, a one-bit scan number, L from 0 to 2 and a queue of
+two, and leaves out clear, BIST and the list behind the record buffer (records drain at random).
+
+``model/murphi/ogu_update_path.m`` models the messages from two walkers through the filter, two lanes, the close markers,
+two bank queues and the list to the chg port, with the scan barrier, dropped rays and implicit closes. A message that a
+state does not expect is an error. It checks data against sequential application, scan order, deadlock with a full list,
+and that the filter never drops an update that nothing else carries.
+
+The models made these rules explicit, and the RTL follows them:
+
+* The write register always holds the operation's resulting word and is forwarded on a row and word match whether or not
+  it writes. It wins over the written-data register.
+* During a sweep, the fourth slot after three update issues goes to the sweep. A sweep has covered all words once its last
+  operation has issued, since the operations still in the pipeline are covered by forwarding.
+* The filter's history is cleared at every close. Without that, a walker's history from two scans back dropped a needed
+  free once the one-bit scan number returned to its old value: scan 0 frees cell 0 on walker 1, scan 1 opens and closes,
+  and the next scan 0 free of cell 0 on walker 1 was dropped. A scan number may come back two scans later, so the same
+  happens with six-bit numbers (scans 5, 6 and 5). The bench runs this case (``test=order``).
+* Candidates that arrive in the same cycle are not compared with each other, so two equal candidates cannot drop each
+  other.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+   * - fakeregfile_128x64
+     - 32 (8 per slice)
+     - grid bank: 128 rows of four 16-bit words, bit write mask
+   * - fakeregfile_64x64
+     - 4 (1 per slice)
+     - changed-cell list: 64 rows of two 32-bit records, 128 records
+
+Both macros have separate read and write clocks, tied to ``clk``, and a typical timing view only. Slow- and fast-corner
+figures that include them are estimates under a 10% derate. A read at the same edge as a write to the same row returns the
+old data. The BIST multiplexer in the wrapper is the only gate between each address, data or enable register and its
+macro pin.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - clk
+     - 0.909 ns (func, bist), 10 ns (shift)
+     - everything but the ring stations' register side
+   * - ring_clk
+     - 10 ns in every mode, asynchronous to clk
+     - ring stations and their registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk
+     - scan_en
+     - BIST select
+     - purpose
+   * - func
+     - 0.909 ns
+     - 0
+     - 0
+     - functional timing
+   * - shift
+     - 10 ns
+     - free
+     - free
+     - scan shift and capture, and scan_en itself
+   * - bist
+     - 0.909 ns
+     - 0
+     - free
+     - memory BIST at full speed, and the switch into it
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5% derates early and late.
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each level synchronizes each reset in its own
+domain, and every other flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The minimum
+lengths and what a reset of one domain does are given in the interface document.
+
+Scan is full. Every flop except the first stage of each synchronizer is a scan flop, and the test enable of every clock
+gate is ``scan_en``. The scan chains are described in *Cresset-OGU scan*, and the BIST in *Cresset-OGU memory BIST*.
