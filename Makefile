@@ -19,7 +19,7 @@ TOP := $(BUILD)/ogu_top
 SLICE_VIEWS := $(SLICE)/ogu_slice.lef $(SLICE)/ogu_slice_ss.lib
 SLICE_CORNER_VIEWS := $(SLICE)/ogu_slice_tt.lib $(SLICE)/ogu_slice_ff.lib
 
-.PHONY: all synth floorplan place cts reports images excerpt views cell-counts early ci ci-flow check-floorplan \
+.PHONY: model all synth floorplan place cts reports images excerpt views cell-counts early ci ci-flow check-floorplan \
   check-floorplan-bad clean-flow
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -136,3 +136,8 @@ check-floorplan-bad: $(SLICE)/2_floorplan.odb
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
+
+# Murphi models of the update ordering, run outside CI (about 8 minutes)
+model:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	sh model/murphi/run.sh

@@ -304,7 +304,11 @@ two, and leaves out clear, BIST and the list behind the record buffer (records d
 ``model/murphi/ogu_update_path.m`` models the messages from two walkers through the filter, two lanes, the close markers,
 two bank queues and the list to the chg port, with the scan barrier, dropped rays and implicit closes. A message that a
 state does not expect is an error. It checks data against sequential application, scan order, deadlock with a full list,
-and that the filter never drops an update that nothing else carries.
+and that the filter never drops an update that nothing else carries. It uses one slice, bank queues of one, banks of one
+word, rays of one or two cells, at most two rays with cells per scan and at most two scans between moments when the path
+is empty. It leaves out the other slices, clear and BIST, the sequence count, walker FIFOs deeper than one and the common
+walker stall, and stamp aliasing in the bank, which the bank model checks. A variant with the filter history kept across
+closes is run too, and must fail.
 
 The models made these rules explicit, and the RTL follows them:
 
@@ -312,9 +316,9 @@ The models made these rules explicit, and the RTL follows them:
   it writes. It wins over the written-data register.
 * During a sweep, the fourth slot after three update issues goes to the sweep. A sweep has covered all words once its last
   operation has issued, since the operations still in the pipeline are covered by forwarding.
-* The filter's history is cleared at every close. Without that, a walker's history from two scans back dropped a needed
-  free once the one-bit scan number returned to its old value: scan 0 frees cell 0 on walker 1, scan 1 opens and closes,
-  and the next scan 0 free of cell 0 on walker 1 was dropped. A scan number may come back two scans later, so the same
+* The filter's history is cleared at every close. Without that, a walker's history from an earlier scan dropped a needed
+  free once the scan number returned to its old value: walker 1 frees cell 1 in scan 1, scan 0 opens and closes with no
+  cells, and when scan 1 comes back the free of cell 1 from walker 0 is dropped against walker 1's old entry. A scan number may come back two scans later, so the same
   happens with six-bit numbers (scans 5, 6 and 5). The bench runs this case (``test=order``).
 * Candidates that arrive in the same cycle are not compared with each other, so two equal candidates cannot drop each
   other.
@@ -339,6 +343,15 @@ Both macros have separate read and write clocks, tied to ``clk``, and a typical 
 figures that include them are estimates under a 10% derate. A read at the same edge as a write to the same row returns the
 old data. The BIST multiplexer in the wrapper is the only gate between each address, data or enable register and its
 macro pin.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST command runs March C- on the nine macros of a slice in parallel and keeps only the first failure in BIST_ADDR
+and BIST_BIT. The first failure is the first read in test order that returns a wrong bit. The March elements run in
+their usual order, and within an element the addresses run in the element's direction, up or down. When several macros
+fail in the same read, the lowest macro number is reported (grid banks 0 to 7, then the list as 8), and within that
+macro's 64-bit word the lowest failing bit.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,48 @@
+#!/bin/bash
+# Cresset-OGU landing checks
+
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+out=build/ci
+rm -rf $out
+mkdir -p $out
+
+# Run one step and record its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > $out/$name.log 2>&1; then
+    echo passed > $out/$name.result
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    echo failed > $out/$name.result
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -15 $out/$name.log
+  fi
+}
+
+# Run the function checks beside the slice flow
+step slice_function signoff run signoff/ogu_slice.toml --only lock,design,bench,mutants --out $out/slice_function &
+step top_function signoff run signoff/ogu_top.toml --only lock,design,bench,mutants --out $out/top_function &
+
+# Place the slice through global placement and hold it to the flow's checks
+step slice_flow make ci-flow THREADS=4
+step floorplan_check_bad make check-floorplan-bad THREADS=4
+
+# Judge constraints and taps on the placed slice and the synthesized top
+step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_1_global.odb
+step top_synth make build/ogu_top/1_synth.v THREADS=4
+step top_early signoff run signoff/ogu_top.toml --early build/ogu_top/1_synth.v
+
+wait
+
+# Summarize
+passed=$(grep -l passed $out/*.result | wc -l)
+failed=$(grep -l failed $out/*.result | wc -l)
+for result in $out/*.result; do
+  echo "ci: $(basename $result .result) $(cat $result)"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
