@@ -1,0 +1,106 @@
+Run table
+=========
+
+Every run that decided something, in order. Timing is at SS (0.909 ns) with 5% OCV, 27 ps setup uncertainty, the macros
+derated by 10% and ideal clocks unless the stage says otherwise. Hold is not judged before the clock tree. Overflow is the
+global placer's density overflow at the end of routability mode. No run has reached routing yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - mode
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2, cells + macros)
+     - record
+   * - slice-r1
+     - ogu_slice
+     - placement
+     - func
+     - +2.3
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 18,337
+     - 2,754 + 2,481
+     - placement_repair_mode.rst
+   * - slice-r3
+     - ogu_slice
+     - placement
+     - bist
+     - -20.8
+     - -441
+     - not run
+     - not recorded
+     - not run
+     - 18,433
+     - not recorded
+     - placement_repair_mode.rst
+   * - slice-r3b
+     - ogu_slice
+     - placement
+     - func, bist
+     - +42.2
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 18,407
+     - not recorded
+     - placement_repair_mode.rst
+   * - top-r1
+     - ogu_top
+     - placement
+     - func
+     - -2,055
+     - -283,000
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - top_slice_model.rst
+   * - slice-final
+     - ogu_slice
+     - placement
+     - func, bist
+     - +22.0
+     - 0
+     - not run
+     - 0.099
+     - not run
+     - 15,414
+     - 2,454 + 2,481
+     - placement_both_levels.rst
+   * - top-final
+     - ogu_top
+     - placement
+     - func, bist
+     - +43.0
+     - 0
+     - not run
+     - 0.099
+     - not run
+     - 15,949
+     - 2,376 + 4 slices
+     - placement_both_levels.rst
+   * - slice-cts-trial
+     - ogu_slice
+     - clock tree
+     - bist
+     - -42.2, then +0.75 after repair
+     - 0
+     - -36.6, then +10.2
+     - not applicable
+     - not run
+     - not recorded
+     - not recorded
+     - placement_both_levels.rst
