@@ -11,6 +11,8 @@ module ogu_tb;
   localparam int RAY_TO_WALKER_CYCLES = 2;
   localparam int WALKER_TO_WRITE_CYCLES = 8;
   localparam int WRITE_LATENCY_LIMIT = 9;
+  localparam real WALKER_RATE_LIMIT = 0.75;
+  localparam real WALKER_RATE_MARGIN = 0.80;
 
   // reset lengths and ring timing
   localparam int CORE_RESET_CYCLES = 8;
@@ -547,6 +549,15 @@ module ogu_tb;
       note($sformatf("%s: all 16384 cells match the model", when));
   endfunction
 
+  // Expect one cell's word after the checks of check_all
+  task automatic check_cell(int x, int y, logic [15:0] expected, string when);
+    logic [15:0] got;
+    got = ogu_tb_pkg::cell_word(macro_of(x, y), y, x / 32);
+    if (got !== expected)
+      fail($sformatf("%s: cell (%0d,%0d) holds L %0d stamp %0d state %0d, expected L %0d stamp %0d state %0d", when, x,
+                     y, $signed(got[15:8]), got[7:2], got[1:0], $signed(expected[15:8]), expected[7:2], expected[1:0]));
+  endtask
+
   function automatic void check_records_done(string when);
     int shown;
     ogu_ref_pkg::record_t record;
@@ -662,6 +673,23 @@ module ogu_tb;
     check_cleared("clear command");
   endtask
 
+  // CLEAR one slice with the others running; the model clears the slice where the command is written
+  task automatic clear_one_slice(int slice);
+    ogu_tb_pkg::expect_clear();
+    for (int id = 0; id < ogu_tb_pkg::NUM_MACROS; id++)
+      if (id / 9 != slice)
+        for (int row = 0; row < 128; row++)
+          ogu_tb_pkg::cleared[id][row] = 1'b1;
+    ring_write(4 + slice, SLICE_COMMAND, COMMAND_CLEAR);
+    ogu_ref_pkg::clear_slice(slice);
+    reset_record_counts(slice);
+    slice_counters_valid = 1'b0;
+    ring_cycles(CORE_WRITE_SPACING);
+    wait_slices_idle(20000);
+    wait_ray_ready(4000);
+    check_cleared($sformatf("CLEAR of slice %0d", slice));
+  endtask
+
   //
   // Workload: the scan cast from the window centre
   //
@@ -701,8 +729,9 @@ module ogu_tb;
                    emitted, cycles, last_accept_cycle - first_accept_cycle, ray_held_cycles));
     $display("FIGURE walker_rate %0.3f", rate);
     $display("FIGURE cycles %0d", cycles);
-    if (rate < 0.75)
-      fail($sformatf("walker rate %0.3f is under the 0.75 limit", rate));
+    if (rate < WALKER_RATE_MARGIN)
+      fail($sformatf("walker rate %0.3f is under %0.2f (limit %0.2f plus margin)", rate, WALKER_RATE_MARGIN,
+                     WALKER_RATE_LIMIT));
     check_counters("workload");
   endtask
 
@@ -918,6 +947,31 @@ module ogu_tb;
     ring_read(TOP_STATION, TOP_STATUS, status);
     if (!status[2] || status[1])
       fail($sformatf("top STATUS 0x%04x after a reused scan number: SCAN_REUSE must be set and SCAN_OPEN clear", status));
+
+    // a reused number with last set is ignored entirely: no close, and no scan opens
+    send_ray(make_ray(12, 10, 14, 10, 1'b1, 1'b1, 7));
+    send_ray(make_ray(-3, 10, 14, 10, 1'b0, 1'b1, 7));
+    check_all("limits: reuse with last");
+    ring_read(TOP_STATION, TOP_STATUS, status);
+    if (status[1])
+      fail($sformatf("top STATUS 0x%04x after reused rays with last: SCAN_OPEN must be clear", status));
+    check_counters("limits: reuse with last");
+
+    // a ray with its origin outside closes the open scan by its number, opens its own, and closes it by last
+    send_ray(make_ray(16, 10, 18, 10, 1'b0, 1'b0, 8));
+    send_ray(make_ray(200, 10, 18, 10, 1'b0, 1'b0, 9));
+    check_all("limits: origin outside opens a scan");
+    check_cell(16, 10, {-8'sd3, 6'd8, 2'd0}, "limits: implicit close by a ray with its origin outside");
+    ring_read(TOP_STATION, TOP_STATUS, status);
+    if (!status[1])
+      fail($sformatf("top STATUS 0x%04x with scan 9 opened by a ray outside: SCAN_OPEN must be set", status));
+    send_ray(make_ray(10, -7, 18, 10, 1'b0, 1'b1, 9));
+    send_ray(make_ray(20, 10, 22, 10, 1'b0, 1'b0, 9));
+    check_all("limits: empty scan closed by a ray outside");
+    ring_read(TOP_STATION, TOP_STATUS, status);
+    if (status[1])
+      fail($sformatf("top STATUS 0x%04x after the empty scan 9 closed: SCAN_OPEN must be clear", status));
+    check_counters("limits: empty scan");
 
     // implicit close by a new number, and the open flag
     send_ray(make_ray(10, 10, 20, 10, 1'b0, 1'b0, 8));
@@ -1258,6 +1312,30 @@ module ogu_tb;
     send_ray(make_ray(64, 64, 20, 91, 1'b0, 1'b1, 17));
     check_all("ring: staged configuration after CLEAR");
     check_counters("ring");
+
+    // A CLEAR between two frees of one cell in one scan, the second on the walker after the first. The clear must
+    // also clear the filter entries of the slice, or the second free is dropped and the cell stays clear.
+    send_ray(make_ray(40, 40, 40, 40, 1'b1, 1'b0, 20));
+    wait_quiet();
+    clear_one_slice(slice_of(40, 40));
+    send_ray(make_ray(40, 40, 40, 40, 1'b1, 1'b0, 20));
+
+    // the same with the freed cell one place back in the history, on every walker in turn
+    for (int round = 0; round < 8; round++) begin
+      send_ray(make_ray(41, 40, 42, 40, 1'b0, 1'b0, 20));
+      wait_quiet();
+      clear_one_slice(slice_of(41, 40));
+      send_ray(make_ray(41, 40, 42, 40, 1'b0, 1'b0, 20));
+
+      // Send a third ray so that the next round starts three walkers on.
+      send_ray(make_ray(60, 70, 60, 70, 1'b0, 1'b0, 20));
+      wait_quiet();
+      check_cell(41, 40, {8'sd0, 6'd20, 2'd1}, $sformatf("ring: free after a CLEAR of slice 1, round %0d", round));
+    end
+    send_ray(make_ray(90, 90, 90, 90, 1'b0, 1'b1, 20));
+    check_all("ring: frees after a slice CLEAR");
+    check_cell(40, 40, {-8'sd5, 6'd20, 2'd0}, "ring: free after a CLEAR of slice 0");
+    check_cell(41, 40, {-8'sd5, 6'd20, 2'd0}, "ring: free after a CLEAR of slice 1");
   endtask
 
   //
@@ -1336,15 +1414,25 @@ module ogu_tb;
     ogu_tb_pkg::fault_enable = 1'b0;
     run_bist(1, 1'b0, 0, 0, 0);
 
-    // filter entries of the slice are forgotten across its BIST
+    // filter entries of the slice are forgotten across its BIST, checked on the walker after the first free
     send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
-    send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b0, 9));
     wait_quiet();
     run_bist(slice_of(21, 37), 1'b0, 0, 0, 0);
-    run_bist(slice_of(22, 37), 1'b0, 0, 0, 0);
     send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
     send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b1, 9));
     check_all("bist: same cells after BIST");
+    check_cell(21, 37, {-8'sd3, 6'd9, 2'd0}, "bist: free after BIST");
+
+    // one stuck bit at every bit position, each slice in turn, so that every constant of the bit encoder is reported
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      ogu_tb_pkg::fault_macro = (bit_index % 4) * 9 + (bit_index * 5) % 9;
+      ogu_tb_pkg::fault_row = ((bit_index * 5) % 9 == 8) ? (bit_index * 37) % 64 : (bit_index * 37) % 128;
+      ogu_tb_pkg::fault_bit = bit_index;
+      ogu_tb_pkg::fault_value = 1'(bit_index / 2);
+      ogu_tb_pkg::fault_enable = 1'b1;
+      run_bist(bit_index % 4, 1'b1, (bit_index * 5) % 9, ogu_tb_pkg::fault_row, bit_index);
+    end
+    ogu_tb_pkg::fault_enable = 1'b0;
 
     // refused while records wait, then run after the drain
     for (int slice = 0; slice < 4; slice++)
@@ -1392,6 +1480,22 @@ module ogu_tb;
   task automatic test_order();
     int x;
     ogu_tb_pkg::pairing_check = 1'b1;
+
+    // Free the same cell in scans 50, 51 and 50 again, each on the walker after the one that freed it last. Every
+    // ray follows a close, so every walker is idle and dispatch takes the next walker in turn.
+    send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b0, 50));
+    send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b0, 51));
+    send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b1, 50));
+    check_all("order: filter history across implicit closes");
+    check_cell(37, 45, {-8'sd9, 6'd50, 2'd0}, "order: filter history across implicit closes");
+
+    // The empty scan 1 opens by a ray that no walker takes, so the walker of the second free compares with the free
+    // that its neighbour made two scans back.
+    send_ray(make_ray(0, 0, 0, 0, 1'b1, 1'b1, 0));
+    send_ray(make_ray(-1, 0, 5, 5, 1'b0, 1'b0, 1));
+    send_ray(make_ray(0, 0, 0, 0, 1'b1, 1'b1, 0));
+    check_all("order: filter history two scans back");
+    check_cell(0, 0, {-8'sd6, 6'd0, 2'd0}, "order: filter history two scans back");
 
     // pending hits and frees in every bank, checked with the scan open
     for (int x0 = 0; x0 < 32; x0++) begin
