@@ -212,6 +212,11 @@ Where the order is free, any order gives the stated result.
        cycles apart are never refused for this reason.
    * - BIST or CLEAR command while updates or records are waiting
      - Refused and flagged (A and E set, STATUS.REFUSED set), unless STATUS.DRAINED is 1.
+   * - BIST or CLEAR command accepted while rays are still being taken
+     - The slice closes its lanes at once and waits until it is drained, so no update is lost in the slice. A duplicate
+       that the spine filter dropped in the few cycles before it saw slice_busy may belong to an update that the clear
+       then wipes, so the grid of the open scan is not defined. Hold RAY_ENABLE at 0 and wait for STATUS.DRAINED before a
+       command, and discard your map after it.
    * - staged configuration written during a configuration load
      - Refused and flagged, because the load is copying the staged registers.
 
