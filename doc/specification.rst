@@ -401,3 +401,75 @@ lengths and what a reset of one domain does are given in the interface document.
 
 Scan is full. Every flop except the first stage of each synchronizer is a scan flop, and the test enable of every clock
 gate is ``scan_en``. The scan chains are described in *Cresset-OGU scan*, and the BIST in *Cresset-OGU memory BIST*.
+
+Size
+----
+
+The first synthesis at SS gave the counts below. The walker count is set to 8, which comes nearest the plan's 16,000
+cells for the top's own logic. The slice came out at about 61% of the plan's estimate of 25,000 cells, mainly because the
+bank's wide registers are clock-gated instead of multiplexed. No logic is added to reach an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cells at synthesis
+     - cells placed
+     - estimate
+   * - ogu_top, 6 walkers
+     - 12,481
+     -
+     - 16,000
+   * - ogu_top, 7 walkers
+     - 13,891
+     -
+     - 16,000
+   * - ogu_top, 8 walkers
+     - 15,389
+     - 15,949
+     - 16,000
+   * - ogu_slice
+     - 15,290
+     - 15,414
+     - 25,000
+
+With eight walkers the spine's duplicate filter takes 1,130 cells, one walker about 640 and the ray port about 1,190.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is sized from the synthesized cell area after the scan swap (2,379 um2) and the macro area (2,481 um2)
+at the starting utilization of 54%, with the height 1.5 times the width. The width is kept on a 1.728 um grid, a common
+multiple of the M1, M3, M5 and M7 pitches and the site width, so that the mirrored copies stay on track. This gives a die
+of 79.488 x 118.800 um (ratio 1.495), 53.9% utilized at the floorplan.
+
+The eight grid macros stand in a north and a south row. Each row runs from west to east as a pair facing each other
+across a channel, then a second pair, so that every channel carries the pins of two banks and bank logic sits beside its
+macro pins. The east band next to the spine edge holds no grid macro pins and takes the lanes, the crossbar, the list and
+the ring station. The list macro stands in that band with its pins facing east, towards the changed-cell port. Every
+macro has a 2 um halo of placement blockage.
+
+Every pin is on the east (spine-facing) edge on M4, at a 0.384 um pitch. From north to south: ring, resets, slice_id and
+slice_busy, update lane 0, clk at mid-height, update lane 1, changed cells, scan. The clock pin is at the same place on
+every copy. The power grid has M1 and M2 rails, M5 straps at a 2.16 um pitch, M6 straps at a 4.32 um pitch as the block's
+power pins, and M5 straps over each macro. Nothing in the slice is above M6.
+
+Top
+~~~
+
+Slices 0 (north) and 1 (south) stand in the west column in R0, and slices 2 and 3 in the east column mirrored about the
+vertical axis, 4.32 um apart within a column. The spine between the columns is sized from the top's cell area at 50% over
+the column height, which gives 22.464 um, and the die is 183.6 x 244.35 um. Clock, resets, ray and ring pins are on the
+north edge within the spine, changed-cell and scan pins on the south edge, on M5. The top's signals use up to M7, and M7
+straps join the slices' M6 pins to the M8 and M9 power straps.
+
+Clocking
+--------
+
+The clock insertion limit of 595 ps is held at SS with the 5% late derate. It is split as 230 ps from the clk pin to the
+slice clock pins, along a trunk down the spine, and 290 ps inside the slice, a BUFx12 tree with the clock wires' real
+resistance: 546 ps derated, which leaves 49 ps. The top is balanced to the routed slice's views, and the top's own flops
+are balanced to the slice sinks. The slice clock pin is at the same place on all four copies, so the trunk is symmetric.
