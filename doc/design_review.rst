@@ -117,12 +117,12 @@ Second review
      - high
      - A registered ``slice_busy`` output, high during reset, configuration load, clearing and BIST. The top clears that
        slice's filter entries and holds ray_ready low while it is high.
-     - bench ``test=bist``
+     - bench ``test=ring`` (a cell freed again after a CLEAR in the same scan, on every walker) and ``test=bist``
    * - R2
      - A dropped ray carrying ``last`` removed the close marker, so two scans could be applied out of order in one bank.
      - high
      - ``last`` counts on a dropped ray, and a change of scan number closes the open scan.
-     - bench ``test=limits``; model ``ogu_update_path``
+     - bench ``test=limits`` and ``test=order``; model ``ogu_update_path``
    * - R3
      - A threshold changed at run time left the consumer's map wrong, and an increment changed between two retirements
        made L unpredictable.
