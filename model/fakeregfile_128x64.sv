@@ -33,6 +33,9 @@ module fakeregfile_128x64 (
       if (ogu_tb_pkg::fault_enable && ogu_tb_pkg::fault_macro == id && ogu_tb_pkg::fault_row == int'(raddr_in)) begin
         data[ogu_tb_pkg::fault_bit] = ogu_tb_pkg::fault_value;
       end
+      if (ogu_tb_pkg::fault2_enable && ogu_tb_pkg::fault2_macro == id && ogu_tb_pkg::fault2_row == int'(raddr_in)) begin
+        data[ogu_tb_pkg::fault2_bit] = ogu_tb_pkg::fault2_value;
+      end
       rdata_out <= data;
       log_grid_read(id, int'(raddr_in));
     end else if (ren_in !== 1'b0) begin

@@ -30,6 +30,9 @@ module fakeregfile_64x64 (
       if (ogu_tb_pkg::fault_enable && ogu_tb_pkg::fault_macro == id && ogu_tb_pkg::fault_row == int'(raddr_in)) begin
         data[ogu_tb_pkg::fault_bit] = ogu_tb_pkg::fault_value;
       end
+      if (ogu_tb_pkg::fault2_enable && ogu_tb_pkg::fault2_macro == id && ogu_tb_pkg::fault2_row == int'(raddr_in)) begin
+        data[ogu_tb_pkg::fault2_bit] = ogu_tb_pkg::fault2_value;
+      end
       rdata_out <= data;
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;

@@ -223,6 +223,8 @@ module ogu_tb;
   longint last_record_cycle = 0;
   logic chg_was_waiting = 1'b0;
   logic [31:0] chg_waiting_data;
+  longint record_cycle [int];
+  longint slice_record_cycle [4];
 
   function automatic void reset_record_counts(int slice);
     next_seq[slice] = '0;
@@ -241,7 +243,9 @@ module ogu_tb;
     index = ogu_ref_pkg::cell_index(x, y);
     records_seen++;
     slice_records[slice]++;
+    slice_record_cycle[slice] = now();
     last_record_cycle = now();
+    record_cycle[index] = now();
 
     if (data[31:29] != next_seq[slice])
       fail($sformatf("slice %0d record seq %0d, expected %0d (cell %0d,%0d)", slice, data[31:29], next_seq[slice], x, y));
@@ -1342,14 +1346,43 @@ module ogu_tb;
   // Memory BIST
   //
 
-  task automatic run_bist(int slice, bit expect_fail, int macro, int row, int bit_index);
+  // six March elements of one row a cycle
+  localparam int MARCH_CYCLES = 6 * 128;
+
+  longint clear_gap_min = 1000000;
+  longint clear_gap_max = 0;
+
+  // With a phase of 0 or more, rays that close a scan on the last word of every bank of the slice follow the command
+  // by that many cycles, so the command is taken while their sweep runs.
+  task automatic run_bist(int slice, bit expect_fail, int macro, int row, int bit_index, int phase = -1);
     logic [15:0] status;
     logic [15:0] address;
     logic [15:0] bit_number;
     longint start;
+    longint march_start;
+    longint march_end;
+    longint clear_gap;
+    frame_t frame;
+    bit returned;
     ogu_tb_pkg::pairing_check = 1'b0;
     ogu_tb_pkg::expect_clear();
-    core_write(4 + slice, SLICE_COMMAND, COMMAND_BIST);
+    ogu_tb_pkg::mark_cycle = now();
+    if (phase < 0) begin
+      core_write(4 + slice, SLICE_COMMAND, COMMAND_BIST);
+    end
+    else begin
+      ring_frames.delete();
+      ring_send(1'b1, 4 + slice, SLICE_COMMAND, COMMAND_BIST);
+      ring_idle();
+      clk_cycles(phase);
+      for (int bank = 0; bank < 8; bank++)
+        send_ray(make_ray(cell_in_bank(slice, bank, 127, 3), 127, cell_in_bank(slice, bank, 127, 3), 127, 1'b1,
+                          bank == 7, 30 + phase));
+      ring_receive(frame, returned);
+      if (!returned || !frame.header[14] || frame.header[13])
+        fail($sformatf("slice %0d BIST command ahead of the rays not taken (header 0x%04x)", slice, frame.header));
+      ring_cycles(CORE_WRITE_SPACING);
+    end
     start = now();
     do
       ring_read(4 + slice, SLICE_STATUS, status);
@@ -1367,6 +1400,18 @@ module ogu_tb;
       fail($sformatf("slice %0d BIST flagged macro %0d row %0d bit %0d, expected macro %0d row %0d bit %0d", slice,
                      address[15:12], address[6:0], bit_number[5:0], macro, row, bit_index));
     wait_ray_ready(4000);
+    march_start = ogu_tb_pkg::first_zero_row_cycle[slice * 9];
+    march_end = ogu_tb_pkg::last_read_cycle[slice * 9];
+    clear_gap = ogu_tb_pkg::last_zero_row_cycle[slice * 9] - march_end;
+    note($sformatf("bist: slice %0d March at the macro pins from cycle %0d to %0d, clear %0d cycles after it", slice,
+                   march_start, march_end, clear_gap));
+    if (march_end - march_start != MARCH_CYCLES - 1)
+      fail($sformatf("slice %0d March took %0d cycles at the macro pins, expected %0d", slice,
+                     march_end - march_start + 1, MARCH_CYCLES));
+    if (clear_gap < clear_gap_min)
+      clear_gap_min = clear_gap;
+    if (clear_gap > clear_gap_max)
+      clear_gap_max = clear_gap;
     for (int id = 0; id < ogu_tb_pkg::NUM_MACROS; id++)
       if (id / 9 != slice)
         for (int line = 0; line < 128; line++)
@@ -1375,11 +1420,32 @@ module ogu_tb;
     ogu_tb_pkg::pairing_check = 1'b1;
   endtask
 
+  task automatic bist_two_faults(int slice, int macro, int row, int bit_index, bit value, int macro2, int row2,
+                                 int bit_index2, bit value2, int expect_macro, int expect_row, int expect_bit);
+    ogu_tb_pkg::fault_macro = slice * 9 + macro;
+    ogu_tb_pkg::fault_row = row;
+    ogu_tb_pkg::fault_bit = bit_index;
+    ogu_tb_pkg::fault_value = value;
+    ogu_tb_pkg::fault2_macro = slice * 9 + macro2;
+    ogu_tb_pkg::fault2_row = row2;
+    ogu_tb_pkg::fault2_bit = bit_index2;
+    ogu_tb_pkg::fault2_value = value2;
+    ogu_tb_pkg::fault_enable = 1'b1;
+    ogu_tb_pkg::fault2_enable = 1'b1;
+    note($sformatf("bist: slice %0d faults in macro %0d row %0d bit %0d and macro %0d row %0d bit %0d", slice, macro,
+                   row, bit_index, macro2, row2, bit_index2));
+    run_bist(slice, 1'b1, expect_macro, expect_row, expect_bit);
+    ogu_tb_pkg::fault_enable = 1'b0;
+    ogu_tb_pkg::fault2_enable = 1'b0;
+  endtask
+
   task automatic test_bist();
     logic [15:0] data;
     bit taken;
     bit refused;
     int seen;
+    longint start_gap;
+    longint first_gap;
     ogu_tb_pkg::pairing_check = 1'b1;
     slice_counters_valid = 1'b0;
 
@@ -1434,6 +1500,13 @@ module ogu_tb;
     end
     ogu_tb_pkg::fault_enable = 1'b0;
 
+    // two faults: the first read in test order wins, then the lowest macro, then the lowest bit in its word
+    bist_two_faults(1, 6, 40, 10, 1'b1, 3, 40, 50, 1'b1, 3, 40, 50);
+    bist_two_faults(2, 8, 12, 3, 1'b0, 7, 12, 40, 1'b0, 7, 12, 40);
+    bist_two_faults(3, 1, 90, 5, 1'b1, 6, 20, 33, 1'b1, 6, 20, 33);
+    bist_two_faults(0, 4, 100, 0, 1'b1, 0, 100, 63, 1'b1, 0, 100, 63);
+    bist_two_faults(1, 5, 7, 20, 1'b1, 5, 7, 9, 1'b1, 5, 7, 9);
+
     // refused while records wait, then run after the drain
     for (int slice = 0; slice < 4; slice++)
       stage_config(slice, 8'sd7, -8'sd3, -8'sd1);
@@ -1457,6 +1530,24 @@ module ogu_tb;
       fail("records came out after BIST with no traffic");
     send_ray(make_ray(64, 64, 100, 4, 1'b0, 1'b1, 6));
     check_all("bist: traffic after");
+
+    // BIST taken while a close sweep still runs. The slice waits until it has drained, so the records of the sweep
+    // come out first, and then starts the March a fixed number of cycles later, whatever the phase of the drain.
+    for (int phase = 0; phase < 8; phase++) begin
+      run_bist(0, 1'b0, 0, 0, 0, phase);
+      start_gap = ogu_tb_pkg::first_zero_row_cycle[0] - slice_record_cycle[0];
+      note($sformatf("bist: phase %0d, last record of slice 0 at cycle %0d, March started %0d cycles later", phase,
+                     slice_record_cycle[0], start_gap));
+      if (start_gap <= 0)
+        fail($sformatf("bist: phase %0d, March started ahead of the last record of slice 0", phase));
+      if (phase == 0)
+        first_gap = start_gap;
+      else if (start_gap != first_gap)
+        fail($sformatf("bist: phase %0d, March started %0d cycles after the slice drained, and %0d cycles at phase 0",
+                       phase, start_gap, first_gap));
+    end
+    note($sformatf("bist: clear started %0d to %0d cycles after the last March read", clear_gap_min, clear_gap_max));
+    check_all("bist: sweep ahead of BIST");
   endtask
 
   //
@@ -1562,6 +1653,7 @@ module ogu_tb;
     send_ray(make_ray(9, 50, 9, 50, 1'b1, 1'b1, 60));
     check_all("order: sparse traffic on one row");
     check_counters("order");
+    sweep_under_traffic();
   endtask
 
   //
@@ -1621,6 +1713,99 @@ module ogu_tb;
     send_ray(make_ray(3, 17, 3, 17, 1'b0, 1'b1, (5 + 70) % 64));
     check_all("alias");
     check_counters("alias");
+  endtask
+
+  //
+  // Review case: close sweep on a bank kept busy
+  //
+
+  // While updates wait, the sweep takes one slot in four, so the ray port takes three rays in four and the sweep
+  // reaches word i about 4 * i cycles after the close. The path allowance covers the close marker on its way to the
+  // bank, the idle slots before the next scan's updates arrive, and the record on its way to the chg port.
+  localparam int SWEEP_RAYS = 1800;
+  localparam int SWEEP_LIMIT_CYCLES = 2048;
+  localparam int SWEEP_PATH_CYCLES = 48;
+  localparam int SWEEP_WINDOW_START = 128;
+  localparam int SWEEP_WINDOW = 256;
+  localparam int SWEEP_WINDOWS = 7;
+  localparam real SWEEP_RATE_LOW = 0.72;
+  localparam real SWEEP_RATE_HIGH = 0.78;
+
+  task automatic sweep_under_traffic();
+    int markers [3] = '{256, 384, 511};
+    int x;
+    int y;
+    int taken;
+    int index;
+    longint closed;
+    longint offset;
+    real rate;
+    string counts;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    ray_gap_percent = 0;
+
+    // every retired free crosses a threshold of -1 and gives a record
+    for (int slice = 0; slice < 4; slice++)
+      stage_config(slice, 8'sd7, -8'sd3, -8'sd1);
+    clear_slices();
+
+    for (int bank = 0; bank < 8; bank++) begin
+      // pending frees at three sweep positions of one bank of slice 0, the last ray closing the scan
+      accept_cycles.delete();
+      foreach (markers[m]) begin
+        y = markers[m] / 4;
+        x = cell_in_bank(0, bank, y, markers[m] % 4);
+        send_ray(make_ray(x, y, x, y, 1'b1, m == 2, 10 + 2 * bank));
+      end
+
+      // single-cell rays of the next scan on rows 0 to 59 of the same bank, one per cycle
+      for (int ray = 0; ray < SWEEP_RAYS; ray++) begin
+        y = (ray / 4) % 60;
+        x = cell_in_bank(0, bank, y, ray % 4);
+        send_ray(make_ray(x, y, x, y, 1'b1, ray == SWEEP_RAYS - 1, 11 + 2 * bank));
+      end
+      wait_rays_taken(20000);
+      closed = accept_cycles[2];
+
+      // three rays in four are taken while the sweep runs
+      counts = "";
+      for (int window = 0; window < SWEEP_WINDOWS; window++) begin
+        taken = 0;
+        foreach (accept_cycles[i])
+          if (accept_cycles[i] >= closed + SWEEP_WINDOW_START + window * SWEEP_WINDOW
+              && accept_cycles[i] < closed + SWEEP_WINDOW_START + (window + 1) * SWEEP_WINDOW)
+            taken++;
+        rate = real'(taken) / real'(SWEEP_WINDOW);
+        counts = {counts, $sformatf(" %0d", taken)};
+        if (rate < SWEEP_RATE_LOW || rate > SWEEP_RATE_HIGH)
+          fail($sformatf("sweep: bank %0d window %0d after the close took %0d rays in %0d cycles (rate %0.3f)", bank,
+                         window, taken, SWEEP_WINDOW, rate));
+      end
+      note($sformatf("sweep: bank %0d rays taken in windows of %0d cycles after the close:%s", bank, SWEEP_WINDOW,
+                     counts));
+
+      // the sweep retires word i near 4 * i cycles after the close, and the last word within the limit
+      wait_quiet();
+      foreach (markers[m]) begin
+        y = markers[m] / 4;
+        x = cell_in_bank(0, bank, y, markers[m] % 4);
+        index = ogu_ref_pkg::cell_index(x, y);
+        if (!record_cycle.exists(index) || record_cycle[index] < closed) begin
+          fail($sformatf("sweep: bank %0d no record of cell (%0d,%0d) after the close", bank, x, y));
+          continue;
+        end
+        offset = record_cycle[index] - closed;
+        note($sformatf("sweep: bank %0d word %0d (cell %0d,%0d) retired, record %0d cycles after the close", bank,
+                       markers[m], x, y, offset));
+        if (offset < 4 * markers[m] - SWEEP_PATH_CYCLES || offset > 4 * markers[m] + SWEEP_PATH_CYCLES)
+          fail($sformatf("sweep: bank %0d word %0d record %0d cycles after the close, expected %0d to %0d", bank,
+                         markers[m], offset, 4 * markers[m] - SWEEP_PATH_CYCLES, 4 * markers[m] + SWEEP_PATH_CYCLES));
+        if (markers[m] == 511 && offset > SWEEP_LIMIT_CYCLES + SWEEP_PATH_CYCLES)
+          fail($sformatf("sweep: bank %0d sweep not finished within %0d cycles", bank, SWEEP_LIMIT_CYCLES));
+      end
+    end
+    check_all("order: sweep under traffic");
+    check_counters("order: sweep under traffic");
   endtask
 
   //

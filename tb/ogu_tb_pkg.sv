@@ -16,6 +16,13 @@ package ogu_tb_pkg;
   int fault_bit = 0;
   bit fault_value = 1'b0;
 
+  // second stuck-at fault, for two failing macros in one BIST
+  bit fault2_enable = 1'b0;
+  int fault2_macro = 0;
+  int fault2_row = 0;
+  int fault2_bit = 0;
+  bit fault2_value = 1'b0;
+
   typedef struct {
     longint cycle;
     int id;
@@ -49,6 +56,12 @@ package ogu_tb_pkg;
   string unknown_path_first = "";
   bit keep_log = 1'b0;
   access_t access_log [$];
+
+  // BIST and clear timing: last read, and zeros written over row 0 (first from the mark on, and last)
+  longint last_read_cycle [NUM_MACROS];
+  longint first_zero_row_cycle [NUM_MACROS];
+  longint last_zero_row_cycle [NUM_MACROS];
+  longint mark_cycle = 0;
 
   function automatic longint cycle_now();
     return longint'(($realtime - clock_origin) / clock_period);
@@ -124,6 +137,11 @@ package ogu_tb_pkg;
     mirror[id][row] = (mirror[id][row] & ~mask) | (data & mask);
     if (mask == '1 && data == '0)
       cleared[id][row] = 1'b1;
+    if (mask == '1 && data == '0 && row == 0) begin
+      if (first_zero_row_cycle[id] < mark_cycle)
+        first_zero_row_cycle[id] = cycle;
+      last_zero_row_cycle[id] = cycle;
+    end
     write_count[id]++;
     last_access_cycle = cycle;
     if (keep_log)
@@ -154,6 +172,7 @@ package ogu_tb_pkg;
       return;
     cycle = cycle_now();
     last_access_cycle = cycle;
+    last_read_cycle[id] = cycle;
     recent_read_cycle[id][int'(cycle % 4)] = cycle;
     recent_read_row[id][int'(cycle % 4)] = row;
     if (keep_log)
