@@ -72,8 +72,11 @@ Results
 The ``test=bist`` run of the top testbench runs BIST on all four slices through the ring. Every macro passes when no
 fault is injected. A stuck-at fault injected into one macro model is then reported with its macro, row and bit, for each
 bit position 0 to 63 in turn across the slices, banks and rows, and in the list macro (for example slice 2 bank 5 row 77
-bit 42, slice 1 list row 33 bit 7). The same run checks that a BIST command is refused while records wait at the chg
-port, and that it runs after the drain with no stale record afterwards. The unit bench ``tests/unit/ogu_mbist_tb.sv``
+bit 42, slice 1 list row 33 bit 7). Two faults at once are reported by the rule above: two failing macros in one read give
+the lower macro, an earlier read wins over a lower macro, and two bits in one word give the lower bit. Every March spans
+exactly 768 cycles at the macro pins. The same run checks that a BIST command is refused while records wait at the chg
+port, that it runs after the drain with no stale record afterwards, and that a command taken while a close sweep still
+runs lets the sweep's records out before the March starts. The unit bench ``tests/unit/ogu_mbist_tb.sv``
 checks the controller alone on the nine macro models, with six injected faults.
 
 These are simulation results on the behavioural macro models, which store the data and apply the injected fault. The
