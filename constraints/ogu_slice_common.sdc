@@ -45,7 +45,7 @@ set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 
 # Time each chain against its own clock. Chains are stitched per clock, and ring_chains lists
 # the scan_in and scan_out bits of those that shift on ring_clk.
-set ring_chains {}
+set ring_chains {7}
 foreach port [get_ports scan_in*] {
     regexp {\[(\d+)\]} [get_full_name $port] -> bit
     if {$bit in $ring_chains} {

@@ -83,9 +83,9 @@ Top ports
      - scan shift enable, also the test enable of every clock gate
    * - scan_in, scan_out
      - in, out
-     - C each
-     - clk
-     - scan chains; see *Cresset-OGU scan*
+     - 39 each
+     - clk, ring_clk
+     - scan chains; bits 6, 14, 22, 30 and 38 shift on ring_clk, the others on clk; see *Cresset-OGU scan*
 
 Both valid/ready ports follow the usual rules: a transfer happens at a rising edge of ``clk`` where valid and ready are
 both high, valid must not fall and the data must not change while valid is high and ready is low, and ready may rise and
@@ -164,8 +164,8 @@ Every slice port lies on the spine-facing edge and is registered inside the slic
      - ring
    * - scan_en, scan_in, scan_out
      - in, in, out
-     - 1, S, S
-     - scan
+     - 1, 8, 8
+     - scan; bit 7 shifts on ring_clk, bits 0 to 6 on clk
 
 Where requests meet
 -------------------

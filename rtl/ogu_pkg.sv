@@ -4,7 +4,7 @@ package ogu_pkg;
 
   // scan chains per level
   localparam int SLICE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 7;
 
   // grid geometry
   localparam int GRID_SIZE = 128;

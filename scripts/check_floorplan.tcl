@@ -230,11 +230,70 @@ foreach name $plain_flops {
     fail "flop $name is not a scan flop"
   }
 }
-set longest [expr {int(ceil(double($scan_flops) / $scan_chains))}]
-if {$longest > 500} {
-  fail "$scan_flops scan flops in $scan_chains chains need $longest per chain, over 500"
+# Chains are stitched once an SI no longer loops to its own QN
+source flow/lib/stitch.tcl
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] &&
+      [[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
+    set stitched 1
+    break
+  }
+}
+if {!$stitched} {
+
+  # Before stitching, the flops that each chain would hold
+  set longest [expr {int(ceil(double($scan_flops) / $scan_chains))}]
+  if {$longest > 500} {
+    fail "$scan_flops scan flops in $scan_chains chains need $longest per chain, over 500"
+  } else {
+    pass "$scan_flops scan flops, at most $longest per chain in $scan_chains chains"
+  }
 } else {
-  pass "$scan_flops scan flops, at most $longest per chain in $scan_chains chains"
+
+  # Chains once stitched: traced from scan_in to scan_out, at most 500 flops
+  # and one clock each, not inverting, balanced within 2% for each clock
+  set ring_ports [scan_ring_ports]
+  set chained 0
+  set lengths {}
+  for {set bit 0} {$bit < $scan_chains} {incr bit} {
+    lassign [scan_trace $bit] flops inversions end
+    set length [llength $flops]
+    incr chained $length
+    if {$end ne "port scan_out\[$bit\]"} {
+      fail "scan chain $bit ends at $end after $length flops"
+      continue
+    }
+    set clocks {}
+    foreach inst $flops {
+      dict set clocks [scan_clock $inst] 1
+    }
+    set clocks [dict keys $clocks]
+    if {[llength $clocks] != 1} {
+      fail "scan chain $bit mixes the clocks [join $clocks {, }]"
+    } elseif {($clocks eq "ring_clk") != ($bit in $ring_ports)} {
+      fail "scan chain $bit shifts on $clocks, but the constraints time it on the other clock"
+    }
+    if {$length > 500} {
+      fail "scan chain $bit holds $length flops, over 500"
+    }
+    if {$inversions % 2} {
+      fail "scan chain $bit inverts ($inversions inversions)"
+    }
+    dict lappend lengths [lindex $clocks 0] $length
+  }
+  if {$chained != $scan_flops} {
+    fail "$chained of $scan_flops scan flops are in chains"
+  }
+  dict for {clock counts} $lengths {
+    set shortest [tcl::mathfunc::min {*}$counts]
+    set longest [tcl::mathfunc::max {*}$counts]
+    if {$longest - $shortest > 0.02 * $longest} {
+      fail "scan chains on $clock hold $shortest to $longest flops, more than 2% apart"
+    } else {
+      pass "scan chains on $clock: [llength $counts], of $shortest to $longest flops"
+    }
+  }
 }
 
 if {$failures > 0} {

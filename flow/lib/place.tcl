@@ -14,6 +14,10 @@ buffer_ports -inputs -outputs
 # Place timing and routability driven
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by placement
+source flow/lib/stitch.tcl
+stitch_scan_chains $scan_chains $out_dir/scan_chains.txt
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,0 +1,169 @@
+Cresset-OGU scan
+================
+
+Scan in Cresset-OGU is full. Every flop is an ASAP7 scan flop (SDFHx1 to SDFHx4) except the first stage of each
+synchronizer, and the test enable of every clock gate is ``scan_en``. The flops are stitched into chains by placement,
+within one level and one clock, so that each chain shifts on a single clock and no lockup latch is needed. Each slice
+carries its own chains, and the top passes them to its ports beside its own.
+
+Ports
+-----
+
+The top has ``C = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS`` chains, with ``TOP_SCAN_CHAINS = 7`` and
+``SLICE_SCAN_CHAINS = 8`` in ``ogu_pkg``, so C is 39. The last chain of each level shifts on ``ring_clk``, and the
+others on ``clk``.
+
+.. list-table:: Top scan ports
+   :header-rows: 1
+
+   * - port bits
+     - chains
+     - clock
+   * - scan_in[5:0], scan_out[5:0]
+     - top chains 0 to 5
+     - clk
+   * - scan_in[6], scan_out[6]
+     - top chain 6
+     - ring_clk
+   * - scan_in[7 + 8k + 6 : 7 + 8k], and scan_out alike
+     - slice k (u_slice0 to u_slice3) chains 0 to 6
+     - clk
+   * - scan_in[7 + 8k + 7], scan_out[7 + 8k + 7]
+     - slice k chain 7
+     - ring_clk
+   * - scan_en
+     - every level
+     - clk
+
+The ring_clk chains are therefore on top bits 6, 14, 22, 30 and 38, and on slice bit 7. The constraints list these bits
+as ``ring_chains`` in ``constraints/ogu_top_common.sdc`` and ``constraints/ogu_slice_common.sdc``, and time each of them
+against ring_clk. The stitcher reads the same list, so the chains and their timing cannot disagree.
+
+Chains
+------
+
+A chain must hold at most 500 flops, and the chains of one clock at one level must be balanced within 2%. The chain
+counts were chosen from the flop counts after synthesis, with the fewest chains that keep each clock under 500 flops a
+chain.
+
+.. list-table:: Chains of the placed levels
+   :header-rows: 1
+
+   * - level
+     - clock
+     - scan flops
+     - chains
+     - flops a chain
+   * - ogu_slice
+     - clk
+     - 3,182
+     - 7 (bits 0 to 6)
+     - 454 or 455
+   * - ogu_slice
+     - ring_clk
+     - 121
+     - 1 (bit 7)
+     - 121
+   * - ogu_top
+     - clk
+     - 2,627
+     - 6 (bits 0 to 5)
+     - 437 or 438
+   * - ogu_top
+     - ring_clk
+     - 141
+     - 1 (bit 6)
+     - 141
+
+The slice keeps 12 plain flops and the top 10. They are the first stages of the two-flop synchronizers (``ogu_sync``)
+and of the reset synchronizers (``ogu_reset_sync``), and they belong to no chain, because the crossing rules allow a
+first stage no load but the second stage. A chain never starts or ends on one of them. In capture, treat their outputs
+as unknown.
+
+The longest chain holds 455 flops, so a load takes 455 shift cycles, or 4.55 us at the 10 ns shift period. Unload of one
+pattern overlaps the load of the next.
+
+Polarity
+--------
+
+SDFH has only a QN output, and its scan path from SI to QN inverts. The stitcher counts the flops of each chain and drives
+scan_out through an inverter (``scan_out_driver_N``, INVx2) where the count is odd and through a buffer (BUFx2) where it
+is even. Every chain therefore shifts out exactly the bits that were shifted in. A bit applied at scan_in before rising
+edge t of the chain's clock appears at scan_out after edge t + L - 1, where L is the chain length, and is sampled before
+edge t + L. Inside a chain, the flop at position i (counted from 1 at scan_in) holds the shifted bit on QN, inverted
+when i is odd. A pattern generator therefore needs the flop order, which the stitcher writes to
+``build/<level>/scan_chains.txt`` (one ``chain`` line with bit, clock, flops and inversions, followed by the flops from
+scan_in to scan_out).
+
+Test mode
+---------
+
+In the shift mode of the constraints, ``clk`` and ``ring_clk`` run at 10 ns, and ``scan_en`` and the BIST select are
+free. To use the chains:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` high. The resets are synchronous behind their synchronizers, so they only act
+   through the D path.
+#. Set ``scan_en`` to 1. Every scan flop then takes SI, and every clock gate (``ogu_clock_gate``, an ICGx1 with its SE
+   pin on ``scan_en``) passes its clock, so the gated registers shift with the rest.
+#. Pulse ``clk`` and ``ring_clk`` L times, with the next bit of each chain at ``scan_in`` before each edge and the
+   unloaded bit read from ``scan_out`` before each edge. The two clocks may run in phase, since no chain crosses from one
+   to the other.
+#. Set ``scan_en`` to 0 and pulse one clock to capture. Paths between clk and ring_clk are not timed, so capture with
+   one clock a pattern.
+
+The BIST select is a register in ``ogu_mbist`` and lies on a chain like every other register, so a pattern can set it.
+
+Stitching
+---------
+
+``flow/lib/stitch.tcl`` runs in the placement stage (``flow/lib/place.tcl``), right after global placement. It finds the
+clock port behind every scan flop through buffers and clock gates, and cuts the flops of each clock into strips across
+the width with equal counts, one strip a chain. Each chain runs north through the west half of its strip and back south
+through the east half, so that it starts and ends near the scan pins at the south end. A BUFx2 is placed at each scan_in
+pin and the polarity cell at each scan_out pin. The ties that the RTL gave the scan_out ports are removed. The stitcher
+then traces every chain back from its port and stops the flow if a chain does not run from its scan_in bit to the same
+scan_out bit.
+
+Electrical and timing repair after placement treat the chain nets like any other. The shift paths are timed in the shift
+mode, where ``scan_en`` is free.
+
+Checks
+------
+
+``make check-floorplan`` traces every chain of both placed levels from scan_in to scan_out. It fails on a chain of more
+than 500 flops, a chain with flops of two clocks or on the other clock than its constraints, a chain that inverts, chains
+of one clock more than 2% apart, and scan flops outside the chains. ``make ci-flow`` runs the same check on the slice.
+
+``make scan-check`` simulates a shift through every chain of both placed netlists. ``scripts/scan_shift.sh`` writes each
+netlist from the placed database and simulates it in Icarus Verilog with the cell models in ``tests/scan/scan_cells.v``.
+Only the cells on the shift and clock paths are modelled (scan flops, plain flops, clock gates, buffers, inverters and
+ties), and every other cell is an empty shell. The top is simulated with four copies of the slice netlist, written from
+the stage that the top's slice views come from (``SLICE_VIEW_STAGE``), so its 39 chains include the slice chains through
+the top's wiring. ``STAGE`` and ``SLICE_STAGE`` select other stages when you run the script by hand. The bench shifts a random pattern of 2L + 16 bits through each chain
+and requires scan_out to repeat scan_in exactly L cycles later. It names a broken chain (unknown bits), an inverted one
+and one of the wrong length. ``make scan-check-bad`` runs the same simulation on a slice in which
+``tests/cases/scan_cut.tcl`` has cut chain 2 halfway and turned the scan_out driver of chain 5, and passes only if that
+simulation fails.
+
+.. list-table:: Results on the placed levels
+   :header-rows: 1
+
+   * - run
+     - result
+   * - check-floorplan, ogu_slice
+     - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 121
+   * - check-floorplan, ogu_top
+     - 6 clk chains of 437 to 438 flops, 1 ring_clk chain of 141
+   * - scan-check, ogu_slice
+     - 8 of 8 chains passed, 926 shift cycles, 7 s
+   * - scan-check, ogu_top with four placed slices
+     - 39 of 39 chains passed, 926 shift cycles, 30 s
+   * - scan_shift.sh, routed ogu_slice (6_final), alone and under the top
+     - 8 of 8 and 39 of 39 chains passed
+   * - scan-check-bad
+     - chain 2 broken (472 of 472 bits unknown), chain 5 inverted, as required
+
+The simulation has zero delay, with 50 ps on the flop outputs so that a flop behind a clock gate still samples the old
+value of its neighbour. It shows that the chains are connected, in order and with the right polarity. It does not check
+shift timing, which the shift mode of the constraints covers, nor capture. The chains of the routed top are not yet
+simulated, because the top is not yet routed.
