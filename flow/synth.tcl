@@ -12,6 +12,9 @@ set design $level
 set synth_blackboxes [dict get {ogu_slice {} ogu_top {ogu_slice}} $level]
 set synth_period_ps 909
 
+# BIST multiplexers, one for each of the six input buses of the nine macros
+set bist_mux_count [dict get {ogu_slice 54 ogu_top 0} $level]
+
 # Read cells and macros as black boxes
 set liberty_files [concat [kit_liberty SS] $macro_liberty]
 foreach file $liberty_files {
@@ -41,10 +44,25 @@ foreach module $synth_blackboxes {
   }
 }
 
+# Map the BIST multiplexer in front of each macro input to one AO22 cell
+# before the coarse passes see it. ABC would otherwise split it into two
+# levels and fold it into the logic before it, and only one gate may stand
+# between a register and a macro pin.
+if {$bist_mux_count > 0} {
+  opt_clean
+  select -set bist_muxes t:fakeregfile_* %ci2 t:\$mux %i
+  select -assert-count $bist_mux_count @bist_muxes
+  techmap -map flow/lib/bist_mux_map.v @bist_muxes
+  yosys rename -wire -suffix _bist_mux a:bist_mux
+}
+
 # Coarse synthesis, flat
 synth -top $design -flatten -run :fine -noabc
 synth -top $design -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
+
+# Share the multiplexers of replicated bits, which see the same inputs
+opt_merge -share_all a:bist_mux
 
 # Name each flop after its register so that equivalence matches them
 splitnets
@@ -56,6 +74,13 @@ foreach pattern $dont_use_synth {
   lappend dont_use_args -dont_use $pattern
 }
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
+
+# Store each register in front of a BIST multiplexer inverted. The flops have
+# only QN, so QN then gives the register's value to the multiplexer directly,
+# and the path to the macro pin holds the multiplexer and nothing else.
+select -set bist_sources a:bist_mux {%ci1:+[A2,B2]} %ci1 t:\$_NOT_ %i {%ci1:+[A]} %ci1 t:DFFHQN* %i
+select -assert-none @bist_sources t:DFFHQNx1_ASAP7_75t_L %d
+techmap -max_iter 1 -map flow/lib/flop_invert_map.v @bist_sources
 opt
 setundef -zero
 
