@@ -37,7 +37,7 @@ images: $(SLICE)/3_place.png $(TOP)/3_place.png
 excerpt: $(BUILD)/timing_excerpt.txt
 
 # Synthesis
-$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/lib/libs.tcl
+$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v flow/lib/flop_invert_map.v
 	@mkdir -p $(@D)
 	LEVEL=$* yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; false)
 	@grep -E "cells$$|Chip area" $(@D)/reports/synth_stat.txt
@@ -62,10 +62,54 @@ $(BUILD)/%/3_2_resize.odb: $(BUILD)/%/3_1_global.odb flow/lib/resize.tcl $(SDC_D
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_resize.odb flow/lib/repair.tcl $(SDC_DIR)/%_bist.sdc
 	LEVEL=$* $(OPENROAD) flow/lib/repair.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; false)
 
-# Clock tree, with setup and hold repair against the tree (slice only so far)
+# Clock tree, with setup and hold repair against the tree
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/lib/cts.tcl flow/%/clock.tcl $(SDC_DIR)/%_bist.sdc
 	LEVEL=$* $(OPENROAD) flow/lib/cts.tcl > $(@D)/4_cts.log 2>&1 || (tail -20 $(@D)/4_cts.log; false)
-	@grep -E "^worst slack|^tns" $(@D)/4_cts.log
+	@grep -E "^arrival|^worst slack|^tns" $(@D)/4_cts.log
+
+# Routing and the final files of the slice; the top's tree and global route
+# on the routed slice's views
+.PHONY: route final gds top-cts top-route
+route: $(SLICE)/5_route.odb
+final: $(SLICE)/6_final.odb $(SLICE)/reports/6_final_timing.rpt
+gds: $(SLICE)/6_final.gds
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_1_grt.odb
+
+# Global route, with repair on the routes
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/lib/global_route.tcl
+	LEVEL=$* $(OPENROAD) flow/lib/global_route.tcl > $(@D)/5_1_grt.log 2>&1 || (tail -20 $(@D)/5_1_grt.log; false)
+	@grep -E "^Total .* / |^worst slack|^tns" $(@D)/5_1_grt.log
+
+# Detailed route
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/lib/detail_route.tcl
+	LEVEL=$* $(OPENROAD) flow/lib/detail_route.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
+	@grep "Number of violations" $(@D)/5_route.log | tail -1
+
+# Antenna check, fill, and the database, DEF and netlist
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def &: $(BUILD)/%/5_route.odb flow/lib/final.tcl
+	LEVEL=$* $(OPENROAD) flow/lib/final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; false)
+	@grep -E "violations|Found [0-9]+ " $(@D)/6_final.log || true
+
+# Timing on extracted wires at both corners
+$(BUILD)/%/reports/6_final_timing.rpt: $(BUILD)/%/6_final.odb flow/lib/final_report.tcl $(SDC_DIR)/%_bist.sdc
+	LEVEL=$* STAGE=6_final $(OPENROAD) flow/lib/final_report.tcl > $(BUILD)/$*/6_final_report.log 2>&1 || \
+	  (tail -20 $(BUILD)/$*/6_final_report.log; false)
+	@grep -E "^report:|^arrival:" $(BUILD)/$*/6_final_report.log
+
+# Stream out with KLayout. The technology file is a run-time copy that names
+# the LEFs by absolute path, because KLayout reads them from the DEF's folder.
+# The kit has no layout for the fakeregfiles, so they stay empty cells.
+KIT_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM)/KLayout/asap7.lyt > $(@D)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1 || (tail -20 $(@D)/6_final_gds.log; false)
+	@grep -E "ERROR|WARNING|All LEF" $(@D)/6_final_gds.log || true
 
 # Timing by mode at the slow corner
 $(BUILD)/%/reports/3_place_func.rpt $(BUILD)/%/reports/3_place_bist.rpt: $(BUILD)/%/3_place.odb flow/lib/report.tcl \
@@ -84,13 +128,17 @@ $(BUILD)/timing_excerpt.txt: $(foreach level,$(SLICE) $(TOP),$(foreach mode,func
 	cat $@
 
 # Slice abstract and timing models for the top, one corner a session and
-# from an SDC without a driving cell
-$(SLICE)/ogu_slice.lef $(SLICE)/ogu_slice_ss.lib &: $(SLICE)/3_place.odb flow/lib/abstract.tcl $(SDC_DIR)/ogu_slice_func.sdc
-	LEVEL=ogu_slice CORNER=SS $(OPENROAD) flow/lib/abstract.tcl > $(SLICE)/abstract_ss.log 2>&1 || (tail -20 $(SLICE)/abstract_ss.log; false)
+# from an SDC without a driving cell, written from the routed slice unless
+# SLICE_VIEW_STAGE names an earlier stage
+SLICE_VIEW_STAGE ?= 6_final
+$(SLICE)/ogu_slice.lef $(SLICE)/ogu_slice_ss.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/lib/abstract.tcl \
+    $(SDC_DIR)/ogu_slice_func.sdc
+	LEVEL=ogu_slice STAGE=$(SLICE_VIEW_STAGE) CORNER=SS $(OPENROAD) flow/lib/abstract.tcl > $(SLICE)/abstract_ss.log 2>&1 || \
+	  (tail -20 $(SLICE)/abstract_ss.log; false)
 
-$(SLICE)/ogu_slice_%.lib: $(SLICE)/3_place.odb flow/lib/abstract.tcl $(SDC_DIR)/ogu_slice_func.sdc
-	LEVEL=ogu_slice CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lib/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 || \
-	  (tail -20 $(SLICE)/abstract_$*.log; false)
+$(SLICE)/ogu_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/lib/abstract.tcl $(SDC_DIR)/ogu_slice_func.sdc
+	LEVEL=ogu_slice STAGE=$(SLICE_VIEW_STAGE) CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lib/abstract.tcl \
+	  > $(SLICE)/abstract_$*.log 2>&1 || (tail -20 $(SLICE)/abstract_$*.log; false)
 
 # Layout pictures
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/image.tcl flow/lib/image.py
@@ -134,6 +182,23 @@ check-floorplan-bad: $(SLICE)/2_floorplan.odb
 	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi; \
 	echo "check-floorplan-bad: the bad floorplan failed as it must"
 
+.PHONY: check-one-gate check-one-gate-bad
+
+# One gate between each register and the macro pin it drives, in functional timing
+check-one-gate: $(SLICE)/3_place.odb
+	LEVEL=ogu_slice STAGE=3_place $(OPENROAD) scripts/check_one_gate.tcl
+
+# The same check must fail on a slice with an extra gate and a tied macro pin
+check-one-gate-bad: $(SLICE)/3_place.odb
+	LEVEL=ogu_slice STAGE=3_place CHECK_EDIT=tests/cases/one_gate_bad.tcl \
+	  $(OPENROAD) scripts/check_one_gate.tcl > $(SLICE)/check_one_gate_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(SLICE)/check_one_gate_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-one-gate-bad: the bad slice passed"; exit 1; fi; \
+	for pin in 'g_bank[2].u_grid_ram.u_macro/wdata_in[5] has 2 gates' 'u_list_ram.u_macro/raddr_in[2] has no timed path'; do \
+	  grep -qF "FAIL $$pin" $(SLICE)/check_one_gate_bad.log || { echo "check-one-gate-bad: no failure for $$pin"; exit 1; }; \
+	done; \
+	echo "check-one-gate-bad: the bad slice failed as it must"
+
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
 
@@ -141,3 +206,22 @@ clean-flow:
 model:
 	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 	sh model/murphi/run.sh
+
+# Scan chains, stitched at global placement, and the shift simulation
+$(SLICE)/3_1_global.odb: flow/lib/stitch.tcl $(SDC_DIR)/ogu_slice_common.sdc
+$(TOP)/3_1_global.odb: flow/lib/stitch.tcl $(SDC_DIR)/ogu_top_common.sdc
+
+.PHONY: scan-check scan-check-bad
+
+# Shift a pattern through every chain of both placed levels, with the top's
+# slices taken from the stage of their views
+scan-check: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	scripts/scan_shift.sh ogu_slice
+	SLICE_STAGE=$(SLICE_VIEW_STAGE) scripts/scan_shift.sh ogu_top
+
+# The same simulation must fail on a slice with one chain cut and one inverted
+scan-check-bad: $(SLICE)/3_place.odb
+	SCAN_EDIT=tests/cases/scan_cut.tcl scripts/scan_shift.sh ogu_slice > $(SLICE)/scan_check_bad.log 2>&1; \
+	status=$$?; grep "^scan" $(SLICE)/scan_check_bad.log; \
+	if [ $$status -eq 0 ]; then echo "scan-check-bad: the bad chains passed"; exit 1; fi; \
+	echo "scan-check-bad: the bad chains failed as they must"

@@ -31,8 +31,15 @@ step top_function signoff run signoff/ogu_top.toml --only lock,design,bench,muta
 step slice_flow make ci-flow THREADS=4
 step floorplan_check_bad make check-floorplan-bad THREADS=4
 
+# Finish the slice placement, then hold its macro inputs and scan chains to their rules
+step slice_place make build/ogu_slice/3_place.odb THREADS=4
+step one_gate make check-one-gate THREADS=4
+step one_gate_bad make check-one-gate-bad THREADS=4
+step scan_shift scripts/scan_shift.sh ogu_slice
+step scan_shift_bad make scan-check-bad THREADS=4
+
 # Judge constraints and taps on the placed slice and the synthesized top
-step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_1_global.odb
+step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_place.odb
 step top_synth make build/ogu_top/1_synth.v THREADS=4
 step top_early signoff run signoff/ogu_top.toml --early build/ogu_top/1_synth.v
 

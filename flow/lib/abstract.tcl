@@ -3,10 +3,28 @@
 source flow/lib/common.tcl
 set corner $::env(CORNER)
 set name ogu_slice_[string tolower $corner]
+set stage $::env(STAGE)
 read_kit $corner
-read_db $out_dir/3_place.odb
+read_db $out_dir/$stage.odb
+
+# Once the tree is built, the model carries its insertion delay, so that the
+# top can balance its own registers to the slice's. A routed stage is timed
+# on extracted wires.
+if {$stage ni {2_floorplan 3_1_global 3_2_resize 3_place}} {
+  set ::clock_tree_built 1
+}
 read_mode func
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {5_route 6_final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  read_spef $out_dir/$name.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Time the ports from their pins: the driving cell would be counted into
 # every arc of the model, and the top adds its own drivers.

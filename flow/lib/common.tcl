@@ -8,21 +8,55 @@ set_thread_count $::env(THREADS)
 source flow/lib/libs.tcl
 source flow/$level/setup.tcl
 
-# Read the kit at one corner (SS unless given), with any hardened blocks
-proc read_kit {{corner SS}} {
+# Read the kit at one corner (SS unless given), or at several for repair
+# against all of them, with any hardened blocks
+proc read_kit {{corners SS}} {
   global tech_lef cell_lef macro_lef macro_liberty block_views
   source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
   read_lef $tech_lef
   foreach lef [concat $cell_lef $macro_lef] {
     read_lef $lef
   }
-  foreach file [concat [kit_liberty $corner] $macro_liberty] {
-    read_liberty $file
-  }
   foreach {lef liberty_prefix} $block_views {
     read_lef $lef
-    read_liberty ${liberty_prefix}_[string tolower $corner].lib
   }
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach file [kit_liberty $corner] {
+      read_liberty {*}$options $file
+    }
+    foreach file $macro_liberty {
+      read_liberty {*}$options [corner_copy $file $corner [lindex $corners 0]]
+    }
+    foreach {lef liberty_prefix} $block_views {
+      read_liberty {*}$options ${liberty_prefix}_[string tolower $corner].lib
+    }
+  }
+}
+
+# The macros have one typical view, and a library name can be read only once,
+# so every corner but the first reads a run-time copy under its own name
+proc corner_copy {file corner first} {
+  if {$corner eq $first} {
+    return $file
+  }
+  set directory $::env(BUILD_DIR)/kit
+  file mkdir $directory
+  set copy $directory/[file rootname [file tail $file]]_$corner.lib
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regsub {library\s*\(\s*([^\s)]+)\s*\)} $text "library (\\1_$corner)" text
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
 }
 
 # Read one mode's constraints and the wire model
@@ -37,9 +71,9 @@ proc read_mode {mode} {
   set_wire_rc -clock -layer M5
 }
 
-proc read_stage {name {mode func}} {
+proc read_stage {name {mode func} {corners SS}} {
   global out_dir
-  read_kit
+  read_kit $corners
   read_db $out_dir/$name.odb
   read_mode $mode
 }
@@ -71,4 +105,72 @@ proc cell_areas {} {
 # Snap a length in um down to a pitch
 proc snap {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Report the clock arrival at the registers of each clock and corner: the
+# earliest early, the mean of the midpoints and the latest late arrival,
+# counted as sign-off does (macros and clock gates are no sinks)
+proc report_register_arrivals {} {
+  sta::worst_slack_cmd max
+  set macros [::clock_arrival::macros]
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macros} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+        lassign $key clock corner
+        dict lappend found "$clock $corner" $side $time
+      }
+    }
+  }
+  dict for {key values} $found {
+    set early {}
+    set late {}
+    foreach {side time} $values {
+      lappend [expr {$side eq "min" ? "early" : "late"}] $time
+    }
+    set middle [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
+    puts [format "arrival: %s registers %d earliest %.1f mean %.1f latest %.1f skew %.1f ps" $key [llength $late] \
+      [expr {1e12 * [tcl::mathfunc::min {*}$early]}] [expr {1e12 * $middle}] \
+      [expr {1e12 * [tcl::mathfunc::max {*}$late]}] \
+      [expr {1e12 * ([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late])}]]
+  }
+}
+
+# Report the clock arrival at each macro's clock pins: the earliest early and
+# the latest late arrival of each clock and corner
+proc report_macro_arrivals {} {
+  sta::worst_slack_cmd max
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set vertex [lindex [$pin vertices] 0]
+      set found {}
+      foreach side {min max} {
+        dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+          if {[lindex $key 2] eq "rise"} {
+            dict set found [lrange $key 0 1] $side $time
+          }
+        }
+      }
+      dict for {key times} $found {
+        puts [format "macro arrival: %s %s earliest %.1f latest %.1f ps" [sta::get_full_name $pin] $key \
+          [expr {1e12 * [dict get $times min]}] [expr {1e12 * [dict get $times max]}]]
+      }
+    }
+  }
 }

@@ -47,3 +47,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# Fill of every flavour, so that each gap can match the implant beside it
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

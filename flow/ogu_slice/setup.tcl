@@ -25,6 +25,21 @@ set supply_pin_layer M6
 # Placement
 set place_density 0.62
 
+# Clock tree: BUFx12 only, a BUFx12 below each clock gate, and the gate
+# sizes that balance the gated registers to the others
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_sizes {1 2 3 4 5}
+set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 30}
+
+# Routing: share of each signal layer's capacity held back in global routing
+set route_adjustment 0.25
+
+# Repair after the tree: hold margin in ps for the flat timing at the top and
+# the routed wires, and the utilization that repair may reach
+set hold_margin 15
+set max_utilization 80
+
 # Scan: the synchronizers' first stages stay plain flops
 set scan_exclude {{*.meta$*} {*.meta\[*} {*reset_sync.stage\[0\]*}}
 

@@ -26,6 +26,20 @@ set supply_pin_layer M9
 # Placement
 set place_density 0.60
 
+# Clock tree: BUFx12 only, clock gates upsized to drive their trees
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 30}
+
+# Routing: share of each signal layer's capacity held back in global routing
+set route_adjustment 0.25
+
+# Repair after the tree: hold margin in ps, and the utilization that repair
+# may reach. The slices count as macros in the core, so the top stands at 92%
+# with its spine half full.
+set hold_margin 15
+set max_utilization 97
+
 # Scan: the synchronizers' first stages stay plain flops
 set scan_exclude {{*.meta$*} {*.meta\[*} {*reset_sync.stage\[0\]*}}
 
