@@ -3,7 +3,8 @@ Run table
 
 Every run that decided something, in order. Timing is at SS (0.909 ns) with 5% OCV, 27 ps setup uncertainty, the macros
 derated by 10% and ideal clocks unless the stage says otherwise. Hold is not judged before the clock tree. Overflow is the
-global placer's density overflow at the end of routability mode. No run has reached routing yet, so no DRC count exists.
+global placer's density overflow at the end of routability mode before the clock tree, and the global router's overflow
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +105,27 @@ global placer's density overflow at the end of routability mode. No run has reac
      - not recorded
      - not recorded
      - placement_both_levels.rst
+   * - slice-C
+     - ogu_slice
+     - final (routed, extracted), GDS, views
+     - func, bist
+     - +15.2
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - not recorded
+     - 5,136 (57%)
+     - slice_clock_tree_and_route.rst
+   * - top-C
+     - ogu_top
+     - global route
+     - bist
+     - +2.2
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - not recorded
+     - 40,437 (92% with slices)
+     - slice_clock_tree_and_route.rst
