@@ -129,3 +129,27 @@ after it.
      - not recorded
      - 40,437 (92% with slices)
      - slice_clock_tree_and_route.rst
+   * - rebuild-1 slice
+     - ogu_slice
+     - final (routed, extracted), GDS, views
+     - bist (covers func)
+     - +24.6 (placed +43.9)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 14,941 placed
+     - 2,427 + 2,481 placed
+     - rebuild_1.rst
+   * - rebuild-1 top
+     - ogu_top
+     - placement
+     - func, bist
+     - +5.3
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 15,955
+     - 2,381 + 4 slices
+     - rebuild_1.rst
