@@ -144,8 +144,9 @@ Every slice port lies on the spine-facing edge and is registered inside the slic
      - slice number, tied at the top
    * - upd0_valid, upd0_ready, upd0_data
      - in, out, in
-     - 1, 1, 22
-     - update lane 0: ``{op[1:0], stamp[5:0], y[6:0], x[6:0]}``, op 1 free, 2 hit, 3 close
+     - 1, 1, 20
+     - update lane 0: ``{op[1:0], stamp[5:0], y[6:0], x[6:2]}``, op 1 free, 2 hit, 3 close; x[1:0] is left out
+       because it and y[0] select the slice
    * - upd1_valid, upd1_ready, upd1_data
      - in, out, in
      - 1, 1, 22

@@ -44,7 +44,7 @@ foreach module $synth_blackboxes {
   }
 }
 
-# Map the BIST multiplexer in front of each macro input to one AO22 cell
+# Map the BIST multiplexer in front of each macro input to one AOI22 cell
 # before the coarse passes see it. ABC would otherwise split it into two
 # levels and fold it into the logic before it, and only one gate may stand
 # between a register and a macro pin.
@@ -75,12 +75,6 @@ foreach pattern $dont_use_synth {
 }
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
 
-# Store each register in front of a BIST multiplexer inverted. The flops have
-# only QN, so QN then gives the register's value to the multiplexer directly,
-# and the path to the macro pin holds the multiplexer and nothing else.
-select -set bist_sources a:bist_mux {%ci1:+[A2,B2]} %ci1 t:\$_NOT_ %i {%ci1:+[A]} %ci1 t:DFFHQN* %i
-select -assert-none @bist_sources t:DFFHQNx1_ASAP7_75t_L %d
-techmap -max_iter 1 -map flow/lib/flop_invert_map.v @bist_sources
 opt
 setundef -zero
 

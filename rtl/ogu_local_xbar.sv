@@ -7,7 +7,7 @@ module ogu_local_xbar
   input  logic        rst_n,
 
   input  logic [1:0]  head_valid,
-  input  logic [43:0] head_data,
+  input  logic [2*UPD_BITS-1:0] head_data,
   output logic [1:0]  head_pop,
 
   output logic [7:0]  req_valid,
@@ -36,10 +36,12 @@ module ogu_local_xbar
 
   // Decode lane heads
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    assign op[l] = head_data[22*l+21 -: 2];
-    assign stamp[l] = head_data[22*l+19 -: 6];
-    assign y[l] = head_data[22*l+13 -: 7];
-    assign x[l] = head_data[22*l+6 -: 7];
+    assign op[l] = head_data[UPD_BITS*l+19 -: 2];
+    assign stamp[l] = head_data[UPD_BITS*l+17 -: 6];
+    assign y[l] = head_data[UPD_BITS*l+11 -: 7];
+
+    // The bank, row and word hashes never read x[1:0]
+    assign x[l] = {head_data[UPD_BITS*l+4 -: 5], 2'b00};
     assign bank[l] = hash_bank(x[l], y[l]);
     assign is_close[l] = head_valid[l] & (op[l] == OP_CLOSE);
     assign is_update[l] = head_valid[l] & (op[l] != OP_CLOSE);

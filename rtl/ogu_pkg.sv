@@ -15,6 +15,9 @@ package ogu_pkg;
   localparam int LIST_ROWS = 64;
 
   // update op codes
+  // Update word {op, stamp, y, x[6:2]}, since x[1:0] and y[0] pick the slice
+  localparam int UPD_BITS = 20;
+
   localparam logic [1:0] OP_FREE = 2'd1;
   localparam logic [1:0] OP_HIT = 2'd2;
   localparam logic [1:0] OP_CLOSE = 2'd3;

@@ -11,10 +11,10 @@ module ogu_slice
 
   input  logic                         upd0_valid,
   output logic                         upd0_ready,
-  input  logic [21:0]                  upd0_data,
+  input  logic [UPD_BITS-1:0]          upd0_data,
   input  logic                         upd1_valid,
   output logic                         upd1_ready,
-  input  logic [21:0]                  upd1_data,
+  input  logic [UPD_BITS-1:0]          upd1_data,
 
   output logic                         chg_valid,
   input  logic                         chg_ready,
@@ -142,7 +142,7 @@ module ogu_slice
 
   // Update lanes
   logic [1:0]  head_valid;
-  logic [43:0] head_data;
+  logic [2*UPD_BITS-1:0] head_data;
   logic [1:0]  head_pop;
   logic        lanes_idle;
 

@@ -10,13 +10,13 @@ module ogu_slice_in
 
   input  logic        upd0_valid,
   output logic        upd0_ready,
-  input  logic [21:0] upd0_data,
+  input  logic [UPD_BITS-1:0] upd0_data,
   input  logic        upd1_valid,
   output logic        upd1_ready,
-  input  logic [21:0] upd1_data,
+  input  logic [UPD_BITS-1:0] upd1_data,
 
   output logic [1:0]  head_valid,
-  output logic [43:0] head_data,
+  output logic [2*UPD_BITS-1:0] head_data,
   input  logic [1:0]  head_pop,
 
   output logic [1:0]  accepted,
@@ -24,7 +24,7 @@ module ogu_slice_in
 );
 
   logic [1:0]  in_valid;
-  logic [43:0] in_data;
+  logic [2*UPD_BITS-1:0] in_data;
   logic [1:0]  ready_q;
   logic [1:0]  push;
   logic [1:0]  pop;
@@ -42,8 +42,8 @@ module ogu_slice_in
   assign upd1_ready = ready_q[1];
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic [21:0] head_q;
-    logic [21:0] skid_q;
+    logic [UPD_BITS-1:0] head_q;
+    logic [UPD_BITS-1:0] skid_q;
 
     // Lane control
     // Ready is a register, so it can only be withdrawn one cycle late. The skid
@@ -64,7 +64,7 @@ module ogu_slice_in
         head_valid_q[l] <= (head_valid_q[l] & !pop[l]) | skid_valid_q[l] | push[l];
         skid_valid_q[l] <= skid_valid_d[l];
         ready_q[l] <= open & !skid_valid_d[l];
-        accepted[l] <= push[l] & (in_data[22*l+21 -: 2] != OP_CLOSE);
+        accepted[l] <= push[l] & (in_data[UPD_BITS*l+UPD_BITS-1 -: 2] != OP_CLOSE);
       end
     end
 
@@ -77,7 +77,7 @@ module ogu_slice_in
     );
 
     always_ff @(posedge head_clk[l]) begin
-      head_q <= skid_valid_q[l] ? skid_q : in_data[22*l +: 22];
+      head_q <= skid_valid_q[l] ? skid_q : in_data[UPD_BITS*l +: UPD_BITS];
     end
 
     ogu_clock_gate u_skid_gate (
@@ -88,10 +88,10 @@ module ogu_slice_in
     );
 
     always_ff @(posedge skid_clk[l]) begin
-      skid_q <= in_data[22*l +: 22];
+      skid_q <= in_data[UPD_BITS*l +: UPD_BITS];
     end
 
-    assign head_data[22*l +: 22] = head_q;
+    assign head_data[UPD_BITS*l +: UPD_BITS] = head_q;
 
   end
 

@@ -21,7 +21,7 @@ module ogu_spine_xbar #(
   input  logic [3:0]               slice_busy,
   output logic [7:0]               upd_valid,
   input  logic [7:0]               upd_ready,
-  output logic [8*22-1:0]          upd_data,
+  output logic [8*UPD_BITS-1:0]    upd_data,
 
   output logic [COUNT_BITS-1:0]    updates_emitted,
   output logic [COUNT_BITS-1:0]    updates_filtered
@@ -62,7 +62,7 @@ module ogu_spine_xbar #(
 
   logic [3:0][1:0][NUM_WALKERS-1:0] lane_pick;
   logic [3:0][1:0]                  lane_valid;
-  logic [3:0][1:0][21:0]            lane_data;
+  logic [3:0][1:0][UPD_BITS-1:0]   lane_data;
   logic [3:0][1:0]                  lane_free;
   logic [3:0][1:0]                  mid_ready;
   logic [3:0][1:0]                  mid_busy;
@@ -256,8 +256,8 @@ module ogu_spine_xbar #(
       logic        main_pop;
       logic        main_load;
       logic        skid_load;
-      logic [21:0] main_data;
-      logic [21:0] skid_data;
+      logic [UPD_BITS-1:0] main_data;
+      logic [UPD_BITS-1:0] skid_data;
       logic        main_clk;
       logic        skid_clk;
 
@@ -290,9 +290,9 @@ module ogu_spine_xbar #(
       // Close markers go out on every lane of every slice while the spine is empty
       always_ff @(posedge lane_clk) begin
         if (close_issue) begin
-          lane_data[s][l] <= {OP_CLOSE, scan_stamp, 14'd0};
+          lane_data[s][l] <= {OP_CLOSE, scan_stamp, 12'd0};
         end else begin
-          lane_data[s][l] <= {picked.hit ? OP_HIT : OP_FREE, scan_stamp, picked.y, picked.x};
+          lane_data[s][l] <= {picked.hit ? OP_HIT : OP_FREE, scan_stamp, picked.y, picked.x[6:2]};
         end
       end
 
@@ -336,7 +336,7 @@ module ogu_spine_xbar #(
       assign mid_ready[s][l] = !skid_valid;
       assign mid_busy[s][l] = main_valid | skid_valid;
       assign upd_valid[2*s+l] = main_valid;
-      assign upd_data[22*(2*s+l) +: 22] = main_data;
+      assign upd_data[UPD_BITS*(2*s+l) +: UPD_BITS] = main_data;
     end
   end
 

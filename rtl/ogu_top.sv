@@ -156,7 +156,7 @@ module ogu_top
   // Spine crossbar
   logic [7:0]            upd_valid;
   logic [7:0]            upd_ready;
-  logic [8*22-1:0]       upd_data;
+  logic [8*UPD_BITS-1:0] upd_data;
   logic [COUNT_BITS-1:0] updates_emitted;
   logic [COUNT_BITS-1:0] updates_filtered;
 
@@ -254,10 +254,10 @@ module ogu_top
     .slice_id(2'd0),
     .upd0_valid(upd_valid[0]),
     .upd0_ready(upd_ready[0]),
-    .upd0_data(upd_data[0 +: 22]),
+    .upd0_data(upd_data[0*UPD_BITS +: UPD_BITS]),
     .upd1_valid(upd_valid[1]),
     .upd1_ready(upd_ready[1]),
-    .upd1_data(upd_data[22 +: 22]),
+    .upd1_data(upd_data[1*UPD_BITS +: UPD_BITS]),
     .chg_valid(slice_chg_valid[0]),
     .chg_ready(slice_chg_ready[0]),
     .chg_data(slice_chg_data[0 +: 32]),
@@ -279,10 +279,10 @@ module ogu_top
     .slice_id(2'd1),
     .upd0_valid(upd_valid[2]),
     .upd0_ready(upd_ready[2]),
-    .upd0_data(upd_data[44 +: 22]),
+    .upd0_data(upd_data[2*UPD_BITS +: UPD_BITS]),
     .upd1_valid(upd_valid[3]),
     .upd1_ready(upd_ready[3]),
-    .upd1_data(upd_data[66 +: 22]),
+    .upd1_data(upd_data[3*UPD_BITS +: UPD_BITS]),
     .chg_valid(slice_chg_valid[1]),
     .chg_ready(slice_chg_ready[1]),
     .chg_data(slice_chg_data[32 +: 32]),
@@ -304,10 +304,10 @@ module ogu_top
     .slice_id(2'd2),
     .upd0_valid(upd_valid[4]),
     .upd0_ready(upd_ready[4]),
-    .upd0_data(upd_data[88 +: 22]),
+    .upd0_data(upd_data[4*UPD_BITS +: UPD_BITS]),
     .upd1_valid(upd_valid[5]),
     .upd1_ready(upd_ready[5]),
-    .upd1_data(upd_data[110 +: 22]),
+    .upd1_data(upd_data[5*UPD_BITS +: UPD_BITS]),
     .chg_valid(slice_chg_valid[2]),
     .chg_ready(slice_chg_ready[2]),
     .chg_data(slice_chg_data[64 +: 32]),
@@ -329,10 +329,10 @@ module ogu_top
     .slice_id(2'd3),
     .upd0_valid(upd_valid[6]),
     .upd0_ready(upd_ready[6]),
-    .upd0_data(upd_data[132 +: 22]),
+    .upd0_data(upd_data[6*UPD_BITS +: UPD_BITS]),
     .upd1_valid(upd_valid[7]),
     .upd1_ready(upd_ready[7]),
-    .upd1_data(upd_data[154 +: 22]),
+    .upd1_data(upd_data[7*UPD_BITS +: UPD_BITS]),
     .chg_valid(slice_chg_valid[3]),
     .chg_ready(slice_chg_ready[3]),
     .chg_data(slice_chg_data[96 +: 32]),

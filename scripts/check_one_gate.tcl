@@ -43,10 +43,11 @@ proc is_buffer_cell {cell} {
   return [expr {$library_cell ne "NULL" && [$library_cell is_buffer]}]
 }
 
-# Tell whether a tie cell of the pin's constant value feeds the gate in front of it
-proc tied_by_design {pin value} {
+# Tell whether a tie cell feeds the gate in front of a pin. Either value
+# counts, since the multiplexer inverts its inputs.
+proc tied_by_design {pin} {
   global tie_high tie_low
-  set tie_cell [lindex [dict get [list 0 $tie_low 1 $tie_high] $value] 0]
+  set tie_cells [list [lindex $tie_low 0] [lindex $tie_high 0]]
   set cell [driver_cell $pin]
   while {$cell ne "" && [is_buffer_cell $cell]} {
     set cell [driver_cell [get_pins -of_objects $cell -filter "direction == input"]]
@@ -59,7 +60,7 @@ proc tied_by_design {pin value} {
     while {$source ne "" && [is_buffer_cell $source]} {
       set source [driver_cell [get_pins -of_objects $source -filter "direction == input"]]
     }
-    if {$source ne "" && [[$source liberty_cell] name] eq $tie_cell} {
+    if {$source ne "" && [[$source liberty_cell] name] in $tie_cells} {
       return 1
     }
   }
@@ -105,12 +106,12 @@ foreach pin $pins {
   incr summary($class,pins)
 
   # A pin with no timed path fails, unless the mode holds it constant and a
-  # tie cell of that value feeds its gate (the list words' unused bits)
+  # tie cell feeds its gate (the list words' unused bits)
   set ends [find_timing_paths -to $pin -path_delay max -group_path_count $paths_per_pin \
     -endpoint_path_count $paths_per_pin -unique_paths_to_endpoint]
   if {[llength $ends] == 0} {
     set value [sta::pin_sim_logic_value $pin]
-    if {$value in {0 1} && [tied_by_design $pin $value]} {
+    if {$value in {0 1} && [tied_by_design $pin]} {
       incr summary($class,tied)
     } else {
       fail "$pin_name has no timed path"

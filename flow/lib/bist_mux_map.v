@@ -17,16 +17,31 @@ module \$mux #(
     .Y(select_n)
   );
 
-  // select each bit in one cell
+  // Select each bit in one inverting cell from inverted inputs. The flops
+  // have only QN, so each input's inverter cancels the one behind its flop,
+  // and the flop then drives the cell directly.
   genvar i;
   generate
     for (i = 0; i < WIDTH; i = i + 1) begin : g_bit
+      wire data_a_n;
+      wire data_b_n;
+
+      \$_NOT_ u_data_a_n (
+        .A(A[i]),
+        .Y(data_a_n)
+      );
+
+      \$_NOT_ u_data_b_n (
+        .A(B[i]),
+        .Y(data_b_n)
+      );
+
       (* bist_mux *)
-      AO22x1_ASAP7_75t_L u_ao22 (
+      AOI22x1_ASAP7_75t_L u_aoi22 (
         .A1(S),
-        .A2(B[i]),
+        .A2(data_b_n),
         .B1(select_n),
-        .B2(A[i]),
+        .B2(data_a_n),
         .Y(Y[i])
       );
     end
