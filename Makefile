@@ -37,7 +37,7 @@ images: $(SLICE)/3_place.png $(TOP)/3_place.png
 excerpt: $(BUILD)/timing_excerpt.txt
 
 # Synthesis
-$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v flow/lib/flop_invert_map.v
+$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v
 	@mkdir -p $(@D)
 	LEVEL=$* yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; false)
 	@grep -E "cells$$|Chip area" $(@D)/reports/synth_stat.txt
@@ -225,3 +225,38 @@ scan-check-bad: $(SLICE)/3_place.odb
 	status=$$?; grep "^scan" $(SLICE)/scan_check_bad.log; \
 	if [ $$status -eq 0 ]; then echo "scan-check-bad: the bad chains passed"; exit 1; fi; \
 	echo "scan-check-bad: the bad chains failed as they must"
+
+.PHONY: check-vt-share check-vt-share-bad check-ir-share check-ir-share-bad
+
+# SLVT share of each level and of the whole design, with the slice at the
+# stage of its views; VT_STAGE may name an earlier stage of the top
+VT_STAGE ?= 6_final
+check-vt-share: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(TOP)/$(VT_STAGE).odb
+	LEVEL=ogu_slice STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD) scripts/check_vt_share.tcl
+	LEVEL=ogu_top STAGE=$(VT_STAGE) SLICE_STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD) scripts/check_vt_share.tcl
+
+# The same check must fail on a slice with cells swapped to SLVT
+check-vt-share-bad: $(SLICE)/$(SLICE_VIEW_STAGE).odb
+	LEVEL=ogu_slice STAGE=$(SLICE_VIEW_STAGE) CHECK_EDIT=tests/cases/vt_share_bad.tcl \
+	  $(OPENROAD) scripts/check_vt_share.tcl > $(SLICE)/check_vt_share_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(SLICE)/check_vt_share_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-vt-share-bad: the bad slice passed"; exit 1; fi; \
+	grep -q "^check: FAIL ogu_slice SLVT" $(SLICE)/check_vt_share_bad.log || \
+	  { echo "check-vt-share-bad: no SLVT share failure"; exit 1; }; \
+	echo "check-vt-share-bad: the bad slice failed as it must"
+
+# Static IR drop of both levels and their sum, from the sign-off reports
+check-ir-share:
+	python3 scripts/check_ir_share.py $(BUILD)/signoff/ogu_slice/report.json $(BUILD)/signoff/ogu_top/report.json
+
+# The same check must fail on a sum over the total and on a report without
+# the ir check
+check-ir-share-bad:
+	for case in "slice_over:FAIL VDD: sum" "slice_no_ir:has no ir check"; do \
+	  output=$$(python3 scripts/check_ir_share.py tests/cases/ir_share_bad/$${case%%:*}.json \
+	    tests/cases/ir_share_bad/top.json 2>&1); \
+	  status=$$?; echo "$$output" | grep -E "^check: (FAIL|ir_share)"; \
+	  if [ $$status -eq 0 ]; then echo "check-ir-share-bad: $${case%%:*} passed"; exit 1; fi; \
+	  echo "$$output" | grep -qF "$${case#*:}" || { echo "check-ir-share-bad: $${case%%:*} lacks '$${case#*:}'"; exit 1; }; \
+	done; \
+	echo "check-ir-share-bad: both bad reports failed as they must"

@@ -52,6 +52,18 @@ if {$utilization < $utilization_range_low || $utilization > $utilization_range_h
   pass "utilization [format %.1f [expr {100 * $utilization}]]%"
 }
 
+# Starting utilization of the slice, as set and as floorplanned. The die is
+# snapped to whole track steps, which moves the floorplan by up to about 1.2 points.
+if {$level eq "ogu_slice"} {
+  if {$core_utilization != 0.54} {
+    fail "starting utilization set to $core_utilization, planned 0.54"
+  } elseif {$stage eq "2_floorplan" && abs($utilization - $core_utilization) > 0.015} {
+    fail "floorplan utilization [format %.1f [expr {100 * $utilization}]]%, planned 54%"
+  } else {
+    pass "starting utilization set to $core_utilization"
+  }
+}
+
 # Macro orientation and keep-outs
 set halo [ord::microns_to_dbu $macro_halo]
 set macro_count 0

@@ -24,8 +24,8 @@ step() {
 }
 
 # Run the function checks beside the slice flow
-step slice_function signoff run signoff/ogu_slice.toml --only lock,design,bench,mutants --out $out/slice_function &
-step top_function signoff run signoff/ogu_top.toml --only lock,design,bench,mutants --out $out/top_function &
+step slice_function signoff run signoff/ogu_slice.toml --only lock,design,bench,coverage,mutants --out $out/slice_function &
+step top_function signoff run signoff/ogu_top.toml --only lock,design,bench,coverage,mutants --out $out/top_function &
 
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4

@@ -90,3 +90,7 @@ reason = "scan flops are swapped in and chains stitched by placement after synth
 # Power from the top's workload run, as slice 0 sees it
 [power]
 workload = "test=workload"
+
+# Macro power at full rate, which the fakeregfile views don't carry
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 2.0

@@ -77,7 +77,10 @@ detailed_placement
 
 # Drive each gated register group from one BUFx12 at its centre. A gate
 # driving its 15 to 32 registers alone gave up to 103 ps of clock slew at
-# the typical corner, against 60.
+# the typical corner, against 60. A group spread wider than split_span (the
+# configuration registers, read by every bank) is cut along its longer side
+# into parts with a buffer each, since one buffer there still gave 90 ps.
+set split_span [ord::microns_to_dbu 30]
 set gate_count 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -85,21 +88,39 @@ foreach inst [$block getInsts] {
   }
   set gated_net [[$inst findITerm GCLK] getNet]
   set loads {}
-  set sum_x 0
-  set sum_y 0
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
       lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
+      lappend loads [list $iterm $x $y]
     }
   }
-  set buffer_net [add_clock_buffer clkbuf_gate_[incr gate_count] $gated_net \
-    [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffer_net
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set parts [expr {max(1, int(ceil(double(max($span_x, $span_y)) / $split_span)))}]
+  set loads [lsort -integer -index $axis $loads]
+  set part_size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  if {$parts > 1} {
+    puts "clock: [$inst getName] drives [llength $loads] registers over\
+      [format %.1f [expr {[ord::dbu_to_microns [expr {max($span_x, $span_y)}]]}]] um, split into $parts parts"
+  }
+  for {set first 0} {$first < [llength $loads]} {incr first $part_size} {
+    set part [lrange $loads $first [expr {$first + $part_size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set buffer_net [add_clock_buffer clkbuf_gate_[incr gate_count] $gated_net \
+      [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    foreach load $part {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
   }
 }
 detailed_placement
@@ -155,9 +176,10 @@ foreach root {clk ring_clk} {
     if {![string match ICG* [[$inst getMaster] getName]] || [clock_root [$inst findITerm CLK]] ne $root} {
       continue
     }
+    set pins {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
-        set pins [load_pins [[[$iterm getInst] findITerm Y] getNet]]
+        lappend pins {*}[load_pins [[[$iterm getInst] findITerm Y] getNet]]
       }
     }
     set best_error 1.0
