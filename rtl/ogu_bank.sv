@@ -404,6 +404,10 @@ module ogu_bank
 
   // The last entry never shifts, so its clock runs only for a new record.
   for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_record
+    // Compare the index in a parameter, because Icarus fails on a genvar
+    // compare inside a port expression.
+    localparam bit SHIFTS = i < RECORD_DEPTH - 1;
+
     logic        take;
     logic        entry_clock;
     logic [23:0] entry;
@@ -412,7 +416,7 @@ module ogu_bank
 
     ogu_clock_gate u_gate (
       .clk(clk),
-      .enable(take | (record_pop & (i < RECORD_DEPTH - 1))),
+      .enable(take | (record_pop & SHIFTS)),
       .test_en(scan_en),
       .gclk(entry_clock)
     );

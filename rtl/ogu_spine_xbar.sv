@@ -1,6 +1,8 @@
 // Spine crossbar
 
-module ogu_spine_xbar #(
+module ogu_spine_xbar
+  import ogu_pkg::*;
+#(
   parameter int NUM_WALKERS = 8,
   localparam int COUNT_BITS = $clog2(NUM_WALKERS + 1)
 ) (
@@ -26,8 +28,6 @@ module ogu_spine_xbar #(
   output logic [COUNT_BITS-1:0]    updates_emitted,
   output logic [COUNT_BITS-1:0]    updates_filtered
 );
-
-  import ogu_pkg::*;
 
   // Sized by the spine cycle model on the centre scan
   localparam int FIFO_DEPTH = 3;
@@ -89,7 +89,9 @@ module ogu_spine_xbar #(
     cell_t [HISTORY-1:0] recent;
     entry_t [FIFO_DEPTH-1:0] slot;
 
-    assign walker_cell[w] = '{hit: cell_hit[w], y: cell_y[7*w +: 7], x: cell_x[7*w +: 7]};
+    assign walker_cell[w].hit = cell_hit[w];
+    assign walker_cell[w].y = cell_y[7*w +: 7];
+    assign walker_cell[w].x = cell_x[7*w +: 7];
 
     for (genvar i = 0; i < HISTORY; i++) begin : g_match
       assign match[i] = history_valid[PREVIOUS][i] & (history[PREVIOUS][i].x == walker_cell[w].x) &
@@ -142,7 +144,8 @@ module ogu_spine_xbar #(
     // pop is the last signal of the arbitration.
     assign head_valid[w] = level[w] != '0;
     assign fifo_busy[w] = head_valid[w];
-    assign incoming = '{slice: hash_slice(walker_cell[w].x, walker_cell[w].y), update: walker_cell[w]};
+    assign incoming.slice = hash_slice(walker_cell[w].x, walker_cell[w].y);
+    assign incoming.update = walker_cell[w];
     assign level_kept = level[w] + LEVEL_BITS'(push[w]);
     assign level_popped = level[w] + LEVEL_BITS'(push[w]) - 1'b1;
     assign full_next[w] = pop[w] ? (level_popped == LEVEL_BITS'(FIFO_DEPTH)) : (level_kept == LEVEL_BITS'(FIFO_DEPTH));
@@ -237,12 +240,10 @@ module ogu_spine_xbar #(
     end
   end
 
-  always_comb begin
-    pop = '0;
-    for (int s = 0; s < 4; s++) begin
-      pop = pop | lane_pick[s][0] | lane_pick[s][1];
-    end
-  end
+  // Name every grant, because Icarus takes no variable index on an outer
+  // packed dimension.
+  assign pop = lane_pick[0][0] | lane_pick[0][1] | lane_pick[1][0] | lane_pick[1][1] |
+               lane_pick[2][0] | lane_pick[2][1] | lane_pick[3][0] | lane_pick[3][1];
 
   // Lane registers and mid-spine skid buffers
   for (genvar s = 0; s < 4; s++) begin : g_lane_slice
