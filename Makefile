@@ -104,12 +104,17 @@ KIT_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFO
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEF) $(LEVEL_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(PLATFORM)/KLayout/asap7.lyt > $(@D)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS) $(LEVEL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1 || (tail -20 $(@D)/6_final_gds.log; false)
 	@grep -E "ERROR|WARNING|All LEF" $(@D)/6_final_gds.log || true
+
+# The top merges the routed slice's layout
+$(TOP)/6_final.gds: LEVEL_LEF = $(SLICE)/ogu_slice.lef
+$(TOP)/6_final.gds: LEVEL_GDS = $(abspath $(SLICE)/6_final.gds)
+$(TOP)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/ogu_slice.lef
 
 # Timing by mode at the slow corner
 $(BUILD)/%/reports/3_place_func.rpt $(BUILD)/%/reports/3_place_bist.rpt: $(BUILD)/%/3_place.odb flow/lib/report.tcl \
@@ -260,3 +265,25 @@ check-ir-share-bad:
 	  echo "$$output" | grep -qF "$${case#*:}" || { echo "check-ir-share-bad: $${case%%:*} lacks '$${case#*:}'"; exit 1; }; \
 	done; \
 	echo "check-ir-share-bad: both bad reports failed as they must"
+
+.PHONY: signoff
+
+# Both levels from sources to GDS, sign-off on each, and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
+.PHONY: reset-xcheck reset-xcheck-bad
+
+# Four-state reset of the top RTL in Icarus, with no control output unknown
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# The same check must fail when the changed-cell valid loses its reset
+reset-xcheck-bad:
+	@mkdir -p $(BUILD)/xsim
+	XCHECK_EDIT=tests/cases/reset_xcheck_bad.sed scripts/reset_xcheck.sh > $(BUILD)/xsim/reset_xcheck_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(BUILD)/xsim/reset_xcheck_bad.log; \
+	if [ $$status -eq 0 ]; then echo "reset-xcheck-bad: the bad RTL passed"; exit 1; fi; \
+	grep -q "^xcheck: FAIL chg_valid = x" $(BUILD)/xsim/reset_xcheck_bad.log || \
+	  { echo "reset-xcheck-bad: chg_valid was not reported unknown"; exit 1; }; \
+	echo "reset-xcheck-bad: the bad RTL failed as it must"

@@ -224,11 +224,12 @@ Where the order is free, any order gives the stated result.
 Resets and the ring
 -------------------
 
-Each reset must be held low for a minimum time while both clocks run: ``rst_n`` for 8 ``clk`` cycles and ``ring_rst_n``
-for 4 ``ring_clk`` cycles. The reset synchronizers need only 2 cycles of either clock, so the minimum lengths leave
-margin. The synchronized reset of a domain falls after the first edge that samples its pin low, and ray_ready and
-chg_valid fall with it, so a transfer can still complete at that first edge and is then lost with the rest of the state.
-No transfer is taken after it.
+Each reset must be held low for a minimum time while both clocks run: ``rst_n`` for 48 ``clk`` cycles and ``ring_rst_n``
+for 4 ``ring_clk`` cycles. The reset synchronizers need only 2 cycles of either clock. The core's minimum covers the ring's
+(44 ``clk`` cycles), because a core that leaves a joint reset first would sample the ring stations' handshake requests
+before the ring reset has cleared them, and could load a stale or undefined configuration. The synchronized reset of a
+domain falls after the first edge that samples its pin low, and ray_ready and chg_valid fall with it, so a transfer can
+still complete at that first edge and is then lost with the rest of the state. No transfer is taken after it.
 
 A reset of one domain alone has these effects:
 

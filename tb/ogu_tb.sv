@@ -15,7 +15,7 @@ module ogu_tb;
   localparam real WALKER_RATE_MARGIN = 0.80;
 
   // reset lengths and ring timing
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_WAKE_CYCLES = 8;
   localparam int CORE_WRITE_SPACING = 10;
