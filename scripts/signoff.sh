@@ -1,0 +1,50 @@
+#!/bin/bash
+# Cresset-OGU sign-off from sources
+
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+threads=${THREADS:-8}
+out=build/signoff_steps
+rm -rf $out
+mkdir -p $out
+
+# Run one step and record its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: $name started"
+  if "$@" > $out/$name.log 2>&1; then
+    echo passed > $out/$name.result
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    echo failed > $out/$name.result
+    echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -15 $out/$name.log
+  fi
+  grep -E "^SIGNOFF|^check: .*(PASS|FAIL)|as (it|they) must" $out/$name.log | tail -4
+}
+
+# Build the slice to GDS and its views, and sign it off
+step slice_build make build/ogu_slice/6_final.gds build/ogu_slice/reports/6_final_timing.rpt views THREADS=$threads
+step slice_signoff signoff run signoff/ogu_slice.toml
+
+# Build the top on the slice's views to GDS, and sign it off
+step top_build make build/ogu_top/6_final.gds build/ogu_top/reports/6_final_timing.rpt THREADS=$threads
+step top_signoff signoff run signoff/ogu_top.toml
+
+# Run the project's own checks, each beside its bad case
+for target in check-floorplan check-floorplan-bad scan-check scan-check-bad check-one-gate check-one-gate-bad \
+    check-vt-share check-vt-share-bad check-ir-share check-ir-share-bad reset-xcheck reset-xcheck-bad \
+    flat-timing flat-timing-bad clock-insertion clock-insertion-bad; do
+  step $target make $target THREADS=$threads
+done
+
+# Summarize
+passed=$(grep -l passed $out/*.result | wc -l)
+failed=$(grep -l failed $out/*.result | wc -l)
+for result in $out/*.result; do
+  echo "signoff: $(basename $result .result) $(cat $result)"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
