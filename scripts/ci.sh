@@ -38,6 +38,10 @@ step one_gate_bad make check-one-gate-bad THREADS=4
 step scan_shift scripts/scan_shift.sh ogu_slice
 step scan_shift_bad make scan-check-bad THREADS=4
 
+# Simulate both resets in four states, and the same with a register left without reset
+step reset_xcheck make reset-xcheck
+step reset_xcheck_bad make reset-xcheck-bad
+
 # Judge constraints and taps on the placed slice and the synthesized top
 step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_place.odb
 step top_synth make build/ogu_top/1_synth.v THREADS=4
