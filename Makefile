@@ -287,3 +287,43 @@ reset-xcheck-bad:
 	grep -q "^xcheck: FAIL chg_valid = x" $(BUILD)/xsim/reset_xcheck_bad.log || \
 	  { echo "reset-xcheck-bad: chg_valid was not reported unknown"; exit 1; }; \
 	echo "reset-xcheck-bad: the bad RTL failed as it must"
+
+.PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad
+
+# Flat timing of both levels on extracted parasitics, every mode at SS and FF,
+# from sign-off's files (FLAT_INPUTS=flow takes the flow's 6_final files)
+flat-timing:
+	scripts/flat_timing.sh
+
+# The same check must fail on a slowed slice input, a late clock leaf and a
+# net that lost its parasitics
+flat-timing-bad:
+	@mkdir -p $(BUILD)/flat/bad
+	FLAT_OUT=$(BUILD)/flat/bad FLAT_CORNERS=SS FLAT_MODES=func CHECK_EDIT=tests/cases/flat_timing_bad.tcl \
+	  scripts/flat_timing.sh > $(BUILD)/flat/bad/flat_timing_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(BUILD)/flat/bad/flat_timing_bad.log; \
+	if [ $$status -eq 0 ]; then echo "flat-timing-bad: the bad design passed"; exit 1; fi; \
+	for reason in 'FAIL parasitics:' 'FAIL setup WNS' 'FAIL hold WNS' '(crosses top > u_slice0)'; do \
+	  grep -qF "$$reason" $(BUILD)/flat/bad/flat_func_SS.log || { echo "flat-timing-bad: no failure for $$reason"; exit 1; }; \
+	done; \
+	echo "flat-timing-bad: the bad design failed as it must"
+
+# Clock insertion from the clk and ring_clk pins to every flop and macro clock
+# pin of both levels, at SS with the late derate
+clock-insertion:
+	@mkdir -p $(BUILD)/flat
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl | tee $(BUILD)/flat/clock_insertion.log
+	@grep -q "^check: clock_insertion PASS" $(BUILD)/flat/clock_insertion.log
+
+# The same check must fail on a slowed clock trunk and an unclocked register
+clock-insertion-bad:
+	@mkdir -p $(BUILD)/flat/bad
+	FLAT_OUT=$(BUILD)/flat/bad CHECK_EDIT=tests/cases/clock_insertion_bad.tcl \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
+	  > $(BUILD)/flat/bad/clock_insertion_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(BUILD)/flat/bad/clock_insertion_bad.log; \
+	if [ $$status -eq 0 ]; then echo "clock-insertion-bad: the bad clock passed"; exit 1; fi; \
+	for reason in 'sinks unclocked' 'clk reaches a sink at'; do \
+	  grep -qF "$$reason" $(BUILD)/flat/bad/clock_insertion_bad.log || { echo "clock-insertion-bad: no failure for $$reason"; exit 1; }; \
+	done; \
+	echo "clock-insertion-bad: the bad clock failed as it must"

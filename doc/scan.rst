@@ -66,9 +66,9 @@ chain.
      - 121
    * - ogu_top
      - clk
-     - 2,627
+     - 2,531
      - 6 (bits 0 to 5)
-     - 437 or 438
+     - 421 or 422
    * - ogu_top
      - ring_clk
      - 141
@@ -153,7 +153,7 @@ simulation fails.
    * - check-floorplan, ogu_slice
      - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 121
    * - check-floorplan, ogu_top
-     - 6 clk chains of 437 to 438 flops, 1 ring_clk chain of 141
+     - 6 clk chains of 421 to 422 flops, 1 ring_clk chain of 141
    * - scan-check, ogu_slice
      - 8 of 8 chains passed, 926 shift cycles, 7 s
    * - scan-check, ogu_top with four placed slices

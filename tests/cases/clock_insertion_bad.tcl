@@ -1,0 +1,19 @@
+# Clock faults the insertion check must catch
+
+# Slow the trunk buffer that drives slice 0's clock pin by 250 ps
+set pins [[get_nets -of_objects [get_pins u_slice0/clk]] connected_pin_iterator]
+while {[$pins has_next]} {
+  set pin [$pins next]
+  if {[$pin is_leaf] && [get_property $pin direction] eq "output"} {
+    set trunk [get_cells -of_objects $pin]
+  }
+}
+$pins finish
+puts "bad: slowing [get_full_name $trunk]"
+set_assigned_delay -cell -from [get_pins -of_objects $trunk -filter "direction == input"] \
+  -to [get_pins -of_objects $trunk -filter "direction == output"] 250
+
+# Cut the clock from one register of slice 3
+set pin [lindex [get_pins u_slice3/*/CLK] 0]
+puts "bad: cutting [get_full_name $pin]"
+disconnect_pin [get_nets -of_objects $pin] $pin
