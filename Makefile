@@ -13,6 +13,9 @@ OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(wildcard rtl/*.sv)
+SLICE_RTL := $(addprefix rtl/,ogu_pkg.sv ogu_slice.sv ogu_bank.sv ogu_chg_list.sv ogu_clock_gate.sv ogu_grid_ram.sv \
+  ogu_list_ram.sv ogu_local_xbar.sv ogu_mbist.sv ogu_reset_sync.sv ogu_ring_node.sv ogu_slice_in.sv ogu_slice_regs.sv \
+  ogu_sync.sv)
 LIBRARY := flow/lib/libs.tcl flow/lib/common.tcl
 SLICE := $(BUILD)/ogu_slice
 TOP := $(BUILD)/ogu_top
@@ -37,7 +40,11 @@ images: $(SLICE)/3_place.png $(TOP)/3_place.png
 excerpt: $(BUILD)/timing_excerpt.txt
 
 # Synthesis
-$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v
+# The slice depends on its own modules only, so a change at the top keeps it
+$(SLICE)/1_synth.v: $(SLICE_RTL)
+$(TOP)/1_synth.v: $(RTL)
+
+$(BUILD)/%/1_synth.v: flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v
 	@mkdir -p $(@D)
 	LEVEL=$* yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -20 $(@D)/1_synth.log; false)
 	@grep -E "cells$$|Chip area" $(@D)/reports/synth_stat.txt

@@ -153,7 +153,8 @@ Structure
      - walker FIFOs, address hash, duplicate filter, two grants per slice per cycle, mid-spine registers, close markers
    * - ogu_top
      - ogu_chg_merge
-     - round-robin merge of the four changed-cell streams onto the chg port
+     - round-robin merge of the four changed-cell streams onto the chg port, behind a hold register and skid entry for
+       each slice so that the ready to each slice comes from a flop
    * - ogu_top
      - ogu_top_regs, ogu_ring_node
      - top ring station: control, status and counters
