@@ -21,6 +21,7 @@ SLICE := $(BUILD)/ogu_slice
 TOP := $(BUILD)/ogu_top
 SLICE_VIEWS := $(SLICE)/ogu_slice.lef $(SLICE)/ogu_slice_ss.lib
 SLICE_CORNER_VIEWS := $(SLICE)/ogu_slice_tt.lib $(SLICE)/ogu_slice_ff.lib
+MACRO_SIGNOFF_LIBS := $(BUILD)/signoff_views/fakeregfile_128x64.lib $(BUILD)/signoff_views/fakeregfile_64x64.lib
 
 .PHONY: model all synth floorplan place cts reports images excerpt views cell-counts early ci ci-flow check-floorplan \
   check-floorplan-bad clean-flow
@@ -33,7 +34,7 @@ all: place reports images excerpt
 synth: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 floorplan: $(SLICE)/2_floorplan.odb $(TOP)/2_floorplan.odb
 place: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-views: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS)
+views: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(MACRO_SIGNOFF_LIBS)
 cts: $(SLICE)/4_cts.odb
 reports: $(foreach level,$(SLICE) $(TOP),$(foreach mode,func bist,$(level)/reports/3_place_$(mode).rpt))
 images: $(SLICE)/3_place.png $(TOP)/3_place.png
@@ -93,9 +94,18 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/lib/detail_route.tcl
 	LEVEL=$* $(OPENROAD) flow/lib/detail_route.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
 	@grep "Number of violations" $(@D)/5_route.log | tail -1
 
+# Timing repair of the top on its routed database, with the changed nets
+# routed again
+$(TOP)/5_2_eco.odb: $(TOP)/5_route.odb flow/lib/eco.tcl $(SDC_DIR)/ogu_top_bist.sdc
+	LEVEL=ogu_top $(OPENROAD) flow/lib/eco.tcl > $(@D)/5_2_eco.log 2>&1 || (tail -20 $(@D)/5_2_eco.log; false)
+	@grep -E "^eco:|^worst slack|^tns|Number of violations" $(@D)/5_2_eco.log | tail -6
+
 # Antenna check, fill, and the database, DEF and netlist
+FINAL_INPUT = 5_route
+$(TOP)/6_final.odb $(TOP)/6_final.def: FINAL_INPUT = 5_2_eco
+$(TOP)/6_final.odb $(TOP)/6_final.def: $(TOP)/5_2_eco.odb
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def &: $(BUILD)/%/5_route.odb flow/lib/final.tcl
-	LEVEL=$* $(OPENROAD) flow/lib/final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; false)
+	LEVEL=$* FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/lib/final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; false)
 	@grep -E "violations|Found [0-9]+ " $(@D)/6_final.log || true
 
 # Timing on extracted wires at both corners
@@ -152,6 +162,14 @@ $(SLICE)/ogu_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/lib/abstract.tcl
 	LEVEL=ogu_slice STAGE=$(SLICE_VIEW_STAGE) CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lib/abstract.tcl \
 	  > $(SLICE)/abstract_$*.log 2>&1 || (tail -20 $(SLICE)/abstract_$*.log; false)
 
+# The fakeregfile views that sign-off reads: the kit's Liberty without its
+# power tables, since the macro power is the specification's
+.PHONY: macro-views
+macro-views: $(MACRO_SIGNOFF_LIBS)
+$(BUILD)/signoff_views/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_power_lib.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_lib.py $< $@
+
 # Layout pictures
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/image.tcl flow/lib/image.py
 	LEVEL=$* STAGE=3_place $(OPENROAD) flow/lib/image.tcl > $(@D)/image.log 2>&1
@@ -168,7 +186,7 @@ cell-counts: $(SLICE)/1_synth.v
 	@echo "ogu_slice: $$(grep -E 'cells$$' $(SLICE)/reports/synth_stat.txt)"
 
 # Constraints and taps before routing, at both levels
-early: $(SLICE)/3_place.odb $(TOP)/3_place.odb $(SLICE_CORNER_VIEWS)
+early: $(SLICE)/3_place.odb $(TOP)/3_place.odb $(SLICE_CORNER_VIEWS) $(MACRO_SIGNOFF_LIBS)
 	signoff run signoff/ogu_slice.toml --early $(SLICE)/3_place.odb
 	signoff run signoff/ogu_top.toml --early $(TOP)/3_place.odb
 

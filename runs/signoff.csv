@@ -10,7 +10,7 @@ ogu_slice,exceptions,11
 ogu_slice,hold_slack_ns,0.010675
 ogu_slice,max_delays_ns,0.909
 ogu_slice,period_ns,0.909
-ogu_slice,power_mw,85.5866
+ogu_slice,power_mw,31.1379
 ogu_slice,setup_slack_ns,0.015568
 ogu_slice,synth_cells,15199
 ogu_slice,timed_endpoints,27595

@@ -23,6 +23,9 @@ step() {
   fi
 }
 
+# Make the macro views that sign-off reads
+step macro_views make macro-views
+
 # Run the function checks beside the slice flow
 step slice_function signoff run signoff/ogu_slice.toml --only lock,design,bench,coverage,mutants --out $out/slice_function &
 step top_function signoff run signoff/ogu_top.toml --only lock,design,bench,coverage,mutants --out $out/top_function &

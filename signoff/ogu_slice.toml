@@ -34,13 +34,17 @@ output_pct = [0.0, 65.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# SRAM macros
+# SRAM macros, timed by the kit's typical view. Their power is the specification's
+# (3 mW a grid macro, 2 mW the list macro, under [power]), so sign-off reads a copy of
+# the view without its power tables, made by scripts/macro_power_lib.py.
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/signoff_views/fakeregfile_128x64.lib" }
 model = ["tb/ogu_tb_pkg.sv", "model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { typical = "build/signoff_views/fakeregfile_64x64.lib" }
 model = ["tb/ogu_tb_pkg.sv", "model/fakeregfile_64x64.sv"]
 
 # Crossings
@@ -91,6 +95,6 @@ reason = "scan flops are swapped in and chains stitched by placement after synth
 [power]
 workload = "test=workload"
 
-# Macro power at full rate, which the fakeregfile views don't carry
+# Macro power at full rate, as the specification assumes it
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0

@@ -2,7 +2,9 @@
 
 source flow/lib/common.tcl
 read_kit
-read_db $out_dir/5_route.odb
+# Start from the routed database, or from its timing repair where the level has one
+set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_route"}]
+read_db $out_dir/$input.odb
 
 # Check antennas by the technology rules
 check_antennas -verbose
