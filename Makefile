@@ -96,7 +96,9 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/lib/detail_route.tcl
 
 # Timing repair of the top on its routed database, with the changed nets
 # routed again
-$(TOP)/5_2_eco.odb: $(TOP)/5_route.odb flow/lib/eco.tcl $(SDC_DIR)/ogu_top_bist.sdc
+$(TOP)/5_2_eco.odb: $(TOP)/5_route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(SDC_DIR)/ogu_top_bist.sdc
+	LEVEL=ogu_top STAGE=5_route $(OPENROAD) flow/lib/extract.tcl > $(@D)/5_route_extract.log 2>&1 || \
+	  (tail -20 $(@D)/5_route_extract.log; false)
 	LEVEL=ogu_top $(OPENROAD) flow/lib/eco.tcl > $(@D)/5_2_eco.log 2>&1 || (tail -20 $(@D)/5_2_eco.log; false)
 	@grep -E "^eco:|^worst slack|^tns|Number of violations" $(@D)/5_2_eco.log | tail -6
 
@@ -243,11 +245,13 @@ $(TOP)/3_1_global.odb: flow/lib/stitch.tcl $(SDC_DIR)/ogu_top_common.sdc
 
 .PHONY: scan-check scan-check-bad
 
-# Shift a pattern through every chain of both placed levels, with the top's
-# slices taken from the stage of their views
-scan-check: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	scripts/scan_shift.sh ogu_slice
-	SLICE_STAGE=$(SLICE_VIEW_STAGE) scripts/scan_shift.sh ogu_top
+# Shift a pattern through every chain of both levels at SCAN_STAGE (the
+# final databases unless named), with the top's slices taken from the stage
+# of their views
+SCAN_STAGE ?= 6_final
+scan-check: $(SLICE)/$(SCAN_STAGE).odb $(TOP)/$(SCAN_STAGE).odb
+	STAGE=$(SCAN_STAGE) scripts/scan_shift.sh ogu_slice
+	STAGE=$(SCAN_STAGE) SLICE_STAGE=$(SLICE_VIEW_STAGE) scripts/scan_shift.sh ogu_top
 
 # The same simulation must fail on a slice with one chain cut and one inverted
 scan-check-bad: $(SLICE)/3_place.odb

@@ -65,7 +65,7 @@ First review
      - scan_en and the BIST select were held in every mode, so their own switching was never timed.
      - high
      - scan_en is free in shift mode and the BIST select is free in bist mode.
-     - sign-off timing in the modes func, shift and bist
+     - sign-off runs slice-s3 and top-s2, slack in func, shift and bist at SS, TT and FF; flat-1 in all three modes
    * - L4
      - A bank kept busy by one line direction never swept, so a word pending from scan 5 aliased with scan 69.
      - medium
@@ -87,12 +87,12 @@ First review
      - The top's 2.0% IR share could not hold with one source per 50 um bump.
      - high
      - Pad-sized sources at a 40 um pitch per rail, wide M8 and M9 straps.
-     - sign-off ir at both levels
+     - sign-off ir in slice-s3 and top-s2 (power.sources in signoff/ogu_top.toml), and ``make check-ir-share``
    * - B3
      - An insertion split of 260 and 310 ps reached 598 ps with the 5% late derate.
      - medium
      - 230 ps to the slice clock pins and 290 ps inside, 546 ps derated.
-     - the insertion script on flat timing at SS
+     - ``make clock-insertion`` on flat timing at SS, run flat-1
    * - B4
      - A filter of 16 entries per slice compared with every walker's update would cost 8,000 to 12,000 cells.
      - medium

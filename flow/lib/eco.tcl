@@ -6,12 +6,11 @@ read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Time on extracted wires, with the tree built
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_2_eco_start.spef
+# Time on the wires extracted from the routed stage in a session of their
+# own, since extraction here would drop the router's patches from the
+# database that this stage writes
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/5_2_eco_start.spef
+  read_spef -corner $corner $out_dir/5_route.spef
 }
 set ::clock_tree_built 1
 read_mode $repair_mode
