@@ -37,7 +37,7 @@ place: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 views: $(SLICE_VIEWS) $(SLICE_CORNER_VIEWS) $(MACRO_SIGNOFF_LIBS)
 cts: $(SLICE)/4_cts.odb
 reports: $(foreach level,$(SLICE) $(TOP),$(foreach mode,func bist,$(level)/reports/3_place_$(mode).rpt))
-images: $(SLICE)/3_place.png $(TOP)/3_place.png
+images: $(SLICE)/6_final.png $(TOP)/6_final.png
 excerpt: $(BUILD)/timing_excerpt.txt
 
 # Synthesis
@@ -176,6 +176,10 @@ $(BUILD)/signoff_views/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_power_lib
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/lib/image.tcl flow/lib/image.py
 	LEVEL=$* STAGE=3_place $(OPENROAD) flow/lib/image.tcl > $(@D)/image.log 2>&1
 	$(KLAYOUT) -r flow/lib/image.py -rd shapes_file=$(@D)/3_place.shapes -rd png_file=$@ -rd width=900
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb flow/lib/image.tcl flow/lib/image.py
+	LEVEL=$* STAGE=6_final $(OPENROAD) flow/lib/image.tcl > $(@D)/image_final.log 2>&1
+	$(KLAYOUT) -r flow/lib/image.py -rd shapes_file=$(@D)/6_final.shapes -rd png_file=$@ -rd width=900
 
 # Cell counts of the top for each walker count
 cell-counts: $(SLICE)/1_synth.v

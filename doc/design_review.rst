@@ -65,7 +65,7 @@ First review
      - scan_en and the BIST select were held in every mode, so their own switching was never timed.
      - high
      - scan_en is free in shift mode and the BIST select is free in bist mode.
-     - sign-off runs slice-s3 and top-s2, slack in func, shift and bist at SS, TT and FF; flat-1 in all three modes
+     - sign-off runs slice-s3 and top-s3, slack in func, shift and bist at SS, TT and FF; flat-1 in all three modes
    * - L4
      - A bank kept busy by one line direction never swept, so a word pending from scan 5 aliased with scan 69.
      - medium
@@ -87,7 +87,7 @@ First review
      - The top's 2.0% IR share could not hold with one source per 50 um bump.
      - high
      - Pad-sized sources at a 40 um pitch per rail, wide M8 and M9 straps.
-     - sign-off ir in slice-s3 and top-s2 (power.sources in signoff/ogu_top.toml), and ``make check-ir-share``
+     - sign-off ir in slice-s3 and top-s3 (power.sources in signoff/ogu_top.toml), and ``make check-ir-share``
    * - B3
      - An insertion split of 260 and 310 ps reached 598 ps with the 5% late derate.
      - medium

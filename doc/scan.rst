@@ -66,9 +66,9 @@ chain.
      - 121
    * - ogu_top
      - clk
-     - 2,531
+     - 2,799
      - 6 (bits 0 to 5)
-     - 421 or 422
+     - 466 or 467
    * - ogu_top
      - ring_clk
      - 141
@@ -145,7 +145,7 @@ and one of the wrong length. ``make scan-check-bad`` runs the same simulation on
 ``tests/cases/scan_cut.tcl`` has cut chain 2 halfway and turned the scan_out driver of chain 5, and passes only if that
 simulation fails.
 
-.. list-table:: Results on the placed levels
+.. list-table:: Results
    :header-rows: 1
 
    * - run
@@ -153,17 +153,14 @@ simulation fails.
    * - check-floorplan, ogu_slice
      - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 121
    * - check-floorplan, ogu_top
-     - 6 clk chains of 421 to 422 flops, 1 ring_clk chain of 141
-   * - scan-check, ogu_slice
-     - 8 of 8 chains passed, 926 shift cycles, 7 s
-   * - scan-check, ogu_top with four placed slices
-     - 39 of 39 chains passed, 926 shift cycles, 30 s
-   * - scan_shift.sh, routed ogu_slice (6_final), alone and under the top
-     - 8 of 8 and 39 of 39 chains passed
+     - 6 clk chains of 466 to 467 flops, 1 ring_clk chain of 141
+   * - scan-check, ogu_slice at 6_final
+     - 8 of 8 chains passed, 926 shift cycles
+   * - scan-check, ogu_top at 6_final with four routed slices
+     - 39 of 39 chains passed, 950 shift cycles
    * - scan-check-bad
      - chain 2 broken (472 of 472 bits unknown), chain 5 inverted, as required
 
 The simulation has zero delay, with 50 ps on the flop outputs so that a flop behind a clock gate still samples the old
 value of its neighbour. It shows that the chains are connected, in order and with the right polarity. It does not check
-shift timing, which the shift mode of the constraints covers, nor capture. The chains of the routed top are not yet
-simulated, because the top is not yet routed.
+shift timing, which the shift mode of the constraints covers, nor capture.

@@ -406,9 +406,29 @@ gate is ``scan_en``. The scan chains are described in *Cresset-OGU scan*, and th
 Size
 ----
 
-The first synthesis at SS gave the counts below. The walker count is set to 8, which comes nearest the plan's 16,000
-cells for the top's own logic. The slice came out at about 61% of the plan's estimate of 25,000 cells, mainly because the
-bank's wide registers are clock-gated instead of multiplexed. No logic is added to reach an estimate.
+The first synthesis at SS gave the counts below for the walker count. The walker count is set to 8, which comes nearest
+the plan's 16,000 cells for the top's own logic. The slice came out at about 61% of the plan's estimate of 25,000
+cells, mainly because the bank's wide registers are clock-gated instead of multiplexed. No logic is added to reach an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cells at synthesis
+     - estimate
+   * - ogu_top, 6 walkers
+     - 12,481
+     - 16,000
+   * - ogu_top, 7 walkers
+     - 13,891
+     - 16,000
+   * - ogu_top, 8 walkers
+     - 15,389
+     - 16,000
+
+The signed-off design (runs slice-s3 and top-s3) has these counts. Placed cells include taps, clock tree, repair and
+hold buffers, but not fill.
 
 .. list-table::
    :header-rows: 1
@@ -416,23 +436,19 @@ bank's wide registers are clock-gated instead of multiplexed. No logic is added 
    * - design
      - cells at synthesis
      - cells placed
-     - estimate
-   * - ogu_top, 6 walkers
-     - 12,481
-     -
-     - 16,000
-   * - ogu_top, 7 walkers
-     - 13,891
-     -
-     - 16,000
-   * - ogu_top, 8 walkers
-     - 15,389
-     - 15,949
-     - 16,000
+     - registers
    * - ogu_slice
-     - 15,290
-     - 15,414
-     - 25,000
+     - 15,199
+     - 18,583
+     - 3,315
+   * - ogu_top, own cells
+     - 15,932
+     - 18,749
+     - 2,950
+   * - block, the top and four slices
+     -
+     - 93,081
+     -
 
 With eight walkers the spine's duplicate filter takes 1,130 cells, one walker about 640 and the ray port about 1,190.
 
@@ -474,3 +490,10 @@ The clock insertion limit of 595 ps is held at SS with the 5% late derate. It is
 slice clock pins, along a trunk down the spine, and 290 ps inside the slice, a BUFx12 tree with the clock wires' real
 resistance: 546 ps derated, which leaves 49 ps. The top is balanced to the routed slice's views, and the top's own flops
 are balanced to the slice sinks. The slice clock pin is at the same place on all four copies, so the trunk is symmetric.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2e49727`` (the registered ready of the changed-cell merge), from which both levels were
+signed off. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with that
+reason in the run records.

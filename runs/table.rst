@@ -153,3 +153,111 @@ after it.
      - 15,955
      - 2,381 + 4 slices
      - rebuild_1.rst
+   * - slice-s1
+     - ogu_slice
+     - sign-off (rebuild-1)
+     - func, shift, bist
+     - +24.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 18,092
+     - 2,707 + 2,481
+     - slice_signoff_1.rst
+   * - rebuild-2 slice
+     - ogu_slice
+     - final, GDS, views
+     - bist (covers func)
+     - +15.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 18,583
+     - 2,744 + 2,481
+     - signoff_runs.rst
+   * - slice-s3
+     - ogu_slice
+     - sign-off, PASS
+     - func, shift, bist
+     - +15.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 18,583
+     - 2,744 + 2,481
+     - signoff_runs.rst
+   * - top-r1
+     - ogu_top
+     - detailed route, stopped at 26 shorts
+     - bist
+     - +1.7 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 26
+     - not recorded
+     - not recorded
+     - top_route.rst
+   * - top-r2
+     - ogu_top
+     - detailed route
+     - bist
+     - -2.6 (extracted)
+     - -2.6
+     - -1.4
+     - 0
+     - 0
+     - 18,749
+     - 2,719 + 4 slices
+     - top_route.rst
+   * - top-eco
+     - ogu_top
+     - repair by threshold-voltage swaps, final, GDS
+     - bist
+     - +6.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 18,749
+     - 2,719 + 4 slices
+     - top_route.rst
+   * - top-s1
+     - ogu_top
+     - sign-off, FAIL
+     - func, shift, bist
+     - -2.6
+     - -2.6
+     - -1.4
+     - 0
+     - 0
+     - 18,749
+     - 2,719 + 4 slices
+     - signoff_runs.rst
+   * - top-s3
+     - ogu_top
+     - sign-off, PASS
+     - func, shift, bist
+     - +6.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 18,749
+     - 2,719 + 4 slices
+     - signoff_runs.rst
+   * - flat-1
+     - both
+     - flat timing on sign-off's files
+     - func, shift, bist
+     - +6.3
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - n/a
+     - 93,081
+     - n/a
+     - signoff_runs.rst
