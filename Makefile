@@ -360,3 +360,20 @@ clock-insertion-bad:
 	  grep -qF "$$reason" $(BUILD)/flat/bad/clock_insertion_bad.log || { echo "clock-insertion-bad: no failure for $$reason"; exit 1; }; \
 	done; \
 	echo "clock-insertion-bad: the bad clock failed as it must"
+
+.PHONY: unit
+
+# Unit benches of the bank and the ring stations, with the clock gate cell's
+# model from the four-state simulation
+UNIT_BENCHES := ogu_bank_tb ogu_ring_tb
+unit:
+	@mkdir -p $(BUILD)/unit
+	for bench in $(UNIT_BENCHES); do \
+	  verilator --binary -j $(THREADS) --timing -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
+	    rtl/ogu_pkg.sv tb/ogu_tb_pkg.sv -y rtl -y model tests/xsim/kit_cells.sv tests/unit/$$bench.sv \
+	    -o $$bench --Mdir $(BUILD)/unit/$$bench > $(BUILD)/unit/$$bench.build.log 2>&1 || \
+	    { tail -5 $(BUILD)/unit/$$bench.build.log; exit 1; }; \
+	  (cd $(BUILD)/unit && ./$$bench/$$bench > $$bench.log 2>&1) || { tail -5 $(BUILD)/unit/$$bench.log; exit 1; }; \
+	  grep -q "^PASS $$bench" $(BUILD)/unit/$$bench.log || { echo "unit: $$bench did not pass"; exit 1; }; \
+	  echo "unit: $$bench passed"; \
+	done

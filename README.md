@@ -71,9 +71,9 @@ Open and seen:
   register's load while its valid is low (not visible at the top's ports); at the top, the slice_busy term of the filter
   history (needs one exact cycle of an asynchronous crossing) and a second grant on slice 3 (throughput 0.863 instead of
   0.890). They stay listed until the bench catches them.
-* The unit benches in `tests/unit/` need a behavioural model of the ICG cell that is not in the repository, the top unit
-  bench a slice stand-in, and the slice unit bench still drives 22-bit update words, so they do not build from a
-  checkout and are not in CI.
+* `make unit` runs the bank and ring unit benches (also in CI), with the clock gate cell's model from the four-state
+  simulation. The other unit benches are stale: the MBIST bench reads a read counter that the bench package no longer
+  has, the slice bench drives 22-bit update words, and the top bench needs a slice stand-in. They do not build.
 * The first top route stopped at 26 shorts that were not diagnosed; the second placement routed clean (runs/top_route.rst).
 * The flat hold slack at FF (3.7 ps) is 1.7 ps below the top's own figure; the top's margin is thin.
 * `make signoff` has not yet run end to end from an empty build folder; its steps were run one by one for these
@@ -94,6 +94,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
 | `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck` | the own checks, each with a `-bad` target that must fail |
+| `make unit` | the bank and ring unit benches |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
 
