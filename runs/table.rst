@@ -261,3 +261,15 @@ after it.
      - 93,081
      - n/a
      - signoff_runs.rst
+   * - clean-2
+     - both
+     - make signoff from an empty build, top routing FAIL (1 short)
+     - func, shift, bist
+     - +8.5 (flat)
+     - 0
+     - +9.1 (flat, FF)
+     - 0
+     - 1 (top)
+     - not recorded
+     - not recorded
+     - clean_rebuild_2.rst

@@ -76,8 +76,10 @@ Open and seen:
   has, the slice bench drives 22-bit update words, and the top bench needs a slice stand-in. They do not build.
 * The first top route stopped at 26 shorts that were not diagnosed; the second placement routed clean (runs/top_route.rst).
 * The flat hold slack at FF (3.7 ps) is 1.7 ps below the top's own figure; the top's margin is thin.
-* `make signoff` has not yet run end to end from an empty build folder; its steps were run one by one for these
-  figures.
+* `make signoff` from an empty build folder on 8 threads (run clean-2) signed off the slice again and passed every own
+  check, but the top, placed differently on 8 threads, routed to one short at a slice 0 pin (M6,
+  `slice_ring_in_data[30]`), so sign-off's routing check failed there. The signed-off top was placed on 6 threads.
+  The flow does not yet stop on, or repair, markers that the router leaves (runs/clean_rebuild_2.rst).
 * The block as placed totals about 93,000 cells against the plan's estimate of 116,000; no logic is added to reach it.
 
 ## Use
