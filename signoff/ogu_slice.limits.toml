@@ -37,3 +37,15 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0
+
+# Outline from the starting utilization of 54%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9450
+
+# Height 1.5 times the width, within the track grid
+[[goal]]
+figure = "slice_aspect"
+value = "die_height_um / die_width_um"
+min = 1.48
+max = 1.52

@@ -82,3 +82,8 @@ min = 0.75
 [[goal]]
 figure = "bench_write_latency"
 max = 9
+
+# Outline of four slices at 54% around the spine, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 45000
