@@ -1,6 +1,8 @@
 # Cresset-OGU implementation flow
 
 BUILD ?= build
+# Threads of the simulators and of STA; every OpenROAD stage runs on the
+# count pinned in flow/lib/libs.tcl
 THREADS ?= 4
 SDC_DIR ?= constraints
 FLOW_HOME ?= /opt/orfs/flow
@@ -89,10 +91,29 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/lib/global_route.tcl
 	LEVEL=$* $(OPENROAD) flow/lib/global_route.tcl > $(@D)/5_1_grt.log 2>&1 || (tail -20 $(@D)/5_1_grt.log; false)
 	@grep -E "^Total .* / |^worst slack|^tns" $(@D)/5_1_grt.log
 
-# Detailed route
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/lib/detail_route.tcl
+# Detailed route, which keeps whatever markers the router leaves
+$(BUILD)/%/5_route_drt.odb: $(BUILD)/%/5_1_grt.odb flow/lib/detail_route.tcl
 	LEVEL=$* $(OPENROAD) flow/lib/detail_route.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
 	@grep "Number of violations" $(@D)/5_route.log | tail -1
+
+# Route the nets of isolated markers again; fails on any marker left
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route_drt.odb flow/lib/route_repair.tcl
+	LEVEL=$* $(OPENROAD) flow/lib/route_repair.tcl > $(@D)/5_route_repair.log 2>&1 || \
+	  (grep "^route:" $(@D)/5_route_repair.log; tail -5 $(@D)/5_route_repair.log; false)
+	@grep "^route:" $(@D)/5_route_repair.log
+
+# The repair must refuse a report with more markers than isolated leftovers
+# and one with a line it can't read
+.PHONY: route-repair-bad
+route-repair-bad: $(SLICE)/5_route_drt.odb
+	for case in many_markers:'more than the 50' unparsed:'unparsed line'; do \
+	  LEVEL=ogu_slice MARKER_REPORT=tests/cases/route_markers_$${case%%:*}.rpt $(OPENROAD) flow/lib/route_repair.tcl \
+	    > $(SLICE)/route_repair_bad.log 2>&1; \
+	  status=$$?; grep "route: " $(SLICE)/route_repair_bad.log | tail -1; \
+	  if [ $$status -eq 0 ]; then echo "route-repair-bad: $${case%%:*} passed"; exit 1; fi; \
+	  grep -qF "$${case#*:}" $(SLICE)/route_repair_bad.log || { echo "route-repair-bad: $${case%%:*} lacks '$${case#*:}'"; exit 1; }; \
+	done; \
+	echo "route-repair-bad: both bad reports failed as they must"
 
 # Timing repair of the top on its routed database, with the changed nets
 # routed again

@@ -4,9 +4,11 @@ set level $::env(LEVEL)
 set out_dir $::env(BUILD_DIR)/$level
 set report_dir $out_dir/reports
 file mkdir $report_dir
-set_thread_count $::env(THREADS)
 source flow/lib/libs.tcl
 source flow/$level/setup.tcl
+
+# Placement and routing repeat exactly only at one thread count
+set_thread_count $flow_threads
 
 # Read the kit at one corner (SS unless given), or at several for repair
 # against all of them, with any hardened blocks

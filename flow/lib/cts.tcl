@@ -31,7 +31,7 @@ insert_buffer -net $scan_enable -buffer_cell [lindex $buffer_cell 0] -buffer_nam
   -net_name scan_en_buffered
 
 # Repair setup, then hold, then legalize again
-repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 

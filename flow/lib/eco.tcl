@@ -19,10 +19,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Swap cells only between the flavours of one cell, which share their layout
-# and pins, so that every routed wire stays as it is. Margins are 5 ps for
-# the difference between this extraction and sign-off's. (repair_timing
+# and pins, so that every routed wire stays as it is. (repair_timing
 # -sequence vt_swap stopped with a segmentation fault on this database.)
-set margin 5e-12
+set setup_margin [expr {$eco_setup_margin * 1e-12}]
+set hold_margin [expr {$eco_hold_margin * 1e-12}]
 
 # Return the master of the next slower or faster flavour of a cell, or NULL
 proc flavour_master {master direction} {
@@ -46,7 +46,7 @@ proc path_slack {kind pin} {
 # Speed up the worst setup path, one cell at a time, and keep a swap only
 # where the path gains and hold keeps its margin
 set swaps 0
-for {set round 0} {$round < 40 && [sta::worst_slack_cmd max] < $margin} {incr round} {
+for {set round 0} {$round < 100 && [sta::worst_slack_cmd max] < $setup_margin} {incr round} {
   set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set before [$end slack]
   set end_pin [get_full_name [$end pin]]
@@ -58,7 +58,7 @@ for {set round 0} {$round < 40 && [sta::worst_slack_cmd max] < $margin} {incr ro
       lappend cells [sta::sta_to_db_inst [$pin instance]]
     }
   }
-  set hold_before [expr {min([sta::worst_slack_cmd min], $margin)}]
+  set hold_before [expr {min([sta::worst_slack_cmd min], $hold_margin)}]
   set gained 0
   foreach inst $cells {
     set master [$inst getMaster]
@@ -86,7 +86,8 @@ report_worst_slack -max
 # Slow the data path of each hold miss, one cell at a time, and keep a swap
 # only where setup keeps its margin and hold gains
 set swaps 0
-for {set round 0} {$round < 40 && [sta::worst_slack_cmd min] < $margin} {incr round} {
+set setup_floor [expr {min([sta::worst_slack_cmd max], $setup_margin)}]
+for {set round 0} {$round < 100 && [sta::worst_slack_cmd min] < $hold_margin} {incr round} {
   set end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   set before [$end slack]
   set end_pin [get_full_name [$end pin]]
@@ -109,7 +110,7 @@ for {set round 0} {$round < 40 && [sta::worst_slack_cmd min] < $margin} {incr ro
       continue
     }
     $inst swapMaster $slower
-    if {[sta::worst_slack_cmd max] < $margin || [path_slack min $end_pin] <= $before} {
+    if {[sta::worst_slack_cmd max] < $setup_floor || [path_slack min $end_pin] <= $before} {
       $inst swapMaster $master
       continue
     }

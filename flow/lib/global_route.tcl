@@ -23,7 +23,7 @@ report_tns
 # Repair what the routes broke, then route the changes again
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose

@@ -53,3 +53,6 @@ set fill_cells {}
 foreach vt $vt_flavors {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Threads of every OpenROAD stage, whoever starts it
+set flow_threads 8

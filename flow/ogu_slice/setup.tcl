@@ -35,9 +35,10 @@ set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 
 # Routing: share of each signal layer's capacity held back in global routing
 set route_adjustment 0.25
 
-# Repair after the tree: hold margin in ps for the flat timing at the top and
-# the routed wires, and the utilization that repair may reach
+# Repair after the tree: hold and setup margins in ps for the flat timing at
+# the top and the routed wires, and the utilization that repair may reach
 set hold_margin 15
+set repair_setup_margin 10
 set max_utilization 80
 
 # Scan: the synchronizers' first stages stay plain flops

@@ -85,6 +85,16 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells ogu_slice \
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
+# Keep signal wires off M7 over the slices. Such a wire can only turn down
+# through the slice's own layers: two routes dropped vias into its
+# obstruction at the spine edge. The grid is built first, since pdngen
+# would cut its M7 straps at the obstruction.
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach inst $slices {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Pins at the ends of the spine: clocks, resets, ray and ring north,
 # changed cells and scan south
 set pin_pitch 0.144

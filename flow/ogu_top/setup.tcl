@@ -34,11 +34,17 @@ set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 
 # Routing: share of each signal layer's capacity held back in global routing
 set route_adjustment 0.25
 
-# Repair after the tree: hold margin in ps, and the utilization that repair
-# may reach. The slices count as macros in the core, so the top stands at 92%
-# with its spine half full.
+# Repair after the tree: hold and setup margins in ps, and the utilization
+# that repair may reach. The slices count as macros in the core, so the top
+# stands at 92% with its spine half full.
 set hold_margin 15
+set repair_setup_margin 15
 set max_utilization 97
+
+# Repair on the routed database: margins in ps over the flow's extraction,
+# for the difference to sign-off's and to flat timing across both levels
+set eco_setup_margin 10
+set eco_hold_margin 10
 
 # Scan: the synchronizers' first stages stay plain flops
 set scan_exclude {{*.meta$*} {*.meta\[*} {*reset_sync.stage\[0\]*}}
