@@ -382,19 +382,28 @@ clock-insertion-bad:
 	done; \
 	echo "clock-insertion-bad: the bad clock failed as it must"
 
-.PHONY: unit
+.PHONY: unit unit-bad
 
-# Unit benches of the bank and the ring stations, with the clock gate cell's
-# model from the four-state simulation
-UNIT_BENCHES := ogu_bank_tb ogu_ring_tb
+# Unit benches of the bank, the ring stations, the BIST controller, the slice
+# and the top on slice stand-ins, each built from its own file list
+UNIT_BENCHES := ogu_bank_tb ogu_ring_tb ogu_mbist_tb ogu_slice_tb ogu_top_tb
 unit:
 	@mkdir -p $(BUILD)/unit
 	for bench in $(UNIT_BENCHES); do \
-	  verilator --binary -j $(THREADS) --timing -Wno-fatal -Wno-lint -Wno-style --top-module $$bench \
-	    rtl/ogu_pkg.sv tb/ogu_tb_pkg.sv -y rtl -y model tests/xsim/kit_cells.sv tests/unit/$$bench.sv \
-	    -o $$bench --Mdir $(BUILD)/unit/$$bench > $(BUILD)/unit/$$bench.build.log 2>&1 || \
-	    { tail -5 $(BUILD)/unit/$$bench.build.log; exit 1; }; \
-	  (cd $(BUILD)/unit && ./$$bench/$$bench > $$bench.log 2>&1) || { tail -5 $(BUILD)/unit/$$bench.log; exit 1; }; \
-	  grep -q "^PASS $$bench" $(BUILD)/unit/$$bench.log || { echo "unit: $$bench did not pass"; exit 1; }; \
-	  echo "unit: $$bench passed"; \
+	  scripts/unit_bench.sh $$bench || exit 1; \
+	done
+
+# The benches must fail on RTL copies that each carry one fault
+unit-bad:
+	@mkdir -p $(BUILD)/unit/bad
+	for edit in tests/cases/unit_bad/*.sed; do \
+	  name=$$(basename $$edit .sed); \
+	  bench=$$(sed -n 's/^# bench: *//p' $$edit); \
+	  expect=$$(sed -n 's/^# expect: *//p' $$edit); \
+	  UNIT_EDIT=$$edit scripts/unit_bench.sh $$bench > $(BUILD)/unit/bad/$$name.log 2>&1; \
+	  status=$$?; grep "^unit:" $(BUILD)/unit/bad/$$name.log; \
+	  if [ $$status -eq 0 ]; then echo "unit-bad: $$name passed"; exit 1; fi; \
+	  grep -E "^(ERROR|FAIL)" $(BUILD)/unit/bad/$$name/sim.log 2>/dev/null | grep -qF "$$expect" || \
+	    { echo "unit-bad: $$name has no failure for '$$expect'"; exit 1; }; \
+	  echo "unit-bad: $$name failed as it must"; \
 	done

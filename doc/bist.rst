@@ -77,7 +77,8 @@ the lower macro, an earlier read wins over a lower macro, and two bits in one wo
 exactly 768 cycles at the macro pins. The same run checks that a BIST command is refused while records wait at the chg
 port, that it runs after the drain with no stale record afterwards, and that a command taken while a close sweep still
 runs lets the sweep's records out before the March starts. The unit bench ``tests/unit/ogu_mbist_tb.sv``
-checks the controller alone on the nine macro models, with six injected faults.
+checks the controller alone on the nine macro models. It follows every element at the macro pins, with random traffic on
+the functional inputs, and injects a fault on each bit position and six pairs of faults.
 
 These are simulation results on the behavioural macro models, which store the data and apply the injected fault. The
 macros' real failure modes are not modelled.

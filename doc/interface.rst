@@ -149,7 +149,7 @@ Every slice port lies on the spine-facing edge and is registered inside the slic
        because it and y[0] select the slice
    * - upd1_valid, upd1_ready, upd1_data
      - in, out, in
-     - 1, 1, 22
+     - 1, 1, 20
      - update lane 1, the same
    * - chg_valid, chg_ready, chg_data
      - out, in, out

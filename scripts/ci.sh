@@ -41,8 +41,9 @@ step one_gate_bad make check-one-gate-bad THREADS=4
 step scan_shift scripts/scan_shift.sh ogu_slice
 step scan_shift_bad make scan-check-bad THREADS=4
 
-# Run the unit benches of the bank and the ring stations
+# Run the unit benches, and the same benches on RTL copies with one fault each
 step unit make unit THREADS=4
+step unit_bad make unit-bad THREADS=4
 
 # Simulate both resets in four states, and the same with a register left without reset
 step reset_xcheck make reset-xcheck

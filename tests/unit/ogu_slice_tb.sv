@@ -16,7 +16,7 @@ module ogu_slice_tb;
   logic        ring_rst_n = 1'b0;
   logic [1:0]  upd_valid = '0;
   logic [1:0]  upd_ready;
-  logic [21:0] upd_data [2];
+  logic [UPD_BITS-1:0] upd_data [2];
   logic        chg_valid;
   logic        chg_ready = 1'b0;
   logic [31:0] chg_data;
@@ -55,21 +55,12 @@ module ogu_slice_tb;
     .scan_out(scan_out)
   );
 
-  // Reference grid and expected records
-  logic signed [7:0] model_level [16384];
-  logic [5:0]        model_stamp [16384];
-  logic [1:0]        model_state [16384];
-  logic [14:0]       expected [16384][$];
-  logic signed [7:0] hit_inc = 8'sd7;
-  logic signed [7:0] free_inc = -8'sd3;
-  logic signed [7:0] threshold = 8'sd8;
-  int                expected_total = 0;
-
   int   errors = 0;
   int   cycle = 0;
   int   records_seen = 0;
+  int   updates_sent = 0;
   logic [2:0] seq_expected = '0;
-  logic [21:0] lane_items [2][$];
+  logic [UPD_BITS-1:0] lane_items [2][$];
   logic [5:0]  last_stamp = 6'd0;
   logic [6:0]  pool_x [48];
   logic [6:0]  pool_y [48];
@@ -84,62 +75,28 @@ module ogu_slice_tb;
     errors++;
   endfunction
 
-  function automatic logic signed [7:0] saturate_add(logic signed [7:0] a, logic signed [7:0] b);
-    logic signed [8:0] sum;
-    sum = 9'(a) + 9'(b);
-    if (sum > 9'sd127) begin
-      return 8'sd127;
-    end
-    if (sum < -9'sd128) begin
-      return -8'sd128;
-    end
-    return sum[7:0];
+  // Lane word of an update, without the x bits that select the slice
+  function automatic logic [UPD_BITS-1:0] lane_word(logic [1:0] op, logic [5:0] stamp, logic [6:0] y, logic [6:0] x);
+    return {op, stamp, y, x[6:2]};
   endfunction
 
-  // Retire a cell's pending state and note a threshold crossing
-  function automatic void model_retire(int cell_index);
-    logic signed [7:0] old_level;
-    logic signed [7:0] new_level;
-    old_level = model_level[cell_index];
-    new_level = saturate_add(old_level, (model_state[cell_index] == ST_HIT) ? hit_inc : free_inc);
-    if ((old_level > threshold) != (new_level > threshold)) begin
-      expected[cell_index].push_back({model_stamp[cell_index], new_level > threshold, new_level});
-      expected_total++;
-    end
-    model_level[cell_index] = new_level;
+  function automatic logic [UPD_BITS-1:0] close_word(logic [5:0] stamp);
+    return {OP_CLOSE, stamp, 12'd0};
   endfunction
 
-  function automatic void model_update(logic [1:0] op, logic [5:0] stamp, int cell_index);
-    if (model_state[cell_index] != ST_NONE && model_stamp[cell_index] == stamp) begin
-      if (op == OP_HIT) begin
-        model_state[cell_index] = ST_HIT;
-      end
-      return;
-    end
-    if (model_state[cell_index] != ST_NONE) begin
-      model_retire(cell_index);
-    end
-    model_stamp[cell_index] = stamp;
-    model_state[cell_index] = op;
+  // Clear this slice in the reference and load its staged configuration
+  function automatic void model_clear();
+    ogu_ref_pkg::clear_slice(int'(SLICE));
+    ogu_ref_pkg::forget_records();
   endfunction
 
-  function automatic void model_close(logic [5:0] stamp);
-    for (int cell_index = 0; cell_index < 16384; cell_index++) begin
-      if (model_state[cell_index] != ST_NONE && model_stamp[cell_index] == stamp) begin
-        model_retire(cell_index);
-        model_state[cell_index] = ST_NONE;
-      end
+  function automatic int records_waiting();
+    int count;
+    count = 0;
+    for (int index = 0; index < ogu_ref_pkg::NUM_CELLS; index++) begin
+      count += ogu_ref_pkg::expected[index].size();
     end
-  endfunction
-
-  function automatic void model_reset();
-    for (int cell_index = 0; cell_index < 16384; cell_index++) begin
-      model_level[cell_index] = '0;
-      model_stamp[cell_index] = '0;
-      model_state[cell_index] = ST_NONE;
-      expected[cell_index].delete();
-    end
-    expected_total = 0;
+    return count;
   endfunction
 
   // Pick a cell of this slice, mostly from a small pool on three banks
@@ -193,12 +150,13 @@ module ogu_slice_tb;
       for (int n = 0; n < counts[l]; n++) begin
         pick_cell(x, y);
         op = ($urandom_range(99) < hit_percent) ? OP_HIT : OP_FREE;
-        lane_items[l].push_back({op, stamp, y, x});
-        model_update(op, stamp, 128 * int'(y) + int'(x));
+        lane_items[l].push_back(lane_word(op, stamp, y, x));
+        ogu_ref_pkg::update(int'(x), int'(y), op, stamp);
+        updates_sent++;
       end
-      lane_items[l].push_back({OP_CLOSE, stamp, 14'd0});
+      lane_items[l].push_back(close_word(stamp));
     end
-    model_close(stamp);
+    ogu_ref_pkg::close(stamp);
   endfunction
 
   function automatic void make_scans(int count);
@@ -254,8 +212,8 @@ module ogu_slice_tb;
   always @(posedge clk) begin
     logic [6:0]  x;
     logic [6:0]  y;
-    logic [14:0] want;
     int          cell_index;
+    ogu_ref_pkg::record_t want;
     if (chg_valid && chg_ready) begin
       x = chg_data[6:0];
       y = chg_data[13:7];
@@ -267,12 +225,13 @@ module ogu_slice_tb;
       seq_expected <= chg_data[31:29] + 3'd1;
       if (hash_slice(x, y) != SLICE) begin
         fail($sformatf("record for (%0d,%0d) belongs to another slice", x, y));
-      end else if (expected[cell_index].size() == 0) begin
+      end else if (ogu_ref_pkg::expected[cell_index].size() == 0) begin
         fail($sformatf("unexpected record %h for (%0d,%0d)", chg_data[28:14], x, y));
       end else begin
-        want = expected[cell_index].pop_front();
-        if (chg_data[28:14] != want) begin
-          fail($sformatf("record for (%0d,%0d) is %h, expected %h", x, y, chg_data[28:14], want));
+        want = ogu_ref_pkg::expected[cell_index].pop_front();
+        if (chg_data[28:14] != {want.stamp, want.occupied, want.level}) begin
+          fail($sformatf("record for (%0d,%0d) is %h, expected %h", x, y, chg_data[28:14],
+                         {want.stamp, want.occupied, want.level}));
         end
       end
     end
@@ -376,11 +335,11 @@ module ogu_slice_tb;
           y = unhash_y(SLICE, 3'(b), 7'(r), 2'(w));
           cell_index = 128 * int'(y) + int'(x);
           word = grid_image[b][r][16 * w +: 16];
-          want = make_word(model_level[cell_index], model_stamp[cell_index], model_state[cell_index]);
+          want = ogu_ref_pkg::grid[cell_index];
           if (word !== want) begin
             mismatches++;
-            fail($sformatf("%s: cell (%0d,%0d) bank %0d row %0d word %0d is %h, expected %h", label, x, y, b, r, w,
-                           word, want));
+            fail($sformatf("%s: grid word of cell (%0d,%0d) in bank %0d row %0d word %0d is %h, expected %h", label, x,
+                           y, b, r, w, word, want));
           end
         end
       end
@@ -390,14 +349,12 @@ module ogu_slice_tb;
 
   task automatic check_records(string label);
     int left;
-    left = 0;
-    for (int cell_index = 0; cell_index < 16384; cell_index++) begin
-      left += expected[cell_index].size();
-    end
+    left = records_waiting();
     if (left != 0) begin
       fail($sformatf("%s: %0d expected records never arrived", label, left));
     end
-    $display("%s: %0d records expected, %0d received so far, %0d missing", label, expected_total, records_seen, left);
+    $display("%s: %0d records expected, %0d received so far, %0d missing", label, ogu_ref_pkg::record_total,
+             records_seen, left);
   endtask
 
   // Wait for empty lanes and a drained slice
@@ -454,6 +411,26 @@ module ogu_slice_tb;
     repeat (20) @(posedge ring_clk);
   endtask
 
+  task automatic ring_read(logic [9:0] address, logic [15:0] expected, string name);
+    ring_seen.delete();
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b0, 2'b00, STATION, address};
+    @(posedge ring_clk);
+    ring_in_data <= '0;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    repeat (4) @(posedge ring_clk);
+    if (ring_seen.size() != 2 || !ring_seen[0][14] || ring_seen[0][13]) begin
+      fail($sformatf("ring read of %s returned %0d flits", name, ring_seen.size()));
+    end else if (ring_seen[1] != expected) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, ring_seen[1], expected));
+    end else begin
+      $display("ring: %s reads %0d", name, ring_seen[1]);
+    end
+    repeat (20) @(posedge ring_clk);
+  endtask
+
   task automatic finish_test();
     $display("coverage: %0d collision cycles, %0d cycles of closes waiting for queue room, %0d list full cycles, list peak %0d, %0d lane stall cycles, %0d records on consecutive cycles",
              collide_cycles, split_closes, list_full_cycles, list_peak, lane_full_cycles, send_run_peak);
@@ -473,8 +450,9 @@ module ogu_slice_tb;
     y = 7'd9;
     x = {2'd1, 3'(PROBE_BANK) ^ y[3:1], SLICE[1] ^ y[0], SLICE[0]};
     last_stamp = 6'd17;
-    lane_items[0].push_back({OP_HIT, 6'd17, y, x});
-    model_update(OP_HIT, 6'd17, 128 * int'(y) + int'(x));
+    lane_items[0].push_back(lane_word(OP_HIT, 6'd17, y, x));
+    ogu_ref_pkg::update(int'(x), int'(y), OP_HIT, 6'd17);
+    updates_sent++;
     do begin
       @(posedge clk);
     end while (!(upd_valid[0] && upd_ready[0]));
@@ -487,9 +465,9 @@ module ogu_slice_tb;
     end
     $display("probe: update captured at edge %0d, macro read at edge %0d", start, cycle);
     for (int l = 0; l < 2; l++) begin
-      lane_items[l].push_back({OP_CLOSE, 6'd17, 14'd0});
+      lane_items[l].push_back(close_word(6'd17));
     end
-    model_close(6'd17);
+    ogu_ref_pkg::close(6'd17);
   endtask
 
   initial begin
@@ -502,7 +480,8 @@ module ogu_slice_tb;
     $display("ogu_slice_tb: slice %0d, seed %0d", SLICE, seed);
     upd_data[0] = 'x;
     upd_data[1] = 'x;
-    model_reset();
+    ogu_ref_pkg::reset_ring();
+    ogu_ref_pkg::reset_core();
     make_pool();
 
     // reset both domains
@@ -531,7 +510,7 @@ module ogu_slice_tb;
     make_scans(36);
     fresh_stamps = 1'b0;
     $display("phase 1: %0d and %0d lane items, %0d records expected", lane_items[0].size(), lane_items[1].size(),
-             expected_total);
+             records_waiting());
     fork
       begin
         repeat (3000) @(posedge clk);
@@ -546,18 +525,22 @@ module ogu_slice_tb;
     check_grid("phase 1");
     check_records("phase 1");
 
+    // counters of the slice station
+    ring_read(10'h008, 16'(updates_sent), "UPDATES_IN");
+    ring_read(10'h009, 16'(records_seen), "RECORDS_OUT");
+
     // stage a new configuration and clear through the ring
     ring_write(10'h001, 16'h0005);
+    ogu_ref_pkg::staged_hit_inc[SLICE] = 8'sd5;
     ring_write(10'h003, 16'h0003);
+    ogu_ref_pkg::staged_threshold[SLICE] = 8'sd3;
     busy_rises = 0;
     ring_write(10'h004, 16'h0001);
     while (busy_rises == 0 || slice_busy) begin
       @(posedge clk);
     end
     $display("phase 2: clear ran from cycle %0d, slice open again at cycle %0d", busy_rise_cycle, cycle);
-    hit_inc = 8'sd5;
-    threshold = 8'sd3;
-    model_reset();
+    model_clear();
     seq_expected = '0;
     check_grid("phase 2");
 
@@ -570,7 +553,7 @@ module ogu_slice_tb;
     pool_percent = 60;
     make_scans(10);
     $display("phase 3: %0d and %0d lane items, %0d records expected", lane_items[0].size(), lane_items[1].size(),
-             expected_total);
+             records_waiting());
     stall_chg <= 1'b1;
     repeat (3000) @(posedge clk);
     stall_chg <= 1'b0;

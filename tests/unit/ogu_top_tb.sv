@@ -9,6 +9,10 @@ module ogu_top_tb;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
   localparam int WORKLOAD_RAYS = 720;
   localparam int WORKLOAD_UPDATES = 39624;
+  localparam real WALKER_RATE_LIMIT = 0.75;
+
+  // Both resets are held for the core's minimum, which covers the ring's.
+  localparam int CORE_RESET_CYCLES = 48;
 
   // clocks and ports
   logic                   clk = 1'b0;
@@ -151,7 +155,7 @@ module ogu_top_tb;
       if (first_update < 0 && (|dut.upd_valid)) first_update = cycle;
       if (close_seen < 0) begin
         for (int k = 0; k < 8; k++) begin
-          if (dut.upd_valid[k] && dut.upd_data[22*k+20 +: 2] == OP_CLOSE) close_seen = cycle;
+          if (dut.upd_valid[k] && dut.upd_data[UPD_BITS*k+UPD_BITS-2 +: 2] == OP_CLOSE) close_seen = cycle;
         end
       end
     end
@@ -214,7 +218,7 @@ module ogu_top_tb;
     ray_valid = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (40) @(negedge clk);
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
     ogu_ref_pkg::reset_core();
     ogu_ref_pkg::reset_ring();
     for (int i = 0; i < ogu_ref_pkg::NUM_CELLS; i++) seen[i].delete();
@@ -240,7 +244,8 @@ module ogu_top_tb;
       if ((|dut.cell_valid) || !dut.spine_empty || dut.u_ray_in.dispatch_valid || dut.u_ray_in.main_valid ||
           dut.u_ray_in.close_pending || chg_valid || dut.u_slice0.records.size() != 0 ||
           dut.u_slice1.records.size() != 0 || dut.u_slice2.records.size() != 0 ||
-          dut.u_slice3.records.size() != 0)
+          dut.u_slice3.records.size() != 0 || dut.u_slice0.queued != 0 || dut.u_slice1.queued != 0 ||
+          dut.u_slice2.queued != 0 || dut.u_slice3.queued != 0)
         quiet = 0;
       else
         quiet++;
@@ -278,7 +283,7 @@ module ogu_top_tb;
         index = y * 128 + x;
         if (ogu_top_dut_word(x, y) != ogu_ref_pkg::word_at(x, y)) begin
           if (mismatches < 5) begin
-            ogu_top_error($sformatf("%s word (%0d,%0d) %h expected %h", name, x, y, ogu_top_dut_word(x, y),
+            ogu_top_error($sformatf("%s: grid word (%0d,%0d) is %h, expected %h", name, x, y, ogu_top_dut_word(x, y),
                                     ogu_ref_pkg::word_at(x, y)));
           end
           mismatches++;
@@ -334,6 +339,7 @@ module ogu_top_tb;
   initial begin
     int slice_errors;
     logic [5:0] scan;
+    real walker_rate;
 
     $display("reset");
     ogu_top_reset();
@@ -443,8 +449,12 @@ module ogu_top_tb;
     if (emitted_total != WORKLOAD_UPDATES) ogu_top_error($sformatf("workload has %0d updates", emitted_total));
     $display("walker_rate %0.3f (first cell to last cell, %0d cycles)",
              real'(emitted_total) / (NUM_WALKERS * (last_cell - first_cell + 1)), last_cell - first_cell + 1);
-    $display("walker_rate %0.3f (port view: first ray taken to close marker at a slice, %0d cycles)",
-             real'(emitted_total) / (NUM_WALKERS * (close_seen - 1 - first_take)), close_seen - 1 - first_take);
+    walker_rate = real'(emitted_total) / (NUM_WALKERS * (close_seen - 1 - first_take));
+    $display("walker_rate %0.3f (port view: first ray taken to close marker at a slice, %0d cycles)", walker_rate,
+             close_seen - 1 - first_take);
+    if (walker_rate < WALKER_RATE_LIMIT) begin
+      ogu_top_error($sformatf("walker rate %0.3f is under the limit of %0.2f", walker_rate, WALKER_RATE_LIMIT));
+    end
     $display("K = %0d: first cell in a walker register %0d edges after the first ray was taken",
              first_valid - 1 - first_take, first_valid - 1 - first_take);
 
@@ -455,14 +465,14 @@ module ogu_top_tb;
 
     slice_errors = dut.u_slice0.errors + dut.u_slice1.errors + dut.u_slice2.errors + dut.u_slice3.errors;
     if (slice_errors != 0) ogu_top_error($sformatf("%0d errors in the slices", slice_errors));
-    if (errors == 0) $display("PASS");
-    else $display("FAIL (%0d errors)", errors);
+    if (errors == 0) $display("PASS ogu_top_tb");
+    else $display("FAIL ogu_top_tb (%0d errors)", errors);
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("FAIL (timeout)");
+    $display("FAIL ogu_top_tb (timeout)");
     $finish;
   end
 

@@ -1,0 +1,8 @@
+rtl/ogu_pkg.sv
+tb/ogu_tb_pkg.sv
+model/ogu_ref_pkg.sv
+tests/unit/ogu_slice_stand_in.sv
+tests/xsim/kit_cells.sv
+-y rtl
+-y model
+tests/unit/ogu_top_tb.sv

@@ -71,9 +71,11 @@ Open and seen:
   register's load while its valid is low (not visible at the top's ports); at the top, the slice_busy term of the filter
   history (needs one exact cycle of an asynchronous crossing) and a second grant on slice 3 (throughput 0.863 instead of
   0.890). They stay listed until the bench catches them.
-* `make unit` runs the bank and ring unit benches (also in CI), with the clock gate cell's model from the four-state
-  simulation. The other unit benches are stale: the MBIST bench reads a read counter that the bench package no longer
-  has, the slice bench drives 22-bit update words, and the top bench needs a slice stand-in. They do not build.
+* `make unit` runs five unit benches in Verilator (also in CI): the bank, the ring stations, the BIST controller on the
+  nine macro models, one slice, and the top on behavioural slice stand-ins. The top bench's walker rate (0.896) is
+  measured against stand-ins that are always ready, so it shows the top alone. `make unit-bad` runs the same benches on
+  RTL copies with one fault each (`tests/cases/unit_bad/`), and each must fail. The bank and ring benches have no bad
+  case yet.
 * The first top route stopped at 26 shorts that were not diagnosed; the second placement routed clean (runs/top_route.rst).
 * The flat hold slack at FF (3.7 ps) is 1.7 ps below the top's own figure; the top's margin is thin.
 * `make signoff` from an empty build folder on 8 threads (run clean-2) signed off the slice again and passed every own
@@ -96,7 +98,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
 | `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck` | the own checks, each with a `-bad` target that must fail |
-| `make unit` | the bank and ring unit benches |
+| `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
 
