@@ -407,3 +407,19 @@ unit-bad:
 	    { echo "unit-bad: $$name has no failure for '$$expect'"; exit 1; }; \
 	  echo "unit-bad: $$name failed as it must"; \
 	done
+
+.PHONY: placement-repeat placement-repeat-bad
+
+# Place the top a second time from the same netlist and slice views, and
+# compare the two DEFs
+placement-repeat: $(TOP)/3_place.odb
+	scripts/placement_repeat.sh ogu_top
+
+# The same comparison must fail when one cell has moved
+placement-repeat-bad: $(TOP)/3_place.odb
+	REPEAT_BAD=1 scripts/placement_repeat.sh ogu_top > $(BUILD)/placement_repeat_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(BUILD)/placement_repeat_bad.log; \
+	if [ $$status -eq 0 ]; then echo "placement-repeat-bad: the moved cell passed"; exit 1; fi; \
+	grep -q "FAIL the two placements of ogu_top differ" $(BUILD)/placement_repeat_bad.log || \
+	  { echo "placement-repeat-bad: no placement difference reported"; exit 1; }; \
+	echo "placement-repeat-bad: the moved cell failed as it must"

@@ -29,64 +29,91 @@ proc read_markers {file} {
   return $markers
 }
 
+# Take up a net's wires. The router can stop on a pin that has lost its
+# access point beside the old wires (DRT-1231), so the net of such a pin is
+# taken up as well and the route started again.
+proc take_up {net} {
+  puts "route: routing [$net getName] again"
+  odb::dbWire_destroy [$net getWire]
+}
+
 # Count what the router left
 set report [expr {[info exists ::env(MARKER_REPORT)] ? $::env(MARKER_REPORT) : "$report_dir/5_route_drc.rpt"}]
 set markers [read_markers $report]
 puts "route: the router left [llength $markers] markers"
-if {[llength $markers] == 0} {
-  write_stage 5_route
-  return
-}
 
-# Repair only isolated leftovers: a route with more has a cause to find
-set max_markers 50
-if {[llength $markers] > $max_markers} {
-  error "route: [llength $markers] markers are more than the $max_markers that this stage repairs"
-}
+# Repair them, if any
+if {[llength $markers] > 0} {
+  # Repair only isolated leftovers: a route with more has a cause to find
+  set max_markers 50
+  if {[llength $markers] > $max_markers} {
+    error "route: [llength $markers] markers are more than the $max_markers that this stage repairs"
+  }
 
-# Collect the signal nets of every marker
-set nets {}
-foreach marker $markers {
-  lassign $marker type sources box
-  puts "route: marker $type, $sources, $box"
-  set found 0
-  # Split by hand, since a list would drop the escapes of bus bit names
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if {![regexp {^net:(.*)$} $source -> name]} {
-      continue
+  # Collect the signal nets of every marker
+  set nets {}
+  foreach marker $markers {
+    lassign $marker type sources box
+    puts "route: marker $type, $sources, $box"
+    set found 0
+    # Split by hand, since a list would drop the escapes of bus bit names
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.*)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "route: marker net $name is not in the database"
+      }
+      if {[$net isSpecial]} {
+        continue
+      }
+      incr found
+      if {$net ni $nets} {
+        lappend nets $net
+      }
     }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "route: marker net $name is not in the database"
-    }
-    if {[$net isSpecial]} {
-      continue
-    }
-    incr found
-    if {$net ni $nets} {
-      lappend nets $net
+    if {$found == 0} {
+      error "route: marker $type at $box has no signal net to route again"
     }
   }
-  if {$found == 0} {
-    error "route: marker $type at $box has no signal net to route again"
-  }
-}
 
-# Take up the wires of those nets and route them again on their guides
-foreach net $nets {
-  puts "route: routing [$net getName] again"
-  odb::dbWire_destroy [$net getWire]
-}
-detailed_route -output_drc $report_dir/5_route_repair_drc.rpt -verbose 1
-
-# Fail on anything left
-set left [read_markers $report_dir/5_route_repair_drc.rpt]
-if {[llength $left] > 0} {
-  foreach marker $left {
-    puts "route: left [join $marker {, }]"
+  # Take up the wires of those nets and route them again on their guides
+  foreach net $nets {
+    take_up $net
   }
-  write_db $out_dir/5_route_failed.odb
-  error "route: [llength $left] markers are left after the repair"
+  set max_attempts 8
+  set attempt_log $report_dir/5_route_repair_attempt.log
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $attempt_log
+    set failed [catch {detailed_route -output_drc $report_dir/5_route_repair_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set handle [open $attempt_log]
+    set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin_name]
+    close $handle
+    if {$attempt == $max_attempts || !$found} {
+      error "route: the repair route stopped: $message"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route: pin $pin_name without access point is not found on a net"
+    }
+    take_up [$iterm getNet]
+    lappend nets [$iterm getNet]
+  }
+
+  # Fail on anything left
+  set left [read_markers $report_dir/5_route_repair_drc.rpt]
+  if {[llength $left] > 0} {
+    foreach marker $left {
+      puts "route: left [join $marker {, }]"
+    }
+    write_db $out_dir/5_route_failed.odb
+    error "route: [llength $left] markers are left after the repair"
+  }
+  puts "route: [llength $nets] nets routed again, no markers left"
 }
-puts "route: [llength $nets] nets routed again, no markers left"
 write_stage 5_route
