@@ -12,10 +12,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+
+# Count the port budgets from the top's own registers. Flat timing names the
+# reference pins that the top's sign-off chose, because there the slice
+# registers would join the mean and move every port budget.
+proc port_arrival {clock} {
+    if {[info exists ::top_reference_pin($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::top_reference_pin($clock)]]
+    }
+    return [at_mean_arrival $clock]
+}
 set clk_period [get_property [get_clocks clk] period]
-set core_arrival [at_mean_arrival clk]
+set core_arrival [port_arrival clk]
 set ring_period [get_property [get_clocks ring_clk] period]
-set ring_arrival [at_mean_arrival ring_clk]
+set ring_arrival [port_arrival ring_clk]
 
 # Ray port
 set ray_outside [expr {$sdc_mode eq "shift" ? 0.40 * $clk_period : 360}]

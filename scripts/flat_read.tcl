@@ -139,6 +139,29 @@ foreach name $slice_names {
 }
 progress "read the parasitics"
 
+# Take the port reference pins from the top's own sign-off of this mode and
+# corner. The constraints would otherwise average the slice registers into
+# the mean clock arrival, which moves every port budget.
+set reference_sdc $build/signoff/ogu_top/timing/$mode/$corner/effective.sdc
+if {[file readable $reference_sdc]} {
+  set handle [open $reference_sdc]
+  foreach {line clock pin} [regexp -all -inline -line -- \
+    {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} [read $handle]] {
+    set ::top_reference_pin($clock) $pin
+  }
+  close $handle
+}
+if {$inputs_from eq "signoff" && ![array exists ::top_reference_pin]} {
+  fail "no port reference pins in $reference_sdc"
+  finish ""
+}
+foreach clock [lsort [array names ::top_reference_pin]] {
+  puts "$check_name: $clock ports count from $::top_reference_pin($clock)"
+}
+if {![array exists ::top_reference_pin]} {
+  puts "$check_name: no sign-off of the top, so ports count from the mean of every register, slice registers included"
+}
+
 # Read the top's constraints for the mode, timed after the clock tree
 set ::clock_tree_built 1
 set sdc_file constraints/ogu_top_$mode.sdc

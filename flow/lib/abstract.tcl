@@ -13,6 +13,7 @@ read_db $out_dir/$stage.odb
 if {$stage ni {2_floorplan 3_1_global 3_2_resize 3_place}} {
   set ::clock_tree_built 1
 }
+set ::timing_model 1
 read_mode func
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
@@ -26,8 +27,7 @@ if {$stage in {5_route 6_final}} {
   estimate_parasitics -placement
 }
 
-# Time the ports from their pins: the driving cell would be counted into
-# every arc of the model, and the top adds its own drivers.
+# Time the ports from their pins, which the constraints leave undriven here
 set_drive 0 [all_inputs]
 
 # Abstract with whole layers blocked where the slice uses them, and the
