@@ -423,3 +423,83 @@ placement-repeat-bad: $(TOP)/3_place.odb
 	grep -q "FAIL the two placements of ogu_top differ" $(BUILD)/placement_repeat_bad.log || \
 	  { echo "placement-repeat-bad: no placement difference reported"; exit 1; }; \
 	echo "placement-repeat-bad: the moved cell failed as it must"
+
+.PHONY: handoff handoff-views handoff-check-bad
+
+# Hand-off views of both levels for chip integration, from the final
+# databases, each read back and its constraints timed against the project's
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := ogu_slice ogu_top
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := SS TT FF
+lower = $(shell echo $(1) | tr A-Z a-z)
+handoff_views = $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(call lower,$(corner)).lib \
+    $(HANDOFF)/$(1)/$(1)_$(call lower,$(corner)).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
+
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/reports/$(level)_readback.txt \
+  $(HANDOFF)/reports/$(level)_sdc_check.txt)
+	@cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/reports/$(level)_readback.txt \
+	  $(HANDOFF)/reports/$(level)_sdc_check.txt) | grep "^check:"
+
+# Rules of one level: abstract, models and parasitics one corner a session,
+# the netlist and layout as the flow wrote them, and the constraints of each
+# mode and corner resolved on the hand-off netlist and parasitics
+define handoff_level
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_ss.lib $(HANDOFF)/$(1)/$(1)_ss.spef &: $(BUILD)/$(1)/6_final.odb \
+    flow/lib/handoff.tcl $(LIBRARY) $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_common.sdc $(2)
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=$(1) CORNER=SS THREADS=2 $(OPENROAD) flow/lib/handoff.tcl > $(HANDOFF)/logs/$(1)_ss.log 2>&1 || \
+	  (tail -20 $(HANDOFF)/logs/$(1)_ss.log; false)
+
+$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef &: $(BUILD)/$(1)/6_final.odb flow/lib/handoff.tcl $(LIBRARY) \
+    $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_common.sdc $(2)
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=$(1) CORNER=$$(shell echo $$* | tr a-z A-Z) THREADS=2 $(OPENROAD) flow/lib/handoff.tcl \
+	  > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/$(1)_$$*.log; false)
+
+# The final netlist is written with the final database
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.v $$@
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc)) &: \
+    $(HANDOFF)/$(1)/$(1).v $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(3) \
+    $(foreach mode,$(HANDOFF_MODES) common,$(SDC_DIR)/$(1)_$(mode).sdc) scripts/handoff_sdc.sh scripts/handoff_timing.tcl \
+    flow/lib/libs.tcl /opt/signoff/sdc.tcl
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sh scripts/handoff_sdc.sh write $(1) \
+	  > $(HANDOFF)/logs/$(1)_sdc_write.log 2>&1 || (tail -20 $(HANDOFF)/logs/$(1)_sdc_write.log; false)
+
+# Read every view back, and time the hand-off constraints
+$(HANDOFF)/reports/$(1)_readback.txt: $(filter-out %.sdc %.gds,$(call handoff_views,$(1))) $(3) \
+    scripts/handoff_readback.tcl
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	LEVEL=$(1) THREADS=2 $(OPENROAD) scripts/handoff_readback.tcl > $(HANDOFF)/logs/$(1)_readback.log 2>&1 || \
+	  { grep -E "^(readback|check):|ERROR" $(HANDOFF)/logs/$(1)_readback.log; false; }
+	grep -E "^(readback|check):" $(HANDOFF)/logs/$(1)_readback.log | grep -v " s read " | tee $$@
+
+$(HANDOFF)/reports/$(1)_sdc_check.txt: $(call handoff_views,$(1)) scripts/handoff_compare.py
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CHECK_CORNERS="$(HANDOFF_CORNERS)" sh scripts/handoff_sdc.sh check $(1) \
+	  > $(HANDOFF)/logs/$(1)_sdc_check.log 2>&1 || { grep -E "^check:" $(HANDOFF)/logs/$(1)_sdc_check.log; false; }
+	grep -E "^(sdc_check|check):" $(HANDOFF)/logs/$(1)_sdc_check.log | tee $$@
+endef
+
+# The top's views are written on the slice's flow views, which the top was
+# built and signed off with. Its constraints are timed on the slice's hand-off
+# models, which an integrator gets.
+$(eval $(call handoff_level,ogu_slice,,))
+$(eval $(call handoff_level,ogu_top,$(SLICE_VIEWS) $(SLICE_CORNER_VIEWS),$(HANDOFF)/ogu_slice/ogu_slice.lef \
+  $(foreach corner,ss tt ff,$(HANDOFF)/ogu_slice/ogu_slice_$(corner).lib)))
+
+# The same checks must fail on the slice's views cut short, on a changed
+# clock period and on constraints that source the sign-off helper
+handoff-check-bad: $(call handoff_views,ogu_slice) scripts/handoff_check_bad.sh
+	sh scripts/handoff_check_bad.sh

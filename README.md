@@ -98,6 +98,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
 | `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck` | the own checks, each with a `-bad` target that must fail |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
