@@ -66,6 +66,7 @@
       "+test=random +seed=2",
       "+test=limits",
       "+test=resets +seed=3",
+      "+test=reset_edge",
       "+test=ring",
       "+test=bist",
       "+test=order +seed=4",

@@ -250,4 +250,61 @@ A reset of one domain alone has these effects:
    * - both
      - As a core reset, after which the configuration loaded is the defaults.
 
-The first ring flit after ``ring_rst_n`` rises must come at least 8 ring cycles later.
+First accesses after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Send your first ring frame at least 8 ring cycles after ``ring_rst_n`` rises. Cycle n in the tables below is the
+``ring_clk`` cycle that ends at the n-th rising edge after ``ring_rst_n`` rises, and a frame is in cycle n when its
+header is sampled at that edge. Each station has its own reset synchronizer, which releases the station after the third
+edge that samples ``ring_rst_n`` high. If the pin rises close to an edge, that edge may miss it, and every row then moves
+one cycle later.
+
+.. list-table:: Frame with its header in cycle n after ``ring_rst_n`` rises
+   :header-rows: 1
+
+   * - cycle
+     - ring_rst_n alone
+     - both resets released together
+   * - 1 to 3
+     - Dropped. No flit of the frame is returned and no register changes. A frame whose header arrives in cycle 3 has
+       its data flit in cycle 4, and the station drops that flit too, so the frame behind it is framed and answered
+       normally.
+     - Dropped, as with ring_rst_n alone.
+   * - 4
+     - Taken. A core-side write (top CONTROL, slice COMMAND) is refused with A and E set, because the station's copy of
+       the core status still holds its reset value, busy. Reads and staged writes are taken.
+     - Taken. Core-side writes are refused, because the core is loading and clearing.
+   * - 5 to 8
+     - Taken as in normal operation.
+     - Taken. Core-side writes are refused until the core is open.
+
+After a core reset, each slice loads its staged configuration as soon as its station is out of reset and no frame is in
+flight there. A staged write that arrives during the load is refused and flagged, as in the table of requests above, and
+one that is taken before the load starts is carried by it. A staged write in cycles 4 to 8 after both resets can
+therefore be refused, and the configuration loaded after both resets is the defaults only when no staged write was taken
+before the load.
+
+The next table gives the outcome of an access in the first cycle after each reset. A reset of the core alone leaves the
+ring running, so the stations take a frame in every cycle after ``rst_n`` rises, and each access has the outcome that it
+has in normal operation while the core is busy.
+
+.. list-table:: Access in the first cycle after the reset
+   :header-rows: 1
+
+   * - access
+     - rst_n alone
+     - ring_rst_n alone
+     - both resets released together
+   * - ring read or staged write, first ring cycle
+     - Taken. A staged write can be refused while the slice loads its configuration.
+     - Dropped (cycle 1 above).
+     - Dropped (cycle 1 above).
+   * - core-side write, first ring cycle
+     - Refused with A and E set, and STATUS.REFUSED is set. The register keeps its value, and no command starts.
+     - Dropped (cycle 1 above).
+     - Dropped (cycle 1 above).
+   * - ray offered from the first clk cycle, with ray_valid low during the reset
+     - Held at the port with ray_ready low until every slice has loaded and cleared, then taken and walked. This took
+       170 clk cycles after the release in the testbench run ``test=reset_edge``.
+     - Taken at the first clk edge, because ray_ready stays high.
+     - As rst_n alone (192 clk cycles in ``test=reset_edge``).

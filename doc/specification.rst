@@ -497,3 +497,10 @@ RTL freeze
 The RTL is frozen at commit ``2e49727`` (the registered ready of the changed-cell merge), from which both levels were
 signed off. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with that
 reason in the run records.
+
+One change has been made since the freeze. The ring station dropped the header of a frame that arrived in the third
+ring cycle after ``ring_rst_n`` rose, while the station was still in reset, and then forwarded the frame's data flit
+alone as a header. A HIT_INC write with data 0x0043 returned the single flit 0x6043, and a read of slice 0 ID sent
+right behind it returned ``0x4000 0x4f08 0x4000`` in place of ``0x5000 0x5300`` (testbench run ``test=reset_edge``).
+The station now follows the frame alternation through reset and drops the data flit of a header that it dropped in
+reset, so a frame in any cycle after the release is taken whole or dropped whole.

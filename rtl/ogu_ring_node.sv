@@ -23,6 +23,7 @@ module ogu_ring_node (
 );
 
   logic        expect_header;
+  logic        drop_data;
   logic        taken_write;
   logic        taken_error;
   logic        is_header;
@@ -50,15 +51,18 @@ module ogu_ring_node (
   assign wr_data = in_data;
 
   // Track headers by alternation and start again after any idle cycle, so
-  // an odd flit left by a reset cannot shift the framing for good.
+  // an odd flit left by a reset cannot shift the framing for good. Framing
+  // goes on through reset, and the data flit of a header dropped in reset is
+  // dropped too, so that it never travels on alone as a header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      expect_header <= 1'b1;
       taken <= 1'b0;
+      drop_data <= is_header;
     end else begin
-      expect_header <= ~in_valid | ~expect_header;
       taken <= hdr_take;
+      drop_data <= 1'b0;
     end
+    expect_header <= ~in_valid | ~expect_header;
   end
 
   // taken header fields
@@ -75,7 +79,7 @@ module ogu_ring_node (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= in_valid & ~drop_data;
     end
   end
 

@@ -288,6 +288,7 @@ module ogu_tb;
   } frame_t;
 
   frame_t ring_frames [$];
+  logic [15:0] ring_flits [$];
   bit ring_have_header = 1'b0;
   logic [15:0] ring_header;
 
@@ -301,6 +302,7 @@ module ogu_tb;
       ring_have_header = 1'b0;
     end
     else if (ring_out_valid) begin
+      ring_flits.push_back(ring_out_data);
       if (!ring_have_header) begin
         ring_header = ring_out_data;
         ring_have_header = 1'b1;
@@ -1176,6 +1178,279 @@ module ogu_tb;
   endtask
 
   //
+  // Accesses in the first cycles after a reset
+  //
+
+  localparam int TAKEN = 0;
+  localparam int REFUSED = 1;
+  localparam int DROPPED = 2;
+  localparam int FRAME_RETURN_CYCLES = 14;
+  localparam int SECOND_CLEAR_WAIT = 600;
+
+  // Assert the chosen resets after a ring edge and release them together, after a ring edge or a clk edge
+  task automatic pulse_resets(bit core, bit ring, bit at_clk_edge);
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    if (core) begin
+      rst_n = 1'b0;
+      ogu_tb_pkg::expect_clear();
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      ring_in_valid = 1'b0;
+    end
+
+    // Hold a core reset for five ring cycles, the first whole count that covers its 48 clk cycles.
+    ring_cycles(core ? RING_RESET_CYCLES + 1 : RING_RESET_CYCLES);
+    if (at_clk_edge) begin
+      @(posedge clk);
+      #(CORE_DRIVE_DELAY);
+    end
+    else begin
+      #(RING_DRIVE_DELAY);
+    end
+
+    if (ring) begin
+      ring_rst_n = 1'b1;
+      ogu_ref_pkg::reset_ring();
+    end
+    if (core) begin
+      rst_n = 1'b1;
+      after_core_reset();
+      slice_counters_valid = 1'b1;
+    end
+  endtask
+
+  function automatic string reset_name(bit core, bit ring);
+    if (core && ring)
+      return "both resets";
+    return core ? "rst_n alone" : "ring_rst_n alone";
+  endfunction
+
+  // The stations are held up to ring cycle 3, and in cycle 4 their copy of the core status still reads busy.
+  function automatic int window_outcome(bit core, bit ring, bit core_side, int cycle);
+    if (ring && cycle <= 3)
+      return DROPPED;
+    if (core_side && (core || cycle == 4))
+      return REFUSED;
+    return TAKEN;
+  endfunction
+
+  // Send a frame whose header is sampled at the given ring edge after the release
+  task automatic window_frame(int cycle, logic [15:0] header, logic [15:0] value);
+    ring_flits.delete();
+    repeat (cycle - 1) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_DELAY);
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_in_data = value;
+  endtask
+
+  // Wait for the ring to empty, then frame the returned flits afresh
+  task automatic window_collect();
+    ring_idle();
+    ring_cycles(FRAME_RETURN_CYCLES);
+    ring_frames.delete();
+    ring_have_header = 1'b0;
+  endtask
+
+  function automatic string flit_list();
+    string text;
+    text = "";
+    foreach (ring_flits[i])
+      text = {text, $sformatf(" 0x%04x", ring_flits[i])};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic void check_flits(string what, logic [15:0] expected [$]);
+    bit same;
+    string wanted;
+    same = ring_flits.size() == expected.size();
+    wanted = "";
+    foreach (expected[i]) begin
+      wanted = {wanted, $sformatf(" 0x%04x", expected[i])};
+      if (same && ring_flits[i] != expected[i])
+        same = 1'b0;
+    end
+    if (!same)
+      fail($sformatf("%s: ring returned%s, expected%s", what, flit_list(), (wanted == "") ? " none" : wanted));
+  endfunction
+
+  // One frame in one cycle of the window: 0 reads the top ID, 1 writes slice 0 HIT_INC (staged), 2 writes 0 to top
+  // CONTROL and 3 writes slice 1 COMMAND (both core side)
+  task automatic window_case(bit core, bit ring, int cycle, int frame, logic [15:0] id);
+    string names [4] = '{"ID read", "HIT_INC write", "CONTROL write", "COMMAND write"};
+    string what;
+    bit write;
+    int station;
+    int address;
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [15:0] expected [$];
+    int outcome;
+    longint writes;
+    string returned;
+    string verdict;
+    write = frame != 0;
+    case (frame)
+      0: begin
+        station = TOP_STATION;
+        address = TOP_ID;
+        value = '0;
+      end
+      1: begin
+        station = 4;
+        address = SLICE_HIT_INC;
+        value = 16'h0040 + 16'(cycle);
+      end
+      2: begin
+        station = TOP_STATION;
+        address = TOP_CONTROL;
+        value = 16'h0000;
+      end
+      default: begin
+        station = 5;
+        address = SLICE_COMMAND;
+        value = COMMAND_CLEAR;
+      end
+    endcase
+    outcome = window_outcome(core, ring, frame >= 2, cycle);
+    what = $sformatf("%s, %s in ring cycle %0d", reset_name(core, ring), names[frame], cycle);
+
+    // send the frame and judge what returns
+    pulse_resets(core, ring, 1'b0);
+    window_frame(cycle, {write, 2'b00, 3'(station), 10'(address)}, value);
+    window_collect();
+    if (outcome != DROPPED) begin
+      expected.push_back({write, 1'b1, outcome == REFUSED, 3'(station), 10'(address)});
+      expected.push_back(write ? value : id);
+    end
+    check_flits(what, expected);
+    returned = flit_list();
+    if (core) begin
+      wait_ray_ready(4000);
+      check_cleared(what);
+    end
+
+    // read the outcome back
+    case (frame)
+      1: begin
+        if (outcome == TAKEN)
+          ogu_ref_pkg::staged_hit_inc[0] = value[7:0];
+        check_register(4, SLICE_HIT_INC, (outcome == TAKEN) ? value : 16'h0007, 16'h00ff, what);
+      end
+      2: begin
+        check_register(TOP_STATION, TOP_CONTROL, (outcome == TAKEN) ? 16'h0000 : 16'h0001, 16'hffff, what);
+        ring_read(TOP_STATION, TOP_STATUS, status);
+        if (status[3] != (outcome == REFUSED))
+          fail($sformatf("%s: top STATUS 0x%04x, REFUSED must be %0d", what, status, outcome == REFUSED));
+        if (outcome == TAKEN) begin
+          ring_cycles(CORE_WRITE_SPACING);
+          core_write(TOP_STATION, TOP_CONTROL, 16'h0001);
+        end
+      end
+      3: begin
+        writes = ogu_tb_pkg::write_count[9];
+        ring_read(5, SLICE_STATUS, status);
+        if (status[4] != (outcome == REFUSED))
+          fail($sformatf("%s: slice 1 STATUS 0x%04x, REFUSED must be %0d", what, status, outcome == REFUSED));
+        clk_cycles(SECOND_CLEAR_WAIT);
+        if (ogu_tb_pkg::write_count[9] != writes)
+          fail($sformatf("%s: slice 1 ran a clear after it opened", what));
+      end
+      default: begin
+      end
+    endcase
+    if (outcome == TAKEN)
+      verdict = "taken";
+    else if (outcome == REFUSED)
+      verdict = "refused";
+    else
+      verdict = "dropped";
+    note($sformatf("reset edge: %s: %s, ring returned%s", what, verdict, returned));
+  endtask
+
+  // A ray first offered in the clk cycle in which the resets rise must be taken once the block is open
+  task automatic ray_after_release(bit core, bit ring, int scan);
+    string what;
+    longint released;
+    what = $sformatf("%s, ray offered in the first clk cycle", reset_name(core, ring));
+    wait_quiet();
+    accept_cycles.delete();
+    pulse_resets(core, ring, 1'b1);
+    ray_data = make_ray(20, 30, 27, 34, 1'b0, 1'b1, scan);
+    ray_valid = 1'b1;
+    released = now();
+    @(posedge clk);
+    #(CORE_DRIVE_DELAY);
+    if (!core && accept_cycles.size() != 1)
+      fail($sformatf("%s: ray not taken at the first clk edge with the core running", what));
+
+    // Keep the ring idle for the wake-up time, because the checks below read registers.
+    if (ring)
+      ring_cycles(RING_WAKE_CYCLES);
+    wait_rays_taken(4000);
+    if (accept_cycles.size() != 1)
+      fail($sformatf("%s: %0d rays taken, expected 1", what, accept_cycles.size()));
+    else
+      note($sformatf("reset edge: %s: taken %0d cycles after the release", what, accept_cycles[0] - released));
+    if (core)
+      check_cleared(what);
+
+    // a second hit on the end cell crosses the threshold and gives a record
+    send_ray(make_ray(20, 30, 27, 34, 1'b0, 1'b1, scan + 1));
+    check_all(what);
+  endtask
+
+  // A frame in the third ring cycle is dropped whole, and the frame right behind it is answered
+  task automatic frame_behind_cut();
+    logic [15:0] expected [$];
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    window_frame(3, {1'b0, 2'b00, 3'd0, 10'(TOP_ID)}, 16'h0000);
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_in_data = {1'b0, 2'b00, 3'd4, 10'(SLICE_ID)};
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+    ring_in_data = 16'h0000;
+    window_collect();
+    expected.push_back({1'b0, 1'b1, 1'b0, 3'd4, 10'(SLICE_ID)});
+    expected.push_back(16'h5300);
+    check_flits("ring_rst_n alone, slice 0 ID read right behind a frame in ring cycle 3", expected);
+    note($sformatf("reset edge: frame in ring cycle 3 with a read behind it, ring returned%s", flit_list()));
+  endtask
+
+  task automatic test_reset_edge();
+    logic [15:0] id;
+    ogu_tb_pkg::pairing_check = 1'b1;
+    ring_read(TOP_STATION, TOP_ID, id);
+
+    // ring frames in each cycle of the window
+    for (int cycle = 1; cycle <= RING_WAKE_CYCLES; cycle++) begin
+      window_case(1'b0, 1'b1, cycle, 1, id);
+      window_case(1'b0, 1'b1, cycle, 2, id);
+      window_case(1'b1, 1'b1, cycle, 0, id);
+      window_case(1'b1, 1'b1, cycle, 2, id);
+      window_case(1'b1, 1'b0, cycle, 0, id);
+      window_case(1'b1, 1'b0, cycle, 2, id);
+    end
+    window_case(1'b1, 1'b0, 1, 3, id);
+    window_case(1'b0, 1'b1, 1, 3, id);
+    window_case(1'b1, 1'b1, 1, 3, id);
+    frame_behind_cut();
+
+    // rays in the first clk cycle
+    ray_after_release(1'b0, 1'b1, 30);
+    ray_after_release(1'b1, 1'b1, 32);
+    ray_after_release(1'b1, 1'b0, 34);
+    check_counters("reset edge");
+  endtask
+
+  //
   // Ring register access
   //
 
@@ -1836,6 +2111,7 @@ module ogu_tb;
       "random": test_random();
       "limits": test_limits();
       "resets": test_resets();
+      "reset_edge": test_reset_edge();
       "ring": test_ring();
       "bist": test_bist();
       "order": test_order();

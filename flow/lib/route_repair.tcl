@@ -31,7 +31,7 @@ proc read_markers {file} {
 
 # Take up a net's wires. The router can stop on a pin that has lost its
 # access point beside the old wires (DRT-1231), so the net of such a pin is
-# taken up as well and the route started again.
+# taken up as well and the route started again, four times at most.
 proc take_up {net} {
   puts "route: routing [$net getName] again"
   odb::dbWire_destroy [$net getWire]
@@ -82,11 +82,11 @@ if {[llength $markers] > 0} {
   foreach net $nets {
     take_up $net
   }
-  set max_attempts 8
+  set max_attempts 4
   set attempt_log $report_dir/5_route_repair_attempt.log
   for {set attempt 1} {1} {incr attempt} {
     utl::teeFileBegin $attempt_log
-    set failed [catch {detailed_route -output_drc $report_dir/5_route_repair_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/5_route_repair_drc.rpt -droute_end_iter 20 -verbose 1} message]
     utl::teeFileEnd
     if {!$failed} {
       break
