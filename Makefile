@@ -115,20 +115,17 @@ route-repair-bad: $(SLICE)/5_route_drt.odb
 	done; \
 	echo "route-repair-bad: both bad reports failed as they must"
 
-# Timing repair of the top on its routed database, with the changed nets
-# routed again
-$(TOP)/5_2_eco.odb: $(TOP)/5_route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(SDC_DIR)/ogu_top_bist.sdc
-	LEVEL=ogu_top STAGE=5_route $(OPENROAD) flow/lib/extract.tcl > $(@D)/5_route_extract.log 2>&1 || \
+# Timing repair of each level on its routed database by threshold-voltage
+# swaps, timed on an extraction of its own
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/lib/extract.tcl flow/lib/eco.tcl $(SDC_DIR)/%_bist.sdc
+	LEVEL=$* STAGE=5_route $(OPENROAD) flow/lib/extract.tcl > $(@D)/5_route_extract.log 2>&1 || \
 	  (tail -20 $(@D)/5_route_extract.log; false)
-	LEVEL=ogu_top $(OPENROAD) flow/lib/eco.tcl > $(@D)/5_2_eco.log 2>&1 || (tail -20 $(@D)/5_2_eco.log; false)
+	LEVEL=$* $(OPENROAD) flow/lib/eco.tcl > $(@D)/5_2_eco.log 2>&1 || (tail -20 $(@D)/5_2_eco.log; false)
 	@grep -E "^eco:|^worst slack|^tns|Number of violations" $(@D)/5_2_eco.log | tail -6
 
 # Antenna check, fill, and the database, DEF and netlist
-FINAL_INPUT = 5_route
-$(TOP)/6_final.odb $(TOP)/6_final.def: FINAL_INPUT = 5_2_eco
-$(TOP)/6_final.odb $(TOP)/6_final.def: $(TOP)/5_2_eco.odb
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def &: $(BUILD)/%/5_route.odb flow/lib/final.tcl
-	LEVEL=$* FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/lib/final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; false)
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def &: $(BUILD)/%/5_2_eco.odb flow/lib/final.tcl
+	LEVEL=$* FINAL_INPUT=5_2_eco $(OPENROAD) flow/lib/final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; false)
 	@grep -E "violations|Found [0-9]+ " $(@D)/6_final.log || true
 
 # Timing on extracted wires at both corners

@@ -83,8 +83,9 @@ for {set round 0} {$round < 100 && [sta::worst_slack_cmd max] < $setup_margin} {
 puts "eco: $swaps cells swapped to a faster flavour for setup"
 report_worst_slack -max
 
-# Slow the data path of each hold miss, one cell at a time, and keep a swap
-# only where setup keeps its margin and hold gains
+# Slow the data path of each hold miss, its launching register included, one
+# cell at a time, and keep a swap only where setup keeps its margin and hold
+# gains
 set swaps 0
 set setup_floor [expr {min([sta::worst_slack_cmd max], $setup_margin)}]
 for {set round 0} {$round < 100 && [sta::worst_slack_cmd min] < $hold_margin} {incr round} {
@@ -102,7 +103,7 @@ for {set round 0} {$round < 100 && [sta::worst_slack_cmd min] < $hold_margin} {i
   set gained 0
   foreach inst $cells {
     set master [$inst getMaster]
-    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]]} {
       continue
     }
     set slower [flavour_master $master slower]

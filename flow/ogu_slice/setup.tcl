@@ -41,6 +41,11 @@ set hold_margin 15
 set repair_setup_margin 10
 set max_utilization 80
 
+# Repair on the routed database: margins in ps over the flow's extraction,
+# for the difference to sign-off's and to flat timing across both levels
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # Scan: the synchronizers' first stages stay plain flops
 set scan_exclude {{*.meta$*} {*.meta\[*} {*reset_sync.stage\[0\]*}}
 

@@ -36,8 +36,10 @@ set route_adjustment 0.25
 
 # Repair after the tree: hold and setup margins in ps, and the utilization
 # that repair may reach. The slices count as macros in the core, so the top
-# stands at 92% with its spine half full.
-set hold_margin 15
+# stands at 92% with its spine half full. Hold from the register tree into a
+# gated branch lost 26 ps between global and detailed routing, so the top
+# repairs hold with twice the slice's margin.
+set hold_margin 30
 set repair_setup_margin 15
 set max_utilization 97
 
