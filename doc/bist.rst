@@ -2,8 +2,8 @@ Cresset-OGU memory BIST
 =======================
 
 Each slice carries a BIST controller, ``ogu_mbist``, for its nine macros: the eight grid banks (fakeregfile_128x64, 128
-rows) and the changed-cell list (fakeregfile_64x64, 64 rows). It runs March C- on all nine at once at the full clock rate
-and keeps the first failure. You start it and read it back through the slice's ring station.
+rows) and the changed-cell list (fakeregfile_64x64, 64 rows). It runs March C- on all nine at once at the full clock
+rate and keeps the first failure. You start it and read it back through the slice's ring station.
 
 Algorithm
 ---------
@@ -55,8 +55,8 @@ Running BIST
 
 #. Stop the rays (top CONTROL.RAY_ENABLE = 0) and wait until the slice's STATUS.DRAINED is 1, with every record read
    from the chg port.
-#. Write 2 to the slice's COMMAND register. The header returns with E set when the command is refused: the slice is busy,
-   a previous handshake has not finished, or the slice is not drained. STATUS.REFUSED then reads 1.
+#. Write 2 to the slice's COMMAND register. The header returns with E set when the command is refused: the slice is
+   busy, a previous handshake has not finished, or the slice is not drained. STATUS.REFUSED then reads 1.
 #. Wait for STATUS.BUSY to fall. The slice runs the March, loads its staged configuration and clears its grid (128
    cycles), then opens its lanes again.
 #. Read STATUS.BIST_DONE and STATUS.BIST_FAIL, and on a failure BIST_ADDR (macro in bits 15 to 12, row in bits 6 to 0)
@@ -69,16 +69,315 @@ spine's duplicate filter. BIST resets the list pointers and the sequence count o
 Results
 -------
 
-The ``test=bist`` run of the top testbench runs BIST on all four slices through the ring. Every macro passes when no
-fault is injected. A stuck-at fault injected into one macro model is then reported with its macro, row and bit, for each
-bit position 0 to 63 in turn across the slices, banks and rows, and in the list macro (for example slice 2 bank 5 row 77
-bit 42, slice 1 list row 33 bit 7). Two faults at once are reported by the rule above: two failing macros in one read give
-the lower macro, an earlier read wins over a lower macro, and two bits in one word give the lower bit. Every March spans
-exactly 768 cycles at the macro pins. The same run checks that a BIST command is refused while records wait at the chg
-port, that it runs after the drain with no stale record afterwards, and that a command taken while a close sweep still
-runs lets the sweep's records out before the March starts. The unit bench ``tests/unit/ogu_mbist_tb.sv``
-checks the controller alone on the nine macro models. It follows every element at the macro pins, with random traffic on
-the functional inputs, and injects a fault on each bit position and six pairs of faults.
+The results below come from run clean-3 (``make signoff`` on commit ``990f890`` from an empty build folder) and from
+checks run on its files, as each names.
 
-These are simulation results on the behavioural macro models, which store the data and apply the injected fault. The
-macros' real failure modes are not modelled.
+Simulation
+~~~~~~~~~~
+
+Two benches run the March on the behavioural macro models, which store the data and apply an injected stuck-at fault.
+The ``test=bist`` run of the top testbench (``tb/ogu_tb.sv``) drives BIST on all four slices through the ring and
+checks every report against the fault it injected. The unit bench ``tests/unit/ogu_mbist_tb.sv`` checks the controller
+alone on the nine macro models and follows every element at the macro pins, with random traffic on the functional
+inputs.
+
+.. list-table:: BIST in simulation
+   :header-rows: 1
+
+   * - bench run
+     - case
+     - runs
+     - result
+   * - ``test=bist``
+     - no fault, on every slice and again after the cases below
+     - 15
+     - every macro passes: STATUS 0x0006 (DRAINED, BIST_DONE), BIST_FAIL 0
+   * - ``test=bist``
+     - one stuck-at fault, four chosen cases and then each bit position 0 to 63 in turn across the slices, banks, rows
+       and the list
+     - 68
+     - each flagged (STATUS 0x000e) at the macro, row and bit of the fault
+   * - ``test=bist``
+     - two faults at once
+     - 5
+     - each reported by the first-failure rule
+   * - ``test=bist``
+     - every run above
+     - 88
+     - the March spans exactly 768 cycles at the macro pins
+   * - ``test=bist``
+     - BIST command while records wait at the chg port
+     - 1
+     - refused (A and E set, STATUS.REFUSED), then run after the drain with no record afterwards
+   * - ``test=bist``
+     - command taken while a close sweep runs, at 8 phases of the drain
+     - 8
+     - the sweep's records come out first, and the March starts 4 cycles after the last one in every phase
+   * - ``test=bist`` on the slice's synthesized and final netlists
+     - the whole run, with the netlist as ``u_slice0``, from four start states
+     - 8
+     - pass (sign-off's gatesim check)
+   * - ``tests/unit/ogu_mbist_tb.sv``
+     - no fault, single faults at chosen places and at every bit position, six pairs of faults, a pass after the
+       faults are removed, a start while busy and a reset in mid-run
+     - 79
+     - every run followed at the macro pins, 1,510 checks, 0 errors; a clean run takes 772 cycles
+
+The ``test=bist`` figures are from the bench step of the slice's sign-off in clean-3, and the top's sign-off passed the
+same run. The unit bench was run by ``make unit`` on commit ``990f890`` in a separate worktree, since clean-3 was
+stopped before its unit step. One of sign-off's mutants in the slice's BIST control survives (``drain_count == 2'd3``
+stuck at 1, in the logic of ``u_mbist.bist_sel``), so the benches do not catch that fault.
+
+.. list-table:: Examples of reported faults, test=bist
+   :header-rows: 1
+
+   * - slice
+     - fault injected
+     - STATUS
+     - BIST_ADDR
+     - BIST_BIT
+     - reported
+   * - 2
+     - bank 5, row 77, bit 42 stuck at 1
+     - 0x000e
+     - 0x504d
+     - 0x002a
+     - macro 5, row 77, bit 42
+   * - 1
+     - list, row 33, bit 7 stuck at 0
+     - 0x000e
+     - 0x8021
+     - 0x0007
+     - macro 8, row 33, bit 7
+   * - 0
+     - bank 0, row 0, bit 8 stuck at 1
+     - 0x000e
+     - 0x0000
+     - 0x0008
+     - macro 0, row 0, bit 8
+   * - 3
+     - bank 7, row 127, bit 63 stuck at 0
+     - 0x000e
+     - 0x707f
+     - 0x003f
+     - macro 7, row 127, bit 63
+   * - 1
+     - bank 6 row 40 bit 10, and bank 3 row 40 bit 50
+     - 0x000e
+     - 0x3028
+     - 0x0032
+     - macro 3, row 40, bit 50 (the lower macro in the same read)
+   * - 3
+     - bank 1 row 90 bit 5, and bank 6 row 20 bit 33
+     - 0x000e
+     - 0x6014
+     - 0x0021
+     - macro 6, row 20, bit 33 (the earlier read)
+   * - 1
+     - bank 5 row 7, bits 20 and 9
+     - 0x000e
+     - 0x5007
+     - 0x0009
+     - macro 5, row 7, bit 9 (the lower bit)
+
+The macros' real failure modes are not modelled, so these results show the controller, the comparison and the
+reporting, and not the coverage of a real memory's faults.
+
+Timing at full speed
+~~~~~~~~~~~~~~~~~~~~
+
+The bist mode of the constraints runs ``clk`` at 0.909 ns with the BIST select free and ``scan_en`` held at 0, so every
+BIST path to and from the macros, and the select's own fanout to the multiplexers, is timed at the functional rate.
+Sign-off times the mode at SS, TT and FF with extracted parasitics on each level, and flat timing times it across both
+levels.
+
+.. list-table:: bist mode, worst slack (ps)
+   :header-rows: 1
+
+   * - run
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - worst setup path at SS
+   * - ogu_slice sign-off
+     - +21.4
+     - +27.7
+     - +140.0
+     - +9.7
+     - ``chg_ready`` to ``u_chg_list.u_out_gate.u_icg/ENA``
+   * - ogu_top sign-off, slices as timing models
+     - +14.3
+     - +19.1
+     - +276.2
+     - -0.4
+     - ``u_spine_xbar.level[9]`` to a lane clock gate enable
+   * - flat timing, both levels
+     - +14.3
+     - +19.1
+     - +254.8
+     - -0.4
+     - the same path as the top's sign-off
+
+The bist mode gave the same worst figures as func at every corner on both levels. Setup holds at SS with +21.4 ps in
+the slice and +14.3 ps at the top and across both levels, so the BIST runs at the full 1.1 GHz. In flat timing the paths
+inside each slice, where the BIST multiplexers and the compare on the macro read data sit, have +34.6 ps of setup at SS
+and +9.8 ps of hold at FF. The top fails hold at FF by 0.4 ps on two endpoints (``core_rst_n`` to the scan input of
+``u_ray_in.main_data[33]``), in bist as in every mode, so clean-3 is not signed off in bist mode either. The path is in
+the ray port logic of the top and not on a BIST path. The macro timing in all of these is an estimate from the typical
+view under the 10% derate.
+
+One gate at every macro input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST multiplexer must be the only gate between a functional register and its macro input pin.
+``make check-one-gate`` shows it from functional-mode timing on the placed slice. With the BIST select held off by case
+analysis, it traces up to 16 timed paths into every data, address and enable pin of the nine macros back to their
+launching register, counts the gates on each and fails on more than one. Buffers added by repair are not counted, and an
+inverter is. The check fails on a slice with an extra gate and a tied macro pin (``make check-one-gate-bad``).
+
+.. list-table:: The one gate in front of each macro input class, func at SS (run clean-3)
+   :header-rows: 1
+
+   * - macro
+     - pin
+     - pins
+     - timed
+     - tied
+     - gate
+     - gate delay placed (ps)
+     - gate delay final (ps)
+     - buffers final
+     - worst slack final (ps)
+   * - fakeregfile_128x64
+     - raddr_in
+     - 56
+     - 56
+     - 0
+     - AOI22x1
+     - 69.1
+     - 69.4
+     - 3
+     - 605.8
+   * - fakeregfile_128x64
+     - ren_in
+     - 8
+     - 8
+     - 0
+     - AOI22x1
+     - 69.5
+     - 69.9
+     - 3
+     - 606.0
+   * - fakeregfile_128x64
+     - waddr_in
+     - 56
+     - 56
+     - 0
+     - AOI22x1
+     - 67.3
+     - 59.8
+     - 3
+     - 607.7
+   * - fakeregfile_128x64
+     - wdata_in
+     - 512
+     - 512
+     - 0
+     - AOI22x1
+     - 74.6
+     - 74.7
+     - 3
+     - 526.9
+   * - fakeregfile_128x64
+     - wen_in
+     - 8
+     - 8
+     - 0
+     - AOI22x1
+     - 68.2
+     - 68.3
+     - 3
+     - 619.4
+   * - fakeregfile_128x64
+     - wmask_in
+     - 512
+     - 512
+     - 0
+     - AOI22x1
+     - 69.5
+     - 43.0
+     - 4
+     - 436.5
+   * - fakeregfile_64x64
+     - raddr_in
+     - 6
+     - 6
+     - 0
+     - AOI22x1
+     - 51.2
+     - 18.3
+     - 2
+     - 637.4
+   * - fakeregfile_64x64
+     - ren_in
+     - 1
+     - 1
+     - 0
+     - AOI22x1
+     - 51.9
+     - 23.9
+     - 1
+     - 651.2
+   * - fakeregfile_64x64
+     - waddr_in
+     - 6
+     - 6
+     - 0
+     - AOI22x1
+     - 49.9
+     - 17.8
+     - 4
+     - 601.1
+   * - fakeregfile_64x64
+     - wdata_in
+     - 64
+     - 58
+     - 6
+     - AOI22x1
+     - 80.4
+     - 18.4
+     - 5
+     - 563.7
+   * - fakeregfile_64x64
+     - wen_in
+     - 1
+     - 1
+     - 0
+     - AOI22x1
+     - 46.3
+     - 17.1
+     - 5
+     - 575.8
+   * - fakeregfile_64x64
+     - wmask_in
+     - 64
+     - 64
+     - 0
+     - AOI22x1
+     - 46.0
+     - 21.6
+     - 4
+     - 500.9
+
+``make check-one-gate`` ran on a copy of the placed slice of run clean-3 (``3_place.odb``), and the same script
+(``scripts/check_one_gate.tcl``) ran on a copy of the final slice (``6_final.odb``) with ``STAGE=6_final``. Both traced
+the 1,294 input pins of the nine macros and ended with
+``check: at most 1 gate between the register and the macro pin on every path``, so every pin class has exactly one gate,
+the AOI22x1 of the wrapper multiplexer, at both stages. ``make check-one-gate-bad`` on the same placed copy failed as
+required. The gate delay is the largest delay of that cell on any traced path of the class, and the buffers column the
+largest count on one path of the final database. Both sessions estimate the wires from placement. The gate delays differ
+between the stages because the loads changed, as repair after placement added buffers on these paths (at most 2 placed,
+at most 5 final). Six data inputs of the list macro are tied to zero by the design (its records are 29 bits wide in each
+32-bit half of the row), and the check accepts them because a tie cell feeds their multiplexer and the functional mode
+holds them constant.

@@ -8,10 +8,10 @@ cycle through one register, so a flit takes six ring cycles from ``ring_in`` to 
 Frames
 ------
 
-A frame is two flits on consecutive ring cycles with ``ring_in_valid`` high on both: a header and a data flit. A valid flit
-that follows a header is always data. The first valid flit after the ring reset, and the first valid flit after an idle
-cycle, is a header, so a stray flit left by a reset cannot shift the framing for longer than one frame. Flits with valid
-low are idle and are forwarded unchanged.
+A frame is two flits on consecutive ring cycles with ``ring_in_valid`` high on both: a header and a data flit. A valid
+flit that follows a header is always data. The first valid flit after the ring reset, and the first valid flit after an
+idle cycle, is a header, so a stray flit left by a reset cannot shift the framing for longer than one frame. Flits with
+valid low are idle and are forwarded unchanged.
 
 .. list-table:: Header flit
    :header-rows: 1
@@ -36,8 +36,8 @@ low are idle and are forwarded unchanged.
      - register address in the station
 
 A station takes a header whose station field matches its own and whose A bit is 0. For a read it replaces the data flit
-with the register value (0 when E is set). For a write it stores the data flit, unless it sets E. A frame that returns with
-A at 0 named a station that does not exist.
+with the register value (0 when E is set). For a write it stores the data flit, unless it sets E. A frame that returns
+with A at 0 named a station that does not exist.
 
 Top station
 -----------
@@ -166,9 +166,44 @@ Core-side writes
 
 A write to CONTROL or COMMAND crosses into the ``clk`` domain by a four-phase handshake, with the data held on the ring
 side. The station refuses such a write while the core is busy (reset, configuration load, clearing or BIST) or while its
-previous handshake has not finished. A BIST or CLEAR command is also refused unless STATUS.DRAINED is 1. Two core-side writes to one station whose headers are
-at least 10 ring cycles apart are never refused for the handshake (8 cycles is the typical minimum, and the two extra
-cycles cover one extra synchronizer cycle on each side). After a COMMAND, wait for STATUS.BUSY to fall before the next one.
-The decision to refuse is taken when the header passes, before the data flit arrives, so a COMMAND value other than 1 or 2
-cannot set E and is reported in STATUS.REFUSED instead. Counters and
+previous handshake has not finished. A BIST or CLEAR command is also refused unless STATUS.DRAINED is 1. Two core-side
+writes to one station whose headers are at least 10 ring cycles apart are never refused for the handshake (8 cycles is
+the typical minimum, and the two extra cycles cover one extra synchronizer cycle on each side). After a COMMAND, wait
+for STATUS.BUSY to fall before the next one. The decision to refuse is taken when the header passes, before the data
+flit arrives, so a COMMAND value other than 1 or 2 cannot set E and is reported in STATUS.REFUSED instead. Counters and
 status cross the other way through a snapshot loop, so a counter read is a few ring cycles old.
+
+Results
+-------
+
+The ring is exercised by the top testbench (``tb/ogu_tb.sv``) through the top's ring ports, and by the unit bench
+``tests/unit/ogu_ring_tb.sv`` on the two station types alone. The results are from run clean-3 (``make signoff`` on
+commit ``990f890``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - what it covers
+     - result
+   * - ``test=ring``
+     - register access on every station, staged configuration before and after CLEAR, counters, a slice CLEAR
+     - pass
+   * - ``test=resets,seed=3``
+     - each reset alone and both together, a core reset from a random start state, a ray offered during a core reset,
+       resets across a COMMAND handshake
+     - pass
+   * - ``test=bist``
+     - BIST started and read back on every slice, a BIST command refused while records wait
+     - pass
+   * - every run above, on the slice's synthesized and final netlists
+     - the same, with the netlist as ``u_slice0``, from four start states
+     - pass (sign-off's gatesim check)
+   * - ``tests/unit/ogu_ring_tb.sv``
+     - both station types alone: registers, status, counters, CLEAR and BIST commands, refusal and write spacing, each
+       reset alone, resets across handshakes, an access right after a reset
+     - pass, 1,977 checks, 0 errors; the least spacing never refused was 8 ring cycles
+
+The bench runs are those of the slice's and the top's sign-off in clean-3, which both passed the bench check. The
+unit bench was run by ``make unit`` on commit ``990f890`` in a separate worktree, since clean-3 was stopped before its
+unit step.

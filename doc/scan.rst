@@ -46,7 +46,7 @@ A chain must hold at most 500 flops, and the chains of one clock at one level mu
 counts were chosen from the flop counts after synthesis, with the fewest chains that keep each clock under 500 flops a
 chain.
 
-.. list-table:: Chains of the placed levels
+.. list-table:: Chains of the placed levels (run clean-3, ``scan_chains.txt`` of each level)
    :header-rows: 1
 
    * - level
@@ -58,7 +58,7 @@ chain.
      - clk
      - 3,182
      - 7 (bits 0 to 6)
-     - 454 or 455
+     - 454 (bits 0, 2, 4) or 455 (bits 1, 3, 5, 6)
    * - ogu_slice
      - ring_clk
      - 121
@@ -68,7 +68,7 @@ chain.
      - clk
      - 2,799
      - 6 (bits 0 to 5)
-     - 466 or 467
+     - 466 (bits 0, 2, 4) or 467 (bits 1, 3, 5)
    * - ogu_top
      - ring_clk
      - 141
@@ -80,18 +80,18 @@ and of the reset synchronizers (``ogu_reset_sync``), and they belong to no chain
 first stage no load but the second stage. A chain never starts or ends on one of them. In capture, treat their outputs
 as unknown.
 
-The longest chain holds 455 flops, so a load takes 455 shift cycles, or 4.55 us at the 10 ns shift period. Unload of one
-pattern overlaps the load of the next.
+The longest chain of the block is a top chain of 467 flops, so a load takes 467 shift cycles, or 4.67 us at the 10 ns
+shift period. The slice's longest holds 455. Unload of one pattern overlaps the load of the next.
 
 Polarity
 --------
 
-SDFH has only a QN output, and its scan path from SI to QN inverts. The stitcher counts the flops of each chain and drives
-scan_out through an inverter (``scan_out_driver_N``, INVx2) where the count is odd and through a buffer (BUFx2) where it
-is even. Every chain therefore shifts out exactly the bits that were shifted in. A bit applied at scan_in before rising
-edge t of the chain's clock appears at scan_out after edge t + L - 1, where L is the chain length, and is sampled before
-edge t + L. Inside a chain, the flop at position i (counted from 1 at scan_in) holds the shifted bit on QN, inverted
-when i is odd. A pattern generator therefore needs the flop order, which the stitcher writes to
+SDFH has only a QN output, and its scan path from SI to QN inverts. The stitcher counts the flops of each chain and
+drives scan_out through an inverter (``scan_out_driver_N``, INVx2) where the count is odd and through a buffer (BUFx2)
+where it is even. Every chain therefore shifts out exactly the bits that were shifted in. A bit applied at scan_in
+before rising edge t of the chain's clock appears at scan_out after edge t + L - 1, where L is the chain length, and is
+sampled before edge t + L. Inside a chain, the flop at position i (counted from 1 at scan_in) holds the shifted bit on
+QN, inverted when i is odd. A pattern generator therefore needs the flop order, which the stitcher writes to
 ``build/<level>/scan_chains.txt`` (one ``chain`` line with bit, clock, flops and inversions, followed by the flops from
 scan_in to scan_out).
 
@@ -106,8 +106,8 @@ free. To use the chains:
 #. Set ``scan_en`` to 1. Every scan flop then takes SI, and every clock gate (``ogu_clock_gate``, an ICGx1 with its SE
    pin on ``scan_en``) passes its clock, so the gated registers shift with the rest.
 #. Pulse ``clk`` and ``ring_clk`` L times, with the next bit of each chain at ``scan_in`` before each edge and the
-   unloaded bit read from ``scan_out`` before each edge. The two clocks may run in phase, since no chain crosses from one
-   to the other.
+   unloaded bit read from ``scan_out`` before each edge. The two clocks may run in phase, since no chain crosses from
+   one to the other.
 #. Set ``scan_en`` to 0 and pulse one clock to capture. Paths between clk and ring_clk are not timed, so capture with
    one clock a pattern.
 
@@ -131,35 +131,52 @@ Checks
 ------
 
 ``make check-floorplan`` traces every chain of both placed levels from scan_in to scan_out. It fails on a chain of more
-than 500 flops, a chain with flops of two clocks or on the other clock than its constraints, a chain that inverts, chains
-of one clock more than 2% apart, and scan flops outside the chains. ``make ci-flow`` runs the same check on the slice.
+than 500 flops, a chain with flops of two clocks or on the other clock than its constraints, a chain that inverts,
+chains of one clock more than 2% apart, and scan flops outside the chains. ``make ci-flow`` runs the same check on the
+slice.
 
 ``make scan-check`` simulates a shift through every chain of both placed netlists. ``scripts/scan_shift.sh`` writes each
 netlist from the placed database and simulates it in Icarus Verilog with the cell models in ``tests/scan/scan_cells.v``.
 Only the cells on the shift and clock paths are modelled (scan flops, plain flops, clock gates, buffers, inverters and
 ties), and every other cell is an empty shell. The top is simulated with four copies of the slice netlist, written from
 the stage that the top's slice views come from (``SLICE_VIEW_STAGE``), so its 39 chains include the slice chains through
-the top's wiring. ``STAGE`` and ``SLICE_STAGE`` select other stages when you run the script by hand. The bench shifts a random pattern of 2L + 16 bits through each chain
-and requires scan_out to repeat scan_in exactly L cycles later. It names a broken chain (unknown bits), an inverted one
-and one of the wrong length. ``make scan-check-bad`` runs the same simulation on a slice in which
-``tests/cases/scan_cut.tcl`` has cut chain 2 halfway and turned the scan_out driver of chain 5, and passes only if that
-simulation fails.
+the top's wiring. ``STAGE`` and ``SLICE_STAGE`` select other stages when you run the script by hand. The bench shifts a
+random pattern of 2L + 16 bits through each chain and requires scan_out to repeat scan_in exactly L cycles later. It
+names a broken chain (unknown bits), an inverted one and one of the wrong length. ``make scan-check-bad`` runs the same
+simulation on a slice in which ``tests/cases/scan_cut.tcl`` has cut chain 2 halfway and turned the scan_out driver of
+chain 5, and passes only if that simulation fails.
 
-.. list-table:: Results
+.. list-table:: Results of run clean-3
    :header-rows: 1
 
-   * - run
+   * - step
+     - database
      - result
    * - check-floorplan, ogu_slice
-     - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 121
+     - ``3_place``
+     - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 121, targets met
    * - check-floorplan, ogu_top
-     - 6 clk chains of 466 to 467 flops, 1 ring_clk chain of 141
-   * - scan-check, ogu_slice at 6_final
+     - ``3_place``
+     - 6 clk chains of 466 to 467 flops, 1 ring_clk chain of 141, targets met
+   * - scan-check, ogu_slice
+     - ``6_final``
      - 8 of 8 chains passed, 926 shift cycles
-   * - scan-check, ogu_top at 6_final with four routed slices
+   * - scan-check, ogu_top with four final slices
+     - ``6_final``, slices at ``6_final``
      - 39 of 39 chains passed, 950 shift cycles
    * - scan-check-bad
-     - chain 2 broken (472 of 472 bits unknown), chain 5 inverted, as required
+     - ``3_place`` of the slice, chain 2 cut and chain 5 turned
+     - failed as required: chain 2 broken (472 of 472 bits unknown), chain 5 inverted
+
+Run clean-3 was stopped during the top's sign-off, before its own scan steps. The commands of ``make check-floorplan``,
+``make scan-check`` and ``make scan-check-bad`` were then run on copies of its databases, stitch reports and slice
+views in a separate build folder. The last lines of the shift simulation of the top:
+
+.. code-block:: text
+
+   scan: shifting 950 cycles through 39 chains of up to 467 flops
+   scan: chain 38, 121 flops, passed
+   scan: every chain passed, 39 chains
 
 The simulation has zero delay, with 50 ps on the flop outputs so that a flop behind a clock gate still samples the old
 value of its neighbour. It shows that the chains are connected, in order and with the right polarity. It does not check

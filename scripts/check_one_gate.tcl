@@ -102,6 +102,8 @@ foreach pin $pins {
       set summary($class,$key) 0
     }
     set summary($class,slack) ""
+    set summary($class,cells) {}
+    set summary($class,delay) ""
   }
   incr summary($class,pins)
 
@@ -129,7 +131,13 @@ foreach pin $pins {
     set gates {}
     set buffers 0
     set register ""
-    foreach path_pin [lrange [[$end path] pins] 1 end] {
+    set arrivals [dict create]
+    foreach point [get_property $end points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set path_pins [[$end path] pins]
+    for {set index 1} {$index < [llength $path_pins]} {incr index} {
+      set path_pin [lindex $path_pins $index]
       set cell [$path_pin instance]
       set cell_name [get_full_name $cell]
       if {[dict exists $registers $cell_name]} {
@@ -144,6 +152,18 @@ foreach pin $pins {
         incr buffers
       } else {
         lappend gates "$cell_name ([$library_cell name])"
+        if {[$library_cell name] ni $summary($class,cells)} {
+          lappend summary($class,cells) [$library_cell name]
+        }
+
+        # Take the gate's delay from its input on the path to its output
+        set gate_input [get_full_name [lindex $path_pins [expr {$index + 1}]]]
+        if {[dict exists $arrivals $gate_input]} {
+          set delay [expr {[dict get $arrivals [get_full_name $path_pin]] - [dict get $arrivals $gate_input]}]
+          if {$summary($class,delay) eq "" || $delay > $summary($class,delay)} {
+            set summary($class,delay) $delay
+          }
+        }
       }
     }
     if {$register eq ""} {
@@ -165,7 +185,8 @@ foreach pin $pins {
 }
 
 # Report each pin class, with the most gates and buffers on one path
-puts [format "check: %-30s %5s %6s %5s %6s %8s %9s" class pins timed tied gates buffers "slack ps"]
+puts [format "check: %-30s %5s %6s %5s %6s %8s %9s %9s  %s" class pins timed tied gates buffers "slack ps" \
+  "gate ps" "gate cells"]
 set worst ""
 foreach class [lsort $classes] {
   set slack $summary($class,slack)
@@ -175,8 +196,13 @@ foreach class [lsort $classes] {
     }
     set slack [format %.1f $slack]
   }
-  puts [format "check: %-30s %5d %6d %5d %6d %8d %9s" $class $summary($class,pins) $summary($class,timed) \
-    $summary($class,tied) $summary($class,gates) $summary($class,buffers) $slack]
+  set delay $summary($class,delay)
+  if {$delay ne ""} {
+    set delay [format %.1f $delay]
+  }
+  puts [format "check: %-30s %5d %6d %5d %6d %8d %9s %9s  %s" $class $summary($class,pins) $summary($class,timed) \
+    $summary($class,tied) $summary($class,gates) $summary($class,buffers) $slack $delay \
+    [join [lsort $summary($class,cells)] {, }]]
 }
 if {$worst ne ""} {
   puts "check: worst slack to the macro inputs [format %.1f $worst] ps"

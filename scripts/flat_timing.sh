@@ -16,7 +16,7 @@ for corner in ${FLAT_CORNERS:-SS FF}; do
     FLAT_CORNER=$corner FLAT_MODE=$mode sta -no_init -no_splash -threads "${THREADS:-4}" -exit scripts/flat_timing.tcl \
       > "$log" 2>&1
     status=$?
-    grep -E "^flat_timing: (FAIL|worst|path|paths|within|through|$mode |top |slice )" "$log"
+    grep -E "^flat_timing: (FAIL|worst|path|paths|within|through|ports of|u_slice|$mode |top |slice )" "$log"
     result=$(grep "^check: flat_timing" "$log")
     echo "${result:-check: flat_timing FAIL $mode $corner: no result, exit status $status} ($(($(date +%s) - start)) s)"
     if [ $status -eq 0 ] && echo "$result" | grep -q "PASS"; then

@@ -72,12 +72,28 @@ set top_cells [get_cells -filter "ref_name != ogu_slice" *]
 set groups [dict create "within top" [list -from [concat $top_cells [all_inputs -no_clocks]] \
   -to [concat $top_cells [all_outputs]]]]
 set boundary {}
+
+# Group each slice's ports by interface
+set interfaces {"update lanes" {upd*} "changed cells" {chg_*} ring {ring_in_* ring_out_*} scan {scan_*} \
+  control {rst_n ring_rst_n slice_id* slice_busy}}
+set slice_ports [dict create]
 foreach name $slice_names {
   set cells [get_cells $name/*]
   dict set groups "within $name" [list -from $cells -to $cells]
   foreach pin [get_pins $name/*] {
-    if {[get_full_name $pin] ni [list $name/clk $name/ring_clk]} {
-      lappend boundary $pin
+    set port [get_name [$pin port]]
+    if {$port in {clk ring_clk}} {
+      continue
+    }
+    lappend boundary $pin
+    dict lappend slice_ports $name $pin
+    foreach {interface patterns} $interfaces {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          dict lappend slice_ports "$name $interface" $pin
+          break
+        }
+      }
     }
   }
 }
@@ -104,6 +120,39 @@ dict for {group options} $groups {
   }
   puts [format "flat_timing: %-22s %10s %10s" $group {*}$figures]
 }
+
+# Report the worst setup and hold slack through a set of pins, or none
+proc worst_through {label pins} {
+  set figures {}
+  foreach side {max min} {
+    set end [worst [find_timing_paths -path_delay $side -through $pins] 1]
+    lappend figures [expr {$end eq "" ? "none" : [ps [get_property $end slack]]}]
+  }
+  puts [format "flat_timing: %-30s %10s %10s" $label {*}$figures]
+  return $figures
+}
+
+# Split the paths through the ports by slice and interface, so that the
+# copies in R0 and MY can be compared, and the top's ports by interface
+puts [format "flat_timing: %-30s %10s %10s" "ports of" "setup ps" "hold ps"]
+foreach name $slice_names {
+  foreach interface [concat [list ""] [dict keys $interfaces]] {
+    set key [string trim "$name $interface"]
+    if {![dict exists $slice_ports $key]} {
+      fail "$key has no port"
+      continue
+    }
+    set figures [worst_through [expr {$interface eq "" ? "$name, every port" : $key}] [dict get $slice_ports $key]]
+    if {$interface eq "" && "none" in $figures} {
+      fail "no setup or hold path through the ports of $name"
+    }
+  }
+}
+foreach {interface patterns} {"ray port" {ray_*} "changed-cell port" {chg_*} ring {ring_in_* ring_out_*} \
+    scan {scan_*}} {
+  worst_through "top $interface" [get_ports $patterns]
+}
+
 foreach check {setup hold} {
   if {[info exists crossing($check)]} {
     puts "flat_timing: worst $check path through a slice port"

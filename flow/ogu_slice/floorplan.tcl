@@ -127,13 +127,11 @@ set placed_pins {}
 foreach {fraction patterns} $pin_groups {
   set names {}
   foreach pattern $patterns {
-    set matched [lsort -dictionary [get_ports $pattern]]
+    set matched [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
     if {[llength $matched] == 0} {
       error "floorplan: no port matches $pattern"
     }
-    foreach port $matched {
-      lappend names [get_full_name $port]
-    }
+    lappend names {*}$matched
   }
   set top [expr {$fraction * $die_height + ([llength $names] - 1) * $pin_pitch / 2}]
   foreach name $names {

@@ -1,0 +1,589 @@
+Cresset-OGU integration notes
+=============================
+
+Cresset-OGU is the ray-casting log-odds occupancy grid updater of the perception SoC. You place it as one hard block,
+``ogu_top``, which contains four copies of the hardened bank slice ``ogu_slice`` and the spine logic between them. Rays
+come in as 72-bit descriptors on a valid/ready port, cells that cross the occupancy threshold leave as 32-bit records on
+a second valid/ready port, and configuration, status and memory BIST go over a 16-bit register ring on its own 100 MHz
+clock. The core runs at 1.1 GHz at SS (0.63 V, 100 C). The function is in *Cresset-OGU specification*, and what you see
+at the ports in *Cresset-OGU interface*.
+
+Every figure in these notes comes from run clean-3, which is ``make signoff`` on commit ``990f890`` from an empty build
+folder. It built both levels to GDS and ran ``signoff run`` on the slice and then the top, and was stopped before the
+project's own checks, which were then run on its files (see Known limits). Each figure names the check or script that
+produced it.
+
+Outline and pins
+----------------
+
+The die is 183.600 x 244.350 um. Slices 0 (north) and 1 (south) stand in the west column in R0, and slices 2 and 3 in
+the east column mirrored about the vertical axis (MY), 4.32 um apart within each column. The spine between the columns
+is 22.464 um wide (x = 80.568 to 103.032 um) and holds the walkers, the crossbar, the changed-cell merge and the top
+ring station. Every signal pin is a 0.024 x 0.240 um shape on M5, at a 0.144 um pitch within the width of the spine.
+Clocks, resets, the ray port and the ring are on the north edge, and the changed-cell port and scan on the south edge.
+The east and west edges have no pins.
+
+The block uses every metal layer. Its signals are routed on M2 to M7, with no top-level signal on M7 over the slices,
+and M8 and M9 carry its power grid, so plan no SoC routing across the block.
+
+.. list-table:: Top ports, west to east on each edge (x from run clean-3)
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - side
+     - layer
+     - x (um)
+     - clock domain
+   * - clk
+     - 1
+     - in
+     - north
+     - M5
+     - 83.772
+     - core clock, 0.909 ns
+   * - rst_n
+     - 1
+     - in
+     - north
+     - M5
+     - 83.916
+     - asynchronous, synchronized to clk inside
+   * - ring_clk
+     - 1
+     - in
+     - north
+     - M5
+     - 84.060
+     - ring clock, 10 ns, asynchronous to clk
+   * - ring_rst_n
+     - 1
+     - in
+     - north
+     - M5
+     - 84.204
+     - asynchronous, synchronized to ring_clk inside
+   * - ray_valid
+     - 1
+     - in
+     - north
+     - M5
+     - 84.348
+     - clk
+   * - ray_ready
+     - 1
+     - out
+     - north
+     - M5
+     - 84.492
+     - clk
+   * - ray_data[71:0]
+     - 72
+     - in
+     - north
+     - M5
+     - 84.636 to 94.860
+     - clk
+   * - ring_in_valid
+     - 1
+     - in
+     - north
+     - M5
+     - 95.004
+     - ring_clk
+   * - ring_in_data[15:0]
+     - 16
+     - in
+     - north
+     - M5
+     - 95.148 to 97.308
+     - ring_clk
+   * - ring_out_valid
+     - 1
+     - out
+     - north
+     - M5
+     - 97.452
+     - ring_clk
+   * - ring_out_data[15:0]
+     - 16
+     - out
+     - north
+     - M5
+     - 97.596 to 99.756
+     - ring_clk
+   * - chg_valid
+     - 1
+     - out
+     - south
+     - M5
+     - 83.724
+     - clk
+   * - chg_ready
+     - 1
+     - in
+     - south
+     - M5
+     - 83.868
+     - clk
+   * - chg_data[31:0]
+     - 32
+     - out
+     - south
+     - M5
+     - 84.012 to 88.476
+     - clk
+   * - scan_en
+     - 1
+     - in
+     - south
+     - M5
+     - 88.620
+     - clk (test)
+   * - scan_in[38:0]
+     - 39
+     - in
+     - south
+     - M5
+     - 88.764 to 94.236
+     - clk, except bits 6, 14, 22, 30 and 38 on ring_clk
+   * - scan_out[38:0]
+     - 39
+     - out
+     - south
+     - M5
+     - 94.380 to 99.852
+     - clk, except bits 6, 14, 22, 30 and 38 on ring_clk
+
+The bits of a bus are not placed in index order along the edge, and their order can differ from one build to the next.
+Take every pin position from the abstract LEF of the build that you receive.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` each enter on one north pin and are balanced inside the block, so you deliver each as one
+net. The specification's limit on clock insertion is 595 ps from the clock pin to every flop and macro clock pin, at SS
+with the 5% late derate, to match the neighbouring vision blocks. The plan splits it as 230 ps for the top's trunk down
+the spine to the four slice clock pins and 290 ps for the tree inside the slice, 546 ps derated, which leaves 49 ps of
+margin. The slice clock pin is at the same height on all four copies, so the trunk reaches them over the same wire, and
+the top's own flops are balanced to the slice registers.
+
+The figures below are the late rising arrivals at every sink, timed flat on both levels' sign-off netlists and SS
+parasitics of clean-3 by ``scripts/clock_insertion.tcl``, the script of ``make clock-insertion``, on 2 threads.
+
+.. list-table:: Clock insertion at SS with the 5% late derate (ps)
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - earliest
+     - mean
+     - latest
+     - spread
+   * - clk
+     - slice flops
+     - 12,744
+     - 329.7
+     - 341.4
+     - 366.0
+     - 36.3
+   * - clk
+     - slice macro clock pins
+     - 72
+     - 308.3
+     - 314.1
+     - 322.1
+     - 13.8
+   * - clk
+     - top flops
+     - 2,802
+     - 337.5
+     - 372.7
+     - 400.5
+     - 62.9
+   * - clk
+     - every sink
+     - 15,618
+     - 308.3
+     - 346.9
+     - 400.5
+     - 92.2
+   * - ring_clk
+     - slice flops
+     - 516
+     - 223.4
+     - 233.2
+     - 250.8
+     - 27.4
+   * - ring_clk
+     - top flops
+     - 148
+     - 211.3
+     - 220.7
+     - 240.3
+     - 29.0
+   * - ring_clk
+     - every sink
+     - 664
+     - 211.3
+     - 230.5
+     - 250.8
+     - 39.5
+
+The latest sink of ``clk`` is a walker register of the top at 400.5 ps, 194.5 ps inside the limit, and the 72 macro
+clock pins of the four slices arrive between 308.3 and 322.1 ps. The latest ``ring_clk`` sink is at 250.8 ps.
+
+.. code-block:: text
+
+   check: clock_insertion PASS func SS: latest clk 400.5 ps, ring_clk 250.8 ps, limit 595 ps
+
+.. list-table:: Skew reported by sign-off at SS, func mode (ps)
+   :header-rows: 1
+
+   * - level
+     - clock skew
+     - port-register skew, clk (limit)
+     - port-register skew, ring_clk (limit)
+   * - ogu_slice
+     - 31.1
+     - 9.6 (45.45)
+     - 15.1 (500)
+   * - ogu_top
+     - 57.8
+     - 18.6 (45.45)
+     - 17.1 (500)
+
+The port-register skew is the largest distance of a register at a port from the mean clock arrival of its level.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and each is synchronized inside the block to
+its own clock. Hold each one low for at least its minimum while both clocks run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what a reset of this domain alone does
+   * - rst_n
+     - 48 clk cycles
+     - Resets every core-domain state (walkers, spine, lanes, bank queues and pipelines, list pointers, sequence
+       counts, counters). ray_ready and chg_valid are low during the reset. Afterwards each slice loads its staged
+       configuration from its ring station and clears its eight banks (128 cycles), and ray_ready rises when every slice
+       is open. The grid and any records in flight are lost. The ring keeps working and refuses core-side writes until
+       the core is open.
+   * - ring_rst_n
+     - 4 ring_clk cycles
+     - Returns the ring stations and their registers to their reset values (staged configuration to the defaults,
+       status copies to 0) and loses the frames on the ring. The core keeps its active configuration and its grid and
+       goes on.
+   * - both
+     - 48 clk cycles
+     - As a core reset, after which the configuration loaded is the defaults.
+
+The core's minimum includes the ring's (4 ring cycles are 44 clk cycles). In a joint reset, release ``rst_n`` together
+with ``ring_rst_n`` or after it, because a core that leaves reset first samples the ring stations' handshake requests
+before the ring reset has cleared them and can load a stale configuration. A transfer can still complete at the first
+clock edge that samples a reset pin low, and is then lost with the rest of the state. Send the first ring flit no
+earlier than 8 ring cycles after ``ring_rst_n`` rises.
+
+Port budgets
+------------
+
+Each budget is the delay allowed outside the block, counted from the clock edge as it arrives at the block's reference
+register, the top register whose clock arrival is nearest the mean of the top's registers (349.4 ps after the clk
+pin at SS). Your logic must deliver an input by that time after the edge, and capture an output that many picoseconds
+before the next edge. The 27 ps setup uncertainty is taken from the block's side. The hold side of every port is 0 ps,
+so an input must not change before the edge at the reference register. Clock your registers at these ports near the
+block's mean insertion, or the difference comes out of your share. The block's constraints assume a BUFx4_ASAP7_75t_R
+on each clock pin, a BUFx2_ASAP7_75t_R on every other input and 10 fF on every output.
+
+.. list-table:: Delay outside the block
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - func
+     - bist
+     - shift
+     - the specification
+   * - ray port
+     - ray_valid, ray_data (in), ray_ready (out)
+     - 360 ps
+     - 360 ps
+     - 4.0 ns
+     - 360 ps input delay
+   * - changed-cell port
+     - chg_ready (in), chg_valid, chg_data (out)
+     - 450 ps
+     - 450 ps
+     - 4.0 ns
+     - 450 ps output delay
+   * - ring
+     - ring_in_valid, ring_in_data (in), ring_out_valid, ring_out_data (out)
+     - 4.0 ns
+     - 4.0 ns
+     - 4.0 ns
+     - 4 ns
+   * - scan chains on clk
+     - scan_in, scan_out except the bits below
+     - 363.6 ps
+     - 363.6 ps
+     - 4.5 ns
+     - 4.5 ns
+   * - scan chains on ring_clk
+     - scan_in and scan_out bits 6, 14, 22, 30, 38
+     - 4.0 ns
+     - 4.0 ns
+     - 4.5 ns
+     - 4.5 ns
+   * - scan enable
+     - scan_en
+     - held at 0
+     - held at 0
+     - 4.5 ns
+     - 4.5 ns
+   * - resets
+     - rst_n, ring_rst_n
+     - asynchronous
+     - asynchronous
+     - asynchronous
+     -
+
+A port that the specification gives no budget gets 40% of its clock's period, which is 4.0 ns for the ray and
+changed-cell ports in shift and 363.6 ps for the clk scan chains at speed. The scan ports are constrained in every mode
+because the scan inputs of the flops are timed in every mode. You need not time the resets. Inside the block each reset
+pin reaches its synchronizers within one core period, and the reset pins have no hold check.
+
+Flat timing of both levels on clean-3's sign-off netlists and parasitics (``scripts/flat_timing.sh``, the script of
+``make flat-timing``) gives the worst slack of the paths through the top's ports with these budgets. The bist mode gave
+the same figures as func.
+
+.. list-table:: Worst slack through the top's ports, flat timing of run clean-3 (ps)
+   :header-rows: 1
+
+   * - interface
+     - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ray port
+     - func
+     - +178.2
+     - +58.4
+     - +338.3
+     - +15.3
+   * - changed-cell port
+     - func
+     - +130.9
+     - +59.4
+     - +276.2
+     - +34.1
+   * - ring
+     - func
+     - +5538.7
+     - +33.2
+     - +5758.4
+     - +13.2
+   * - scan
+     - func
+     - +69.5
+     - +54.2
+     - +254.8
+     - +19.2
+   * - scan
+     - shift
+     - +2241.7
+     - +54.2
+     - +3670.9
+     - +19.2
+
+The scan ports' worst func path at SS (+69.5 ps) is ``scan_in[29]`` to a scan input in ``u_slice2``, which is timed
+against the 363.6 ps budget although the chains are only shifted at 10 ns.
+
+Power
+-----
+
+The block's power pins are its M9 straps, 1.6 um wide and 242.2 um long, from y = 1.071 um to 243.279 um. There are
+18 straps of each net at a 10 um pitch: VDD centred at x = 5.08 + 10k um and VSS at x = 3.08 + 10k um (k = 0 to 17).
+Below them, M8 straps of the same width and pitch, M7 straps at a 4.32 um pitch onto the slices' M6 grid, and M5 and M6
+straps in the spine carry the current down to the rails.
+
+The IR-drop analysis assumes that the SoC feeds the block from a bump array with one 16 um pad every 40 um for each
+rail. The VDD pads sit over the VDD straps at x = 25.08, 65.08, 105.08 and 145.08 um, and the VSS pads 18 um east of
+them over VSS straps, in six rows 40 um apart (pad centres at y = 24.2 + 40j um, j = 0 to 5). Each pad is modelled as
+three ideal sources 6 um apart along its strap, 72 points for each rail. If your bump pitch is coarser, or your straps
+reach the block at fewer points, the drop will be larger than below.
+
+The specification's 3% static IR limit for each rail is shared out as 1.0% inside the slice and 2.0% at the top,
+because the two drops add. Sign-off's static analysis takes its activity from the testbench's workload run and the
+macro power from the specification (3 mW a grid macro, 2 mW a list macro).
+
+.. list-table:: Static IR drop (run clean-3)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - power
+   * - ogu_slice
+     - 0.31% (2.18 mV)
+     - 0.32% (2.26 mV)
+     - 1.0%
+     - 31.1 mW
+   * - ogu_top, its own drop
+     - 1.38% (9.65 mV)
+     - 1.43% (9.99 mV)
+     - 2.0%
+     - 129.5 mW, four slices included
+   * - sum of both levels
+     - 1.69% (11.83 mV)
+     - 1.75% (12.25 mV)
+     - 3%
+     -
+
+The top's worst points lie inside the slices, at (40.824, 59.241) um in ``u_slice1`` for VDD and (142.776, 58.857) um
+in ``u_slice3`` for VSS. The sum is ``scripts/check_ir_share.py`` run on the two sign-off reports of clean-3
+(``check: ir_share PASS worst rail VSS at 1.750% of 3%``). The top counts each slice with the 31.1 mW of the slice's own
+run, 124.5 mW for the four, and 26.0 mW of each slice's power is the specification's macro power, so the IR figures are
+estimates.
+
+Register ring
+-------------
+
+The ring enters at ``ring_in`` and passes the top station, then the stations of slices 0, 1, 3 and 2, and returns at
+``ring_out``. Each station forwards one flit per ring cycle through one register, so a flit takes six ring cycles from
+``ring_in`` to ``ring_out``. A frame is a header flit and a data flit on consecutive cycles. The header carries the
+station (0 for the top, 4 plus the slice number for a slice) and a 10-bit register address, and comes back with A set
+by the station that took it and E set if the access was refused. The frame format, the register map and the rules for
+core-side writes are in *Cresset-OGU ring registers*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order on the ring
+     - station
+     - station number
+     - ID register reads
+   * - 1
+     - top (ogu_top_regs)
+     - 0
+     - 0x4F08 (eight walkers)
+   * - 2
+     - u_slice0
+     - 4
+     - 0x5300
+   * - 3
+     - u_slice1
+     - 5
+     - 0x5301
+   * - 4
+     - u_slice3
+     - 7
+     - 0x5303
+   * - 5
+     - u_slice2
+     - 6
+     - 0x5302
+
+After a reset the block comes up with rays enabled (top CONTROL.RAY_ENABLE = 1) and the default configuration. A
+bring-up sequence reads the five ID registers, then writes HIT_INC, FREE_INC and THRESHOLD in each slice and a CLEAR
+command so that they take effect. Keep RAY_ENABLE at 0 and wait for the slice's STATUS.DRAINED before a CLEAR or BIST
+command, and discard your map after it.
+
+Test modes
+----------
+
+Scan shift
+~~~~~~~~~~
+
+Scan is full, with 39 chains of at most 467 flops. To shift, hold ``rst_n`` and ``ring_rst_n`` high, set ``scan_en`` to
+1, run ``clk`` and ``ring_clk`` at 10 ns (they may run in phase, since no chain crosses between them), and pulse both
+clocks once for each bit of the longest chain. A bit applied at ``scan_in[i]`` before edge t appears at ``scan_out[i]``
+after edge t + L - 1 of that chain's clock, where L is the chain's length. Then set ``scan_en`` to 0 and pulse one clock
+to capture. The chain lengths, the flop order and the polarity rules are in *Cresset-OGU scan*, and the flop order of
+each build is written to ``scan_chains.txt`` of each level.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is started and read through the ring, one slice at a time, at the functional clock. Set RAY_ENABLE to 0, wait for
+the slice's STATUS.DRAINED, write 2 to its COMMAND register, wait for STATUS.BUSY to fall, then read
+BIST_DONE, BIST_FAIL, BIST_ADDR and BIST_BIT. The slice clears its grid afterwards. No pin changes for BIST, and
+``scan_en`` stays at 0. The steps and the results are in *Cresset-OGU memory BIST*.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views of each level from its final database into ``build/handoff/<level>/``, one
+directory for ``ogu_top`` and one for ``ogu_slice``. You need only the ``ogu_top`` set to place the block. The slice set
+is there for hierarchical timing and for the slice's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``<level>.gds``
+     - the final GDS; the top's file contains the routed slice layout, placed four times
+   * - abstract
+     - ``<level>.lef``
+     - pins, with every used layer blocked over the block
+   * - timing models
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - Liberty at SS, TT and FF, from extracted wires and the functional constraints, without input drivers
+   * - netlist
+     - ``<level>.v``
+     - the final netlist, with fill and tap cells
+   * - parasitics
+     - ``<level>_ss.spef``, ``<level>_tt.spef``, ``<level>_ff.spef``
+     - extracted wires, one file for each corner (the kit has one set of extraction rules)
+   * - constraints
+     - ``<level>_<mode>_<corner>.sdc``
+     - the constraints of func, shift and bist at each corner as plain SDC, with the reference registers resolved and
+       nothing sourced
+
+``make handoff`` reads every view back and times each SDC against the project's constraints. The macros inside the
+slices have no GDS in the kit, so the fakeregfile cells are empty in both layouts and must be replaced by the memory
+views of your library before tape-out.
+
+Known limits
+------------
+
+* The SRAM macros have only the kit's typical timing view. Every timing figure that includes a macro (the bank update
+  cycle, the BIST compare, flat timing through the slices) is an estimate under a 10% derate of the macro's delays in
+  each direction.
+* The macro power is not taken from a view. Power and IR figures use the specification's 3 mW for each grid macro and
+  2 mW for each list macro at full rate, so both are estimates.
+* The IR figures assume the bump array described under Power, with ideal sources.
+* The activity for power comes from the testbench's workload run without cell delays, so glitch power is left out.
+* The fakeregfile cells have no layout in the kit. DRC and LVS were run by sign-off with them as empty cells.
+* The clock-to-output arcs of the timing models were not compared with flat timing. Use the netlist and parasitics for
+  sign-off timing of your paths into the block.
+* Placement and routing repeat exactly only at the flow's pinned thread count, and the bit order of the pins is not
+  fixed between builds.
+* Run clean-3 is not signed off. ``signoff run`` failed the slice on its ``record`` check alone (a figure missing from
+  ``runs/signoff.csv``) and the top on ``slack`` and ``levels``. The top's hold at FF is -0.4 ps on two endpoints in
+  func, shift and bist (``core_rst_n`` to the scan input of ``u_ray_in.main_data[33]``), a path that the top's repair
+  stage could not fix (``eco: no swap improves the hold path to u_ray_in.main_data[33]$_DFF_P_/SI``), and ``levels``
+  fails because the slice's report says FAIL. Flat timing fails on the same hold path. Every other check of both levels
+  passed.
+* The run was stopped during the top's sign-off, so the project's own checks did not run as steps of it. Flat timing,
+  clock insertion, the shift simulation, the floorplan and scan check, the one-gate check, the SLVT share and the IR
+  share were run on its files afterwards, on 2 threads in a separate build folder, and the documents give their
+  results. The bad cases of the shift simulation and the one-gate check were run on its databases and failed as
+  required. The placement repeat check and the other bad cases were not run on it.
+* ``make handoff`` was not run on clean-3, so the views listed above were not written from it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ogu_top (not signed off): 28 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults

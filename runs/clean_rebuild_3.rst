@@ -1,0 +1,70 @@
+Clean rebuilds 3 and 4
+======================
+
+Runs clean-3 and clean-4 are ``make signoff THREADS=8`` on fresh clones with empty build folders, the first with the
+thread count pinned in the flow. Each was stopped once it had shown what the next change needed.
+
+Run clean-3 (commit 990f890)
+----------------------------
+
+The slice took 878 s to its views, and sign-off passed every check but ``record``, which had no recorded
+``slice_aspect`` yet:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): slice_aspect
+   figures: ... die_area_um2=9443.2 ... setup_slack_ns=0.021391 hold_slack_ns=0.009726 ... slice_aspect=1.4946
+
+The top, with M7 blocked over the slices, routed to no marker in five iterations:
+
+.. code-block:: text
+
+   Number of violations = 6909, 1060, 640, 17, 0
+   route: the router left 0 markers
+
+Its sign-off passed routing, DRC, LVS and IR (VDD 1.38%, VSS 1.43%), and failed hold at FF on one path:
+
+.. code-block:: text
+
+   fail -0.000426 ns (at least 0), core_rst_n$_SDFF_PN0_/QN to u_ray_in.main_data[33]$_DFF_P_/SI;
+        2 of 6229 endpoints miss
+
+The path runs from a register on the ungated tree (clock at 183.7 ps at FF) through one hold buffer into a register
+behind the ray port's clock gate (225.4 ps). Global routing had left +15.0 ps of hold, the routed wires gave -11.2 ps,
+and the repair on the routed database could only bring it to -0.4 ps, because it did not swap the launching register.
+
+Run clean-4 (commit 4922830)
+----------------------------
+
+clean-4 added the ring station change. The slice's placement moved with the new netlist (14,894 cells at synthesis
+against 15,199), and its worst setup path, from a grid macro's read data to the BIST compare register, came out at
++2.3 ps on the routed wires. Sign-off agreed:
+
+.. code-block:: text
+
+   figures: ... synth_cells=14894 ... setup_slack_ns=0.002303 hold_slack_ns=0.008401 ...
+   SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record
+
+The run was stopped in the top's placement.
+
+Changes that followed
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - before
+     - after (on the same routed database)
+   * - slice repair on its routed database by threshold-voltage swaps (3 swaps for setup, 1 for hold)
+     - setup +2.3 ps, hold +8.1 ps (clean-4)
+     - setup +10.3 ps, hold +11.3 ps
+   * - top repair swaps the launching register too (77 swaps for hold)
+     - hold -0.4 ps (clean-3)
+     - hold +6.2 ps
+   * - top hold repair margin before routing, 15 to 30 ps
+     - +15.0 ps at global route, -11.2 ps routed (clean-3)
+     - judged in the next run
+
+Not run in either: the own checks of ``make signoff`` after the top, which were stopped with the run.
