@@ -1,7 +1,7 @@
-Clean rebuilds 3 and 4
-======================
+Clean rebuilds 3 to 6
+=====================
 
-Runs clean-3 and clean-4 are ``make signoff THREADS=8`` on fresh clones with empty build folders, the first with the
+Runs clean-3 to clean-6 are ``make signoff THREADS=8`` on fresh clones with empty build folders, the first with the
 thread count pinned in the flow. Each was stopped once it had shown what the next change needed.
 
 Run clean-3 (commit 990f890)
@@ -65,6 +65,23 @@ Changes that followed
      - hold +6.2 ps
    * - top hold repair margin before routing, 15 to 30 ps
      - +15.0 ps at global route, -11.2 ps routed (clean-3)
-     - judged in the next run
+     - judged in clean-5
 
-Not run in either: the own checks of ``make signoff`` after the top, which were stopped with the run.
+Run clean-5 (commit fb1dc3d)
+----------------------------
+
+clean-5 added the three changes above. The slice's repair on its routed database took setup from +3.4 to +10.6 ps with
+two swaps, and sign-off measured setup +10.6 ps and hold +10.2 ps, failing only ``record`` as before. The top's clock
+tree stage stopped in hold repair at the 30 ps margin:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 3692 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+At 15 ps the same stage had inserted 1,656 hold buffers (clean-3). The margin went back to 15 ps, which leaves the
+routed hold to the repair on the routed database, now with the launching registers. Run clean-6, started on the 30 ps
+margin with the bus pins placed in bit order, was stopped during the slice's synthesis.
+
+Not run in clean-3 to clean-6: the own checks of ``make signoff`` after the top, which were stopped with the runs.

@@ -36,10 +36,9 @@ set route_adjustment 0.25
 
 # Repair after the tree: hold and setup margins in ps, and the utilization
 # that repair may reach. The slices count as macros in the core, so the top
-# stands at 92% with its spine half full. Hold from the register tree into a
-# gated branch lost 26 ps between global and detailed routing, so the top
-# repairs hold with twice the slice's margin.
-set hold_margin 30
+# stands at 92% with its spine half full. A margin of 30 ps ran out of hold
+# buffers (RSZ-0060 after 3,692).
+set hold_margin 15
 set repair_setup_margin 15
 set max_utilization 97
 
