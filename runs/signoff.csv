@@ -19,16 +19,16 @@ ogu_slice,wire_length_um,116544
 ogu_top,bench_cycles,5563
 ogu_top,bench_walker_rate,0.89
 ogu_top,bench_write_latency,8
-ogu_top,cell_area_um2,2718.94
+ogu_top,cell_area_um2,2680.14
 ogu_top,core_area_um2,43943
 ogu_top,die_area_um2,44862.7
 ogu_top,excepted_endpoints,720
 ogu_top,exceptions,8
-ogu_top,hold_slack_ns,0.005435
+ogu_top,hold_slack_ns,0.010073
 ogu_top,max_delays_ns,0.909
 ogu_top,period_ns,0.909
-ogu_top,power_mw,129.602
-ogu_top,setup_slack_ns,0.006308
-ogu_top,synth_cells,15932
-ogu_top,timed_endpoints,22028
-ogu_top,wire_length_um,126745
+ogu_top,power_mw,129.627
+ogu_top,setup_slack_ns,0.019621
+ogu_top,synth_cells,15723
+ogu_top,timed_endpoints,22035
+ogu_top,wire_length_um,126787

@@ -9,7 +9,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 detailed_placement
-optimize_mirroring
+
+# Leave out optimize_mirroring: four placements of the top from one resized
+# database came out with three different orientations of a few cells
 check_placement -verbose
 
 # Report
