@@ -69,7 +69,7 @@ spine's duplicate filter. BIST resets the list pointers and the sequence count o
 Results
 -------
 
-The results below come from run clean-3 (``make signoff`` on commit ``990f890`` from an empty build folder) and from
+The results below come from run clean-7 (``make signoff`` on commit ``65063f4`` from an empty build folder) and from
 checks run on its files, as each names.
 
 Simulation
@@ -121,12 +121,12 @@ inputs.
      - no fault, single faults at chosen places and at every bit position, six pairs of faults, a pass after the
        faults are removed, a start while busy and a reset in mid-run
      - 79
-     - every run followed at the macro pins, 1,510 checks, 0 errors; a clean run takes 772 cycles
+     - every run followed at the macro pins, 1,510 checks, 0 errors, and a clean run takes 772 cycles
 
-The ``test=bist`` figures are from the bench step of the slice's sign-off in clean-3, and the top's sign-off passed the
-same run. The unit bench was run by ``make unit`` on commit ``990f890`` in a separate worktree, since clean-3 was
-stopped before its unit step. One of sign-off's mutants in the slice's BIST control survives (``drain_count == 2'd3``
-stuck at 1, in the logic of ``u_mbist.bist_sel``), so the benches do not catch that fault.
+The ``test=bist`` figures are from the bench step of the slice's sign-off in clean-7, and the top's sign-off passed the
+same run. The unit bench figures are from the ``make unit`` step of clean-7. One of sign-off's mutants in the slice's
+BIST control survives (``drain_count == 2'd3`` stuck at 1, in the logic of ``u_mbist.bist_sel``), so the benches do not
+catch that fault.
 
 .. list-table:: Examples of reported faults, test=bist
    :header-rows: 1
@@ -201,31 +201,31 @@ levels.
      - hold FF
      - worst setup path at SS
    * - ogu_slice sign-off
-     - +21.4
-     - +27.7
-     - +140.0
-     - +9.7
-     - ``chg_ready`` to ``u_chg_list.u_out_gate.u_icg/ENA``
+     - +10.5
+     - +21.7
+     - +154.2
+     - +7.6
+     - ``g_bank[0].u_grid_ram.u_macro/rdata_out[63]`` to ``u_mbist.candidate_data[6]``
    * - ogu_top sign-off, slices as timing models
-     - +14.3
-     - +19.1
-     - +276.2
-     - -0.4
-     - ``u_spine_xbar.level[9]`` to a lane clock gate enable
+     - +19.6
+     - +31.9
+     - +266.2
+     - +10.1
+     - ``u_spine_xbar.g_walker[3].slot[15]`` to a lane clock gate enable
    * - flat timing, both levels
-     - +14.3
-     - +19.1
-     - +254.8
-     - -0.4
-     - the same path as the top's sign-off
+     - +10.5
+     - +23.2
+     - +266.2
+     - +8.1
+     - the slice's path, in each of the four copies
 
-The bist mode gave the same worst figures as func at every corner on both levels. Setup holds at SS with +21.4 ps in
-the slice and +14.3 ps at the top and across both levels, so the BIST runs at the full 1.1 GHz. In flat timing the paths
-inside each slice, where the BIST multiplexers and the compare on the macro read data sit, have +34.6 ps of setup at SS
-and +9.8 ps of hold at FF. The top fails hold at FF by 0.4 ps on two endpoints (``core_rst_n`` to the scan input of
-``u_ray_in.main_data[33]``), in bist as in every mode, so clean-3 is not signed off in bist mode either. The path is in
-the ray port logic of the top and not on a BIST path. The macro timing in all of these is an estimate from the typical
-view under the 10% derate.
+The bist mode gave the same worst figures as func at every corner on both levels and in flat timing. Setup holds at SS
+with +10.5 ps in the slice and across both levels and +19.6 ps at the top, so the BIST runs at the full 1.1 GHz. The
+worst setup path of the slice is itself a BIST path, from the read data of a grid macro to the BIST compare register,
+and it is the worst path of flat timing too, at +10.5 ps in every copy. The worst hold in flat timing is +8.1 ps at FF,
+inside ``u_slice2`` on a bank's scan input. The sign-off runs and the flat run (``make flat-timing``) are those of run
+clean-7, and each of them met setup and hold in bist mode. The macro timing in all of these is an estimate from the
+typical view under the 10% derate.
 
 One gate at every macro input
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +236,7 @@ analysis, it traces up to 16 timed paths into every data, address and enable pin
 launching register, counts the gates on each and fails on more than one. Buffers added by repair are not counted, and an
 inverter is. The check fails on a slice with an extra gate and a tied macro pin (``make check-one-gate-bad``).
 
-.. list-table:: The one gate in front of each macro input class, func at SS (run clean-3)
+.. list-table:: The one gate in front of each macro input class, func at SS (run clean-7)
    :header-rows: 1
 
    * - macro
@@ -255,80 +255,80 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 56
      - 0
      - AOI22x1
-     - 69.1
-     - 69.4
-     - 3
-     - 605.8
+     - 67.5
+     - 66.6
+     - 2
+     - 607.6
    * - fakeregfile_128x64
      - ren_in
      - 8
      - 8
      - 0
      - AOI22x1
-     - 69.5
-     - 69.9
-     - 3
-     - 606.0
+     - 61.5
+     - 61.6
+     - 1
+     - 603.6
    * - fakeregfile_128x64
      - waddr_in
      - 56
      - 56
      - 0
      - AOI22x1
-     - 67.3
-     - 59.8
-     - 3
-     - 607.7
+     - 66.5
+     - 60.3
+     - 2
+     - 609.9
    * - fakeregfile_128x64
      - wdata_in
      - 512
      - 512
      - 0
      - AOI22x1
-     - 74.6
-     - 74.7
-     - 3
-     - 526.9
+     - 85.6
+     - 76.4
+     - 4
+     - 522.0
    * - fakeregfile_128x64
      - wen_in
      - 8
      - 8
      - 0
      - AOI22x1
-     - 68.2
-     - 68.3
-     - 3
-     - 619.4
+     - 65.7
+     - 65.9
+     - 2
+     - 620.7
    * - fakeregfile_128x64
      - wmask_in
      - 512
      - 512
      - 0
      - AOI22x1
-     - 69.5
-     - 43.0
+     - 49.5
+     - 27.9
      - 4
-     - 436.5
+     - 499.4
    * - fakeregfile_64x64
      - raddr_in
      - 6
      - 6
      - 0
      - AOI22x1
-     - 51.2
-     - 18.3
-     - 2
-     - 637.4
+     - 49.3
+     - 17.2
+     - 4
+     - 604.8
    * - fakeregfile_64x64
      - ren_in
      - 1
      - 1
      - 0
      - AOI22x1
-     - 51.9
-     - 23.9
-     - 1
-     - 651.2
+     - 50.7
+     - 16.7
+     - 3
+     - 619.4
    * - fakeregfile_64x64
      - waddr_in
      - 6
@@ -336,48 +336,48 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 0
      - AOI22x1
      - 49.9
-     - 17.8
+     - 19.2
      - 4
-     - 601.1
+     - 605.2
    * - fakeregfile_64x64
      - wdata_in
      - 64
      - 58
      - 6
      - AOI22x1
-     - 80.4
-     - 18.4
-     - 5
-     - 563.7
+     - 79.3
+     - 18.0
+     - 3
+     - 607.4
    * - fakeregfile_64x64
      - wen_in
      - 1
      - 1
      - 0
      - AOI22x1
-     - 46.3
-     - 17.1
-     - 5
-     - 575.8
+     - 48.1
+     - 16.7
+     - 4
+     - 608.2
    * - fakeregfile_64x64
      - wmask_in
      - 64
      - 64
      - 0
      - AOI22x1
-     - 46.0
-     - 21.6
-     - 4
-     - 500.9
+     - 24.2
+     - 20.6
+     - 5
+     - 418.7
 
-``make check-one-gate`` ran on a copy of the placed slice of run clean-3 (``3_place.odb``), and the same script
-(``scripts/check_one_gate.tcl``) ran on a copy of the final slice (``6_final.odb``) with ``STAGE=6_final``. Both traced
-the 1,294 input pins of the nine macros and ended with
+``make check-one-gate`` ran as a step of run clean-7 on its placed slice (``3_place.odb``), and the same script
+(``scripts/check_one_gate.tcl``) then ran with ``STAGE=6_final`` on a copy of clean-7's final slice (``6_final.odb``) in
+a separate build folder. Both traced the 1,294 input pins of the nine macros and ended with
 ``check: at most 1 gate between the register and the macro pin on every path``, so every pin class has exactly one gate,
-the AOI22x1 of the wrapper multiplexer, at both stages. ``make check-one-gate-bad`` on the same placed copy failed as
-required. The gate delay is the largest delay of that cell on any traced path of the class, and the buffers column the
-largest count on one path of the final database. Both sessions estimate the wires from placement. The gate delays differ
-between the stages because the loads changed, as repair after placement added buffers on these paths (at most 2 placed,
-at most 5 final). Six data inputs of the list macro are tied to zero by the design (its records are 29 bits wide in each
-32-bit half of the row), and the check accepts them because a tie cell feeds their multiplexer and the functional mode
-holds them constant.
+the AOI22x1 of the wrapper multiplexer, at both stages. The clean-7 step ``make check-one-gate-bad`` failed as required,
+on a wdata pin with a second gate and a list read address pin with no timed path. The gate delay is the largest delay of
+that cell on any traced path of the class, and the buffers column the largest count on one path of the final database.
+Both sessions estimate the wires from placement. The gate delays differ between the stages because the loads changed, as
+repair after placement added buffers on these paths (at most 3 placed, at most 5 final). Six data inputs of the list
+macro are tied to zero by the design (its records are 29 bits wide in each 32-bit half of the row), and the check
+accepts them because a tie cell feeds their multiplexer and the functional mode holds them constant.

@@ -8,10 +8,9 @@ a second valid/ready port, and configuration, status and memory BIST go over a 1
 clock. The core runs at 1.1 GHz at SS (0.63 V, 100 C). The function is in *Cresset-OGU specification*, and what you see
 at the ports in *Cresset-OGU interface*.
 
-Every figure in these notes comes from run clean-3, which is ``make signoff`` on commit ``990f890`` from an empty build
-folder. It built both levels to GDS and ran ``signoff run`` on the slice and then the top, and was stopped before the
-project's own checks, which were then run on its files (see Known limits). Each figure names the check or script that
-produced it.
+Every figure in these notes comes from run clean-7, which is ``make signoff`` on commit ``65063f4`` from an empty build
+folder. It built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own
+checks, each beside its bad case. Each figure names the check or script that produced it.
 
 Outline and pins
 ----------------
@@ -23,10 +22,10 @@ ring station. Every signal pin is a 0.024 x 0.240 um shape on M5, at a 0.144 um 
 Clocks, resets, the ray port and the ring are on the north edge, and the changed-cell port and scan on the south edge.
 The east and west edges have no pins.
 
-The block uses every metal layer. Its signals are routed on M2 to M7, with no top-level signal on M7 over the slices,
-and M8 and M9 carry its power grid, so plan no SoC routing across the block.
+The block uses every metal layer. Its signals are routed on M2 to M7, and M7 is blocked over the slices, so the top's M7
+wiring stays over the spine. M8 and M9 carry its power grid, so plan no SoC routing across the block.
 
-.. list-table:: Top ports, west to east on each edge (x from run clean-3)
+.. list-table:: Top ports, west to east on each edge (x from the final DEF of run clean-7)
    :header-rows: 1
 
    * - port
@@ -156,8 +155,8 @@ and M8 and M9 carry its power grid, so plan no SoC routing across the block.
      - 94.380 to 99.852
      - clk, except bits 6, 14, 22, 30 and 38 on ring_clk
 
-The bits of a bus are not placed in index order along the edge, and their order can differ from one build to the next.
-Take every pin position from the abstract LEF of the build that you receive.
+The bits of a bus are placed in index order at the 0.144 um pitch, bit 0 westernmost, so the range of a bus runs from
+bit 0 to its highest bit.
 
 Clocks
 ------
@@ -170,7 +169,7 @@ margin. The slice clock pin is at the same height on all four copies, so the tru
 the top's own flops are balanced to the slice registers.
 
 The figures below are the late rising arrivals at every sink, timed flat on both levels' sign-off netlists and SS
-parasitics of clean-3 by ``scripts/clock_insertion.tcl``, the script of ``make clock-insertion``, on 2 threads.
+parasitics by ``scripts/clock_insertion.tcl``, in the ``make clock-insertion`` step of clean-7.
 
 .. list-table:: Clock insertion at SS with the 5% late derate (ps)
    :header-rows: 1
@@ -185,59 +184,60 @@ parasitics of clean-3 by ``scripts/clock_insertion.tcl``, the script of ``make c
    * - clk
      - slice flops
      - 12,744
-     - 329.7
-     - 341.4
-     - 366.0
-     - 36.3
+     - 339.0
+     - 350.9
+     - 369.7
+     - 30.8
    * - clk
      - slice macro clock pins
      - 72
-     - 308.3
-     - 314.1
-     - 322.1
-     - 13.8
+     - 319.4
+     - 325.8
+     - 334.0
+     - 14.6
    * - clk
      - top flops
      - 2,802
-     - 337.5
-     - 372.7
-     - 400.5
-     - 62.9
+     - 328.7
+     - 354.8
+     - 381.1
+     - 52.4
    * - clk
      - every sink
      - 15,618
-     - 308.3
-     - 346.9
-     - 400.5
-     - 92.2
+     - 319.4
+     - 351.5
+     - 381.1
+     - 61.7
    * - ring_clk
      - slice flops
-     - 516
-     - 223.4
-     - 233.2
-     - 250.8
-     - 27.4
+     - 520
+     - 216.5
+     - 227.9
+     - 250.1
+     - 33.6
    * - ring_clk
      - top flops
-     - 148
-     - 211.3
-     - 220.7
-     - 240.3
-     - 29.0
+     - 149
+     - 233.2
+     - 235.2
+     - 237.6
+     - 4.4
    * - ring_clk
      - every sink
-     - 664
-     - 211.3
-     - 230.5
-     - 250.8
-     - 39.5
+     - 669
+     - 216.5
+     - 229.5
+     - 250.1
+     - 33.6
 
-The latest sink of ``clk`` is a walker register of the top at 400.5 ps, 194.5 ps inside the limit, and the 72 macro
-clock pins of the four slices arrive between 308.3 and 322.1 ps. The latest ``ring_clk`` sink is at 250.8 ps.
+The latest sink of ``clk`` is a slot register of walker 6 in the spine crossbar at 381.1 ps, 213.9 ps inside the limit,
+and the 72 macro clock pins of the four slices arrive between 319.4 and 334.0 ps. The latest ``ring_clk`` sink is a
+slice register at 250.1 ps.
 
 .. code-block:: text
 
-   check: clock_insertion PASS func SS: latest clk 400.5 ps, ring_clk 250.8 ps, limit 595 ps
+   check: clock_insertion PASS func SS: latest clk 381.1 ps, ring_clk 250.1 ps, limit 595 ps
 
 .. list-table:: Skew reported by sign-off at SS, func mode (ps)
    :header-rows: 1
@@ -247,13 +247,13 @@ clock pins of the four slices arrive between 308.3 and 322.1 ps. The latest ``ri
      - port-register skew, clk (limit)
      - port-register skew, ring_clk (limit)
    * - ogu_slice
-     - 31.1
-     - 9.6 (45.45)
-     - 15.1 (500)
+     - 28.6
+     - 10.9 (45.45)
+     - 9.6 (500)
    * - ogu_top
-     - 57.8
-     - 18.6 (45.45)
-     - 17.1 (500)
+     - 49.0
+     - 19.0 (45.45)
+     - 3.0 (500)
 
 The port-register skew is the largest distance of a register at a port from the mean clock arrival of its level.
 
@@ -288,19 +288,21 @@ its own clock. Hold each one low for at least its minimum while both clocks run:
 The core's minimum includes the ring's (4 ring cycles are 44 clk cycles). In a joint reset, release ``rst_n`` together
 with ``ring_rst_n`` or after it, because a core that leaves reset first samples the ring stations' handshake requests
 before the ring reset has cleared them and can load a stale configuration. A transfer can still complete at the first
-clock edge that samples a reset pin low, and is then lost with the rest of the state. Send the first ring flit no
-earlier than 8 ring cycles after ``ring_rst_n`` rises.
+clock edge that samples a reset pin low, and is then lost with the rest of the state. Send the first ring frame no
+earlier than 8 ring cycles after ``ring_rst_n`` rises. A frame that meets the end of a ring reset is dropped whole, and
+the outcome of a frame in each of the first cycles is given in *Cresset-OGU interface*, under First accesses after a
+reset.
 
 Port budgets
 ------------
 
 Each budget is the delay allowed outside the block, counted from the clock edge as it arrives at the block's reference
-register, the top register whose clock arrival is nearest the mean of the top's registers (349.4 ps after the clk
-pin at SS). Your logic must deliver an input by that time after the edge, and capture an output that many picoseconds
-before the next edge. The 27 ps setup uncertainty is taken from the block's side. The hold side of every port is 0 ps,
-so an input must not change before the edge at the reference register. Clock your registers at these ports near the
-block's mean insertion, or the difference comes out of your share. The block's constraints assume a BUFx4_ASAP7_75t_R
-on each clock pin, a BUFx2_ASAP7_75t_R on every other input and 10 fF on every output.
+register, the top register whose clock arrival is nearest the mean of the top's registers (the mean is 332.5 ps after
+the clk pin at SS). Your logic must deliver an input by that time after the edge, and capture an output that many
+picoseconds before the next edge. The 27 ps setup uncertainty is taken from the block's side. The hold side of every
+port is 0 ps, so an input must not change before the edge at the reference register. Clock your registers at these ports
+near the block's mean insertion, or the difference comes out of your share. The block's constraints assume a
+BUFx4_ASAP7_75t_R on each clock pin, a BUFx2_ASAP7_75t_R on every other input and 10 fF on every output.
 
 .. list-table:: Delay outside the block
    :header-rows: 1
@@ -359,11 +361,10 @@ changed-cell ports in shift and 363.6 ps for the clk scan chains at speed. The s
 because the scan inputs of the flops are timed in every mode. You need not time the resets. Inside the block each reset
 pin reaches its synchronizers within one core period, and the reset pins have no hold check.
 
-Flat timing of both levels on clean-3's sign-off netlists and parasitics (``scripts/flat_timing.sh``, the script of
-``make flat-timing``) gives the worst slack of the paths through the top's ports with these budgets. The bist mode gave
-the same figures as func.
+The ``make flat-timing`` step of clean-7 times both levels flat on their sign-off netlists and parasitics with these
+budgets, and reports the worst slack of the paths through the top's ports. The bist mode gave the same figures as func.
 
-.. list-table:: Worst slack through the top's ports, flat timing of run clean-3 (ps)
+.. list-table:: Worst slack through the top's ports, flat timing of run clean-7 (ps)
    :header-rows: 1
 
    * - interface
@@ -374,37 +375,70 @@ the same figures as func.
      - hold FF
    * - ray port
      - func
-     - +178.2
-     - +58.4
-     - +338.3
-     - +15.3
+     - +121.0
+     - +77.4
+     - +309.7
+     - +27.5
    * - changed-cell port
      - func
-     - +130.9
-     - +59.4
-     - +276.2
-     - +34.1
+     - +111.6
+     - +89.7
+     - +266.2
+     - +39.9
    * - ring
      - func
-     - +5538.7
-     - +33.2
-     - +5758.4
-     - +13.2
+     - +5499.2
+     - +36.7
+     - +5719.1
+     - +14.0
    * - scan
      - func
-     - +69.5
-     - +54.2
-     - +254.8
-     - +19.2
+     - +113.4
+     - +43.8
+     - +289.3
+     - +17.0
    * - scan
      - shift
-     - +2241.7
-     - +54.2
-     - +3670.9
-     - +19.2
+     - +2407.3
+     - +43.8
+     - +3750.7
+     - +13.2
 
-The scan ports' worst func path at SS (+69.5 ps) is ``scan_in[29]`` to a scan input in ``u_slice2``, which is timed
-against the 363.6 ps budget although the chains are only shifted at 10 ns.
+The scan ports' worst func path at SS (+113.4 ps) is ``scan_in[24]`` to a scan input in ``u_slice2``, which is timed
+against the 363.6 ps budget although the chains are only shifted at 10 ns. Flat timing passed in every mode at both
+corners (``check: flat_timing PASS 6 mode and corner runs``).
+
+The inputs and outputs of the two data ports, timed apart in an OpenSTA session on the same files with
+``scripts/flat_read.tcl``, in a separate build folder:
+
+.. list-table:: Worst slack at the data ports by direction, func mode, flat timing of run clean-7 (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ray_valid, ray_data (in)
+     - +121.0
+     - +77.4
+     - +309.7
+     - +27.5
+   * - ray_ready (out)
+     - +207.9
+     - +160.9
+     - +357.8
+     - +71.0
+   * - chg_ready (in)
+     - +111.6
+     - +89.7
+     - +266.2
+     - +39.9
+   * - chg_valid, chg_data (out)
+     - +194.0
+     - +110.3
+     - +317.4
+     - +57.0
 
 Power
 -----
@@ -424,7 +458,7 @@ The specification's 3% static IR limit for each rail is shared out as 1.0% insid
 because the two drops add. Sign-off's static analysis takes its activity from the testbench's workload run and the
 macro power from the specification (3 mW a grid macro, 2 mW a list macro).
 
-.. list-table:: Static IR drop (run clean-3)
+.. list-table:: Static IR drop (run clean-7)
    :header-rows: 1
 
    * - level
@@ -433,25 +467,25 @@ macro power from the specification (3 mW a grid macro, 2 mW a list macro).
      - limit
      - power
    * - ogu_slice
-     - 0.31% (2.18 mV)
-     - 0.32% (2.26 mV)
+     - 0.35% (2.44 mV)
+     - 0.58% (4.04 mV)
      - 1.0%
-     - 31.1 mW
+     - 31.2 mW
    * - ogu_top, its own drop
-     - 1.38% (9.65 mV)
-     - 1.43% (9.99 mV)
+     - 1.38% (9.67 mV)
+     - 1.43% (10.00 mV)
      - 2.0%
-     - 129.5 mW, four slices included
+     - 129.6 mW, four slices included
    * - sum of both levels
-     - 1.69% (11.83 mV)
-     - 1.75% (12.25 mV)
+     - 1.73% (12.11 mV)
+     - 2.01% (14.04 mV)
      - 3%
      -
 
-The top's worst points lie inside the slices, at (40.824, 59.241) um in ``u_slice1`` for VDD and (142.776, 58.857) um
-in ``u_slice3`` for VSS. The sum is ``scripts/check_ir_share.py`` run on the two sign-off reports of clean-3
-(``check: ir_share PASS worst rail VSS at 1.750% of 3%``). The top counts each slice with the 31.1 mW of the slice's own
-run, 124.5 mW for the four, and 26.0 mW of each slice's power is the specification's macro power, so the IR figures are
+The top's worst points lie inside the slices, at (40.824, 59.241) um in ``u_slice1`` for VDD and (142.776, 58.857) um in
+``u_slice3`` for VSS. The sum is the ``make check-ir-share`` step of clean-7 on the two sign-off reports
+(``check: ir_share PASS worst rail VSS at 2.007% of 3%``). The top counts each slice with the 31.2 mW of the slice's own
+run, 124.7 mW for the four, and 26.0 mW of each slice's power is the specification's macro power, so the IR figures are
 estimates.
 
 Register ring
@@ -551,9 +585,29 @@ is there for hierarchical timing and for the slice's own checks.
      - the constraints of func, shift and bist at each corner as plain SDC, with the reference registers resolved and
        nothing sourced
 
-``make handoff`` reads every view back and times each SDC against the project's constraints. The macros inside the
-slices have no GDS in the kit, so the fakeregfile cells are empty in both layouts and must be replaced by the memory
-views of your library before tape-out.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, and the models and parasitics one corner a
+session, with no driving cell on the inputs. The top's views are written on the slice's flow views, with which the top
+was built and signed off. Each corner gets its own constraint files, because the reference register of the port delays
+depends on the corner. The target then reads every view back (an abstract with pins and obstructions, one cell in each
+model with the abstract's pins, a netlist that links on the kit, parasitics on every driven net), and times every
+hand-off SDC in a session of its own against the project's constraints, endpoint by endpoint within 0.01 ps. The top's
+constraints are timed on the slice's hand-off models. ``make handoff-check-bad`` runs the same checks on damaged views
+and constraints, and passes only if each of them fails.
+
+``make handoff`` is not a step of ``make signoff``, so it was run afterwards on copies of clean-7's final databases,
+slice views and sign-off reports in a separate build folder, on 2 threads. It passed on both levels:
+
+.. code-block:: text
+
+   check: handoff_readback PASS ogu_slice, 17 s
+   check: handoff_sdc PASS ogu_slice check, 9 mode and corner runs
+   check: handoff_readback PASS ogu_top, 15 s
+   check: handoff_sdc PASS ogu_top check, 9 mode and corner runs
+
+No endpoint slack changed between the project's and the hand-off constraints. The hand-off worst slacks differ from
+sign-off's by at most 0.88 ps (the slice's setup at TT, 113.25 against 112.38 ps). The macros inside the slices have no
+GDS in the kit, so the fakeregfile cells are empty in both layouts and must be replaced by the memory views of your
+library before tape-out.
 
 Known limits
 ------------
@@ -568,22 +622,19 @@ Known limits
 * The fakeregfile cells have no layout in the kit. DRC and LVS were run by sign-off with them as empty cells.
 * The clock-to-output arcs of the timing models were not compared with flat timing. Use the netlist and parasitics for
   sign-off timing of your paths into the block.
-* Placement and routing repeat exactly only at the flow's pinned thread count, and the bit order of the pins is not
-  fixed between builds.
-* Run clean-3 is not signed off. ``signoff run`` failed the slice on its ``record`` check alone (a figure missing from
-  ``runs/signoff.csv``) and the top on ``slack`` and ``levels``. The top's hold at FF is -0.4 ps on two endpoints in
-  func, shift and bist (``core_rst_n`` to the scan input of ``u_ray_in.main_data[33]``), a path that the top's repair
-  stage could not fix (``eco: no swap improves the hold path to u_ray_in.main_data[33]$_DFF_P_/SI``), and ``levels``
-  fails because the slice's report says FAIL. Flat timing fails on the same hold path. Every other check of both levels
-  passed.
-* The run was stopped during the top's sign-off, so the project's own checks did not run as steps of it. Flat timing,
-  clock insertion, the shift simulation, the floorplan and scan check, the one-gate check, the SLVT share and the IR
-  share were run on its files afterwards, on 2 threads in a separate build folder, and the documents give their
-  results. The bad cases of the shift simulation and the one-gate check were run on its databases and failed as
-  required. The placement repeat check and the other bad cases were not run on it.
-* ``make handoff`` was not run on clean-3, so the views listed above were not written from it.
+* Run clean-7 is not signed off. ``signoff run`` failed the slice on its ``record`` check alone, because
+  ``runs/signoff.csv`` still held the figures of an earlier build (it now holds clean-7's), and failed the top on
+  ``levels`` alone, because the slice's report says FAIL. Every other check of both levels passed, with setup and hold
+  met in every mode at SS, TT and FF (worst setup at SS +10.5 ps in the slice and +19.6 ps at the top, worst hold at FF
+  +7.6 and +10.1 ps).
+* The project's own checks ran as steps of clean-7 after the two sign-off runs. Each passed, and each bad case failed as
+  required, except ``make placement-repeat``. A second placement of the top from the same netlist at the same thread
+  count put four cells on the same sites in the mirrored orientation (``_22309_`` in N against FN, for example), so two
+  builds of one commit can differ in such cells. The cause has not been traced.
 
 .. code-block:: text
 
    SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL ogu_top (not signed off): 28 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ogu_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   signoff: placement-repeat failed
+   22 passed, 3 failed

@@ -9,9 +9,11 @@ Frames
 ------
 
 A frame is two flits on consecutive ring cycles with ``ring_in_valid`` high on both: a header and a data flit. A valid
-flit that follows a header is always data. The first valid flit after the ring reset, and the first valid flit after an
-idle cycle, is a header, so a stray flit left by a reset cannot shift the framing for longer than one frame. Flits with
-valid low are idle and are forwarded unchanged.
+flit that follows a header is always data, and the first valid flit after an idle cycle is a header. Each station keeps
+this alternation while it is in reset, and drops the data flit of a header that it dropped in reset, so a frame that
+meets the end of a ring reset is dropped whole and never leaves a stray flit behind. The first cycles after
+``ring_rst_n`` rises are described in *Cresset-OGU interface*, under First accesses after a reset. Flits with valid low
+are idle and are forwarded unchanged.
 
 .. list-table:: Header flit
    :header-rows: 1
@@ -177,8 +179,8 @@ Results
 -------
 
 The ring is exercised by the top testbench (``tb/ogu_tb.sv``) through the top's ring ports, and by the unit bench
-``tests/unit/ogu_ring_tb.sv`` on the two station types alone. The results are from run clean-3 (``make signoff`` on
-commit ``990f890``).
+``tests/unit/ogu_ring_tb.sv`` on the two station types alone. The results are from run clean-7 (``make signoff`` on
+commit ``65063f4``).
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,11 @@ commit ``990f890``).
      - each reset alone and both together, a core reset from a random start state, a ray offered during a core reset,
        resets across a COMMAND handshake
      - pass
+   * - ``test=reset_edge``
+     - an ID read or a HIT_INC write, and a CONTROL write, in each of the first 8 ring cycles after each reset alone and
+       both together, a COMMAND write in the first cycle, a frame in ring cycle 3 with a read right behind it, and a ray
+       offered in the first clk cycle
+     - pass (the read behind the frame in cycle 3 returned 0x5000 0x5300)
    * - ``test=bist``
      - BIST started and read back on every slice, a BIST command refused while records wait
      - pass
@@ -202,8 +209,7 @@ commit ``990f890``).
    * - ``tests/unit/ogu_ring_tb.sv``
      - both station types alone: registers, status, counters, CLEAR and BIST commands, refusal and write spacing, each
        reset alone, resets across handshakes, an access right after a reset
-     - pass, 1,977 checks, 0 errors; the least spacing never refused was 8 ring cycles
+     - pass, 1,977 checks, 0 errors, and the least spacing never refused was 8 ring cycles
 
-The bench runs are those of the slice's and the top's sign-off in clean-3, which both passed the bench check. The
-unit bench was run by ``make unit`` on commit ``990f890`` in a separate worktree, since clean-3 was stopped before its
-unit step.
+The bench runs are those of the slice's and the top's sign-off in clean-7, which both passed the bench check, and the
+unit bench is the ``make unit`` step of the same run.

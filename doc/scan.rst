@@ -46,7 +46,7 @@ A chain must hold at most 500 flops, and the chains of one clock at one level mu
 counts were chosen from the flop counts after synthesis, with the fewest chains that keep each clock under 500 flops a
 chain.
 
-.. list-table:: Chains of the placed levels (run clean-3, ``scan_chains.txt`` of each level)
+.. list-table:: Chains of the placed levels (run clean-7, ``scan_chains.txt`` of each level)
    :header-rows: 1
 
    * - level
@@ -61,9 +61,9 @@ chain.
      - 454 (bits 0, 2, 4) or 455 (bits 1, 3, 5, 6)
    * - ogu_slice
      - ring_clk
-     - 121
+     - 122
      - 1 (bit 7)
-     - 121
+     - 122
    * - ogu_top
      - clk
      - 2,799
@@ -71,9 +71,9 @@ chain.
      - 466 (bits 0, 2, 4) or 467 (bits 1, 3, 5)
    * - ogu_top
      - ring_clk
-     - 141
+     - 142
      - 1 (bit 6)
-     - 141
+     - 142
 
 The slice keeps 12 plain flops and the top 10. They are the first stages of the two-flop synchronizers (``ogu_sync``)
 and of the reset synchronizers (``ogu_reset_sync``), and they belong to no chain, because the crossing rules allow a
@@ -146,7 +146,7 @@ names a broken chain (unknown bits), an inverted one and one of the wrong length
 simulation on a slice in which ``tests/cases/scan_cut.tcl`` has cut chain 2 halfway and turned the scan_out driver of
 chain 5, and passes only if that simulation fails.
 
-.. list-table:: Results of run clean-3
+.. list-table:: Results of run clean-7
    :header-rows: 1
 
    * - step
@@ -154,10 +154,10 @@ chain 5, and passes only if that simulation fails.
      - result
    * - check-floorplan, ogu_slice
      - ``3_place``
-     - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 121, targets met
+     - 7 clk chains of 454 to 455 flops, 1 ring_clk chain of 122, targets met
    * - check-floorplan, ogu_top
      - ``3_place``
-     - 6 clk chains of 466 to 467 flops, 1 ring_clk chain of 141, targets met
+     - 6 clk chains of 466 to 467 flops, 1 ring_clk chain of 142, targets met
    * - scan-check, ogu_slice
      - ``6_final``
      - 8 of 8 chains passed, 926 shift cycles
@@ -168,14 +168,14 @@ chain 5, and passes only if that simulation fails.
      - ``3_place`` of the slice, chain 2 cut and chain 5 turned
      - failed as required: chain 2 broken (472 of 472 bits unknown), chain 5 inverted
 
-Run clean-3 was stopped during the top's sign-off, before its own scan steps. The commands of ``make check-floorplan``,
-``make scan-check`` and ``make scan-check-bad`` were then run on copies of its databases, stitch reports and slice
-views in a separate build folder. The last lines of the shift simulation of the top:
+Each row is a step of run clean-7 (``make signoff`` on commit ``65063f4``), which ran ``make check-floorplan``,
+``make check-floorplan-bad``, ``make scan-check`` and ``make scan-check-bad`` after both levels' sign-off. The bad
+floorplan failed as required. The last lines of the shift simulation of the top:
 
 .. code-block:: text
 
    scan: shifting 950 cycles through 39 chains of up to 467 flops
-   scan: chain 38, 121 flops, passed
+   scan: chain 38, 122 flops, passed
    scan: every chain passed, 39 chains
 
 The simulation has zero delay, with 50 ps on the flop outputs so that a flop behind a clock gate still samples the old

@@ -8,27 +8,26 @@ its ring station. The outline is 79.488 x 118.800 um, and the slice uses M1 to M
 spine-facing edge, which is the east edge of the LEF view and therefore the west edge of the mirrored copies. Mirroring
 about the vertical axis keeps every pin's height, so the spine sees the same pin order from both columns.
 
-The figures in this document come from run clean-3 (``make signoff`` on commit ``990f890`` from an empty build folder).
-The abstract is ``build/ogu_slice/ogu_slice.lef`` of that run, on which the top was built.
+The figures in this document come from run clean-7, which is ``make signoff`` on commit ``65063f4`` from an empty build
+folder, and from the checks that name it. The abstract is ``build/ogu_slice/ogu_slice.lef`` of that run, on which the
+top was built.
 
 Pins
 ----
 
 Every signal pin is a 0.240 x 0.024 um shape on M4, with its outer edge on the die edge (x = 79.488 um in the LEF view),
 and the pins stand at a 0.384 um pitch in six groups centred at fixed fractions of the height. The supply pins are the
-M6 straps, which run across the full width at a 4.32 um pitch. In the table, y is the centre of the pin, and the bits of
-a bus are listed in their order from north to south, from the northernmost y in steps of 0.384 um. That order follows
-the port objects and not the bit index, and it can change from one build to the next, so take the positions from the LEF
-of the build that you use.
+M6 straps, which run across the core width at a 4.32 um pitch. In the table, y is the centre of the pin. The bits of a
+bus are placed in index order at that pitch, and the range of a bus runs from bit 0, the northernmost, to its highest
+bit.
 
-.. list-table:: Signal pins of ogu_slice, north to south (run clean-3)
+.. list-table:: Signal pins of ogu_slice, north to south (run clean-7)
    :header-rows: 1
 
    * - port
      - direction
      - layer
      - y (um)
-     - bits from north
      - clock
      - outside, func and bist
      - outside, shift
@@ -36,7 +35,6 @@ of the build that you use.
      - in
      - M4
      - 111.996
-     -
      - ring_clk
      - clock
      - clock
@@ -44,7 +42,6 @@ of the build that you use.
      - in
      - M4
      - 111.612
-     -
      - none
      - 909 ps max
      - 909 ps max
@@ -52,7 +49,6 @@ of the build that you use.
      - in
      - M4
      - 111.228
-     -
      - none
      - 909 ps max
      - 909 ps max
@@ -60,7 +56,6 @@ of the build that you use.
      - in
      - M4
      - 110.844 to 110.460
-     - 1 0
      - none
      - 909 ps max
      - 909 ps max
@@ -68,7 +63,6 @@ of the build that you use.
      - out
      - M4
      - 110.076
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -76,7 +70,6 @@ of the build that you use.
      - in
      - M4
      - 109.692
-     -
      - ring_clk
      - 6.5 ns
      - 6.5 ns
@@ -84,7 +77,6 @@ of the build that you use.
      - in
      - M4
      - 109.308 to 103.548
-     - 9 5 12 15 3 4 0 10 7 8 13 11 1 2 6 14
      - ring_clk
      - 6.5 ns
      - 6.5 ns
@@ -92,7 +84,6 @@ of the build that you use.
      - out
      - M4
      - 103.164
-     -
      - ring_clk
      - 6.5 ns
      - 6.5 ns
@@ -100,7 +91,6 @@ of the build that you use.
      - out
      - M4
      - 102.780 to 97.020
-     - 4 10 5 11 1 6 2 14 15 0 9 12 7 3 8 13
      - ring_clk
      - 6.5 ns
      - 6.5 ns
@@ -108,7 +98,6 @@ of the build that you use.
      - in
      - M4
      - 69.372
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -116,7 +105,6 @@ of the build that you use.
      - out
      - M4
      - 68.988
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -124,7 +112,6 @@ of the build that you use.
      - in
      - M4
      - 68.604 to 61.308
-     - 16 17 18 9 0 7 8 14 15 13 10 11 12 1 2 6 19 3 4 5
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -132,7 +119,6 @@ of the build that you use.
      - in
      - M4
      - 59.388
-     -
      - clk
      - clock
      - clock
@@ -140,7 +126,6 @@ of the build that you use.
      - in
      - M4
      - 57.468
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -148,7 +133,6 @@ of the build that you use.
      - out
      - M4
      - 57.084
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -156,7 +140,6 @@ of the build that you use.
      - in
      - M4
      - 56.700 to 49.404
-     - 9 5 12 13 14 3 4 2 16 17 15 10 11 19 1 6 7 8 18 0
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -164,7 +147,6 @@ of the build that you use.
      - out
      - M4
      - 41.964
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -172,7 +154,6 @@ of the build that you use.
      - in
      - M4
      - 41.580
-     -
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -180,7 +161,6 @@ of the build that you use.
      - out
      - M4
      - 41.196 to 29.292
-     - 20 21 22 19 1 15 16 17 26 27 28 18 23 0 12 13 31 3 4 14 2 30 6 7 11 8 9 10 24 25 29 5
      - clk
      - 590.85 ps
      - 6.5 ns
@@ -188,7 +168,6 @@ of the build that you use.
      - in
      - M4
      - 12.540
-     -
      - clk
      - held at 0
      - 6.5 ns
@@ -196,7 +175,6 @@ of the build that you use.
      - in
      - M4
      - 12.156 to 9.468
-     - 2 3 4 6 7 5 0 1
      - clk, bit 7 ring_clk
      - 590.85 ps, bit 7 6.5 ns
      - 6.5 ns
@@ -204,7 +182,6 @@ of the build that you use.
      - out
      - M4
      - 9.084 to 6.396
-     - 6 7 4 3 5 0 1 2
      - clk, bit 7 ring_clk
      - 590.85 ps, bit 7 6.5 ns
      - 6.5 ns
@@ -216,9 +193,9 @@ The last two columns of the pin table give the delay allowed outside the slice i
 ``constraints/ogu_slice_func.sdc``, ``ogu_slice_bist.sdc`` and ``ogu_slice_shift.sdc``. The top may take 65% of the
 period outside the slice (590.85 ps of the 909 ps core period, 6.5 ns of a 10 ns period), and the slice keeps the other
 35%, out of which comes the 27 ps setup uncertainty. Each delay is counted from the clock edge at the slice's reference
-register, the register whose clock arrival is nearest the mean of the slice's registers (190.4 ps after the
-slice's clk pin at SS). The hold side of every port is 0 ps. In the slice's own sign-off every input is driven by a
-BUFx2_ASAP7_75t_R and every output drives 10 fF.
+register, the register whose clock arrival is nearest the mean of the slice's registers (the mean is 186.8 ps after the
+slice's clk pin at SS in clean-7). The hold side of every port is 0 ps. In the slice's own sign-off every input is
+driven by a BUFx2_ASAP7_75t_R and every output drives 10 fF.
 
 ``slice_id`` is tied at the top and the resets are asynchronous at the pins, so these three are bounded to one core
 period from the pin, like the crossings between the clocks, and have no hold check. ``scan_en`` is held at 0 in func and
@@ -241,10 +218,10 @@ setup time and the 27 ps of uncertainty. The top gets the larger share because i
 both columns and the repair that the top adds on it, and the top is built after the slice, whose side is fixed once it
 is signed off.
 
-Clean-3 shows how much of its share the slice uses. The slice's side of a port needs the 35% share less the
-uncertainty less the port's slack in the slice's own timing (291.15 ps less the slack in func mode at SS). The slack of
-each interface below comes from an OpenSTA session on the slice's sign-off netlist and SS parasitics with
-``constraints/ogu_slice_func.sdc``.
+Clean-7 shows how much of its share the slice uses. The slice's side of a port needs the 35% share less the uncertainty
+less the port's slack in the slice's own timing (291.15 ps less the slack in func mode at SS). The slack of each
+interface below comes from an OpenSTA session on the slice's sign-off netlist and SS parasitics of clean-7, in a
+separate build folder, with ``constraints/ogu_slice_func.sdc``.
 
 .. list-table:: The slice's side of its ports, func at SS, slice alone (ps)
    :header-rows: 1
@@ -255,67 +232,67 @@ each interface below comes from an OpenSTA session on the slice's sign-off netli
      - of its share
      - worst path
    * - update lanes, inputs
-     - 46.0
-     - 245.1
-     - 77%
-     - ``upd1_data[8]`` to ``head_data[28]$_DFF_P_/D``
+     - 36.2
+     - 254.9
+     - 80%
+     - ``upd0_valid`` to ``u_slice_in.g_lane[0].u_head_gate.u_icg/ENA``
    * - update lanes, upd0_ready and upd1_ready
-     - 149.5
-     - 141.6
+     - 146.6
+     - 144.6
      - 45%
      - ``upd1_ready$_SDFF_PN0_/QN`` to ``upd1_ready``
    * - changed cells, chg_ready
-     - 21.2
-     - 269.9
-     - 85%
-     - ``chg_ready`` to ``u_chg_list.u_out_gate.u_icg/ENA``
+     - 39.9
+     - 251.3
+     - 79%
+     - ``chg_ready`` to ``chg_data[31]$_SDFF_PP0_/D``
    * - changed cells, chg_valid and chg_data
-     - 91.3
-     - 199.8
-     - 63%
-     - ``chg_valid$_SDFFE_PP0P_/QN`` to ``chg_valid``
+     - 117.5
+     - 173.7
+     - 55%
+     - ``chg_data[12]$_DFF_P_/QN`` to ``chg_data[12]``
    * - slice_busy
-     - 166.0
-     - 125.1
-     - 39%
+     - 156.2
+     - 134.9
+     - 42%
      - ``slice_busy$_SDFF_PN1_/QN`` to ``slice_busy``
    * - ring inputs
-     - 2940.4
-     - 532.6
-     - 15%
-     - ``ring_in_data[11]`` to ``u_slice_regs.refused$_SDFFE_PN0P_/D``
+     - 2966.9
+     - 506.1
+     - 14%
+     - ``ring_in_valid`` to ``u_slice_regs.command_bist$_SDFFE_PN0P_/D``
    * - ring outputs
-     - 3350.6
-     - 122.4
-     - 3%
-     - ``ring_out_data[4]$_DFF_P_/QN`` to ``ring_out_data[4]``
-   * - scan_in[6:0]
-     - 79.7
-     - 211.4
-     - 66%
-     - ``scan_in[6]`` to ``u_chg_list.buffer_tail_q[0]$_SDFFE_PP0P_/SI``
-   * - scan_in[7]
-     - 3330.7
-     - 142.3
+     - 3350.5
+     - 122.5
      - 4%
-     - ``scan_in[7]`` to ``u_slice_regs.free_inc_staged[0]$_SDFFE_PN1P_/SI``
+     - ``ring_out_data[13]$_DFF_P_/QN`` to ``ring_out_data[13]``
+   * - scan_in[6:0]
+     - 105.0
+     - 186.2
+     - 59%
+     - ``scan_in[6]`` to ``u_mbist.candidate_data[2]$_DFF_P_/SI``
+   * - scan_in[7]
+     - 3339.5
+     - 133.5
+     - 4%
+     - ``scan_in[7]`` to ``u_slice_regs.result_bit[0]$_SDFF_PP0_/SI``
    * - scan_out[6:0]
-     - 67.4
-     - 223.7
-     - 70%
-     - ``g_bank[6].ram_wdata[9]$_DFF_P_/QN`` to ``scan_out[2]``
+     - 72.2
+     - 218.9
+     - 69%
+     - ``g_bank[5].ram_wdata[2]$_DFF_P_/QN`` to ``scan_out[1]``
    * - scan_out[7]
-     - 3283.4
-     - 189.6
-     - 5%
-     - ``u_slice_regs.counter_copy[17]$_SDFF_PN0_/QN`` to ``scan_out[7]``
+     - 3259.0
+     - 214.0
+     - 6%
+     - ``u_slice_regs.result_addr[0]$_SDFF_PP0_/QN`` to ``scan_out[7]``
 
-The slice's side of its inputs is the tighter one. Each input passes the pin buffer and the skid and load logic of its
-lane or of the list output before its register or clock gate, so ``chg_ready`` uses 85% of the share and the update lane
-inputs 77%. The outputs leave registers through one buffer and use at most 70%, on the clk scan chains, whose last flop
-is a bank register some way from the pins. The ring and the ring_clk scan chain use less than a sixth of their 3.5 ns.
-Where this session and the slice's sign-off report the same path, they agree within 0.2 ps (setup at SS 21.2 ps here
-against 21.4 ps in sign-off).
+The slice's side of its inputs is the tighter one. The update lane inputs reach the lane's head clock gate through the
+pin buffer and the lane's load logic and use 80% of the share, and ``chg_ready`` reaches the registers of the chg port
+and uses 79%. The outputs leave registers through one buffer and use at most 69%, on the clk scan chains, whose last
+flop is a bank register some way from the pins. The ring and the ring_clk scan chain use less than a sixth of their
+3.5 ns. This session and the slice's sign-off agree on the worst setup at SS (10.5 ps in both), and the output to
+``scan_out[1]`` differs by 1.1 ps (72.2 ps here against 71.1 ps in sign-off).
 
 Boundary timing of the four copies
 ----------------------------------
@@ -325,10 +302,8 @@ four instances and the top's constraints (``make flat-timing``, with the scripts
 and ``flat_read.tcl``). The paths through each slice's ports, the clock pins aside, are split by copy and by interface.
 The figures are the worst setup and hold slack of the paths through the ports of that copy.
 
-Run clean-3 was stopped during the top's sign-off, after sign-off had written the netlists and parasitics of both
-levels, so its own flat-timing step did not run. The figures below come from ``scripts/flat_timing.sh`` run on those
-files of clean-3, on 2 threads, with the split by copy and interface that ``scripts/flat_timing.tcl`` now
-prints. The bist mode gave the same figures as func at both corners.
+The figures below are the ``make flat-timing`` step of run clean-7, on the netlists and parasitics that the two sign-off
+runs wrote. The bist mode gave the same figures as func at both corners.
 
 .. list-table:: Worst slack through each copy's ports, func mode (ps)
    :header-rows: 1
@@ -343,202 +318,204 @@ prints. The bist mode gave the same figures as func at both corners.
    * - every port
      - u_slice0
      - R0, west north
-     - +117.4
-     - +77.7
-     - +289.9
-     - +39.5
+     - +164.4
+     - +109.5
+     - +326.1
+     - +44.2
    * - every port
      - u_slice1
      - R0, west south
-     - +223.0
-     - +31.1
-     - +367.4
-     - +0.1
+     - +267.9
+     - +41.2
+     - +387.3
+     - +12.1
    * - every port
      - u_slice2
      - MY, east north
-     - +69.5
-     - +80.7
-     - +254.8
-     - +35.4
+     - +113.4
+     - +109.7
+     - +289.3
+     - +45.1
    * - every port
      - u_slice3
      - MY, east south
-     - +223.8
-     - +33.0
-     - +367.2
-     - +3.2
+     - +279.3
+     - +44.4
+     - +396.4
+     - +15.1
    * - update lanes
      - u_slice0
      - R0, west north
-     - +363.7
-     - +77.7
-     - +626.6
-     - +49.9
+     - +359.3
+     - +121.4
+     - +612.8
+     - +50.2
    * - update lanes
      - u_slice1
      - R0, west south
-     - +408.7
-     - +42.2
-     - +648.8
-     - +19.8
+     - +350.1
+     - +91.5
+     - +617.8
+     - +46.7
    * - update lanes
      - u_slice2
      - MY, east north
-     - +379.1
-     - +80.7
-     - +629.8
-     - +52.4
+     - +382.7
+     - +109.7
+     - +622.2
+     - +45.1
    * - update lanes
      - u_slice3
      - MY, east south
-     - +366.0
-     - +48.2
-     - +625.0
-     - +26.4
+     - +412.9
+     - +80.5
+     - +647.4
+     - +40.2
    * - changed cells
      - u_slice0
      - R0, west north
-     - +317.2
-     - +95.6
-     - +567.0
-     - +41.3
-   * - changed cells
-     - u_slice1
-     - R0, west south
-     - +416.6
-     - +31.1
-     - +640.4
-     - +0.1
-   * - changed cells
-     - u_slice2
-     - MY, east north
-     - +278.1
-     - +84.1
-     - +538.7
-     - +35.4
-   * - changed cells
-     - u_slice3
-     - MY, east south
-     - +405.7
-     - +33.0
-     - +634.0
-     - +3.2
-   * - ring
-     - u_slice0
-     - R0, west north
-     - +9207.7
-     - +105.1
-     - +9573.9
-     - +39.5
-   * - ring
-     - u_slice1
-     - R0, west south
-     - +9207.7
-     - +137.0
-     - +9573.9
+     - +333.9
+     - +126.6
+     - +569.5
      - +66.0
+   * - changed cells
+     - u_slice1
+     - R0, west south
+     - +426.4
+     - +41.2
+     - +656.4
+     - +12.1
+   * - changed cells
+     - u_slice2
+     - MY, east north
+     - +287.9
+     - +121.6
+     - +540.3
+     - +65.6
+   * - changed cells
+     - u_slice3
+     - MY, east south
+     - +425.7
+     - +46.9
+     - +650.2
+     - +15.1
+   * - ring
+     - u_slice0
+     - R0, west north
+     - +9226.5
+     - +109.5
+     - +9596.3
+     - +44.2
+   * - ring
+     - u_slice1
+     - R0, west south
+     - +9226.5
+     - +138.4
+     - +9596.3
+     - +66.6
    * - ring
      - u_slice2
      - MY, east north
-     - +5789.5
-     - +136.8
-     - +5875.4
-     - +70.4
+     - +5812.3
+     - +112.3
+     - +5888.2
+     - +57.9
    * - ring
      - u_slice3
      - MY, east south
-     - +9191.9
-     - +137.0
-     - +9548.4
-     - +66.0
+     - +9245.3
+     - +138.4
+     - +9599.6
+     - +66.6
    * - scan
      - u_slice0
      - R0, west north
-     - +117.4
-     - +142.2
-     - +289.9
-     - +81.4
+     - +164.4
+     - +133.5
+     - +326.1
+     - +63.2
    * - scan
      - u_slice1
      - R0, west south
-     - +223.0
-     - +54.9
-     - +367.4
-     - +19.6
+     - +267.9
+     - +43.8
+     - +387.3
+     - +17.4
    * - scan
      - u_slice2
      - MY, east north
-     - +69.5
-     - +137.6
-     - +254.8
-     - +85.2
+     - +113.4
+     - +128.2
+     - +289.3
+     - +69.3
    * - scan
      - u_slice3
      - MY, east south
-     - +223.8
-     - +54.2
-     - +367.2
-     - +19.2
+     - +279.3
+     - +44.4
+     - +396.4
+     - +17.0
    * - control
      - u_slice0
      - R0, west north
-     - +340.4
-     - +223.8
-     - +573.0
-     - +141.4
+     - +285.3
+     - +228.1
+     - +549.7
+     - +129.5
    * - control
      - u_slice1
      - R0, west south
-     - +443.0
-     - +148.3
-     - +647.9
-     - +88.5
+     - +368.1
+     - +163.4
+     - +610.4
+     - +84.3
    * - control
      - u_slice2
      - MY, east north
-     - +348.8
-     - +241.6
-     - +575.0
-     - +133.4
+     - +265.7
+     - +246.9
+     - +510.6
+     - +133.5
    * - control
      - u_slice3
      - MY, east south
-     - +410.6
-     - +150.9
-     - +621.9
-     - +76.4
+     - +337.6
+     - +208.1
+     - +577.1
+     - +101.7
 
-Every copy holds setup and hold through its ports in both orientations at both corners. The worst setup is +69.5 ps at
-SS on ``u_slice2`` (MY), from the top's ``scan_in[29]`` pin across the spine to the scan input of the list's tail
-pointer, and the update lanes keep at least +363.7 ps. The worst hold is +0.1 ps at FF on ``u_slice1`` (R0), from
-``chg_data[13]`` into the merge's entry register. The copies differ by position and not by orientation. The two south
-copies, one in each orientation, have the thin hold on their changed-cell outputs at FF (+0.1 and +3.2 ps), against
-+41.3 and +35.4 ps in the north. The merge's entry registers stand at the south end of the spine (y = 15 to 23 um in
-clean-3), within about 30 um of the south copies' changed-cell pins and 130 to 150 um from the north ones. The flat run
-as a whole failed hold at FF by 0.4 ps on two endpoints inside the top (``core_rst_n`` to the scan input of
-``u_ray_in.main_data[33]``), the same path on which the top's sign-off failed, and on no path through a slice port.
+Every copy holds setup and hold through its ports in both orientations at both corners. The worst setup is +113.4 ps at
+SS on ``u_slice2`` (MY), from the top's ``scan_in[24]`` pin across the spine to a bank's scan input, and the update
+lanes keep at least +350.1 ps. The worst hold is +12.1 ps at FF on ``u_slice1`` (R0), from ``chg_data[22]`` into the
+merge's entry register. The copies differ by position and not by orientation. The two south copies, one in each
+orientation, have the thinner hold on their changed-cell outputs at FF (+12.1 and +15.1 ps), against +66.0 and +65.6 ps
+in the north. The merge's entry registers stand at the south end of the spine (y = 4.9 to 25.7 um in clean-7), within
+about 40 um of the south copies' changed-cell pins and 130 to 160 um from the north ones. Flat timing passed in every
+mode at both corners.
 
 .. code-block:: text
 
-   check: flat_timing PASS func SS: setup 14.3 ps, hold 19.1 ps, 62 s (62 s)
-   check: flat_timing FAIL func FF: hold WNS -0.4 ps, TNS -0.5 ps, 2 endpoints (61 s)
-   flat_timing: path      0.1 ps  u_slice1/chg_data[13]$_DFF_P_/QN -> u_chg_merge.g_slice[1].entry_data[13]$_DFF_P_/D  (crosses u_slice1 > top)
+   check: flat_timing PASS func SS: setup 10.5 ps, hold 23.2 ps, 36 s
+   check: flat_timing PASS func FF: setup 266.2 ps, hold 8.1 ps, 40 s
+   flat_timing: path     12.1 ps  u_slice1/chg_data[22]$_DFF_P_/QN -> u_chg_merge.g_slice[1].entry_data[22]$_DFF_P_/D  (crosses u_slice1 > top)
 
 Sign-off of the slice
 ---------------------
 
-``signoff run signoff/ogu_slice.toml`` in run clean-3 gave the figures below. Each mode is timed at SS, TT and FF with
+``signoff run signoff/ogu_slice.toml`` in run clean-7 gave the figures below. Each mode is timed at SS, TT and FF with
 extracted parasitics, the 5% derates and the 10% macro derate.
 
-The verdict was SIGNOFF FAIL, on the ``record`` check alone. The slice's aspect figure (``slice_aspect``, 1.4946),
-a goal added at RTL freeze, is missing from ``runs/signoff.csv``, against which the check compares the run's figures.
-The other 17 figures were within 2% of the file, and every other check passed (28 passed, 5 not applicable).
+The verdict was SIGNOFF FAIL, on the ``record`` check alone. The check compares the run's figures with
+``runs/signoff.csv``, which still held those of an earlier build. The aspect figure (``slice_aspect``, 1.4946), a goal
+added at RTL freeze, was missing, and the cell count at synthesis and the wire length, which changed after that build,
+were more than 2% off. The file now holds clean-7's figures. Every other check passed (28 passed, 5 not applicable).
 
 .. code-block:: text
 
-   FAIL  record       17 of 18 items passed, 0 s
+   FAIL  record       15 of 18 items passed, 0 s
            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): slice_aspect
+           fail synth_cells: 14894, recorded as 15199 (within 304)
+           fail wire_length_um: 1.1654e+05, recorded as 1.2898e+05 (within 2.58e+03)
    SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: Worst slack of the slice alone (ps)
@@ -552,30 +529,31 @@ The other 17 figures were within 2% of the file, and every other check passed (2
      - setup FF
      - hold FF
    * - func
-     - +21.4
-     - +27.7
-     - +96.8
-     - +17.5
-     - +140.0
-     - +9.7
+     - +10.5
+     - +21.7
+     - +112.4
+     - +12.4
+     - +154.2
+     - +7.6
    * - bist
-     - +21.4
-     - +27.7
-     - +96.8
-     - +17.5
-     - +140.0
-     - +9.7
+     - +10.5
+     - +21.7
+     - +112.4
+     - +12.4
+     - +154.2
+     - +7.6
    * - shift
-     - +419.5
-     - +27.7
-     - +580.8
-     - +17.5
-     - +668.0
-     - +9.7
+     - +525.0
+     - +21.7
+     - +648.2
+     - +12.4
+     - +710.7
+     - +7.6
 
-The worst setup path in func and bist at SS is ``chg_ready`` to the list output clock gate
-(``u_chg_list.u_out_gate.u_icg/ENA``), and the worst hold path at FF is ``u_slice_regs.counter_hold[4]`` to the scan
-input of ``u_slice_regs.command_taken``.
+The worst setup path in func and bist at SS runs from the read data of a grid macro to the BIST compare register
+(``g_bank[0].u_grid_ram.u_macro/rdata_out[63]`` to ``u_mbist.candidate_data[6]``), so it rests on the macro's typical
+view under the 10% derate. The worst hold path at FF is ``scan_in[0]`` to the scan input of
+``g_bank[4].u_bank.record_in[0]``.
 
 .. list-table:: Other sign-off figures of the slice
    :header-rows: 1
@@ -584,25 +562,25 @@ input of ``u_slice_regs.command_taken``.
      - value
      - limit
    * - mean clock arrival at the registers, clk at SS
-     - 190.4 ps
+     - 186.8 ps
      - 290 ps, the plan's share of the insertion limit
    * - clock skew (sign-off's clock_skew_ns)
-     - 31.1 ps
+     - 28.6 ps
      -
    * - port-register skew, clk at SS
-     - 9.6 ps
+     - 10.9 ps
      - 45.45 ps
    * - clock slew at TT
-     - 42.0 ps
+     - 44.8 ps
      - 60 ps
    * - static IR drop, VDD and VSS
-     - 0.31% and 0.32%
+     - 0.35% and 0.58%
      - 1.0%
    * - power on the workload run at TT
-     - 31.1 mW, of which 26.0 mW macros
+     - 31.2 mW, of which 26.0 mW macros
      -
    * - cells at synthesis, placed, registers
-     - 15,199, 18,521, 3,315
+     - 14,894, 18,398, 3,316
      -
    * - die area
      - 9443.2 um2
