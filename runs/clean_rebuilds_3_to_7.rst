@@ -1,7 +1,7 @@
-Clean rebuilds 3 to 6
+Clean rebuilds 3 to 7
 =====================
 
-Runs clean-3 to clean-6 are ``make signoff THREADS=8`` on fresh clones with empty build folders, the first with the
+Runs clean-3 to clean-7 are ``make signoff THREADS=8`` on fresh clones with empty build folders, the first with the
 thread count pinned in the flow. Each was stopped once it had shown what the next change needed.
 
 Run clean-3 (commit 990f890)
@@ -85,3 +85,34 @@ routed hold to the repair on the routed database, now with the launching registe
 margin with the bus pins placed in bit order, was stopped during the slice's synthesis.
 
 Not run in clean-3 to clean-6: the own checks of ``make signoff`` after the top, which were stopped with the runs.
+
+Run clean-7 (commit 65063f4)
+----------------------------
+
+clean-7 ran to the end in 5,048 s, with the top's hold repair back at 15 ps and the bus pins in bit order. A second
+build of the same commit, started beside it with a 20 ps top margin, gave a slice whose final DEF and Liberty views were
+byte for byte the same as clean-7's; it was stopped after the top's repair. clean-7 ended with 22 steps passed and 3
+failed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ogu_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   check: placement_repeat FAIL the two placements of ogu_top differ
+
+The slice failed ``record`` alone, because ``runs/signoff.csv`` held the figures of an earlier build, and the top
+failed ``levels`` alone, because the slice's report said FAIL. Both levels' figures were then recorded from this build.
+The top's routed repair swapped 39 cells for hold and reached setup +19.6 ps and hold +10.1 ps on the flow's
+extraction, and sign-off measured +19.6 ps and +10.1 ps. Every other own check passed, and every bad case failed as it
+must.
+
+The second placement of the top differed from the first in the orientation of four cells on the same sites:
+
+.. code-block:: text
+
+   <     - _22309_ INVx1_ASAP7_75t_R + PLACED ( 96822 95580 ) N ;
+   >     - _22309_ INVx1_ASAP7_75t_R + PLACED ( 96822 95580 ) FN ;
+
+The resized databases before the setup repair were identical. Two more runs of the repair stage from clean-7's resized
+database gave a third set of orientations, and three runs of it without ``optimize_mirroring`` came out identical, so
+the flow now leaves the mirroring out.

@@ -159,3 +159,25 @@ Open
   on the abstract and model.
 * The comparison reads the project's figures from the session that wrote the hand-off file, not from a separate one.
 * The netlist keeps fill and tap cells, which have no Liberty view. OpenSTA links them as black boxes with a warning.
+
+Run handoff-2 on clean-7
+------------------------
+
+Run handoff-2 is ``make handoff`` in the checkout of run clean-7 (commit ``65063f4``), on that run's own build folder
+after its sign-off, so the views come from a build made from empty. Make built only the hand-off steps, which took
+494 seconds on the flow's 8 threads. Every view read back, and the hand-off SDC of every mode and corner gave the same
+slack at every endpoint as the project's constraints:
+
+.. code-block:: text
+
+   readback: ogu_slice.lef: macro ogu_slice, 79.488 x 118.800 um, class BLOCK, 136 signal pins, 2 supply pins, 12 obstructions
+   readback: ogu_slice_ss.spef: 18915 parasitic nets, 0 driven nets without parasitics
+   check: handoff_readback PASS ogu_slice, 17 s
+   check: handoff_sdc PASS ogu_slice check, 9 mode and corner runs
+   readback: ogu_top.lef: macro ogu_top, 183.600 x 244.350 um, class BLOCK, 225 signal pins, 2 supply pins, 15 obstructions
+   readback: ogu_top.v: 80244 cells (61950 of them fill, tap and end cells), 225505 pins, 18482 nets, 225 ports
+   readback: ogu_top_ss.spef: 18482 parasitic nets, 0 driven nets without parasitics
+   check: handoff_readback PASS ogu_top, 16 s
+   check: handoff_sdc PASS ogu_top check, 9 mode and corner runs
+
+``make handoff-check-bad`` was not run on clean-7; its last run is handoff-1's.
