@@ -2,7 +2,8 @@ Cresset-OGU design review
 =========================
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later for
-cases at the slice boundary, the scan rules, the configuration and the ring. Each finding below was worked through as a
+cases at the slice boundary, the scan rules, the configuration and the ring. A third review read what had landed after
+both levels were first signed off. Each finding below was worked through as a
 concrete case. The table gives the failing case, its severity, the fix now in the design and the test or run that covers
 it, by its name in the project. Bench runs are named by their plusargs (``test=order`` is the run ``+test=order`` of the
 top testbench). Murphi models are run by ``make model``.
@@ -140,3 +141,64 @@ Second review
      - Core-side writes are refused and flagged until the previous handshake has finished. Headers 10 ring cycles apart
        are never refused.
      - bench ``test=ring``
+
+Review of the signed-off design
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The flow took its thread count from the caller (make 4, ``make signoff`` 8, the signed-off top 6), and placement
+       and routing differ with it, so a clean ``make signoff`` did not rebuild the signed-off top.
+     - high
+     - Every OpenROAD stage runs on the count set in the flow's kit settings (8), whoever starts it.
+     - ``make placement-repeat`` (the top placed twice from the same netlist and views, DEF compared) in run clean-8
+   * - C2
+     - The detailed route wrote its database whatever the router left, so a short at a slice 0 pin (M6,
+       ``slice_ring_in_data[30]``) reached sign-off in run clean-2, and run top-r1 stuck at 26 to 34 shorts.
+     - high
+     - Both came from M7 wires over a slice's east edge whose vias dropped into its obstruction. The top blocks M7 over
+       the slices. The route stage keeps the router's result, and a repair stage routes the nets of up to 50 markers
+       again and fails on any that is left.
+     - runs/route_markers.rst; top routed with no marker in runs clean-3 and clean-8; ``make route-repair-bad``
+   * - C3
+     - Margins were thin against the spread between placements: top setup +6.3 ps, flat hold at FF +3.7 ps.
+     - medium
+     - The flat hold figure came from port budgets counted from a mean that included the slice registers, 12.5 ps off
+       the top's own reference; flat timing now takes the top's reference pins. The slice's timing model carried a
+       BUFx4 driving cell (about 24 ps of clock latency) and is now written without it. Setup repair has a margin at
+       both levels, and both levels are repaired on their routed databases to 10 ps, launching registers included.
+     - run clean-8 (sign-off of both levels, ``make flat-timing``)
+   * - C4
+     - The outcome of a ring frame sent within 8 ring cycles after ``ring_rst_n`` rose was not specified. A frame in the
+       third cycle lost its header in the station's reset, and its data flit went on alone as a header.
+     - high
+     - The station follows the frame alternation through reset and drops that data flit too. The interface guide gives
+       the outcome of a frame in each cycle of the window and of a first ray and core-side write after each reset.
+     - bench ``test=reset_edge``, with each reset alone and both together
+   * - C5
+     - Four mutants survived: the BIST select falling three cycles early, the list output register loaded while its
+       valid is low, the slice_busy term of the spine's filter history and a second grant on slice 3.
+     - low
+     - Open. Tests aimed at them (an exact BIST end cycle, a two-grant latency case and the walker rate held to the
+       spine cycle model) are not finished, so the four stay listed.
+     - mutants check of both levels in run clean-8 (same survivors)
+   * - C6
+     - Three unit benches did not build (MBIST, slice and top).
+     - low
+     - The benches are brought up to date, the top bench runs on behavioural slice stand-ins, and nine faulty RTL
+       copies must each fail one of them.
+     - ``make unit``, ``make unit-bad`` (both in CI)
+   * - C7
+     - The plan's size of about 116,000 cells was an estimate made before the RTL.
+     - low
+     - The specification's Size section gives the measured counts and the reason for the difference. No logic is added
+       or cut.
+     - run clean-8

@@ -406,10 +406,13 @@ gate is ``scan_en``. The scan chains are described in *Cresset-OGU scan*, and th
 Size
 ----
 
-The first synthesis at SS gave the counts below for the walker count. The walker count is set to 8, which comes nearest
-the plan's 16,000 cells for the top's own logic. The slice came out at about 61% of the plan's estimate of 25,000
-cells, mainly because the bank's wide registers are clock-gated instead of multiplexed. No logic is added to reach an
-estimate.
+The plan estimated about 25,000 cells for each slice and 16,000 for the top's own logic, which came to about 116,000
+cells for the block as placed. That estimate was made before the RTL, and the measured counts below replace it. The
+top's own logic came out at its estimate, with the walker count set to 8 from the first synthesis (the first table).
+The slice came out at about 60% of its estimate, mainly because the bank's wide registers (queue entries, record
+entries and the update word) are clock-gated instead of multiplexed, so a register bit costs a flop and no multiplexer.
+The block as placed therefore holds about 91,600 cells. Every unit is at the size that the requirements give (eight
+walkers, four slices, 32 grid macros and 4 list macros), and no logic is added or cut to move the count.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +430,8 @@ estimate.
      - 15,389
      - 16,000
 
-The signed-off design (runs slice-s3 and top-s3) has these counts. Placed cells include taps, clock tree, repair and
-hold buffers, but not fill.
+The signed-off design (run clean-8) has these counts. Placed cells are the count that sign-off reports, with the clock
+tree, repair and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -437,18 +440,22 @@ hold buffers, but not fill.
      - cells at synthesis
      - cells placed
      - registers
+     - estimate
    * - ogu_slice
-     - 15,199
-     - 18,583
-     - 3,315
+     - 14,894
+     - 18,351
+     - 3,316
+     - 25,000
    * - ogu_top, own cells
-     - 15,932
-     - 18,749
-     - 2,950
+     - 15,723
+     - 18,239
+     - 2,951
+     - 16,000
    * - block, the top and four slices
      -
-     - 93,081
+     - 91,643
      -
+     - about 116,000
 
 With eight walkers the spine's duplicate filter takes 1,130 cells, one walker about 640 and the ray port about 1,190.
 

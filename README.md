@@ -10,83 +10,81 @@ hardened once and placed four times, and `ogu_top`.
 
 <img src="doc/images/ogu_top_final.png" width="300" alt="ogu_top routed: four slices around the spine">
 
-The picture shows the routed top (run top-s3): slices 0 and 1 in the west column, slices 2 and 3 mirrored in the east
-column, and the spine between them with its cells and fill.
+The picture shows the routed top of run top-s3, an earlier build of the same floorplan: slices 0 and 1 in the west column, slices 2 and 3 mirrored in the
+east column, and the spine between them with its cells and fill.
 
-**Status: both levels signed off.** `signoff run` gives SIGNOFF PASS on `ogu_slice` (run slice-s3, 27 checks) and
-on `ogu_top` (run top-s3, 29 checks, among them `levels` on the slice's run), in the modes func, shift and bist at SS,
-TT and FF. Flat timing across both levels passes in every mode at SS and FF (run flat-1). The figures below come from
-those runs, on commit `bf9edad`; the RTL is frozen at commit `2e49727`.
+**Status: release 1.0, both levels signed off.** `signoff run --release` gives SIGNOFF PASS on `ogu_slice` (29 checks) and then on `ogu_top` (30 checks, among them `levels`), in func, shift and bist at SS, TT and FF, and every own check of `make signoff` passes (25 steps, 0 failed). All figures below come from run clean-8, which is `make signoff` from an empty build folder on
+commit `16c5ebb` (runs/clean_rebuild_8.rst), unless the run column names another. The hand-off notes are in
+doc/integration.rst and doc/slice_abstract.rst.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS, 27 checks; setup +15.6 ps, hold +10.7 ps | slice-s3 |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks; setup +6.3 ps, hold +5.4 ps | top-s3 |
-| flat timing, both levels, func, shift and bist at SS and FF | slack not negative | setup +6.3 ps (SS), hold +3.7 ps (FF) | flat-1, `make flat-timing` |
+| sign-off, slice | SIGNOFF PASS | PASS, 29 checks; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-8 |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks; setup +16.6 ps (SS), hold +10.1 ps (FF) | clean-8 |
+| flat timing, both levels, func, shift and bist at SS and FF | slack not negative | pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-8, `make flat-timing` |
+| ray port, 360 ps outside the block | slack not negative | worst slack through the ray ports: setup +124.9 ps (SS), hold +15.9 ps (FF) | clean-8, `make flat-timing` |
+| changed-cell port, 450 ps outside the block | slack not negative | worst slack through the changed-cell ports: setup +108.2 ps (SS), hold +41.8 ps (FF) | clean-8, `make flat-timing` |
 | walker rate over a scan from the window centre | at least 0.75 (0.80 for margin) | 0.89 | bench `test=workload` |
 | walker output to bank write-back, no contention | at most 9 cycles | 8 | bench `test=latency` |
 | bank read, update and write-back | exactly 3 cycles | 3, every write checked | bench, every run |
-| ray port input delay | 360 ps | held by sign-off's port budgets | top-s3 |
-| changed-cell port output delay | 450 ps | held by sign-off's port budgets | top-s3 |
-| clock insertion at SS with 5% late derate, to every flop and macro clock pin | at most 595 ps | 396.8 ps latest (slice macros 312 to 325 ps, top flops up to 396.8 ps) | flat-1, `make clock-insertion` |
-| slice clock tree, SS with derate | at most 290 ps | mean 191.7 ps at the slice's registers | slice-s3 |
-| BIST or scan muxing before a macro input | at most one gate | one AOI22 on every functional path | `make check-one-gate` |
-| SLVT share | at most 28% of cells | slice 18.1%, top 16.4%, whole block 17.8% | `make check-vt-share` |
-| static IR drop per rail | 3% (1.0% slice, 2.0% top) | slice 0.33%, top 1.43%, sum 1.76% (VSS) | slice-s3, top-s3, `make check-ir-share` |
-| slice starting utilization | 54% | 54.0% at the floorplan, 54.8% placed | `make check-floorplan` |
-| slice aspect | height 1.5 times width | 79.488 x 118.800 um (1.495) | slice-s3 |
+| clock insertion at SS with 5% late derate, to every flop and macro clock pin | at most 595 ps | 380.8 ps at the latest sink (top flops); slice flops up to 366.4 ps, slice macros 319.0 to 330.8 ps; ring_clk 248.1 ps | clean-8, `make clock-insertion` |
+| slice clock tree at SS with derate, from the slice's clk pin | at most 290 ps | latest 222.8 ps at the slice's registers (flow's final report) | clean-8 |
+| BIST or scan muxing before a macro input | at most one gate | one AOI22 on every functional path | clean-8, `make check-one-gate` |
+| SLVT share | at most 28% of cells | slice 17.4%, top 14.8%, whole block 16.9% | clean-8, `make check-vt-share` |
+| static IR drop per rail | 3% (1.0% slice, 2.0% top) | slice 0.61%, top 1.43%, sum 2.04% (VSS); VDD 1.71% | clean-8, `make check-ir-share` |
+| slice outline | at most 9,450 um2, height/width 1.48 to 1.52 | 79.488 x 118.800 um, 9,443.2 um2, 1.495 | clean-8, sign-off goals |
+| top outline | at most 45,000 um2 | 183.600 x 244.350 um, 44,862.7 um2 | clean-8, sign-off goals |
+| slice starting utilization | 54% | 54.0% at the floorplan | `make check-floorplan` |
 | channel between slices of a column | at most 10 um | 4.32 um | `make check-floorplan` |
-| layers | slice M1 to M6, top signals to M7, M8 and M9 power | as required | sign-off routing, `make check-floorplan` |
-| scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 121 (ring_clk), top 6 x 466/467 + 141 | `make scan-check` |
-| MBIST passes on every macro, injected fault flagged | required | pass; single and double faults reported at the right macro, row and bit | bench `test=bist` |
-| no control output unknown after reset | required | none, in Icarus with four states | `make reset-xcheck` |
-| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | slice-s3, top-s3 |
-| cells | about 25,000 a slice and 16,000 at the top (estimates) | slice 15,199 synthesized, 18,583 placed; top 15,932 and 18,749; 93,081 in all | slice-s3, top-s3 |
+| layers | slice M1 to M6, top signals to M7, M8 and M9 power | as required, no top signal on M7 over a slice | sign-off routing, `make check-floorplan` |
+| scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142 | clean-8, `make scan-check` |
+| MBIST passes on every macro, injected fault flagged | required | pass; single and double faults reported at the right macro, row and bit | bench `test=bist`, `make unit` |
+| no control output unknown after reset | required | none, in Icarus with four states | clean-8, `make reset-xcheck` |
+| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-8 |
+| repeatable placement | same DEF from the same inputs | top placed twice, 17,855 components, DEF identical | clean-8, `make placement-repeat` |
+| cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all | clean-8 |
 
-Bench figures come from the eleven runs of `tb/ogu_tb.sv` on the RTL. The SRAM views are typical only, so every timing
+Bench figures come from the twelve runs of `tb/ogu_tb.sv` on the RTL. The SRAM views are typical only, so every timing
 figure that includes a macro is an estimate under a 10% derate. The macro power in the IR figures is the
-specification's 3 mW for each grid macro and 2 mW for the list macro, so those figures are estimates too. Placement is
-not bit-repeatable between runs with different thread counts.
+specification's 3 mW for each grid macro and 2 mW for the list macro, so those figures are estimates too.
 
 ## Closed and open
 
 Closed:
 
-* Full RTL of every unit at full size: eight walkers, four slices, 32 grid and 4 list macros. RTL frozen at `2e49727`.
-* Specification, interface, ring register map, review table, BIST and scan guides in `doc/`.
-* Reference model, self-checking top testbench with eleven runs, mutants and coverage at both levels (also in CI).
-* Murphi models of the bank pipeline and the update path (`make model`).
-* Both levels to GDS: scan stitched by placement, clock trees, routing, fill, the slice's views at SS, TT and FF, and
-  the top's timing repair by threshold-voltage swaps on the routed database.
-* `signoff run` passes on both levels in every mode and corner; flat timing and flat insertion pass.
-* The project's own checks, each with a bad case that must fail: shift simulation, one-gate rule, floorplan and scan
-  targets, SLVT share, IR share, four-state reset simulation, flat timing and clock insertion. `make signoff` rebuilds
-  both levels and runs all of them.
+* Full RTL of every unit at full size: eight walkers, four slices, 32 grid and 4 list macros. The RTL was frozen at
+  `2e49727` and changed once since, in the ring station, for the reason given in the specification's RTL freeze section.
+* Specification, interface, ring register map, review table, BIST and scan guides, integration notes and slice
+  abstract in `doc/`.
+* Reference model, self-checking top testbench with twelve runs, mutants and coverage at both levels, five unit
+  benches with faulty RTL copies that must fail (all in CI), and Murphi models of the bank pipeline and the update path.
+* Both levels to GDS from an empty build folder with one `make signoff`, on a thread count pinned in the flow: scan
+  stitched by placement, clock trees, routing with a repair stage that fails on any marker left, threshold-voltage
+  repair on the routed databases, fill, and the views of each level at SS, TT and FF.
+* `signoff run` passes on both levels in every mode and corner, and the project's own checks pass, each with a bad case
+  that must fail: placement repeat, floorplan and scan targets, shift simulation, one-gate rule, route repair, SLVT
+  share, IR share, four-state reset simulation, unit benches, flat timing and clock insertion.
+* `make handoff` builds and reads back every hand-off view of both levels (runs/handoff_views.rst).
 
 Open and seen:
 
-* Surviving mutants: in the slice, the BIST select falling three cycles early (timing only) and the list output
-  register's load while its valid is low (not visible at the top's ports); at the top, the slice_busy term of the filter
-  history (needs one exact cycle of an asynchronous crossing) and a second grant on slice 3 (throughput 0.863 instead of
-  0.890). They stay listed until the bench catches them.
-* `make unit` runs five unit benches in Verilator (also in CI): the bank, the ring stations, the BIST controller on the
-  nine macro models, one slice, and the top on behavioural slice stand-ins. The top bench's walker rate (0.896) is
-  measured against stand-ins that are always ready, so it shows the top alone. `make unit-bad` runs the same benches on
-  RTL copies with one fault each (`tests/cases/unit_bad/`), and each must fail. The bank and ring benches have no bad
-  case yet.
-* The first top route stopped at 26 shorts that were not diagnosed; the second placement routed clean (runs/top_route.rst).
-* The flat hold slack at FF (3.7 ps) is 1.7 ps below the top's own figure; the top's margin is thin.
-* `make signoff` from an empty build folder on 8 threads (run clean-2) signed off the slice again and passed every own
-  check, but the top, placed differently on 8 threads, routed to one short at a slice 0 pin (M6,
-  `slice_ring_in_data[30]`), so sign-off's routing check failed there. The signed-off top was placed on 6 threads.
-  The flow does not yet stop on, or repair, markers that the router leaves (runs/clean_rebuild_2.rst).
-* The block as placed totals about 93,000 cells against the plan's estimate of 116,000; no logic is added to reach it.
+* Surviving mutants: in the slice, the BIST select falling three cycles early and the list output register's load while
+  its valid is low; at the top, the slice_busy term of the filter history and a second grant on slice 3. Better tests
+  for them (an exact BIST end cycle, a two-grant latency case, the walker rate held to the spine cycle model) were
+  written but not finished and are not in this release.
+* The route repair stage has not been seen to succeed on the top. A repair route of a reloaded routed top started from
+  872 violations that the routing session did not have and stayed at 361, so the stage fails there, as it must
+  (runs/route_markers.rst). The tops of runs clean-3, clean-7 and clean-8 routed with no marker, so it did not run.
+* Boundary timing between a slice's Liberty view and its netlist still differs by about 5 ps on the changed-cell
+  outputs; flat timing is the figure that counts and passes.
+* The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
+* `make handoff-check-bad` was last run on the build of runs slice-s3 and top-s3, not on clean-8.
 
 ## Use
 
-The project needs the `signoff` command, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
+The project needs the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the machine's path. `make model` installs
 `rumur` from Debian when it is missing.
 
@@ -97,7 +95,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make final gds views` | the slice's clock tree, routing, fill, GDS and views |
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
-| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck` | the own checks, each with a `-bad` target that must fail |
+| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make model` | both Murphi models (about 8 minutes) |
@@ -117,5 +115,5 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `flow/` | Tcl flow library and per-level setup, floorplan and clock files |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | the specification's limits and the sign-off configurations |
-| `doc/` | specification, interface, ring registers, design review |
+| `doc/` | specification, interface, ring registers, BIST, scan, integration notes, slice abstract, design review |
 | `runs/` | run table and run records |
