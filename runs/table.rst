@@ -273,3 +273,39 @@ after it.
      - not recorded
      - not recorded
      - clean_rebuild_2.rst
+   * - clean-3
+     - both
+     - make signoff, top hold FAIL (-0.4 ps)
+     - func, shift, bist
+     - +14.3 (top)
+     - 0
+     - -0.4 (top, FF)
+     - 0
+     - 0
+     - 18,521 + 18,685
+     - n/a
+     - clean_rebuilds_3_to_7.rst
+   * - clean-7
+     - both
+     - make signoff, record and levels FAIL, placement repeat FAIL
+     - func, shift, bist
+     - +10.5
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 91,882
+     - n/a
+     - clean_rebuilds_3_to_7.rst
+   * - clean-8
+     - both
+     - make signoff, SIGNOFF PASS both levels, release 1.0
+     - func, shift, bist
+     - +11.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 91,643
+     - n/a
+     - clean_rebuild_8.rst
