@@ -70,7 +70,9 @@ on a pin that had lost its access point beside the old wires:
    route: routing _02218_ again
 
 The second attempt started from 872 violations on the reloaded database and stayed at 361 for 55 iterations (M1 and M2
-spacing beside cell pins, V6 cut spacing and M7 shorts at the power straps), so it was stopped. The router reads a
-routed top back with violations that the routing session did not have, which the repair route can't clear. The stage
-therefore fails on such a database, as it must, and it now stops after four attempts of at most 20 iterations. The
-repair has not been seen to succeed on the top, which is listed as open.
+spacing beside cell pins, V6 cut spacing and M7 shorts at the power straps), so it was stopped. The stage now stops
+after four attempts of at most 20 iterations. On clean-8's reloaded top, markers of the same kind on M1 and M2 came
+from the clock nets' tapered pin wires, which the router reads back at their non-default rule's spacing (clean-2's
+report was not kept to compare). The stage now removes those rules from the nets that keep their wires while it
+routes, and it has since repaired four markers on clean-8's routed top (see the record of the route repair on the
+routed top).

@@ -29,11 +29,17 @@ proc read_markers {file} {
   return $markers
 }
 
-# Take up a net's wires. The router can stop on a pin that has lost its
-# access point beside the old wires (DRT-1231), so the net of such a pin is
-# taken up as well and the route started again, four times at most.
+# Take up a net's wires, with its non-default rule if that was set aside.
+# The router can stop on a pin that has lost its access point beside the old
+# wires (DRT-1231), so the net of such a pin is taken up as well and the
+# route started again, four times at most.
 proc take_up {net} {
+  global held_rules
   puts "route: routing [$net getName] again"
+  if {[dict exists $held_rules $net]} {
+    $net setNonDefaultRule [dict get $held_rules $net]
+    dict unset held_rules $net
+  }
   odb::dbWire_destroy [$net getWire]
 }
 
@@ -78,6 +84,20 @@ if {[llength $markers] > 0} {
     }
   }
 
+  # Set aside the non-default rules of the nets that keep their wires. The
+  # router reads their pin wires back without the taper that the routing
+  # session gave them, so every clock root would show spacing markers at the
+  # rule's spacing that no rerouting clears.
+  set held_rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $net ni $nets} {
+      dict set held_rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "route: [dict size $held_rules] nets keep their wires, with their non-default rules set aside"
+
   # Take up the wires of those nets and route them again on their guides
   foreach net $nets {
     take_up $net
@@ -103,6 +123,11 @@ if {[llength $markers] > 0} {
     }
     take_up [$iterm getNet]
     lappend nets [$iterm getNet]
+  }
+
+  # Give the rules back
+  dict for {net rule} $held_rules {
+    $net setNonDefaultRule $rule
   }
 
   # Fail on anything left
