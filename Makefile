@@ -379,6 +379,37 @@ clock-insertion-bad:
 	done; \
 	echo "clock-insertion-bad: the bad clock failed as it must"
 
+.PHONY: bench-bad
+
+# The top testbench must fail on each bad RTL copy in tests/cases/bench_*_bad.sed,
+# with the run and the error text named in the file's header. The testbench's
+# main process becomes one function of 20 MB of C++, which takes over 15 minutes
+# to compile with optimization, so the bad copies are built without it.
+BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
+bench-bad:
+	@mkdir -p $(BUILD)/bench_bad
+	for case in tests/cases/bench_*_bad.sed; do \
+	  name=$$(basename $$case .sed); out=$(BUILD)/bench_bad/$$name; \
+	  file=$$(sed -n 's/^# file: //p' $$case); run=$$(sed -n 's/^# run: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$out; mkdir -p $$out/rtl; cp rtl/*.sv $$out/rtl/; \
+	  sed -f $$case $$file > $$out/$$file; \
+	  if cmp -s $$file $$out/$$file; then echo "bench-bad: $$name changes nothing"; exit 1; fi; \
+	  echo "bench-bad: $$name building"; \
+	  verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ogu_tb \
+	    --output-groups $(THREADS) --output-split-cfuncs 1000 \
+	    tb/ogu_tb_pkg.sv model/ogu_ref_pkg.sv tests/xsim/kit_cells.sv model/fakeregfile_128x64.sv \
+	    model/fakeregfile_64x64.sv $(addprefix $$out/,$(BENCH_FILES)) tb/ogu_tb.sv \
+	    -o bench --Mdir $$out/obj > $$out/build.log 2>&1 || { tail -5 $$out/build.log; exit 1; }; \
+	  make -s -C $$out/obj -f Vogu_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> $$out/build.log 2>&1 || \
+	    { tail -5 $$out/build.log; exit 1; }; \
+	  $$out/obj/bench $$run +period_ns=0.909 > $$out/bench.log 2>&1; \
+	  grep -q "^BENCH FAIL" $$out/bench.log || { echo "bench-bad: $$name passed $$run"; exit 1; }; \
+	  grep -qF "$$expect" $$out/bench.log || { echo "bench-bad: $$name failed without '$$expect'"; exit 1; }; \
+	  grep -m1 "^ERROR" $$out/bench.log; \
+	  echo "bench-bad: $$name failed $$run as it must"; \
+	done
+
 .PHONY: unit unit-bad
 
 # Unit benches of the bank, the ring stations, the BIST controller, the slice

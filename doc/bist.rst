@@ -63,8 +63,9 @@ Running BIST
    and BIST_BIT (bit in bits 5 to 0).
 #. Discard your map of the grid, since the clear sends no records, and set RAY_ENABLE again.
 
-While a slice is busy its slice_busy output is high, the top holds ray_ready low and clears that slice's entries in the
-spine's duplicate filter. BIST resets the list pointers and the sequence count of the slice.
+While a slice is busy its slice_busy output is high, and the top clears that slice's entries in the spine's duplicate
+filter. ray_ready is a register, so it falls one cycle after slice_busy rises and rises one cycle after it falls. BIST
+resets the list pointers and the sequence count of the slice.
 
 Results
 -------
@@ -104,7 +105,8 @@ inputs.
    * - ``test=bist``
      - every run above
      - 88
-     - the March spans exactly 768 cycles at the macro pins
+     - the March spans exactly 768 cycles at the macro pins, and the clear after it writes its first row the same number
+       of core cycles after the first ring edge that follows the 772-cycle run, whatever the phase of the two clocks
    * - ``test=bist``
      - BIST command while records wait at the chg port
      - 1
@@ -124,9 +126,9 @@ inputs.
      - every run followed at the macro pins, 1,510 checks, 0 errors, and a clean run takes 772 cycles
 
 The ``test=bist`` figures are from the bench step of the slice's sign-off in clean-7, and the top's sign-off passed the
-same run. The unit bench figures are from the ``make unit`` step of clean-7. One of sign-off's mutants in the slice's
-BIST control survives (``drain_count == 2'd3`` stuck at 1, in the logic of ``u_mbist.bist_sel``), so the benches do not
-catch that fault.
+same run. The unit bench figures are from the ``make unit`` step of clean-7. The clear-timing check catches sign-off's mutant that ends
+BIST three cycles early (``drain_count == 2'd3`` stuck at 1, in the logic of ``u_mbist.bist_sel``), which changes
+nothing else that a port shows.
 
 .. list-table:: Examples of reported faults, test=bist
    :header-rows: 1

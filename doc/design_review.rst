@@ -166,8 +166,10 @@ Review of the signed-off design
      - high
      - Both came from M7 wires over a slice's east edge whose vias dropped into its obstruction. The top blocks M7 over
        the slices. The route stage keeps the router's result, and a repair stage routes the nets of up to 50 markers
-       again and fails on any that is left.
-     - runs/route_markers.rst; top routed with no marker in runs clean-3 and clean-8; ``make route-repair-bad``
+       again and fails on any that is left. A reloaded routed database showed spacing markers at every clock net's
+       tapered pin wires, so the repair stage sets the non-default rules of the nets that keep their wires aside.
+     - runs/route_markers.rst, runs/route_repair_top.rst (four markers repaired on clean-8's routed top); top routed
+       with no marker in runs clean-3 and clean-8; ``make route-repair-bad``
    * - C3
      - Margins were thin against the spread between placements: top setup +6.3 ps, flat hold at FF +3.7 ps.
      - medium
@@ -187,13 +189,19 @@ Review of the signed-off design
      - Four mutants survived: the BIST select falling three cycles early, the list output register loaded while its
        valid is low, the slice_busy term of the spine's filter history and a second grant on slice 3.
      - low
-     - Open. Tests aimed at them (an exact BIST end cycle, a two-grant latency case and the walker rate held to the
-       spine cycle model) are not finished, so the four stay listed.
-     - mutants check of both levels in run clean-8 (same survivors)
+     - The top testbench checks that the clear after BIST writes its first row a fixed number of core cycles after the
+       ring edge that follows the run, in every clock phase, and that two updates for one slice in one cycle are each
+       written at the uncontended latency, for every walker and slice. It also holds the walker rate within 0.005 of
+       the spine cycle model. The slice bench runs beside it in sign-off's function checks and checks chg_data while
+       chg_valid is low, which the interface guide now specifies. The top unit bench raises a stand-in's slice_busy at
+       chosen cycles and checks each copy that the filter forwards against the filter rule. sign-off's mutant check
+       runs only the testbench and the slice bench, so the filter mutant stays a survivor there.
+     - bench ``test=bist`` and ``test=latency``, ``make bench-bad``; slice bench in ``signoff run`` (slice);
+       ``make unit-bad`` (``ogu_slice_tb_idle_output``, ``ogu_top_tb_busy_shift``)
    * - C6
      - Three unit benches did not build (MBIST, slice and top).
      - low
-     - The benches are brought up to date, the top bench runs on behavioural slice stand-ins, and nine faulty RTL
+     - The benches are brought up to date, the top bench runs on behavioural slice stand-ins, and twelve faulty RTL
        copies must each fail one of them.
      - ``make unit``, ``make unit-bad`` (both in CI)
    * - C7

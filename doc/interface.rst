@@ -168,6 +168,10 @@ Every slice port lies on the spine-facing edge and is registered inside the slic
      - 1, 8, 8
      - scan; bit 7 shifts on ring_clk, bits 0 to 6 on clk
 
+While chg_valid is low, bits 28 to 0 of chg_data keep the last record sent and seq already shows the count of the next
+one, so the long wires to the merge do not toggle. The clear after a configuration load sets seq to 0, and chg_data is
+not defined from the first edge of a core reset until the first record.
+
 Where requests meet
 -------------------
 

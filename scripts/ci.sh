@@ -49,6 +49,9 @@ step unit_bad make unit-bad THREADS=4
 step reset_xcheck make reset-xcheck
 step reset_xcheck_bad make reset-xcheck-bad
 
+# Run the top testbench on bad RTL copies that it must fail
+step bench_bad make bench-bad THREADS=2
+
 # Judge constraints and taps on the placed slice and the synthesized top
 step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_place.odb
 step top_synth make build/ogu_top/1_synth.v THREADS=4

@@ -34,6 +34,16 @@ output_pct = [0.0, 65.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# Slice bench, run beside the top's bench. It alone sees the slice's chg_data
+# while chg_valid is low, because the top's merge takes slice data only on a
+# transfer. Seed 3 leaves seq away from 0 at the clear, which the idle check
+# must then allow.
+[[extra_bench]]
+top = "ogu_slice_tb"
+files = ["tb/ogu_tb_pkg.sv", "model/ogu_ref_pkg.sv", "tests/unit/ogu_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=3"]
+
 # SRAM macros, timed by the kit's typical view. Their power is the specification's
 # (3 mW a grid macro, 2 mW the list macro, under [power]), so sign-off reads a copy of
 # the view without its power tables, made by scripts/macro_power_lib.py.

@@ -14,6 +14,11 @@ module ogu_tb;
   localparam real WALKER_RATE_LIMIT = 0.75;
   localparam real WALKER_RATE_MARGIN = 0.80;
 
+  // The spine cycle model gives 0.889 on the scan workload for eight walkers, FIFOs of three and a history of two. It
+  // counts the cycles a little differently from this bench, so the rate is held within 0.005 of it.
+  localparam real WALKER_RATE_MODEL = 0.889;
+  localparam real WALKER_RATE_TOLERANCE = 0.005;
+
   // reset lengths and ring timing
   localparam int CORE_RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 4;
@@ -738,12 +743,71 @@ module ogu_tb;
     if (rate < WALKER_RATE_MARGIN)
       fail($sformatf("walker rate %0.3f is under %0.2f (limit %0.2f plus margin)", rate, WALKER_RATE_MARGIN,
                      WALKER_RATE_LIMIT));
+    if (num_walkers == 8 && (rate < WALKER_RATE_MODEL - WALKER_RATE_TOLERANCE
+                             || rate > WALKER_RATE_MODEL + WALKER_RATE_TOLERANCE))
+      fail($sformatf("walker rate %0.3f is more than %0.3f from the spine cycle model's %0.3f", rate,
+                     WALKER_RATE_TOLERANCE, WALKER_RATE_MODEL));
     check_counters("workload");
   endtask
 
   //
   // Uncontended latency and read-to-write spacing
   //
+
+  // Cycle of the write-back of one cell, or -1
+  function automatic longint write_cycle(int x, int y);
+    foreach (ogu_tb_pkg::access_log[i])
+      if (ogu_tb_pkg::access_log[i].write && ogu_tb_pkg::access_log[i].id == macro_of(x, y)
+          && ogu_tb_pkg::access_log[i].row == y && ogu_tb_pkg::access_log[i].mask[16 * (x / 32) +: 16] != '0)
+        return ogu_tb_pkg::access_log[i].cycle;
+    return -1;
+  endfunction
+
+  // Two updates for one slice in one cycle, from walkers next to each other, take both lanes with no contention, so
+  // each must be written exactly the uncontended latency after its walker. A single cell on the walker ahead of the
+  // pair first moves the slice's rotating priority past it, so the later walker of the pair gets the second grant.
+  // Three walkers a case and eight cases a slice give every walker the second grant on every slice.
+  task automatic two_grants();
+    int x [4];
+    int y;
+    int bank;
+    int index [4];
+    longint ray_taken [4];
+    longint expected;
+    longint written;
+    for (int slice = 0; slice < 4; slice++)
+      for (int turn = 0; turn < 8; turn++) begin
+        y = 80 + 8 * slice + turn;
+        bank = (3 * turn + slice) % 8;
+        x[0] = cell_in_bank(slice, (bank + 6) % 8, y, 3);
+        x[2] = cell_in_bank(slice, bank, y, 1);
+        x[1] = x[2] - 1;
+        x[3] = cell_in_bank(slice, (bank + 3) % 8, y, 2);
+        index = '{0, 0, 1, 0};
+        ogu_tb_pkg::access_log.delete();
+        accept_cycles.delete();
+        send_ray(make_ray(x[0], y, x[0], y, 1'b1, 1'b0, 3));
+        wait_rays_taken(200);
+        clk_cycles(30);
+        send_ray(make_ray(x[1], y, x[2], y, 1'b0, 1'b0, 3));
+        send_ray(make_ray(x[3], y, x[3], y, 1'b1, 1'b0, 3));
+        wait_rays_taken(200);
+        clk_cycles(30);
+        ray_taken = '{accept_cycles[0], accept_cycles[1], accept_cycles[1], accept_cycles[2]};
+        if (accept_cycles.size() != 3 || ray_taken[3] != ray_taken[1] + 1) begin
+          fail($sformatf("two grants: slice %0d turn %0d rays not taken on consecutive cycles", slice, turn));
+          continue;
+        end
+        for (int update = 0; update < 4; update++) begin
+          expected = ray_taken[update] + RAY_TO_WALKER_CYCLES + index[update] + WALKER_TO_WRITE_CYCLES;
+          written = write_cycle(x[update], y);
+          if (written != expected)
+            fail($sformatf("two grants: slice %0d turn %0d cell (%0d,%0d) written at cycle %0d, expected %0d", slice,
+                           turn, x[update], y, written, expected));
+        end
+      end
+    note("two grants: 32 pairs of updates for one slice in one cycle checked");
+  endtask
 
   task automatic test_latency();
     int latency;
@@ -786,6 +850,7 @@ module ogu_tb;
     $display("FIGURE write_latency %0d", worst);
     if (worst > WRITE_LATENCY_LIMIT)
       fail($sformatf("walker to write-back latency %0d is over %0d", worst, WRITE_LATENCY_LIMIT));
+    two_grants();
     ogu_tb_pkg::keep_log = 1'b0;
 
     send_ray(make_ray(64, 64, 70, 64, 1'b0, 1'b1, 3));
@@ -1624,8 +1689,26 @@ module ogu_tb;
   // six March elements of one row a cycle
   localparam int MARCH_CYCLES = 6 * 128;
 
+  // A clean run takes 772 cycles, so the slice leaves BIST four cycles after the last March read at the macro pins.
+  localparam int BIST_RUN_CYCLES = 772;
+  localparam int BIST_END_AFTER_MARCH = BIST_RUN_CYCLES - MARCH_CYCLES;
+
   longint clear_gap_min = 1000000;
   longint clear_gap_max = 0;
+  int load_offset_first = -1;
+
+  // ring clock edges, in core cycles from the clock origin
+  real ring_edge_position [$];
+
+  always @(posedge ring_clk)
+    ring_edge_position.push_back(($realtime - ogu_tb_pkg::clock_origin) / ogu_tb_pkg::clock_period);
+
+  function automatic real ring_edge_after(real position);
+    for (int i = ring_edge_position.size() - 1; i > 0; i--)
+      if (ring_edge_position[i - 1] <= position)
+        return ring_edge_position[i];
+    return -1.0;
+  endfunction
 
   // With a phase of 0 or more, rays that close a scan on the last word of every bank of the slice follow the command
   // by that many cycles, so the command is taken while their sweep runs.
@@ -1637,6 +1720,8 @@ module ogu_tb;
     longint march_start;
     longint march_end;
     longint clear_gap;
+    real ring_edge;
+    int load_offset;
     frame_t frame;
     bit returned;
     ogu_tb_pkg::pairing_check = 1'b0;
@@ -1680,6 +1765,19 @@ module ogu_tb;
     clear_gap = ogu_tb_pkg::last_zero_row_cycle[slice * 9] - march_end;
     note($sformatf("bist: slice %0d March at the macro pins from cycle %0d to %0d, clear %0d cycles after it", slice,
                    march_start, march_end, clear_gap));
+
+    // The configuration request after BIST crosses to the ring at the first ring edge after the run has ended. From
+    // that edge on, the load and the clear take fixed cycles of each clock, so the clear must write row 0 the same
+    // whole number of core cycles after that edge in every run, whatever the phase of the two clocks.
+    ring_edge = ring_edge_after(real'(march_end + BIST_END_AFTER_MARCH));
+    load_offset = int'($floor(real'(ogu_tb_pkg::last_zero_row_cycle[slice * 9]) - ring_edge));
+    if (ring_edge < 0.0)
+      fail($sformatf("slice %0d no ring edge recorded after the end of BIST", slice));
+    else if (load_offset_first < 0)
+      load_offset_first = load_offset;
+    else if (load_offset != load_offset_first)
+      fail($sformatf("slice %0d clear wrote row 0 %0d cycles after the ring edge that follows BIST, %0d in the first run",
+                     slice, load_offset, load_offset_first));
     if (march_end - march_start != MARCH_CYCLES - 1)
       fail($sformatf("slice %0d March took %0d cycles at the macro pins, expected %0d", slice,
                      march_end - march_start + 1, MARCH_CYCLES));
@@ -1821,7 +1919,8 @@ module ogu_tb;
         fail($sformatf("bist: phase %0d, March started %0d cycles after the slice drained, and %0d cycles at phase 0",
                        phase, start_gap, first_gap));
     end
-    note($sformatf("bist: clear started %0d to %0d cycles after the last March read", clear_gap_min, clear_gap_max));
+    note($sformatf("bist: clear started %0d to %0d cycles after the last March read, %0d after the ring edge that follows BIST",
+                   clear_gap_min, clear_gap_max, load_offset_first));
     check_all("bist: sweep ahead of BIST");
   endtask
 

@@ -100,6 +100,11 @@ package ogu_tb_pkg;
     int slice;
     int index;
     slice = number_after(path, "u_slice");
+
+    // The slice bench places one slice, whose macros take numbers 0 to 8
+    if (slice < 0 && contains(path, "ogu_slice_tb."))
+      slice = 0;
+
     if (contains(path, "list_ram"))
       index = LIST_INDEX;
     else

@@ -39,6 +39,7 @@ module ogu_slice
   // state the bench reads and sets
   int                  errors = 0;
   int                  stall_percent = 0;
+  int                  busy_hold = 0;
   int                  queued = 0;
   logic [15:0]         grid [GRID_SIZE * GRID_SIZE];
   logic [31:0]         records [$];
@@ -180,6 +181,7 @@ module ogu_slice
   always @(posedge clk) begin
     logic [UPD_BITS-1:0] head [2];
     bit                  is_close [2];
+    bit                  held_busy;
 
     if (!core_rst_n) begin
       for (int l = 0; l < 2; l++) begin
@@ -247,11 +249,15 @@ module ogu_slice
         end
         open_count++;
       end
-      slice_busy <= open_count < OPEN_DELAY;
+
+      // Stay busy for the cycles that the bench asks for, with both lanes closed as in a clear
+      held_busy = busy_hold > 0;
+      if (held_busy) busy_hold--;
+      slice_busy <= open_count < OPEN_DELAY || held_busy;
 
       // Ready is random under stall_percent and falls when a lane fills.
       for (int l = 0; l < 2; l++) begin
-        in_ready[l] <= open_count >= OPEN_DELAY && lanes[l].size() < LANE_DEPTH - 1 &&
+        in_ready[l] <= open_count >= OPEN_DELAY && !held_busy && lanes[l].size() < LANE_DEPTH - 1 &&
                        $urandom_range(99) >= stall_percent;
       end
 

@@ -27,10 +27,29 @@ module ogu_slice_tb;
   logic [15:0] ring_out_data;
   logic [SLICE_SCAN_CHAINS-1:0] scan_out;
 
-  always #0.5 clk = ~clk;
+  // Run the core clock from +period_ns
+  real period_ns = 0.909;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    ogu_tb_pkg::clock_period = period_ns;
+    ogu_tb_pkg::clock_origin = period_ns - high_ns;
+    $display("clock: clk period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
   always #5 ring_clk = ~ring_clk;
 
-  ogu_slice u_slice2 (
+  ogu_slice dut (
     .clk(clk),
     .ring_clk(ring_clk),
     .rst_n(rst_n),
@@ -271,28 +290,44 @@ module ogu_slice_tb;
     end
   end
 
+  // Check the idle changed-cell output
+  // While chg_valid is low the record fields keep the last record and seq
+  // counts the send that ended it. The clear after a configuration load runs
+  // with slice_busy high and may return seq to 0.
+  logic        chg_compare = 1'b0;
+  logic        chg_sent_before = 1'b0;
+  logic [31:0] chg_data_before = '0;
+  int          idle_cycles = 0;
+  int          idle_after_send = 0;
+  int          idle_seq_cleared = 0;
+
+  always @(posedge clk) begin
+    logic [2:0] seq_next;
+    if (rst_n && chg_compare && !chg_valid) begin
+      idle_cycles++;
+      if (chg_sent_before) begin
+        idle_after_send++;
+      end
+      seq_next = chg_data_before[31:29] + 3'(chg_sent_before);
+      if (chg_data[28:0] !== chg_data_before[28:0]) begin
+        fail($sformatf("chg_data changed from %h to %h while chg_valid was low", chg_data_before, chg_data));
+      end else if (chg_data[31:29] !== seq_next && slice_busy && chg_data[31:29] == 3'd0) begin
+        idle_seq_cleared++;
+      end else if (chg_data[31:29] !== seq_next) begin
+        fail($sformatf("idle chg_data seq is %0d, expected %0d", chg_data[31:29], seq_next));
+      end
+    end
+    chg_compare <= rst_n;
+    chg_sent_before <= chg_valid && chg_ready;
+    chg_data_before <= chg_data;
+  end
+
   // Collect coverage
-  int collide_cycles = 0;
-  int split_closes = 0;
-  int list_full_cycles = 0;
-  int list_peak = 0;
   int lane_full_cycles = 0;
   int send_run = 0;
   int send_run_peak = 0;
 
   always @(posedge clk) begin
-    if (u_slice2.u_local_xbar.collide) begin
-      collide_cycles++;
-    end
-    if (u_slice2.u_local_xbar.both_close && u_slice2.u_local_xbar.req_ready != 8'hff) begin
-      split_closes++;
-    end
-    if (u_slice2.u_chg_list.count_q[7]) begin
-      list_full_cycles++;
-    end
-    if (int'(u_slice2.u_chg_list.count_q) > list_peak) begin
-      list_peak = int'(u_slice2.u_chg_list.count_q);
-    end
     if (upd_valid[0] && !upd_ready[0] && !slice_busy) begin
       lane_full_cycles++;
     end
@@ -306,18 +341,7 @@ module ogu_slice_tb;
     end
   end
 
-  // Copy the grid macros
-  logic [63:0] grid_image [8][128];
-  event        take_image;
-
-  for (genvar b = 0; b < 8; b++) begin : g_image
-    always @(take_image) begin
-      for (int r = 0; r < 128; r++) begin
-        grid_image[b][r] = u_slice2.g_bank[b].u_grid_ram.u_macro.memory[r];
-      end
-    end
-  end
-
+  // Compare the grid as the macro models logged its writes
   task automatic check_grid(string label);
     logic [6:0]  x;
     logic [6:0]  y;
@@ -325,8 +349,6 @@ module ogu_slice_tb;
     logic [15:0] want;
     int          cell_index;
     int          mismatches;
-    -> take_image;
-    #0.01;
     mismatches = 0;
     for (int b = 0; b < 8; b++) begin
       for (int r = 0; r < 128; r++) begin
@@ -334,7 +356,7 @@ module ogu_slice_tb;
           x = unhash_x(SLICE, 3'(b), 7'(r), 2'(w));
           y = unhash_y(SLICE, 3'(b), 7'(r), 2'(w));
           cell_index = 128 * int'(y) + int'(x);
-          word = grid_image[b][r][16 * w +: 16];
+          word = ogu_tb_pkg::cell_word(b, r, w);
           want = ogu_ref_pkg::grid[cell_index];
           if (word !== want) begin
             mismatches++;
@@ -358,21 +380,23 @@ module ogu_slice_tb;
   endtask
 
   // Wait for empty lanes and a drained slice
+  // The slice counts as drained after 48 cycles with no grid macro access
+  // and no record offered, which covers its pipelines and the list.
   task automatic wait_drained(string label);
     int quiet;
     quiet = 0;
-    while (quiet < 40) begin
+    while (quiet < 48) begin
       @(posedge clk);
-      if (lane_items[0].size() == 0 && lane_items[1].size() == 0 && !upd_valid[0] && !upd_valid[1] &&
-          u_slice2.drained && !chg_valid) begin
+      if (lane_items[0].size() == 0 && lane_items[1].size() == 0 && !upd_valid[0] && !upd_valid[1] && !chg_valid &&
+          ogu_tb_pkg::cycle_now() - ogu_tb_pkg::last_access_cycle > 2) begin
         quiet++;
       end else begin
         quiet = 0;
       end
       if (cycle > TIMEOUT_CYCLES) begin
-        fail($sformatf("%s: timeout, lanes hold %0d and %0d items, lanes idle %b, banks idle %b, list empty %b",
-                       label, lane_items[0].size(), lane_items[1].size(), u_slice2.lanes_idle, u_slice2.bank_idle,
-                       u_slice2.list_empty));
+        fail($sformatf("%s: timeout, lanes hold %0d and %0d items, %0d records waiting, last macro access at cycle %0d",
+                       label, lane_items[0].size(), lane_items[1].size(), records_waiting(),
+                       ogu_tb_pkg::last_access_cycle));
         finish_test();
       end
     end
@@ -380,6 +404,9 @@ module ogu_slice_tb;
   endtask
 
   // Ring frames
+  // Frames are driven a little after the ring clock edge, because Verilator
+  // runs a non-blocking assignment in a task at once.
+  localparam realtime RING_DRIVE_DELAY = 1.0;
   logic [15:0] ring_seen [$];
 
   always @(posedge ring_clk) begin
@@ -392,13 +419,16 @@ module ogu_slice_tb;
     logic [15:0] header;
     ring_seen.delete();
     @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= {1'b1, 2'b00, STATION, address};
+    #(RING_DRIVE_DELAY);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b1, 2'b00, STATION, address};
     @(posedge ring_clk);
-    ring_in_data <= data;
+    #(RING_DRIVE_DELAY);
+    ring_in_data = data;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    #(RING_DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
     repeat (4) @(posedge ring_clk);
     if (ring_seen.size() != 2) begin
       fail($sformatf("ring write to %h returned %0d flits", address, ring_seen.size()));
@@ -414,12 +444,15 @@ module ogu_slice_tb;
   task automatic ring_read(logic [9:0] address, logic [15:0] expected, string name);
     ring_seen.delete();
     @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= {1'b0, 2'b00, STATION, address};
+    #(RING_DRIVE_DELAY);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 2'b00, STATION, address};
     @(posedge ring_clk);
-    ring_in_data <= '0;
+    #(RING_DRIVE_DELAY);
+    ring_in_data = '0;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    #(RING_DRIVE_DELAY);
+    ring_in_valid = 1'b0;
     repeat (4) @(posedge ring_clk);
     if (ring_seen.size() != 2 || !ring_seen[0][14] || ring_seen[0][13]) begin
       fail($sformatf("ring read of %s returned %0d flits", name, ring_seen.size()));
@@ -432,12 +465,19 @@ module ogu_slice_tb;
   endtask
 
   task automatic finish_test();
-    $display("coverage: %0d collision cycles, %0d cycles of closes waiting for queue room, %0d list full cycles, list peak %0d, %0d lane stall cycles, %0d records on consecutive cycles",
-             collide_cycles, split_closes, list_full_cycles, list_peak, lane_full_cycles, send_run_peak);
+    if (ogu_tb_pkg::unknown_paths != 0 || ogu_tb_pkg::bad_calls != 0) begin
+      fail($sformatf("macro models could not place %0d paths and %0d accesses, first path %s",
+                     ogu_tb_pkg::unknown_paths, ogu_tb_pkg::bad_calls, ogu_tb_pkg::unknown_path_first));
+    end
+    $display("coverage: %0d lane stall cycles, %0d records on consecutive cycles", lane_full_cycles, send_run_peak);
+    $display("coverage: %0d idle output cycles checked, %0d of them right after a send, %0d seq returns to 0 in a clear",
+             idle_cycles, idle_after_send, idle_seq_cleared);
     if (errors == 0) begin
       $display("PASS ogu_slice_tb (%0d records, %0d cycles)", records_seen, cycle);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL ogu_slice_tb (%0d errors)", errors);
+      $display("BENCH FAIL");
     end
     $finish;
   endtask
@@ -446,7 +486,8 @@ module ogu_slice_tb;
   task automatic probe_latency();
     logic [6:0] x;
     logic [6:0] y;
-    int         start;
+    longint     start;
+    longint     read;
     y = 7'd9;
     x = {2'd1, 3'(PROBE_BANK) ^ y[3:1], SLICE[1] ^ y[0], SLICE[0]};
     last_stamp = 6'd17;
@@ -456,14 +497,15 @@ module ogu_slice_tb;
     do begin
       @(posedge clk);
     end while (!(upd_valid[0] && upd_ready[0]));
-    start = cycle;
+    start = ogu_tb_pkg::cycle_now();
     do begin
       @(posedge clk);
-    end while (!u_slice2.g_bank[PROBE_BANK].ram_ren && cycle < start + 20);
-    if (cycle - start != 2) begin
-      fail($sformatf("lane to macro read took %0d edges, expected 2", cycle - start));
+      read = ogu_tb_pkg::last_read_cycle[PROBE_BANK];
+    end while (read <= start && ogu_tb_pkg::cycle_now() < start + 20);
+    if (read - start != 2) begin
+      fail($sformatf("lane to macro read took %0d edges, expected 2", read - start));
     end
-    $display("probe: update captured at edge %0d, macro read at edge %0d", start, cycle);
+    $display("probe: update captured at edge %0d, macro read at edge %0d", start, read);
     for (int l = 0; l < 2; l++) begin
       lane_items[l].push_back(close_word(6'd17));
     end
@@ -476,7 +518,6 @@ module ogu_slice_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    ogu_tb_pkg::clock_period = 1.0;
     $display("ogu_slice_tb: slice %0d, seed %0d", SLICE, seed);
     upd_data[0] = 'x;
     upd_data[1] = 'x;

@@ -10,6 +10,8 @@ module ogu_top_tb;
   localparam int WORKLOAD_RAYS = 720;
   localparam int WORKLOAD_UPDATES = 39624;
   localparam real WALKER_RATE_LIMIT = 0.75;
+  localparam int STALL_BUSY_FIRST = 24;
+  localparam int STALL_BUSY_LAST = 31;
 
   // Both resets are held for the core's minimum, which covers the ring's.
   localparam int CORE_RESET_CYCLES = 48;
@@ -82,6 +84,22 @@ module ogu_top_tb;
   longint last_cell = -1;
   longint close_seen = -1;
 
+  // filter trials, by cycle
+  typedef struct {
+    longint     cycle;
+    logic [6:0] x;
+    logic [6:0] y;
+    logic       hit;
+  } walked_t;
+  bit         trial_on = 1'b0;
+  int         trial_loads = 0;
+  int         trial_walker [2];
+  walked_t    trial_walked [2][$];
+  logic [3:0] trial_busy [longint];
+  int         trial_copies [int];
+  int         shift_clears [4];
+  int         stalled_clears = 0;
+
   // records seen on the chg port, per cell
   ogu_ref_pkg::record_t seen [ogu_ref_pkg::NUM_CELLS][$];
   logic [2:0] seq_next [4];
@@ -151,6 +169,7 @@ module ogu_top_tb;
       dropped_total += dut.ray_dropped;
       closed_total += dut.scan_closed;
       reuse_total += dut.scan_reuse;
+      if (trial_on) ogu_top_trial_sample();
       if (first_valid < 0 && (|dut.cell_valid)) first_valid = cycle;
       if (first_update < 0 && (|dut.upd_valid)) first_update = cycle;
       if (close_seen < 0) begin
@@ -335,6 +354,175 @@ module ogu_top_tb;
     endcase
   endfunction
 
+  // Record one cycle of a filter trial, up to the close that ends its scan
+  function automatic void ogu_top_trial_sample();
+    trial_busy[cycle] = dut.slice_busy;
+    for (int w = 0; w < NUM_WALKERS; w++) begin
+      if (dut.walker_load[w]) begin
+        if (trial_loads < 2) trial_walker[trial_loads] = w;
+        trial_loads++;
+      end
+      if (dut.cell_valid[w] && dut.advance) begin
+        walked_t step;
+        step.cycle = cycle;
+        step.x = dut.cell_x[7*w +: 7];
+        step.y = dut.cell_y[7*w +: 7];
+        step.hit = dut.cell_hit[w];
+        if (trial_loads > 0 && w == trial_walker[0]) trial_walked[0].push_back(step);
+        else if (trial_loads > 1 && w == trial_walker[1]) trial_walked[1].push_back(step);
+        else ogu_top_error($sformatf("walker %0d walks during a filter trial", w));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (dut.upd_valid[k] && dut.upd_ready[k] && dut.upd_data[UPD_BITS*k+UPD_BITS-2 +: 2] != OP_CLOSE) begin
+        logic [6:0] x;
+        logic [6:0] y;
+        y = dut.upd_data[UPD_BITS*k+5 +: 7];
+        x = {dut.upd_data[UPD_BITS*k +: 5], 1'(k / 4) ^ y[0], 1'((k / 2) % 2)};
+        trial_copies[int'(y) * 128 + int'(x)]++;
+      end
+    end
+    if (dut.close_issue) trial_on = 1'b0;
+  endfunction
+
+  function automatic bit ogu_top_was_busy(longint at, logic [1:0] slice);
+    return trial_busy.exists(at) && trial_busy[at][slice];
+  endfunction
+
+  // Run one filter trial with slice_busy of one slice raised for a few cycles
+  // The leading ray walks a row from x = 20 and the following ray from x = 19, one cycle later, so every cell of the
+  // follower is the leader's cell of two cycles before. Two rays of the next scan wait at the port behind them, which
+  // holds ray_ready low while the slice is busy. With a stall delay, every slice also holds its lanes closed for a
+  // while, so the walkers stop once the spine has filled.
+  task automatic ogu_top_filter_trial(int slice, int delay, int busy_cycles, int stall_delay, logic [5:0] scan);
+    string      name;
+    longint     filtered_start;
+    int         expect_copies [int];
+    int         expect_dropped;
+    int         forwarded;
+    int         clears;
+    int         late;
+    int         mismatches;
+
+    name = stall_delay < 0 ? $sformatf("filter trial slice %0d delay %0d", slice, delay) :
+                             $sformatf("filter trial slice %0d delay %0d stall %0d", slice, delay, stall_delay);
+    trial_loads = 0;
+    trial_walked[0].delete();
+    trial_walked[1].delete();
+    trial_busy.delete();
+    trial_copies.delete();
+    filtered_start = filtered_total;
+    trial_on = 1'b1;
+
+    // send both rays and raise slice_busy a set number of cycles after the first is taken
+    ogu_top_send(ogu_top_ray(20, 40, 60, 40, 1, 0, scan));
+    fork
+      begin
+        ogu_top_send(ogu_top_ray(19, 40, 60, 40, 1, 0, scan));
+        ogu_top_send(ogu_top_ray(5, 120, 5, 120, 0, 0, scan + 6'd1));
+        ogu_top_send(ogu_top_ray(6, 121, 6, 121, 0, 1, scan + 6'd1));
+        ogu_top_idle(0);
+      end
+      begin
+        repeat (delay) @(negedge clk);
+        case (slice)
+          0: dut.u_slice0.busy_hold = busy_cycles;
+          1: dut.u_slice1.busy_hold = busy_cycles;
+          2: dut.u_slice2.busy_hold = busy_cycles;
+          default: dut.u_slice3.busy_hold = busy_cycles;
+        endcase
+      end
+      begin
+        if (stall_delay >= 0) begin
+          repeat (stall_delay) @(negedge clk);
+          ogu_top_stall(100);
+          repeat (60) @(negedge clk);
+          ogu_top_stall(0);
+        end
+      end
+    join
+    ogu_top_drain();
+    if (trial_on) ogu_top_error($sformatf("%s: no close ended the scan", name));
+    trial_on = 1'b0;
+
+    if (trial_loads < 2 || trial_walker[1] != (trial_walker[0] + 1) % NUM_WALKERS) begin
+      ogu_top_error($sformatf("%s: the rays went to walkers %0d and %0d", name, trial_walker[0], trial_walker[1]));
+      return;
+    end
+
+    // Every cell of the leader is sent, because its previous walker holds nothing since the last close.
+    foreach (trial_walked[0][i]) expect_copies[int'(trial_walked[0][i].y) * 128 + int'(trial_walked[0][i].x)]++;
+
+    // A follower cell is dropped when it matches one of the leader's last two cells and that cell's slice was not
+    // busy from the cycle the leader sent it up to the cycle before the compare.
+    expect_dropped = 0;
+    forwarded = 0;
+    clears = 0;
+    late = 0;
+    foreach (trial_walked[1][j]) begin
+      walked_t candidate;
+      int      older;
+      bit      dropped;
+      candidate = trial_walked[1][j];
+      older = 0;
+      while (older < trial_walked[0].size() && trial_walked[0][older].cycle < candidate.cycle) older++;
+      dropped = 1'b0;
+      for (int k = (older >= 2 ? older - 2 : 0); k < older; k++) begin
+        walked_t    entry;
+        logic [1:0] entry_slice;
+        bit         cleared;
+        entry = trial_walked[0][k];
+        entry_slice = hash_slice(entry.x, entry.y);
+        if (entry.x == candidate.x && entry.y == candidate.y && (entry.hit || !candidate.hit)) begin
+          cleared = 1'b0;
+          for (longint at = entry.cycle; at < candidate.cycle; at++) begin
+            if (ogu_top_was_busy(at, entry_slice)) cleared = 1'b1;
+          end
+          if (!cleared) begin
+            dropped = 1'b1;
+          end else if (!ogu_top_was_busy(entry.cycle, entry_slice) && ogu_top_was_busy(entry.cycle + 1, entry_slice) &&
+                       k + 1 < trial_walked[0].size() && trial_walked[0][k+1].cycle == entry.cycle + 1) begin
+            // the slice turned busy in the cycle that moved the entry to the second place
+            if (candidate.cycle == entry.cycle + 2) clears++;
+            else if (!ogu_top_was_busy(candidate.cycle - 1, entry_slice)) late++;
+          end
+        end
+      end
+      if (dropped) begin
+        expect_dropped++;
+      end else begin
+        expect_copies[int'(candidate.y) * 128 + int'(candidate.x)]++;
+        forwarded++;
+      end
+    end
+    shift_clears[slice] += clears;
+    stalled_clears += late;
+
+    // compare the copies that reached the slices, cell by cell, and the filtered count
+    mismatches = 0;
+    foreach (expect_copies[key]) begin
+      if (!trial_copies.exists(key)) trial_copies[key] = 0;
+    end
+    foreach (trial_copies[key]) begin
+      int expected;
+      expected = expect_copies.exists(key) ? expect_copies[key] : 0;
+      if (trial_copies[key] != expected) begin
+        if (mismatches < 4) begin
+          ogu_top_error($sformatf("%s: cell (%0d,%0d) of slice %0d reached the slices %0d times, expected %0d", name,
+                                  key % 128, key / 128, hash_slice(7'(key % 128), 7'(key / 128)), trial_copies[key],
+                                  expected));
+        end
+        mismatches++;
+      end
+    end
+    if (filtered_total - filtered_start != expect_dropped) begin
+      ogu_top_error($sformatf("%s: %0d updates filtered, expected %0d", name, filtered_total - filtered_start,
+                              expect_dropped));
+    end
+    $display("%s: walkers %0d and %0d, follower sends %0d of %0d cells, %0d cleared in a shift, %0d after a stall",
+             name, trial_walker[0], trial_walker[1], forwarded, trial_walked[1].size(), clears, late);
+  endtask
+
   // Test sequence
   initial begin
     int slice_errors;
@@ -425,6 +613,33 @@ module ogu_top_tb;
     ogu_top_drain();
     ogu_top_check("repeated");
     chg_percent = 100;
+
+    // Raise slice_busy of each slice in four consecutive cycles against a pair of rays on one row, so that in one of
+    // them the slice turns busy just as the leader moves a cell of that slice to the second place of its history.
+    $display("duplicate filter cleared by slice_busy");
+    ogu_top_clear_totals();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int delay = 6; delay < 10; delay++) begin
+        scan = scan + 6'd2;
+        ogu_top_filter_trial(slice, delay, 3, -1, scan);
+      end
+    end
+
+    // Pulse slice_busy for one cycle around the cycle when the walkers stop behind closed lanes, so that the cleared
+    // entry is looked up only after the stall, many cycles after the slice was busy.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int delay = STALL_BUSY_FIRST; delay <= STALL_BUSY_LAST; delay++) begin
+        scan = scan + 6'd2;
+        ogu_top_filter_trial(slice, delay, 1, 6, scan);
+      end
+    end
+    ogu_top_check("filter");
+    for (int slice = 0; slice < 4; slice++) begin
+      if (shift_clears[slice] == 0) begin
+        ogu_top_error($sformatf("no trial cleared a cell of slice %0d as it moved in the history", slice));
+      end
+    end
+    if (stalled_clears == 0) ogu_top_error("no trial looked up a cleared cell after a stall");
 
     // centre scan workload from a fresh reset
     $display("scan workload");

@@ -1,0 +1,5 @@
+# file: rtl/ogu_mbist.sv
+# run: +test=bist
+# expect: cycles after the ring edge that follows BIST
+# End BIST three cycles early, in the first drain cycle
+s/if (drain_count == 2'd3) begin/if (1'b1) begin/
