@@ -309,3 +309,27 @@ after it.
      - 91,643
      - n/a
      - clean_rebuild_8.rst
+   * - rr-1
+     - ogu_top
+     - route repair on clean-8's routed top, four made-up markers
+     - n/a
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 59, 5, 0 violations by pass; 0 markers left
+     - n/a
+     - n/a
+     - route_repair_top.rst
+   * - mut-1
+     - both
+     - sign-off function checks (design, bench, coverage, mutants) on commit 92e1548
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - survivors: slice none, top 21
+     - n/a
+     - mutants.rst

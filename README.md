@@ -10,7 +10,7 @@ hardened once and placed four times, and `ogu_top`.
 
 <img src="doc/images/ogu_top_final.png" width="300" alt="ogu_top routed: four slices around the spine">
 
-The picture shows the routed top of run top-s3, an earlier build of the same floorplan: slices 0 and 1 in the west column, slices 2 and 3 mirrored in the
+The picture shows the routed top of run clean-8: slices 0 and 1 in the west column, slices 2 and 3 mirrored in the
 east column, and the spine between them with its cells and fill.
 
 **Status: release 1.0, both levels signed off.** `signoff run --release` gives SIGNOFF PASS on `ogu_slice` (29 checks) and then on `ogu_top` (30 checks, among them `levels`), in func, shift and bist at SS, TT and FF, and every own check of `make signoff` passes (25 steps, 0 failed). All figures below come from run clean-8, which is `make signoff` from an empty build folder on
@@ -67,16 +67,21 @@ Closed:
   that must fail: placement repeat, floorplan and scan targets, shift simulation, one-gate rule, route repair, SLVT
   share, IR share, four-state reset simulation, unit benches, flat timing and clock insertion.
 * `make handoff` builds and reads back every hand-off view of both levels (runs/handoff_views.rst).
+* The four mutants that survived release 1.0 each have a test that catches them: the clear's timing after BIST and two
+  updates for one slice in one cycle in the testbench (`make bench-bad` carries both changes), chg_data held while
+  chg_valid is low in the slice bench, and slice_busy raised at chosen cycles in the top unit bench.
 
 Open and seen:
 
-* Surviving mutants: in the slice, the BIST select falling three cycles early and the list output register's load while
-  its valid is low; at the top, the slice_busy term of the filter history and a second grant on slice 3. Better tests
-  for them (an exact BIST end cycle, a two-grant latency case, the walker rate held to the spine cycle model) were
-  written but not finished and are not in this release.
-* The route repair stage has not been seen to succeed on the top. A repair route of a reloaded routed top started from
-  872 violations that the routing session did not have and stayed at 361, so the stage fails there, as it must
-  (runs/route_markers.rst). The tops of runs clean-3, clean-7 and clean-8 routed with no marker, so it did not run.
+* Sign-off's mutant check leaves one survivor at the top: the slice_busy term on the shift of the spine filter's
+  history (`rtl/ogu_spine_xbar.sv`, line 117). Only an exact cycle of slice_busy shows it, which the testbench can't
+  set. The top unit bench raises a stand-in's slice_busy at chosen cycles and catches it (`make unit-bad`,
+  `ogu_top_tb_busy_shift`), but sign-off runs only the testbench and the slice bench. The slice's idle-output mutant is
+  caught by the slice bench, which sign-off counts in its function checks but not at a release.
+* The route repair stage was seen to succeed on the top only on made-up markers, four of them on clean-8's routed top
+  (runs/route_repair_top.rst). A rerouted net keeps only default spacing to a clock wire whose non-default rule was set
+  aside for the repair, and the repaired database was not taken on to GDS and sign-off. The tops of runs clean-3,
+  clean-7 and clean-8 routed with no marker, so the stage did not route there.
 * Boundary timing between a slice's Liberty view and its netlist still differs by about 5 ps on the changed-cell
   outputs; flat timing is the figure that counts and passes.
 * The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
@@ -98,6 +103,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
+| `make bench-bad` | the top testbench on the RTL copies in `tests/cases/bench_*_bad.sed`, each of which it must fail |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
 
