@@ -181,3 +181,18 @@ slack at every endpoint as the project's constraints:
    check: handoff_sdc PASS ogu_top check, 9 mode and corner runs
 
 ``make handoff-check-bad`` was not run on clean-7; its last run is handoff-1's.
+
+Run handoff-3 is ``make handoff handoff-check-bad THREADS=8`` on the build of clean-9 (runs/clean_rebuild_9.rst), in
+the clean clone of commit ``92e1548``. It took 521 s. Every view was read back, the hand-off SDC gave the project's slack
+at every endpoint in all 9 mode and corner runs of each level, and every bad case failed:
+
+.. code-block:: text
+
+   check: handoff_readback PASS ogu_slice, 16 s
+   check: handoff_sdc PASS ogu_slice check, 9 mode and corner runs
+   check: handoff_readback PASS ogu_top, 15 s
+   check: handoff_sdc PASS ogu_top check, 9 mode and corner runs
+   handoff-check-bad: readback of the broken views failed as it must
+   handoff-check-bad: timing on the broken parasitics failed as it must
+   handoff-check-bad: check of the changed constraints failed as it must
+   handoff-check-bad: every bad case failed as it must

@@ -333,3 +333,27 @@ after it.
      - survivors: slice none, top 21
      - n/a
      - mutants.rst
+   * - clean-9
+     - both
+     - make signoff on 92e1548, SIGNOFF PASS both levels, then --release PASS
+     - func, shift, bist
+     - +11.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 91,643
+     - n/a
+     - clean_rebuild_9.rst
+   * - handoff-3
+     - both
+     - make handoff and handoff-check-bad on clean-9's build
+     - func, shift, bist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_views.rst
