@@ -117,7 +117,7 @@ Second review
        slice, the spine's filter still remembered a free for a cell, and dropped the next ray's free for it.
      - high
      - A registered ``slice_busy`` output, high during reset, configuration load, clearing and BIST. The top clears that
-       slice's filter entries and holds ray_ready low while it is high.
+       slice's filter entries and holds ray_ready low from the next cycle while it is high.
      - bench ``test=ring`` (a cell freed again after a CLEAR in the same scan, on every walker) and ``test=bist``
    * - R2
      - A dropped ray carrying ``last`` removed the close marker, so two scans could be applied out of order in one bank.
