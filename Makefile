@@ -531,3 +531,21 @@ $(eval $(call handoff_level,ogu_top,$(SLICE_VIEWS) $(SLICE_CORNER_VIEWS),$(HANDO
 # clock period and on constraints that source the sign-off helper
 handoff-check-bad: $(call handoff_views,ogu_slice) scripts/handoff_check_bad.sh
 	sh scripts/handoff_check_bad.sh
+
+# Release 1.1, an ECO on the routed databases of release 1.0. The ECO's RTL
+# and test changes are patches, applied to a copy of the frozen sources.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_SOURCES := $(RTL) $(wildcard tb/*.sv model/*.sv tests/unit/* tests/xsim/* tests/scan/*)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; patch -p1 -F 0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
