@@ -140,13 +140,17 @@ $(BUILD)/%/reports/6_final_timing.rpt: $(BUILD)/%/6_final.odb flow/lib/final_rep
 KIT_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
+define stream_gds
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEF) $(LEVEL_LEF),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(PLATFORM)/KLayout/asap7.lyt > $(@D)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS) $(LEVEL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1 || (tail -20 $(@D)/6_final_gds.log; false)
 	@grep -E "ERROR|WARNING|All LEF" $(@D)/6_final_gds.log || true
+endef
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
+	$(stream_gds)
 
 # The top merges the routed slice's layout
 $(TOP)/6_final.gds: LEVEL_LEF = $(SLICE)/ogu_slice.lef
@@ -549,3 +553,89 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	  echo "eco-src: applying $$patch"; patch -p1 -F 0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis of the patched RTL, which equivalence compares with the ECO's netlist
+$(ECO)/%/1_synth.v: $(ECO_SRC)/patched flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(ECO) RTL_DIR=$(ECO_SRC)/rtl yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1 || \
+	  (tail -20 $(@D)/1_synth.log; false)
+	@grep -E "cells$$|Chip area" $(@D)/reports/synth_stat.txt
+
+# The change on the final database of release 1.0: new cells in free sites
+# and their nets routed, then the router's leftovers repaired as in the flow.
+# The scan chains are those of release 1.0.
+ECO_SCRIPTS := eco/eco.tcl eco/changes.tcl $(LIBRARY)
+$(ECO)/%/5_route_drt.odb: $(BUILD)/%/6_final.odb $(ECO_SCRIPTS)
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/scan_chains.txt $(@D)/
+	LEVEL=$* BUILD_DIR=$(ECO) ECO_START=$< $(OPENROAD) eco/eco.tcl > $(@D)/5_route.log 2>&1 || \
+	  (grep "^eco:" $(@D)/5_route.log; tail -20 $(@D)/5_route.log; false)
+	@grep -E "^eco: [0-9]|Number of violations" $(@D)/5_route.log | tail -2
+
+$(ECO)/%/5_route.odb: $(ECO)/%/5_route_drt.odb flow/lib/route_repair.tcl
+	LEVEL=$* BUILD_DIR=$(ECO) $(OPENROAD) flow/lib/route_repair.tcl > $(@D)/5_route_repair.log 2>&1 || \
+	  (grep "^route:" $(@D)/5_route_repair.log; tail -5 $(@D)/5_route_repair.log; false)
+	@grep "^route:" $(@D)/5_route_repair.log
+
+$(ECO)/%/6_final.odb $(ECO)/%/6_final.def &: $(ECO)/%/5_route.odb eco/eco_final.tcl
+	LEVEL=$* BUILD_DIR=$(ECO) $(OPENROAD) eco/eco_final.tcl > $(@D)/6_final.log 2>&1 || (tail -20 $(@D)/6_final.log; false)
+	@grep -E "violations|Found [0-9]+ " $(@D)/6_final.log || true
+
+$(ECO)/%/reports/6_final_timing.rpt: $(ECO)/%/6_final.odb flow/lib/final_report.tcl
+	LEVEL=$* BUILD_DIR=$(ECO) STAGE=6_final $(OPENROAD) flow/lib/final_report.tcl > $(ECO)/$*/6_final_report.log 2>&1 || \
+	  (tail -20 $(ECO)/$*/6_final_report.log; false)
+	@grep -E "^report:|^arrival:" $(ECO)/$*/6_final_report.log
+
+$(ECO)/%/6_final.gds: $(ECO)/%/6_final.def
+	$(stream_gds)
+
+# The slice's views for the top, one corner a session, as in release 1.0
+$(ECO)/ogu_slice/ogu_slice.lef $(ECO)/ogu_slice/ogu_slice_ss.lib &: $(ECO)/ogu_slice/6_final.odb flow/lib/abstract.tcl
+	LEVEL=ogu_slice BUILD_DIR=$(ECO) STAGE=6_final CORNER=SS $(OPENROAD) flow/lib/abstract.tcl \
+	  > $(ECO)/ogu_slice/abstract_ss.log 2>&1 || (tail -20 $(ECO)/ogu_slice/abstract_ss.log; false)
+
+$(ECO)/ogu_slice/ogu_slice_%.lib: $(ECO)/ogu_slice/6_final.odb flow/lib/abstract.tcl
+	LEVEL=ogu_slice BUILD_DIR=$(ECO) STAGE=6_final CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lib/abstract.tcl \
+	  > $(ECO)/ogu_slice/abstract_$*.log 2>&1 || (tail -20 $(ECO)/ogu_slice/abstract_$*.log; false)
+
+# The top's change is placed on the slice's new views
+ECO_SLICE_VIEWS := $(addprefix $(ECO)/ogu_slice/,ogu_slice.lef ogu_slice_ss.lib ogu_slice_tt.lib ogu_slice_ff.lib)
+$(ECO)/ogu_top/5_route_drt.odb: $(ECO_SLICE_VIEWS)
+$(ECO)/ogu_top/6_final.gds: LEVEL_LEF = $(ECO)/ogu_slice/ogu_slice.lef
+$(ECO)/ogu_top/6_final.gds: LEVEL_GDS = $(abspath $(ECO)/ogu_slice/6_final.gds)
+$(ECO)/ogu_top/6_final.gds: $(ECO)/ogu_slice/6_final.gds $(ECO)/ogu_slice/ogu_slice.lef
+
+.PHONY: eco-slice eco-top
+eco-slice: $(ECO)/ogu_slice/1_synth.v $(ECO)/ogu_slice/6_final.gds $(ECO)/ogu_slice/reports/6_final_timing.rpt \
+  $(ECO_SLICE_VIEWS)
+eco-top: $(ECO)/ogu_top/1_synth.v $(ECO)/ogu_top/6_final.gds $(ECO)/ogu_top/reports/6_final_timing.rpt
+
+# The project's own checks on release 1.1, on the ECO's databases and its
+# sign-off files. The top's scan chains are simulated with the ECO's slice.
+.PHONY: eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share eco-check-ir-share eco-flat-timing \
+  eco-clock-insertion
+eco-scan-check:
+	BUILD_DIR=$(ECO) STAGE=6_final scripts/scan_shift.sh ogu_slice
+	BUILD_DIR=$(ECO) STAGE=6_final SLICE_STAGE=6_final scripts/scan_shift.sh ogu_top
+
+eco-check-floorplan:
+	LEVEL=ogu_slice STAGE=6_final BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=ogu_top STAGE=6_final BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-check-one-gate:
+	LEVEL=ogu_slice STAGE=6_final BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_one_gate.tcl
+
+eco-check-vt-share:
+	LEVEL=ogu_slice STAGE=6_final BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_vt_share.tcl
+	LEVEL=ogu_top STAGE=6_final SLICE_STAGE=6_final BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_vt_share.tcl
+
+eco-check-ir-share:
+	python3 scripts/check_ir_share.py $(ECO)/signoff/ogu_slice/report.json $(ECO)/signoff/ogu_top/report.json
+
+eco-flat-timing:
+	BUILD_DIR=$(ECO) scripts/flat_timing.sh
+
+eco-clock-insertion:
+	@mkdir -p $(ECO)/flat
+	BUILD_DIR=$(ECO) sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl | tee $(ECO)/flat/clock_insertion.log
+	@grep -q "^check: clock_insertion PASS" $(ECO)/flat/clock_insertion.log

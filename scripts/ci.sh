@@ -30,6 +30,11 @@ step macro_views make macro-views
 step slice_function signoff run signoff/ogu_slice.toml --only lock,design,bench,coverage,mutants --out $out/slice_function &
 step top_function signoff run signoff/ogu_top.toml --only lock,design,bench,coverage,mutants --out $out/top_function &
 
+# Run lock, design and bench of release 1.1 on the patched copy of the sources
+step eco_src make eco-src
+step slice_eco_function signoff run signoff/ogu_slice_eco.toml --only lock,design,bench --out $out/slice_eco_function &
+step top_eco_function signoff run signoff/ogu_top_eco.toml --only lock,design,bench --out $out/top_eco_function &
+
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4
 step floorplan_check_bad make check-floorplan-bad THREADS=4

@@ -40,6 +40,19 @@ for target in placement-repeat placement-repeat-bad check-floorplan check-floorp
   step $target make $target THREADS=$threads
 done
 
+# Build release 1.1 on both levels, as an ECO on release 1.0's databases, and
+# sign each level off
+step eco_slice_build make eco-slice THREADS=$threads
+step eco_slice_signoff signoff run signoff/ogu_slice_eco.toml --out build/eco/signoff/ogu_slice
+step eco_top_build make eco-top THREADS=$threads
+step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signoff/ogu_top
+
+# Run the project's own checks on release 1.1
+for target in eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share eco-check-ir-share eco-flat-timing \
+    eco-clock-insertion; do
+  step $target make $target THREADS=$threads
+done
+
 # Summarize
 passed=$(grep -l passed $out/*.result | wc -l)
 failed=$(grep -l failed $out/*.result | wc -l)
