@@ -273,17 +273,19 @@ its own clock. Hold each one low for at least its minimum while both clocks run:
      - 48 clk cycles
      - Resets every core-domain state (walkers, spine, lanes, bank queues and pipelines, list pointers, sequence
        counts, counters). ray_ready and chg_valid are low during the reset. Afterwards each slice loads its staged
-       configuration from its ring station and clears its eight banks (128 cycles), and ray_ready rises when every slice
-       is open. The grid and any records in flight are lost. The ring keeps working and refuses core-side writes until
-       the core is open.
+       configuration from its ring station and clears its eight banks (128 cycles), the core reloads RAY_ENABLE from
+       the top's CONTROL, and ray_ready rises when every slice is open and RAY_ENABLE is 1. The grid and any records in
+       flight are lost. The ring keeps working and refuses core-side writes until the core is open.
    * - ring_rst_n
      - 4 ring_clk cycles
      - Returns the ring stations and their registers to their reset values (staged configuration to the defaults,
-       status copies to 0) and loses the frames on the ring. The core keeps its active configuration and its grid and
-       goes on.
+       CONTROL to 0x0000, status copies to their reset values) and loses the frames on the ring. The core keeps its
+       active configuration, its RAY_ENABLE and its grid and goes on, so write CONTROL and the staged registers again
+       before the next core reset loads them.
    * - both
      - 48 clk cycles
-     - As a core reset, after which the configuration loaded is the defaults.
+     - As a core reset, after which the configuration loaded is the defaults and RAY_ENABLE is 0, so no ray is taken
+       until CONTROL is written.
 
 The core's minimum includes the ring's (4 ring cycles are 44 clk cycles). In a joint reset, release ``rst_n`` together
 with ``ring_rst_n`` or after it, because a core that leaves reset first samples the ring stations' handshake requests
@@ -508,7 +510,7 @@ core-side writes are in *Cresset-OGU ring registers*.
    * - 1
      - top (ogu_top_regs)
      - 0
-     - 0x4F08 (eight walkers)
+     - 0x4F18 (revision 1, eight walkers)
    * - 2
      - u_slice0
      - 4
@@ -526,10 +528,13 @@ core-side writes are in *Cresset-OGU ring registers*.
      - 6
      - 0x5302
 
-After a reset the block comes up with rays enabled (top CONTROL.RAY_ENABLE = 1) and the default configuration. A
-bring-up sequence reads the five ID registers, then writes HIT_INC, FREE_INC and THRESHOLD in each slice and a CLEAR
-command so that they take effect. Keep RAY_ENABLE at 0 and wait for the slice's STATUS.DRAINED before a CLEAR or BIST
-command, and discard your map after it.
+After both resets the block comes up with rays disabled (top CONTROL.RAY_ENABLE = 0) and the default configuration
+(HIT_INC = +9, FREE_INC = -2, THRESHOLD = +16). A bring-up sequence reads the five ID registers, waits for the top's
+STATUS.CORE_BUSY to read 0, writes HIT_INC, FREE_INC and THRESHOLD and a CLEAR command in each slice whose
+configuration differs from the defaults, and then writes 0x0001 to CONTROL. The steps and the outcome of a reset of one
+domain alone are in *Cresset-OGU interface*, under Start-up. Keep RAY_ENABLE at 0 and wait for the slice's
+STATUS.DRAINED before a CLEAR or BIST command, and discard your map after it. In release 1.0, CONTROL reset to 0x0001,
+the defaults were +7, -3 and +8, and the top's ID read 0x4F08.
 
 Test modes
 ----------

@@ -158,7 +158,7 @@ Every slice port lies on the spine-facing edge and is registered inside the slic
    * - slice_busy
      - out
      - 1
-     - high during reset, configuration load, clearing and BIST
+     - high during reset, configuration load, clearing, BIST, and the drain before a command
    * - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
      - in, in, out, out
      - 1, 16, 1, 16
@@ -171,6 +171,40 @@ Every slice port lies on the spine-facing edge and is registered inside the slic
 While chg_valid is low, bits 28 to 0 of chg_data keep the last record sent and seq already shows the count of the next
 one, so the long wires to the merge do not toggle. The clear after a configuration load sets seq to 0, and chg_data is
 not defined from the first edge of a core reset until the first record.
+
+Start-up
+--------
+
+After both resets the block takes no ray until you set RAY_ENABLE in the top's CONTROL register, so you can configure
+every slice before the first ray. Follow these steps:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low for their minimum lengths, given under Resets and the ring, and release
+   ``ring_rst_n`` no later than ``rst_n``.
+#. Send your first ring frame at least 8 ring cycles after ``ring_rst_n`` rises. You can read the top's ID to check the
+   revision (1 in bits 7:4 for release 1.1).
+#. Read the top's STATUS until CORE_BUSY is 0. Every slice has then loaded its configuration and cleared its grid, and
+   the core has loaded RAY_ENABLE as 0, so ray_ready stays low.
+#. For each slice whose configuration differs from the defaults in *Cresset-OGU ring registers*, write HIT_INC,
+   FREE_INC and THRESHOLD, then write 1 (CLEAR) to its COMMAND and read its STATUS until BUSY is 0. The staged values
+   take effect only at that clear.
+#. Write 0x0001 to the top's CONTROL. The header must return with A set and E clear. If E is set, the write was refused
+   and you must send it again.
+
+ray_ready rises within two ring cycles of the ``ring_clk`` edge at which the top station takes the data flit of that
+write, and rays are taken from then on.
+
+You can leave out the CLEAR commands if you write the staged registers while ``rst_n`` is still held low, at least 8
+ring cycles after ``ring_rst_n`` rises, because the configuration load at the end of the core reset carries them.
+CONTROL cannot be written that early, because a core-side write is refused until the core is open.
+
+After a core reset alone you need not write anything. Each slice loads its staged registers again, and the core
+reloads RAY_ENABLE from CONTROL, so rays are taken again once every slice is open if CONTROL still holds RAY_ENABLE.
+Write 0 to CONTROL before the core reset if rays must wait for you afterwards.
+
+After a ring reset alone the core goes on with its active configuration and its RAY_ENABLE, but the staged registers
+read the defaults and CONTROL reads 0. Write the staged registers and CONTROL again with the values in use, because the
+next core reset loads whatever they then hold. Until you do, a core reset leaves the block with the default
+configuration and rays disabled.
 
 Where requests meet
 -------------------
@@ -210,8 +244,9 @@ Where the order is free, any order gives the stated result.
      - The banks stop issuing reads, their queues fill, and back-pressure reaches ray_ready. No record or word is lost,
        and traffic resumes when chg_ready takes records.
    * - ring writes while the core is in reset, loading, clearing or in BIST
-     - A write to a core-side register (top CONTROL, slice COMMAND) is refused: the header returns with A and E set and
-       nothing changes. Staged registers are written.
+     - A write to a core-side register (top CONTROL, slice COMMAND) is refused. The header returns with A and E set,
+       the register keeps its value and STATUS.REFUSED is set. A staged write is taken, except during a configuration
+       load (below).
    * - two core-side writes to one station close together
      - The second is refused while the first handshake is still in progress. Writes whose headers are at least 10 ring
        cycles apart are never refused for this reason.
@@ -223,7 +258,8 @@ Where the order is free, any order gives the stated result.
        then wipes, so the grid of the open scan is not defined. Hold RAY_ENABLE at 0 and wait for STATUS.DRAINED before a
        command, and discard your map after it.
    * - staged configuration written during a configuration load
-     - Refused and flagged, because the load is copying the staged registers.
+     - Refused with A and E set, because the load is copying the staged registers. STATUS.REFUSED reports core-side
+       writes only and does not change.
 
 Resets and the ring
 -------------------
@@ -244,15 +280,19 @@ A reset of one domain alone has these effects:
      - effect
    * - rst_n alone
      - Every core-domain state is reset: walkers, spine, lanes, bank queues and pipelines, list pointers, sequence counts
-       and counters. ray_ready, upd_ready and chg_valid are low during the reset. After it, each slice loads its staged
-       configuration from its ring station, clears its eight banks (128 cycles) and opens. ray_ready rises only when every
-       slice is open. The grid content and the records in flight are lost. The ring stations go on working, and refuse
-       core-side writes until the core is open.
+       and counters. ray_ready, upd_ready and chg_valid are low during the reset, and so is the core's RAY_ENABLE.
+       After it, each slice loads its staged configuration from its ring station, clears its eight banks (128 cycles)
+       and opens, and the core reloads RAY_ENABLE from the top's CONTROL. ray_ready rises only when every slice is open
+       and the reloaded RAY_ENABLE is 1. The grid content and the records in flight are lost. The ring stations go on
+       working, and refuse core-side writes until the core is open.
    * - ring_rst_n alone
-     - The ring stations and their registers return to their reset values: staged configuration to the defaults, status
-       copies to 0. Frames on the ring are lost. The core keeps its active configuration and its grid and goes on.
+     - The ring stations and their registers return to their reset values: staged configuration to the defaults,
+       CONTROL to 0x0000, the copies of BUSY and CORE_BUSY to 1 and the other status copies to 0. Frames on the ring are
+       lost. The core keeps its active configuration, its RAY_ENABLE and its grid and goes on, so CONTROL can read 0
+       while rays are taken.
    * - both
-     - As a core reset, after which the configuration loaded is the defaults.
+     - As a core reset, after which the configuration loaded is the defaults and RAY_ENABLE is 0. No ray is taken until
+       you write CONTROL with RAY_ENABLE set.
 
 First accesses after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +348,26 @@ has in normal operation while the core is busy.
      - Dropped (cycle 1 above).
      - Dropped (cycle 1 above).
    * - ray offered from the first clk cycle, with ray_valid low during the reset
-     - Held at the port with ray_ready low until every slice has loaded and cleared, then taken and walked. This took
-       170 clk cycles after the release in the testbench run ``test=reset_edge``.
-     - Taken at the first clk edge, because ray_ready stays high.
-     - As rst_n alone (192 clk cycles in ``test=reset_edge``).
+     - Held at the port with ray_ready low until every slice has loaded and cleared, then taken and walked if CONTROL
+       held RAY_ENABLE. With RAY_ENABLE set this took 170 clk cycles after the release in the release 1.0 testbench
+       run ``test=reset_edge``.
+     - Taken at the first clk edge if RAY_ENABLE was set before the reset, because the ring reset leaves ray_ready as
+       it was.
+     - Held with ray_ready low until you write CONTROL with RAY_ENABLE set, as under Start-up.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change at the ports
+   * - 1.1
+     - CONTROL resets to 0x0000, so after both resets no ray is taken until you write CONTROL with RAY_ENABLE set. The
+       configuration defaults are HIT_INC = +9, FREE_INC = -2 and THRESHOLD = +16. The top's ID reads 0x4F18 with
+       eight walkers.
+   * - 1.0
+     - CONTROL reset to 0x0001. After both resets ray_ready rose as soon as every slice was open, 192 clk cycles after
+       the release in ``test=reset_edge``, and a ring reset alone set CONTROL to 1 while the core kept its RAY_ENABLE.
+       The defaults were HIT_INC = +7, FREE_INC = -3 and THRESHOLD = +8, and the top's ID read 0x4F08.

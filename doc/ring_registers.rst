@@ -55,13 +55,14 @@ Top station
    * - 0x000
      - ID
      - read only
-     - 0x4F00 + NUM_WALKERS
-     - block identity and walker count
+     - 0x4F10 + NUM_WALKERS
+     - bits 15:8 block identity (0x4F), bits 7:4 revision (1), bits 3:0 NUM_WALKERS, so 0x4F18 with eight walkers
    * - 0x001
      - CONTROL
      - read/write, core side
-     - 0x0001
-     - bit 0 RAY_ENABLE, bit 1 CLEAR_COUNTERS (write 1 to clear every counter and SCAN_REUSE, reads 0)
+     - 0x0000
+     - bit 0 RAY_ENABLE (the ray port takes rays only while it is 1), bit 1 CLEAR_COUNTERS (write 1 to clear every
+       counter and SCAN_REUSE, reads 0)
    * - 0x002
      - STATUS
      - read only
@@ -117,17 +118,17 @@ Slice stations
    * - 0x001
      - HIT_INC
      - read/write, staged
-     - 0x0007
+     - 0x0009
      - bits 7:0, signed increment for a hit
    * - 0x002
      - FREE_INC
      - read/write, staged
-     - 0x00FD
-     - bits 7:0, signed increment for a free (-3)
+     - 0x00FE
+     - bits 7:0, signed increment for a free (-2)
    * - 0x003
      - THRESHOLD
      - read/write, staged
-     - 0x0008
+     - 0x0010
      - bits 7:0, signed; a cell is occupied when L > THRESHOLD
    * - 0x004
      - COMMAND
@@ -160,8 +161,19 @@ Slice stations
      - 0
      - records sent by this slice
 
-Writes to a read-only register, and accesses to an address not in the map, return with E set. Staged registers take
-effect at the next grid clear, as the specification describes under Configuration.
+Writes to a read-only register, and accesses to an address not in the map, return with E set.
+
+The reset column gives the value after a ring reset. Staged registers take effect at the next grid clear, as
+*Cresset-OGU specification* describes under Configuration. The slice's active configuration has no reset of its own and
+is loaded from the staged registers at the end of every core reset, so after both resets it holds the defaults above
+unless you wrote the staged registers before that load.
+
+CONTROL is held on the ring side, and a read returns that ring-side value. The core keeps its own copy of RAY_ENABLE,
+which is 0 during a core reset. The core loads the copy from the ring-side value at the end of every core reset, and
+again at every CONTROL write that is not refused. A ring reset alone sets the ring-side value to 0 and leaves the core's
+copy as it was. Until the next CONTROL write or core reset, CONTROL can therefore read 0 while rays are still being
+taken. After both resets no ray is taken until you write CONTROL with RAY_ENABLE set. The start-up sequence is given in
+*Cresset-OGU interface*, under Start-up.
 
 Core-side writes
 ----------------
@@ -174,6 +186,20 @@ the typical minimum, and the two extra cycles cover one extra synchronizer cycle
 for STATUS.BUSY to fall before the next one. The decision to refuse is taken when the header passes, before the data
 flit arrives, so a COMMAND value other than 1 or 2 cannot set E and is reported in STATUS.REFUSED instead. Counters and
 status cross the other way through a snapshot loop, so a counter read is a few ring cycles old.
+
+Reset values in the netlist
+---------------------------
+
+Release 1.1 is made by an ECO on the release 1.0 netlist. Each bit of HIT_INC, FREE_INC, THRESHOLD and the ring-side
+RAY_ENABLE whose reset value changed gets an AND or OR gate in front of its flop's data pin, driven by the station's
+synchronized ring reset. The reset values in the tables are therefore loaded at a ``ring_clk`` edge with the
+synchronized reset low, as in the RTL. The flops, the scan chains and their order are those of release 1.0, because the
+ECO neither adds a flop nor restitches. A scan load can put any value into these flops, because shift does not use the
+data pin, so the reset values hold only after a ring reset with ``scan_en`` at 0.
+
+The ID is not held in flops. In the release 1.1 netlist its revision bit (bit 4) is added by gates in front of bit 4 of
+the top station's outgoing flit register, and is set only in the data flit that answers a read of address 0x000. The ID
+can therefore be checked only through a ring read, and no scan flop holds it.
 
 Results
 -------
@@ -212,4 +238,21 @@ commit ``65063f4``).
      - pass, 1,977 checks, 0 errors, and the least spacing never refused was 8 ring cycles
 
 The bench runs are those of the slice's and the top's sign-off in clean-7, which both passed the bench check, and the
-unit bench is the ``make unit`` step of the same run.
+unit bench is the ``make unit`` step of the same run. All of these results are of release 1.0, with its reset values
+and ID. No run of release 1.1 is recorded here.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - register map
+   * - 1.1
+     - CONTROL resets to 0x0000. HIT_INC, FREE_INC and THRESHOLD reset to +9, -2 and +16. The ID carries the revision
+       in bits 7:4.
+   * - 1.0
+     - CONTROL reset to 0x0001, so rays were taken as soon as every slice was open after both resets, and a ring reset
+       alone set the ring-side RAY_ENABLE to 1. HIT_INC, FREE_INC and THRESHOLD reset to +7, -3 and +8 (0x0007,
+       0x00FD and 0x0008). The ID read 0x4F00 + NUM_WALKERS (0x4F08 with eight walkers), which is revision 0.

@@ -130,8 +130,12 @@ Configuration
 HIT_INC, FREE_INC and THRESHOLD are staged in the slice ring stations. They take effect only when the grid is cleared: at
 the end of a core reset, after BIST, and on the CLEAR command. A clear writes zero to every word and sends no records, so
 you must discard your map after any clear. A change of threshold on a running grid would leave cells whose reported state
-no longer matches the threshold, which is why staging is used. The reset values are HIT_INC = +7, FREE_INC = -3 and
-THRESHOLD = +8.
+no longer matches the threshold, which is why staging is used. The reset values are HIT_INC = +9, FREE_INC = -2 and
+THRESHOLD = +16.
+
+The ray port takes no ray after a reset until you set RAY_ENABLE in the top's CONTROL register, which resets to 0, so
+you can configure every slice before the first ray. The start-up sequence, and what a reset of one domain alone does to
+RAY_ENABLE, are given in *Cresset-OGU interface*, under Start-up.
 
 Structure
 ---------
@@ -508,6 +512,28 @@ reason in the run records.
 One change has been made since the freeze. The ring station dropped the header of a frame that arrived in the third
 ring cycle after ``ring_rst_n`` rose, while the station was still in reset, and then forwarded the frame's data flit
 alone as a header. A HIT_INC write with data 0x0043 returned the single flit 0x6043, and a read of slice 0 ID sent
-right behind it returned ``0x4000 0x4f08 0x4000`` in place of ``0x5000 0x5300`` (testbench run ``test=reset_edge``).
+right behind it returned ``0x4000 0x4f08 0x4000`` (0x4F08 being the top ID of release 1.0) in place of
+``0x5000 0x5300`` (testbench run ``test=reset_edge``).
 The station now follows the frame alternation through reset and drops the data flit of a header that it dropped in
 reset, so a frame in any cycle after the release is taken whole or dropped whole.
+
+Release 1.1 leaves the frozen RTL as it is. Its three changes are a patch that the build applies to a copy of the RTL,
+and the layout of each level is changed by an ECO on the final database of release 1.0. The SoC's boot code configures
+every slice before the first ray, so rays now wait for it. The configuration defaults follow a new sensor model, and
+the revision in the top's ID lets software tell the releases apart.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - difference
+   * - 1.1
+     - Rays wait for RAY_ENABLE after a reset, because CONTROL resets to 0. The configuration reset values are
+       HIT_INC = +9, FREE_INC = -2 and THRESHOLD = +16. The top's ID carries the revision (1) in bits 7:4.
+   * - 1.0
+     - CONTROL reset to 0x0001, so rays were taken as soon as every slice was open after both resets. The
+       configuration reset values were HIT_INC = +7, FREE_INC = -3 and THRESHOLD = +8. The top's ID read
+       0x4F00 + NUM_WALKERS, which is revision 0.
