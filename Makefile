@@ -639,3 +639,22 @@ eco-clock-insertion:
 	@mkdir -p $(ECO)/flat
 	BUILD_DIR=$(ECO) sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl | tee $(ECO)/flat/clock_insertion.log
 	@grep -q "^check: clock_insertion PASS" $(ECO)/flat/clock_insertion.log
+
+# The registers whose reset value the patched RTL changes, found by comparing
+# the two syntheses, must be those of the netlist change
+.PHONY: eco-check-resets eco-check-resets-bad
+eco-check-resets: $(SLICE)/1_synth.v $(TOP)/1_synth.v $(ECO)/ogu_slice/1_synth.v $(ECO)/ogu_top/1_synth.v
+	tclsh scripts/check_eco_resets.tcl ogu_slice $(SLICE)/1_synth.v $(ECO)/ogu_slice/1_synth.v
+	tclsh scripts/check_eco_resets.tcl ogu_top $(TOP)/1_synth.v $(ECO)/ogu_top/1_synth.v
+
+# The same check must fail on a change list with a register left out and
+# another given the wrong value
+eco-check-resets-bad: $(SLICE)/1_synth.v $(ECO)/ogu_slice/1_synth.v
+	CHECK_EDIT=tests/cases/eco_resets_bad.tcl tclsh scripts/check_eco_resets.tcl ogu_slice $(SLICE)/1_synth.v \
+	  $(ECO)/ogu_slice/1_synth.v > $(ECO)/check_resets_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(ECO)/check_resets_bad.log; \
+	if [ $$status -eq 0 ]; then echo "eco-check-resets-bad: the bad change list passed"; exit 1; fi; \
+	for reason in 'which the change list does not cover' 'which the RTL does not change'; do \
+	  grep -qF "$$reason" $(ECO)/check_resets_bad.log || { echo "eco-check-resets-bad: no failure for $$reason"; exit 1; }; \
+	done; \
+	echo "eco-check-resets-bad: the bad change list failed as it must"

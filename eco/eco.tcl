@@ -69,7 +69,7 @@ foreach gate $gates {
     dict set input_nets $pin [input_net $reference]
   }
   set inst [odb::dbInst_create $block $master eco_$name]
-  set net [odb::dbNet_create $block eco_$name]
+  set net [odb::dbNet_create $block eco_${name}_y]
   [$inst findITerm Y] connect $net
   dict for {pin input} $input_nets {
     [$inst findITerm $pin] connect $input

@@ -48,8 +48,8 @@ step eco_top_build make eco-top THREADS=$threads
 step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signoff/ogu_top
 
 # Run the project's own checks on release 1.1
-for target in eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share eco-check-ir-share eco-flat-timing \
-    eco-clock-insertion; do
+for target in eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
+    eco-check-ir-share eco-flat-timing eco-clock-insertion; do
   step $target make $target THREADS=$threads
 done
 

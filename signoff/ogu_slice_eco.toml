@@ -114,11 +114,14 @@ macro_mw.fakeregfile_64x64 = 2.0
 [frozen]
 start = "build/ogu_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+# The fill taken up where the new cells stand is not named in except: the
+# check counts no fill cell, and an except entry that matches no change
+# fails. The record of the ECO lists those fill cells.
 
 # Targets of the ECO, twice the estimate in runs/eco_release_1_1.rst
 [[goal]]
 figure = "cells_added"
-max = 32
+max = 16
 
 [[goal]]
 figure = "nets_rerouted"
