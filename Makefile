@@ -658,3 +658,28 @@ eco-check-resets-bad: $(SLICE)/1_synth.v $(ECO)/ogu_slice/1_synth.v
 	  grep -qF "$$reason" $(ECO)/check_resets_bad.log || { echo "eco-check-resets-bad: no failure for $$reason"; exit 1; }; \
 	done; \
 	echo "eco-check-resets-bad: the bad change list failed as it must"
+
+# Hand-off views of release 1.1, built by the rules of release 1.0 on the
+# ECO's final files, which are taken as they are
+ECO_FINAL := $(foreach level,ogu_slice ogu_top,$(addprefix $(ECO)/$(level)/,6_final.odb 6_final.def 6_final.gds)) \
+  $(ECO_SLICE_VIEWS)
+.PHONY: eco-handoff
+eco-handoff: $(ECO_FINAL)
+	$(MAKE) handoff BUILD=$(ECO) $(addprefix -o ,$(ECO_FINAL))
+
+# The final DEF and netlists of release 1.0, rebuilt, are byte-identical to
+# the released ones
+.PHONY: release-files release-files-bad
+release-files:
+	scripts/check_release_files.sh runs/release_1_0.sha256
+
+# The same check must fail on a list with one checksum changed
+release-files-bad:
+	awk 'NR == 1 {$$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2)} {print}' runs/release_1_0.sha256 \
+	  > $(BUILD)/release_files_bad.sha256
+	scripts/check_release_files.sh $(BUILD)/release_files_bad.sha256 > $(BUILD)/release_files_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(BUILD)/release_files_bad.log; \
+	if [ $$status -eq 0 ]; then echo "release-files-bad: the changed checksum passed"; exit 1; fi; \
+	grep -q "differs from the released one" $(BUILD)/release_files_bad.log || \
+	  { echo "release-files-bad: no file reported as different"; exit 1; }; \
+	echo "release-files-bad: the changed checksum failed as it must"

@@ -45,12 +45,15 @@ set eco_gates(ogu_slice) [reset_gates ring_rst_sync_n $reset_changes(ogu_slice)]
 set reset_changes(ogu_top) {
   u_top_regs.control_ray_enable 0
 }
+# Synthesis names a flop after the highest net that it drives, so the top
+# station's registers are found as u_top_regs.taken, u_top_regs.reg_addr and
+# slice_ring_in_data (its output flit), and the rest inside u_top_regs.u_node.
 set node u_top_regs.u_node
 set address_low {}
 set address_high {}
 foreach pin {A B C D E} low {0 1 2 3 4} high {5 6 7 8 9} {
-  lappend address_low $pin "QN:$node.reg_addr\[$low\]"
-  lappend address_high $pin "QN:$node.reg_addr\[$high\]"
+  lappend address_low $pin "QN:u_top_regs.reg_addr\[$low\]"
+  lappend address_high $pin "QN:u_top_regs.reg_addr\[$high\]"
 }
 set eco_gates(ogu_top) [concat [reset_gates ring_rst_sync_n $reset_changes(ogu_top)] [list \
   [list id_address_low AND5x1_ASAP7_75t_L $address_low {}] \
@@ -58,5 +61,5 @@ set eco_gates(ogu_top) [concat [reset_gates ring_rst_sync_n $reset_changes(ogu_t
   [list id_read_flit AND4x1_ASAP7_75t_L \
     [list A input:ring_in_valid B QN:$node.expect_header C QN:$node.taken_write D QN:$node.taken_error] {}] \
   [list id_read_n NAND3x1_ASAP7_75t_L [list A gate:id_address_low B gate:id_address_high C gate:id_read_flit] {}] \
-  [list id_revision NOR2x1_ASAP7_75t_L [list A gate:id_read_n B QN:$node.taken] {}] \
-  [list id_revision_bit OR2x2_ASAP7_75t_L [list A "D:$node.out_data\[4\]" B gate:id_revision] "$node.out_data\[4\]"]]]
+  [list id_revision NOR2x1_ASAP7_75t_L [list A gate:id_read_n B QN:u_top_regs.taken] {}] \
+  [list id_revision_bit OR2x2_ASAP7_75t_L [list A "D:slice_ring_in_data\[4\]" B gate:id_revision] "slice_ring_in_data\[4\]"]]]

@@ -41,7 +41,7 @@ proc input_net {reference} {
     input {
       set net [[$block findBTerm $name] getNet]
       set loads [$net getITerms]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
     }
@@ -135,9 +135,10 @@ proc find_spot {width target_x target_y} {
   return $best
 }
 
-# Place each new gate in the free sites nearest the cells it joins, taking
-# up only the fill that lies there
+# Place each new gate in the free sites nearest the cells it joins, those
+# new gates placed before it included, taking up only the fill that lies there
 set removed_fill {}
+set placed {}
 foreach inst $new_insts {
   set xs {}
   set ys {}
@@ -148,7 +149,7 @@ foreach inst $new_insts {
     }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {$other_inst ni $new_insts} {
+      if {$other_inst ne $inst && ($other_inst ni $new_insts || $other_inst in $placed)} {
         lassign [$other_inst getLocation] x y
         lappend xs $x
         lappend ys $y
@@ -176,6 +177,7 @@ foreach inst $new_insts {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend placed $inst
   puts [format "eco: placed %s at (%.3f, %.3f) %s, %.1f um from the cells it joins, in place of %d fill cells" \
     [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient \
     [ord::dbu_to_microns [expr {abs($x - $target_x) + abs($y - $target_y)}]] [expr {$last - $first + 1}]]

@@ -34,7 +34,7 @@ step top_build make build/ogu_top/6_final.gds build/ogu_top/reports/6_final_timi
 step top_signoff signoff run signoff/ogu_top.toml
 
 # Run the project's own checks, each beside its bad case
-for target in placement-repeat placement-repeat-bad check-floorplan check-floorplan-bad scan-check scan-check-bad check-one-gate check-one-gate-bad \
+for target in release-files release-files-bad placement-repeat placement-repeat-bad check-floorplan check-floorplan-bad scan-check scan-check-bad check-one-gate check-one-gate-bad \
     route-repair-bad check-vt-share check-vt-share-bad check-ir-share check-ir-share-bad reset-xcheck reset-xcheck-bad \
     unit unit-bad bench-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad; do
   step $target make $target THREADS=$threads
