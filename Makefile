@@ -383,27 +383,31 @@ clock-insertion-bad:
 	done; \
 	echo "clock-insertion-bad: the bad clock failed as it must"
 
-.PHONY: bench-bad
+.PHONY: bench-bad eco-bench-bad
 
 # The top testbench must fail on each bad RTL copy in tests/cases/bench_*_bad.sed,
 # with the run and the error text named in the file's header. The testbench's
 # main process becomes one function of 20 MB of C++, which takes over 15 minutes
 # to compile with optimization, so the bad copies are built without it.
+# BENCH_SRC names another root of rtl, tb, model and tests.
+BENCH_SRC ?= .
+BENCH_BAD := $(BUILD)/bench_bad
 BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
 bench-bad:
-	@mkdir -p $(BUILD)/bench_bad
-	for case in tests/cases/bench_*_bad.sed; do \
-	  name=$$(basename $$case .sed); out=$(BUILD)/bench_bad/$$name; \
+	@mkdir -p $(BENCH_BAD)
+	for case in $(BENCH_SRC)/tests/cases/bench_*_bad.sed; do \
+	  name=$$(basename $$case .sed); out=$(BENCH_BAD)/$$name; \
 	  file=$$(sed -n 's/^# file: //p' $$case); run=$$(sed -n 's/^# run: //p' $$case); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  rm -rf $$out; mkdir -p $$out/rtl; cp rtl/*.sv $$out/rtl/; \
-	  sed -f $$case $$file > $$out/$$file; \
-	  if cmp -s $$file $$out/$$file; then echo "bench-bad: $$name changes nothing"; exit 1; fi; \
+	  rm -rf $$out; mkdir -p $$out/rtl; cp $(BENCH_SRC)/rtl/*.sv $$out/rtl/; \
+	  sed -f $$case $(BENCH_SRC)/$$file > $$out/$$file; \
+	  if cmp -s $(BENCH_SRC)/$$file $$out/$$file; then echo "bench-bad: $$name changes nothing"; exit 1; fi; \
 	  echo "bench-bad: $$name building"; \
 	  verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ogu_tb \
 	    --output-groups $(THREADS) --output-split-cfuncs 1000 \
-	    tb/ogu_tb_pkg.sv model/ogu_ref_pkg.sv tests/xsim/kit_cells.sv model/fakeregfile_128x64.sv \
-	    model/fakeregfile_64x64.sv $(addprefix $$out/,$(BENCH_FILES)) tb/ogu_tb.sv \
+	    $(addprefix $(BENCH_SRC)/,tb/ogu_tb_pkg.sv model/ogu_ref_pkg.sv tests/xsim/kit_cells.sv \
+	      model/fakeregfile_128x64.sv model/fakeregfile_64x64.sv) \
+	    $(addprefix $$out/,$(BENCH_FILES)) $(BENCH_SRC)/tb/ogu_tb.sv \
 	    -o bench --Mdir $$out/obj > $$out/build.log 2>&1 || { tail -5 $$out/build.log; exit 1; }; \
 	  make -s -C $$out/obj -f Vogu_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> $$out/build.log 2>&1 || \
 	    { tail -5 $$out/build.log; exit 1; }; \
@@ -413,6 +417,10 @@ bench-bad:
 	  grep -m1 "^ERROR" $$out/bench.log; \
 	  echo "bench-bad: $$name failed $$run as it must"; \
 	done
+
+# The same on the patched copy of release 1.1, whose cases add the ECO's own
+eco-bench-bad: eco-src
+	$(MAKE) bench-bad BENCH_SRC=$(ECO_SRC) BENCH_BAD=$(ECO)/bench_bad
 
 .PHONY: unit unit-bad
 
@@ -683,3 +691,18 @@ release-files-bad:
 	grep -q "differs from the released one" $(BUILD)/release_files_bad.log || \
 	  { echo "release-files-bad: no file reported as different"; exit 1; }; \
 	echo "release-files-bad: the changed checksum failed as it must"
+
+# Unit benches and the four-state reset check on the patched copy, each
+# beside its bad cases
+.PHONY: eco-unit eco-unit-bad eco-reset-xcheck eco-reset-xcheck-bad
+eco-unit: eco-src
+	$(MAKE) unit UNIT_SRC=$(ECO_SRC) BUILD=$(ECO)
+
+eco-unit-bad: eco-src
+	$(MAKE) unit-bad UNIT_SRC=$(ECO_SRC) BUILD=$(ECO)
+
+eco-reset-xcheck: eco-src
+	XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD_DIR=$(ECO) scripts/reset_xcheck.sh
+
+eco-reset-xcheck-bad: eco-src
+	$(MAKE) reset-xcheck-bad XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD=$(ECO)

@@ -5,6 +5,11 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 build=${BUILD_DIR:-build}
 edit=${XCHECK_EDIT:-}
+
+# Design description and bench sources of another root, such as the patched
+# copy of an ECO
+export XCHECK_DESIGN=${XCHECK_DESIGN:-design.json}
+src=${XCHECK_SRC:-.}
 out=$build/xsim/reset_xcheck${edit:+_bad}
 rm -rf $out
 mkdir -p $out
@@ -18,8 +23,9 @@ fail() {
 # the minimum reset lengths from the interface document
 if ! python3 - > $out/design.txt 2> $out/design.log <<'EOF'
 import json
+import os
 import re
-design = json.load(open("design.json"))
+design = json.load(open(os.environ["XCHECK_DESIGN"]))
 periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
 text = " ".join(open("doc/interface.rst").read().split())
 lengths = re.search(r"``rst_n`` for (\d+) ``clk`` cycles and ``ring_rst_n`` for (\d+) ``ring_clk`` cycles", text)
@@ -28,7 +34,7 @@ print(" ".join(design["files"]))
 EOF
 then
   tail -3 $out/design.log
-  fail "design.json or the reset lengths in doc/interface.rst could not be read"
+  fail "$XCHECK_DESIGN or the reset lengths in doc/interface.rst could not be read"
 fi
 read -r clk_period ring_period core_reset ring_reset < <(sed -n 1p $out/design.txt)
 files=$(sed -n 2p $out/design.txt)
@@ -39,6 +45,7 @@ echo "reset_xcheck: minimum reset lengths $core_reset clk cycles and $ring_reset
 if [ -n "$edit" ]; then
   [ -f "$edit" ] || fail "$edit is missing"
   target=$(sed -n 's/^# file: *//p' $edit)
+  [ "$src" != "." ] && target=$src/$target
   [ -f "$target" ] || fail "$edit names no RTL file"
   copy=$out/$(basename $target)
   sed -f $edit $target > $copy || fail "$edit could not be applied"
@@ -53,8 +60,8 @@ echo "reset_xcheck: compiling"
 if ! iverilog -g2012 -o $out/xcheck.vvp -s ogu_reset_xcheck_tb \
     -P ogu_reset_xcheck_tb.CLK_PERIOD=$clk_period -P ogu_reset_xcheck_tb.RING_PERIOD=$ring_period \
     -P ogu_reset_xcheck_tb.CORE_RESET_CYCLES=$core_reset -P ogu_reset_xcheck_tb.RING_RESET_CYCLES=$ring_reset \
-    tests/xsim/ogu_tb_pkg.sv tests/xsim/kit_cells.sv $files \
-    model/fakeregfile_128x64.sv model/fakeregfile_64x64.sv tests/xsim/ogu_reset_xcheck_tb.sv \
+    $src/tests/xsim/ogu_tb_pkg.sv $src/tests/xsim/kit_cells.sv $files \
+    $src/model/fakeregfile_128x64.sv $src/model/fakeregfile_64x64.sv $src/tests/xsim/ogu_reset_xcheck_tb.sv \
     > $out/compile.log 2>&1; then
   grep -v "sorry: constant selects" $out/compile.log | head -20
   fail "compile error, see $out/compile.log"

@@ -49,7 +49,8 @@ step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signof
 
 # Run the project's own checks on release 1.1
 for target in eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
-    eco-check-ir-share eco-flat-timing eco-clock-insertion; do
+    eco-check-ir-share eco-reset-xcheck eco-reset-xcheck-bad eco-unit eco-unit-bad eco-bench-bad eco-flat-timing \
+    eco-clock-insertion; do
   step $target make $target THREADS=$threads
 done
 

@@ -7,10 +7,13 @@ bench=$1
 build=${BUILD_DIR:-build}
 threads=${THREADS:-2}
 edit=${UNIT_EDIT:-}
+
+# Sources from another root, such as the patched copy of an ECO
+src=${UNIT_SRC:-.}
 name=$bench
 [ -n "$edit" ] && name=$(basename "$edit" .sed)
 out=$build/unit${edit:+/bad}/$name
-list=tests/unit/$bench.f
+list=$src/tests/unit/$bench.f
 
 fail() {
   echo "unit: $name FAIL $*"
@@ -26,9 +29,9 @@ mkdir -p "$out"
 copy=
 if [ -n "$edit" ]; then
   [ -f "$edit" ] || fail "$edit is missing"
-  target=$(sed -n 's/^# file: *//p' "$edit")
+  target=$src/$(sed -n 's/^# file: *//p' "$edit")
   [ -f "$target" ] || fail "$edit names no RTL file"
-  copy=$out/$(basename "$target")
+  copy=$(realpath "$out")/$(basename "$target")
   sed -f "$edit" "$target" > "$copy" || fail "$edit could not be applied"
   cmp -s "$target" "$copy" && fail "$edit changed nothing in $target"
   echo "unit: $edit applied to a copy of $target"
@@ -37,10 +40,11 @@ fi
 
 # Build with Verilator. The RTL comes from the library folders in the file
 # list, so a copy named ahead of the list replaces its module.
-echo "unit: building $name"
+echo "unit: building $name from $src"
 start=$SECONDS
-if ! verilator --binary -j "$threads" --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" $copy \
-    -f "$list" -o "$bench" --Mdir "$out/obj" > "$out/build.log" 2>&1; then
+objdir=$(realpath "$out")/obj
+if ! (cd "$src" && verilator --binary -j "$threads" --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+    $copy -f "tests/unit/$bench.f" -o "$bench" --Mdir "$objdir") > "$out/build.log" 2>&1; then
   grep "%Error" "$out/build.log" | head -5
   fail "build error, see $out/build.log"
 fi
