@@ -70,8 +70,8 @@ resets the list pointers and the sequence count of the slice.
 Results
 -------
 
-The results below come from run clean-7 (``make signoff`` on commit ``65063f4`` from an empty build folder) and from
-checks run on its files, as each names.
+The results below are release 1.0's. They come from run clean-10, which rebuilt release 1.0's layout from an empty
+build folder (``make signoff`` on commit ``ac01932``), except where a table names another run.
 
 Simulation
 ~~~~~~~~~~
@@ -125,10 +125,16 @@ inputs.
      - 79
      - every run followed at the macro pins, 1,510 checks, 0 errors, and a clean run takes 772 cycles
 
-The ``test=bist`` figures are from the bench step of the slice's sign-off in clean-7, and the top's sign-off passed the
-same run. The unit bench figures are from the ``make unit`` step of clean-7. The clear-timing check catches sign-off's mutant that ends
-BIST three cycles early (``drain_count == 2'd3`` stuck at 1, in the logic of ``u_mbist.bist_sel``), which changes
-nothing else that a port shows.
+The ``test=bist`` figures are from the bench step of the top's sign-off in clean-10, and the slice's sign-off passed the
+same run. The unit bench figures are from the ``make unit`` step of clean-10. The clear-timing check catches sign-off's
+mutant that ends BIST three cycles early (``drain_count == 2'd3`` stuck at 1, in the logic of ``u_mbist.bist_sel``),
+which changes nothing else that a port shows. The clean-10 step ``make bench-bad`` makes that change and fails on this
+check, as required:
+
+.. code-block:: text
+
+   ERROR   cycle 24590: slice 1 clear wrote row 0 16 cycles after the ring edge that follows BIST, 27 in the first run
+   bench-bad: bench_bist_end_bad failed +test=bist as it must
 
 .. list-table:: Examples of reported faults, test=bist
    :header-rows: 1
@@ -203,31 +209,31 @@ levels.
      - hold FF
      - worst setup path at SS
    * - ogu_slice sign-off
-     - +10.5
-     - +21.7
-     - +154.2
-     - +7.6
-     - ``g_bank[0].u_grid_ram.u_macro/rdata_out[63]`` to ``u_mbist.candidate_data[6]``
+     - +11.5
+     - +25.6
+     - +156.5
+     - +8.8
+     - ``g_bank[0].u_grid_ram.u_macro/rdata_out[22]`` to ``u_mbist.candidate_data[6]``
    * - ogu_top sign-off, slices as timing models
-     - +19.6
-     - +31.9
-     - +266.2
+     - +16.6
+     - +29.2
+     - +265.5
      - +10.1
-     - ``u_spine_xbar.g_walker[3].slot[15]`` to a lane clock gate enable
+     - ``u_spine_xbar.g_walker[6].slot[16]`` to ``u_spine_xbar.any_full``
    * - flat timing, both levels
-     - +10.5
-     - +23.2
-     - +266.2
-     - +8.1
+     - +11.5
+     - +27.2
+     - +265.0
+     - +8.8
      - the slice's path, in each of the four copies
 
 The bist mode gave the same worst figures as func at every corner on both levels and in flat timing. Setup holds at SS
-with +10.5 ps in the slice and across both levels and +19.6 ps at the top, so the BIST runs at the full 1.1 GHz. The
+with +11.5 ps in the slice and across both levels and +16.6 ps at the top, so the BIST runs at the full 1.1 GHz. The
 worst setup path of the slice is itself a BIST path, from the read data of a grid macro to the BIST compare register,
-and it is the worst path of flat timing too, at +10.5 ps in every copy. The worst hold in flat timing is +8.1 ps at FF,
-inside ``u_slice2`` on a bank's scan input. The sign-off runs and the flat run (``make flat-timing``) are those of run
-clean-7, and each of them met setup and hold in bist mode. The macro timing in all of these is an estimate from the
-typical view under the 10% derate.
+and it is the worst path of flat timing too, at +11.5 ps in every copy. The worst hold in flat timing is +8.8 ps at FF,
+inside ``u_slice2`` on the scan input of a list write data register. The sign-off runs and the flat run
+(``make flat-timing``) are those of run clean-10, and each of them met setup and hold in bist mode. The macro timing in
+all of these is an estimate from the typical view under the 10% derate.
 
 One gate at every macro input
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +244,7 @@ analysis, it traces up to 16 timed paths into every data, address and enable pin
 launching register, counts the gates on each and fails on more than one. Buffers added by repair are not counted, and an
 inverter is. The check fails on a slice with an extra gate and a tied macro pin (``make check-one-gate-bad``).
 
-.. list-table:: The one gate in front of each macro input class, func at SS (run clean-7)
+.. list-table:: The one gate in front of each macro input class, func at SS (run clean-10, final stage of run clean-7)
    :header-rows: 1
 
    * - macro
@@ -248,16 +254,20 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - tied
      - gate
      - gate delay placed (ps)
-     - gate delay final (ps)
-     - buffers final
-     - worst slack final (ps)
+     - buffers placed
+     - worst slack placed (ps)
+     - gate delay final, clean-7 (ps)
+     - buffers final, clean-7
+     - worst slack final, clean-7 (ps)
    * - fakeregfile_128x64
      - raddr_in
      - 56
      - 56
      - 0
      - AOI22x1
-     - 67.5
+     - 68.0
+     - 1
+     - 638.0
      - 66.6
      - 2
      - 607.6
@@ -267,7 +277,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 8
      - 0
      - AOI22x1
-     - 61.5
+     - 61.6
+     - 1
+     - 603.6
      - 61.6
      - 1
      - 603.6
@@ -278,6 +290,8 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 0
      - AOI22x1
      - 66.5
+     - 1
+     - 646.4
      - 60.3
      - 2
      - 609.9
@@ -287,7 +301,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 512
      - 0
      - AOI22x1
-     - 85.6
+     - 85.7
+     - 1
+     - 521.6
      - 76.4
      - 4
      - 522.0
@@ -297,7 +313,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 8
      - 0
      - AOI22x1
-     - 65.7
+     - 65.9
+     - 0
+     - 648.8
      - 65.9
      - 2
      - 620.7
@@ -308,6 +326,8 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 0
      - AOI22x1
      - 49.5
+     - 2
+     - 524.5
      - 27.9
      - 4
      - 499.4
@@ -317,7 +337,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 6
      - 0
      - AOI22x1
-     - 49.3
+     - 49.6
+     - 0
+     - 708.5
      - 17.2
      - 4
      - 604.8
@@ -327,7 +349,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 1
      - 0
      - AOI22x1
-     - 50.7
+     - 51.0
+     - 0
+     - 702.6
      - 16.7
      - 3
      - 619.4
@@ -337,7 +361,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 6
      - 0
      - AOI22x1
-     - 49.9
+     - 50.2
+     - 0
+     - 707.8
      - 19.2
      - 4
      - 605.2
@@ -347,7 +373,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 58
      - 6
      - AOI22x1
-     - 79.3
+     - 79.4
+     - 1
+     - 666.3
      - 18.0
      - 3
      - 607.4
@@ -357,7 +385,9 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 1
      - 0
      - AOI22x1
-     - 48.1
+     - 48.4
+     - 0
+     - 716.2
      - 16.7
      - 4
      - 608.2
@@ -367,19 +397,23 @@ inverter is. The check fails on a slice with an extra gate and a tied macro pin 
      - 64
      - 0
      - AOI22x1
-     - 24.2
+     - 24.6
+     - 3
+     - 477.5
      - 20.6
      - 5
      - 418.7
 
-``make check-one-gate`` ran as a step of run clean-7 on its placed slice (``3_place.odb``), and the same script
-(``scripts/check_one_gate.tcl``) then ran with ``STAGE=6_final`` on a copy of clean-7's final slice (``6_final.odb``) in
-a separate build folder. Both traced the 1,294 input pins of the nine macros and ended with
-``check: at most 1 gate between the register and the macro pin on every path``, so every pin class has exactly one gate,
-the AOI22x1 of the wrapper multiplexer, at both stages. The clean-7 step ``make check-one-gate-bad`` failed as required,
-on a wdata pin with a second gate and a list read address pin with no timed path. The gate delay is the largest delay of
-that cell on any traced path of the class, and the buffers column the largest count on one path of the final database.
-Both sessions estimate the wires from placement. The gate delays differ between the stages because the loads changed, as
-repair after placement added buffers on these paths (at most 3 placed, at most 5 final). Six data inputs of the list
-macro are tied to zero by the design (its records are 29 bits wide in each 32-bit half of the row), and the check
-accepts them because a tie cell feeds their multiplexer and the functional mode holds them constant.
+``make check-one-gate`` ran as a step of run clean-10 on its placed slice (``3_place.odb``). It traced the 1,294 input
+pins of the nine macros and ended with ``check: at most 1 gate between the register and the macro pin on every path``,
+so every pin class has exactly one gate, the AOI22x1 of the wrapper multiplexer. The clean-10 step ``make
+check-one-gate-bad`` failed as required, on a wdata pin with a second gate and a list read address pin with no timed
+path. The same script (``scripts/check_one_gate.tcl``) with ``STAGE=6_final`` was run only on a copy of the final slice
+of run clean-7 (``6_final.odb``), an earlier build of the same RTL whose cells were placed with mirroring, in a separate
+build folder. It gave the same result, and the last three columns are its figures. It was not repeated on the release
+build. The gate delay is the largest delay of that cell on any traced path of the class, and the buffers columns the
+largest count on one path. Both sessions estimate the wires from placement. The gate delays differ between the stages
+mainly because the loads changed, as repair after placement added buffers on these paths (at most 3 placed, at most 5
+final), and the two stages come from different builds. Six data inputs of the list macro are tied to zero by the design
+(its records are 29 bits wide in each 32-bit half of the row), and the check accepts them because a tie cell feeds their
+multiplexer and the functional mode holds them constant.

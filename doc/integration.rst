@@ -8,9 +8,19 @@ a second valid/ready port, and configuration, status and memory BIST go over a 1
 clock. The core runs at 1.1 GHz at SS (0.63 V, 100 C). The function is in *Cresset-OGU specification*, and what you see
 at the ports in *Cresset-OGU interface*.
 
-Every figure in these notes comes from run clean-7, which is ``make signoff`` on commit ``65063f4`` from an empty build
-folder. It built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own
-checks, each beside its bad case. Each figure names the check or script that produced it.
+The figures in these notes are those of release 1.0, which was signed off by run clean-8. Except where a section names
+another run, they come from run clean-10, which rebuilt release 1.0's layout from an empty build folder
+(``make signoff`` on commit ``ac01932``) and gave the same sign-off figures. No figure of release 1.1 is given here.
+Run clean-10 built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own
+checks, each beside its bad case. Both levels passed sign-off, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ogu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   26 passed, 0 failed
+
+Each figure names the check or script that produced it.
 
 Outline and pins
 ----------------
@@ -25,7 +35,7 @@ The east and west edges have no pins.
 The block uses every metal layer. Its signals are routed on M2 to M7, and M7 is blocked over the slices, so the top's M7
 wiring stays over the spine. M8 and M9 carry its power grid, so plan no SoC routing across the block.
 
-.. list-table:: Top ports, west to east on each edge (x from the final DEF of run clean-7)
+.. list-table:: Top ports, west to east on each edge (x from the final DEF of run clean-10)
    :header-rows: 1
 
    * - port
@@ -169,7 +179,7 @@ margin. The slice clock pin is at the same height on all four copies, so the tru
 the top's own flops are balanced to the slice registers.
 
 The figures below are the late rising arrivals at every sink, timed flat on both levels' sign-off netlists and SS
-parasitics by ``scripts/clock_insertion.tcl``, in the ``make clock-insertion`` step of clean-7.
+parasitics by ``scripts/clock_insertion.tcl``, in the ``make clock-insertion`` step of clean-10.
 
 .. list-table:: Clock insertion at SS with the 5% late derate (ps)
    :header-rows: 1
@@ -184,60 +194,60 @@ parasitics by ``scripts/clock_insertion.tcl``, in the ``make clock-insertion`` s
    * - clk
      - slice flops
      - 12,744
-     - 339.0
-     - 350.9
-     - 369.7
-     - 30.8
+     - 334.0
+     - 344.7
+     - 366.4
+     - 32.4
    * - clk
      - slice macro clock pins
      - 72
-     - 319.4
-     - 325.8
-     - 334.0
-     - 14.6
+     - 319.0
+     - 324.4
+     - 330.8
+     - 11.8
    * - clk
      - top flops
      - 2,802
-     - 328.7
-     - 354.8
-     - 381.1
-     - 52.4
+     - 329.4
+     - 354.4
+     - 380.8
+     - 51.4
    * - clk
      - every sink
      - 15,618
-     - 319.4
-     - 351.5
-     - 381.1
-     - 61.7
+     - 319.0
+     - 346.3
+     - 380.8
+     - 61.9
    * - ring_clk
      - slice flops
      - 520
-     - 216.5
-     - 227.9
-     - 250.1
-     - 33.6
+     - 215.6
+     - 226.7
+     - 248.1
+     - 32.5
    * - ring_clk
      - top flops
      - 149
-     - 233.2
-     - 235.2
-     - 237.6
-     - 4.4
+     - 231.7
+     - 234.1
+     - 239.1
+     - 7.4
    * - ring_clk
      - every sink
      - 669
-     - 216.5
-     - 229.5
-     - 250.1
-     - 33.6
+     - 215.6
+     - 228.3
+     - 248.1
+     - 32.5
 
-The latest sink of ``clk`` is a slot register of walker 6 in the spine crossbar at 381.1 ps, 213.9 ps inside the limit,
-and the 72 macro clock pins of the four slices arrive between 319.4 and 334.0 ps. The latest ``ring_clk`` sink is a
-slice register at 250.1 ps.
+The latest sink of ``clk`` is a slot register of walker 6 in the spine crossbar at 380.8 ps, 214.2 ps inside the limit,
+and the 72 macro clock pins of the four slices arrive between 319.0 and 330.8 ps. The latest ``ring_clk`` sink is a
+slice register at 248.1 ps.
 
 .. code-block:: text
 
-   check: clock_insertion PASS func SS: latest clk 381.1 ps, ring_clk 250.1 ps, limit 595 ps
+   check: clock_insertion PASS func SS: latest clk 380.8 ps, ring_clk 248.1 ps, limit 595 ps
 
 .. list-table:: Skew reported by sign-off at SS, func mode (ps)
    :header-rows: 1
@@ -247,13 +257,13 @@ slice register at 250.1 ps.
      - port-register skew, clk (limit)
      - port-register skew, ring_clk (limit)
    * - ogu_slice
-     - 28.6
-     - 10.9 (45.45)
-     - 9.6 (500)
+     - 28.1
+     - 13.3 (45.45)
+     - 9.3 (500)
    * - ogu_top
-     - 49.0
-     - 19.0 (45.45)
-     - 3.0 (500)
+     - 47.9
+     - 14.7 (45.45)
+     - 4.9 (500)
 
 The port-register skew is the largest distance of a register at a port from the mean clock arrival of its level.
 
@@ -299,7 +309,7 @@ Port budgets
 ------------
 
 Each budget is the delay allowed outside the block, counted from the clock edge as it arrives at the block's reference
-register, the top register whose clock arrival is nearest the mean of the top's registers (the mean is 332.5 ps after
+register, the top register whose clock arrival is nearest the mean of the top's registers (the mean is 332.3 ps after
 the clk pin at SS). Your logic must deliver an input by that time after the edge, and capture an output that many
 picoseconds before the next edge. The 27 ps setup uncertainty is taken from the block's side. The hold side of every
 port is 0 ps, so an input must not change before the edge at the reference register. Clock your registers at these ports
@@ -363,10 +373,10 @@ changed-cell ports in shift and 363.6 ps for the clk scan chains at speed. The s
 because the scan inputs of the flops are timed in every mode. You need not time the resets. Inside the block each reset
 pin reaches its synchronizers within one core period, and the reset pins have no hold check.
 
-The ``make flat-timing`` step of clean-7 times both levels flat on their sign-off netlists and parasitics with these
+The ``make flat-timing`` step of clean-10 times both levels flat on their sign-off netlists and parasitics with these
 budgets, and reports the worst slack of the paths through the top's ports. The bist mode gave the same figures as func.
 
-.. list-table:: Worst slack through the top's ports, flat timing of run clean-7 (ps)
+.. list-table:: Worst slack through the top's ports, flat timing of run clean-10 (ps)
    :header-rows: 1
 
    * - interface
@@ -377,41 +387,43 @@ budgets, and reports the worst slack of the paths through the top's ports. The b
      - hold FF
    * - ray port
      - func
-     - +121.0
-     - +77.4
-     - +309.7
-     - +27.5
+     - +124.9
+     - +50.4
+     - +312.4
+     - +15.9
    * - changed-cell port
      - func
-     - +111.6
-     - +89.7
-     - +266.2
-     - +39.9
+     - +108.2
+     - +92.8
+     - +265.5
+     - +41.8
    * - ring
      - func
-     - +5499.2
-     - +36.7
-     - +5719.1
-     - +14.0
+     - +5474.8
+     - +35.4
+     - +5707.6
+     - +13.9
    * - scan
      - func
-     - +113.4
-     - +43.8
-     - +289.3
-     - +17.0
+     - +104.8
+     - +50.2
+     - +265.0
+     - +17.4
    * - scan
      - shift
-     - +2407.3
-     - +43.8
-     - +3750.7
-     - +13.2
+     - +2385.3
+     - +50.2
+     - +3746.8
+     - +17.4
 
-The scan ports' worst func path at SS (+113.4 ps) is ``scan_in[24]`` to a scan input in ``u_slice2``, which is timed
-against the 363.6 ps budget although the chains are only shifted at 10 ns. Flat timing passed in every mode at both
-corners (``check: flat_timing PASS 6 mode and corner runs``).
+The scan ports' worst func path at SS (+104.8 ps) is ``scan_in[29]`` to the scan input of a BIST compare register in
+``u_slice2``, which is timed against the 363.6 ps budget although the chains are only shifted at 10 ns. Flat timing
+passed in every mode at both corners (``check: flat_timing PASS 6 mode and corner runs``).
 
-The inputs and outputs of the two data ports, timed apart in an OpenSTA session on the same files with
-``scripts/flat_read.tcl``, in a separate build folder:
+The inputs and outputs of the two data ports were timed apart only on run clean-7, an earlier build of the same RTL
+that placed cells with mirroring, so its layout differs from the release. The table below gives that run's figures,
+from an OpenSTA session on its sign-off files with ``scripts/flat_read.tcl``. It was not repeated on clean-10, whose
+worst slack by port is in the table above.
 
 .. list-table:: Worst slack at the data ports by direction, func mode, flat timing of run clean-7 (ps)
    :header-rows: 1
@@ -460,7 +472,7 @@ The specification's 3% static IR limit for each rail is shared out as 1.0% insid
 because the two drops add. Sign-off's static analysis takes its activity from the testbench's workload run and the
 macro power from the specification (3 mW a grid macro, 2 mW a list macro).
 
-.. list-table:: Static IR drop (run clean-7)
+.. list-table:: Static IR drop (run clean-10)
    :header-rows: 1
 
    * - level
@@ -469,26 +481,26 @@ macro power from the specification (3 mW a grid macro, 2 mW a list macro).
      - limit
      - power
    * - ogu_slice
-     - 0.35% (2.44 mV)
-     - 0.58% (4.04 mV)
+     - 0.33% (2.32 mV)
+     - 0.61% (4.28 mV)
      - 1.0%
-     - 31.2 mW
+     - 31.1 mW
    * - ogu_top, its own drop
-     - 1.38% (9.67 mV)
-     - 1.43% (10.00 mV)
+     - 1.38% (9.64 mV)
+     - 1.43% (9.98 mV)
      - 2.0%
-     - 129.6 mW, four slices included
+     - 129.3 mW, four slices included
    * - sum of both levels
-     - 1.73% (12.11 mV)
-     - 2.01% (14.04 mV)
+     - 1.71% (11.96 mV)
+     - 2.04% (14.26 mV)
      - 3%
      -
 
 The top's worst points lie inside the slices, at (40.824, 59.241) um in ``u_slice1`` for VDD and (142.776, 58.857) um in
-``u_slice3`` for VSS. The sum is the ``make check-ir-share`` step of clean-7 on the two sign-off reports
-(``check: ir_share PASS worst rail VSS at 2.007% of 3%``). The top counts each slice with the 31.2 mW of the slice's own
-run, 124.7 mW for the four, and 26.0 mW of each slice's power is the specification's macro power, so the IR figures are
-estimates.
+``u_slice3`` for VSS. The sum is the ``make check-ir-share`` step of clean-10 on the two sign-off reports
+(``check: ir_share PASS worst rail VSS at 2.037% of 3%``). The top counts each slice with the 31.08 mW of the slice's
+own run, 124.3 mW for the four, and 26.0 mW of each slice's power is the specification's macro power, so the IR figures
+are estimates.
 
 Register ring
 -------------
@@ -599,20 +611,83 @@ hand-off SDC in a session of its own against the project's constraints, endpoint
 constraints are timed on the slice's hand-off models. ``make handoff-check-bad`` runs the same checks on damaged views
 and constraints, and passes only if each of them fails.
 
-``make handoff`` is not a step of ``make signoff``, so it was run afterwards on copies of clean-7's final databases,
-slice views and sign-off reports in a separate build folder, on 2 threads. It passed on both levels:
+``make handoff`` is not a step of ``make signoff``. It was last run as run handoff-3, with ``make handoff-check-bad``,
+on the build of run clean-9, whose final DEF and netlists of both levels are byte-identical to those of clean-8, the
+release. It passed on both levels, and every damaged view and constraint file failed as required:
 
 .. code-block:: text
 
-   check: handoff_readback PASS ogu_slice, 17 s
+   check: handoff_readback PASS ogu_slice, 16 s
    check: handoff_sdc PASS ogu_slice check, 9 mode and corner runs
    check: handoff_readback PASS ogu_top, 15 s
    check: handoff_sdc PASS ogu_top check, 9 mode and corner runs
+   handoff-check-bad: every bad case failed as it must
 
-No endpoint slack changed between the project's and the hand-off constraints. The hand-off worst slacks differ from
-sign-off's by at most 0.88 ps (the slice's setup at TT, 113.25 against 112.38 ps). The macros inside the slices have no
-GDS in the kit, so the fakeregfile cells are empty in both layouts and must be replaced by the memory views of your
-library before tape-out.
+No endpoint slack changed between the project's and the hand-off constraints. The hand-off worst slacks were not
+compared with sign-off's on the release build. On the build of run clean-7 they differed by at most 0.88 ps (the
+slice's setup at TT, 113.25 against 112.38 ps). The macros inside the slices have no GDS in the kit, so the fakeregfile cells are empty in
+both layouts and must be replaced by the memory views of your library before tape-out.
+
+Slice timing views and flat timing
+----------------------------------
+
+The top was built and signed off on the slice's timing models from the flow (``ogu_slice_<corner>.lib`` in the slice's
+build folder), not on the slice netlist. At the changed-cell port (``chg_valid`` and ``chg_data`` out, ``chg_ready`` in)
+these models are kinder than flat timing, for setup and for hold, at SS and at FF. This was found by an investigation
+on run clean-10's build, which timed the top once on the models and once flat on the sign-off netlists and parasitics,
+and compared the slack at each pin of the port. The table gives model slack less flat slack, so a positive figure is a
+path that the model passes with more slack than it has. Only a few hold checks come out stricter on the model, on
+``chg_ready`` of ``u_slice2`` and on some outputs at FF.
+
+.. list-table:: Model slack less flat slack at the top's changed-cell paths, release 1.0 models (ps)
+   :header-rows: 1
+
+   * - corner
+     - outputs, setup
+     - outputs, hold
+     - chg_ready, setup
+     - chg_ready, hold
+   * - SS
+     - +9.1 to +12.5
+     - +3.2 to +10.2
+     - +25.1 to +35.7
+     - +1.8 to +2.1 (u_slice2 -19.0)
+   * - FF
+     - +3.5 to +11.1
+     - -2.0 to +5.7
+     - +10.0 to +33.6
+     - +2.6 to +2.7 (u_slice2 -0.7)
+
+Four causes add up, and each was shown by an experiment that changed only that factor:
+
+* Clock slew. The model has no clock-slew axis and was written with an ideal clock edge, while the top delivers 33 to
+  36 ps at the slice clock pin at SS (20 to 24 ps at FF). A model written at the top's clock slew brought the output
+  setup gap at SS from +9.1 to +12.5 ps down to -1.4 to +2.0 ps.
+* OCV derates. ``write_timing_model`` leaves the 5% derates out of the setup and hold values of ``chg_ready``, and the
+  top cannot derate the checks of a model. With the derates removed from both sides the ``chg_ready`` gaps close to
+  0.0 ps, and derated check values alone cut the ``chg_ready`` setup gap at SS by 16.7 ps.
+* One output table for late and early paths. The model has no early table, so hold at the outputs uses the late arrival
+  scaled by 0.95, where flat timing uses the minimum pin capacitances and the earliest clock branch. This leaves 13 to
+  17 ps at SS even without derates, and an early library read with ``read_liberty -min`` closed it to 0.0 ps.
+* Input slew and load. The ``chg_ready`` setup value is one number for an input with no slew, while the top delivers 134
+  to 415 ps at SS (68 to 317 ps at FF, worst on ``u_slice2``), and 40 ps of input slew adds about 8 ps at SS. The model
+  keeps the capacitance of each output port wire but not its resistance, which adds up to about 7.5 ps at 40 fF.
+
+A prototype view build closes the gap. It writes the model at the largest clock slew that the top presents, measures
+each input check with derates at the largest input slew, re-anchors each late output table on the measured arrival at
+the largest load plus 3 ps, and adds an early library for the top to read with ``read_liberty -min``. On the clean-10
+top it was never kinder than flat timing on any of the 136 pin checks per corner at SS and FF, at a cost of up to about
+7 ps of output setup, 12 ps of output hold and 42 ps of ``chg_ready`` hold. Without the early library, output hold
+comes out kinder than with the release 1.0 models (up to +25 ps at SS). The top's sign-off configuration takes one
+Liberty per corner for a hardened block and cannot read an early library. The top would also have to be rebuilt rather
+than changed by an ECO, because its clock tree is balanced on the model's insertion arcs, which move when the model is
+written at a clock slew, and the prototype took its slew and load bounds from the finished top. Release 1.1 is an ECO
+on release 1.0's top, so its views are built as release 1.0's.
+
+You must therefore take the timing of every path through the slice ports from flat timing on the netlists and
+parasitics, not from the slice models. The project's flat-timing check (``make flat-timing``, and
+``make eco-flat-timing`` for release 1.1) does this in every mode at SS and FF. In run clean-10 it leaves every copy at
+least 303.9 ps of setup and 13.7 ps of hold through the changed-cell port.
 
 Known limits
 ------------
@@ -625,21 +700,6 @@ Known limits
 * The IR figures assume the bump array described under Power, with ideal sources.
 * The activity for power comes from the testbench's workload run without cell delays, so glitch power is left out.
 * The fakeregfile cells have no layout in the kit. DRC and LVS were run by sign-off with them as empty cells.
-* The clock-to-output arcs of the timing models were not compared with flat timing. Use the netlist and parasitics for
-  sign-off timing of your paths into the block.
-* Run clean-7 is not signed off. ``signoff run`` failed the slice on its ``record`` check alone, because
-  ``runs/signoff.csv`` still held the figures of an earlier build (it now holds clean-7's), and failed the top on
-  ``levels`` alone, because the slice's report says FAIL. Every other check of both levels passed, with setup and hold
-  met in every mode at SS, TT and FF (worst setup at SS +10.5 ps in the slice and +19.6 ps at the top, worst hold at FF
-  +7.6 and +10.1 ps).
-* The project's own checks ran as steps of clean-7 after the two sign-off runs. Each passed, and each bad case failed as
-  required, except ``make placement-repeat``. A second placement of the top from the same netlist at the same thread
-  count put four cells on the same sites in the mirrored orientation (``_22309_`` in N against FN, for example), so two
-  builds of one commit can differ in such cells. The cause has not been traced.
-
-.. code-block:: text
-
-   SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL ogu_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
-   signoff: placement-repeat failed
-   22 passed, 3 failed
+* The slice's timing models are kinder than flat timing at the changed-cell port, by up to 35.7 ps for setup at SS, as
+  described under Slice timing views and flat timing. The top's own sign-off rests on them, so paths through the slice
+  ports are signed off by flat timing. The hand-off slice models were not compared with flat timing.

@@ -205,8 +205,8 @@ Results
 -------
 
 The ring is exercised by the top testbench (``tb/ogu_tb.sv``) through the top's ring ports, and by the unit bench
-``tests/unit/ogu_ring_tb.sv`` on the two station types alone. The results are from run clean-7 (``make signoff`` on
-commit ``65063f4``).
+``tests/unit/ogu_ring_tb.sv`` on the two station types alone. The results are from run clean-10, which rebuilt release
+1.0's layout from an empty build folder (``make signoff`` on commit ``ac01932``).
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ commit ``65063f4``).
        reset alone, resets across handshakes, an access right after a reset
      - pass, 1,977 checks, 0 errors, and the least spacing never refused was 8 ring cycles
 
-The bench runs are those of the slice's and the top's sign-off in clean-7, which both passed the bench check, and the
+The bench runs are those of the slice's and the top's sign-off in clean-10, which both passed the bench check, and the
 unit bench is the ``make unit`` step of the same run. All of these results are of release 1.0, with its reset values
 and ID. No run of release 1.1 is recorded here.
 

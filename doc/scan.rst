@@ -46,7 +46,7 @@ A chain must hold at most 500 flops, and the chains of one clock at one level mu
 counts were chosen from the flop counts after synthesis, with the fewest chains that keep each clock under 500 flops a
 chain.
 
-.. list-table:: Chains of the placed levels (run clean-7, ``scan_chains.txt`` of each level)
+.. list-table:: Chains of the placed levels (run clean-10, ``scan_chains.txt`` of each level)
    :header-rows: 1
 
    * - level
@@ -146,7 +146,7 @@ names a broken chain (unknown bits), an inverted one and one of the wrong length
 simulation on a slice in which ``tests/cases/scan_cut.tcl`` has cut chain 2 halfway and turned the scan_out driver of
 chain 5, and passes only if that simulation fails.
 
-.. list-table:: Results of run clean-7
+.. list-table:: Results of run clean-10
    :header-rows: 1
 
    * - step
@@ -168,7 +168,8 @@ chain 5, and passes only if that simulation fails.
      - ``3_place`` of the slice, chain 2 cut and chain 5 turned
      - failed as required: chain 2 broken (472 of 472 bits unknown), chain 5 inverted
 
-Each row is a step of run clean-7 (``make signoff`` on commit ``65063f4``), which ran ``make check-floorplan``,
+The figures are release 1.0's, from run clean-10, which rebuilt release 1.0's layout from an empty build folder
+(``make signoff`` on commit ``ac01932``). Each row is a step of that run, which ran ``make check-floorplan``,
 ``make check-floorplan-bad``, ``make scan-check`` and ``make scan-check-bad`` after both levels' sign-off. The bad
 floorplan failed as required. The last lines of the shift simulation of the top:
 

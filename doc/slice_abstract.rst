@@ -8,9 +8,9 @@ its ring station. The outline is 79.488 x 118.800 um, and the slice uses M1 to M
 spine-facing edge, which is the east edge of the LEF view and therefore the west edge of the mirrored copies. Mirroring
 about the vertical axis keeps every pin's height, so the spine sees the same pin order from both columns.
 
-The figures in this document come from run clean-7, which is ``make signoff`` on commit ``65063f4`` from an empty build
-folder, and from the checks that name it. The abstract is ``build/ogu_slice/ogu_slice.lef`` of that run, on which the
-top was built.
+The figures in this document are release 1.0's. They come from run clean-10, which rebuilt release 1.0's layout from an
+empty build folder (``make signoff`` on commit ``ac01932``), and from the checks that name it, except where a table
+names another run. The abstract is ``build/ogu_slice/ogu_slice.lef`` of that run, on which the top was built.
 
 Pins
 ----
@@ -21,7 +21,7 @@ M6 straps, which run across the core width at a 4.32 um pitch. In the table, y i
 bus are placed in index order at that pitch, and the range of a bus runs from bit 0, the northernmost, to its highest
 bit.
 
-.. list-table:: Signal pins of ogu_slice, north to south (run clean-7)
+.. list-table:: Signal pins of ogu_slice, north to south (run clean-10)
    :header-rows: 1
 
    * - port
@@ -193,8 +193,8 @@ The last two columns of the pin table give the delay allowed outside the slice i
 ``constraints/ogu_slice_func.sdc``, ``ogu_slice_bist.sdc`` and ``ogu_slice_shift.sdc``. The top may take 65% of the
 period outside the slice (590.85 ps of the 909 ps core period, 6.5 ns of a 10 ns period), and the slice keeps the other
 35%, out of which comes the 27 ps setup uncertainty. Each delay is counted from the clock edge at the slice's reference
-register, the register whose clock arrival is nearest the mean of the slice's registers (the mean is 186.8 ps after the
-slice's clk pin at SS in clean-7). The hold side of every port is 0 ps. In the slice's own sign-off every input is
+register, the register whose clock arrival is nearest the mean of the slice's registers (the mean is 187.4 ps after the
+slice's clk pin at SS in clean-10). The hold side of every port is 0 ps. In the slice's own sign-off every input is
 driven by a BUFx2_ASAP7_75t_R and every output drives 10 fF.
 
 ``slice_id`` is tied at the top and the resets are asynchronous at the pins, so these three are bounded to one core
@@ -218,12 +218,13 @@ setup time and the 27 ps of uncertainty. The top gets the larger share because i
 both columns and the repair that the top adds on it, and the top is built after the slice, whose side is fixed once it
 is signed off.
 
-Clean-7 shows how much of its share the slice uses. The slice's side of a port needs the 35% share less the uncertainty
-less the port's slack in the slice's own timing (291.15 ps less the slack in func mode at SS). The slack of each
-interface below comes from an OpenSTA session on the slice's sign-off netlist and SS parasitics of clean-7, in a
-separate build folder, with ``constraints/ogu_slice_func.sdc``.
+The slice's side of a port needs the 35% share less the uncertainty less the port's slack in the slice's own timing
+(291.15 ps less the slack in func mode at SS). The slack of each interface below comes from an OpenSTA session on the
+slice's sign-off netlist and SS parasitics of run clean-7, an earlier build of the same RTL whose cells were placed with
+mirroring, in a separate build folder, with ``constraints/ogu_slice_func.sdc``. The session was not repeated on
+clean-10, so the table shows how much of its share the slice used in clean-7.
 
-.. list-table:: The slice's side of its ports, func at SS, slice alone (ps)
+.. list-table:: The slice's side of its ports, func at SS, slice alone, run clean-7 (ps)
    :header-rows: 1
 
    * - interface
@@ -291,7 +292,7 @@ The slice's side of its inputs is the tighter one. The update lane inputs reach 
 pin buffer and the lane's load logic and use 80% of the share, and ``chg_ready`` reaches the registers of the chg port
 and uses 79%. The outputs leave registers through one buffer and use at most 69%, on the clk scan chains, whose last
 flop is a bank register some way from the pins. The ring and the ring_clk scan chain use less than a sixth of their
-3.5 ns. This session and the slice's sign-off agree on the worst setup at SS (10.5 ps in both), and the output to
+3.5 ns. This session and clean-7's sign-off of the slice agree on the worst setup at SS (10.5 ps in both), and the output to
 ``scan_out[1]`` differs by 1.1 ps (72.2 ps here against 71.1 ps in sign-off).
 
 Boundary timing of the four copies
@@ -302,8 +303,8 @@ four instances and the top's constraints (``make flat-timing``, with the scripts
 and ``flat_read.tcl``). The paths through each slice's ports, the clock pins aside, are split by copy and by interface.
 The figures are the worst setup and hold slack of the paths through the ports of that copy.
 
-The figures below are the ``make flat-timing`` step of run clean-7, on the netlists and parasitics that the two sign-off
-runs wrote. The bist mode gave the same figures as func at both corners.
+The figures below are the ``make flat-timing`` step of run clean-10, on the netlists and parasitics that the two
+sign-off runs wrote. The bist mode gave the same figures as func at both corners.
 
 .. list-table:: Worst slack through each copy's ports, func mode (ps)
    :header-rows: 1
@@ -318,205 +319,200 @@ runs wrote. The bist mode gave the same figures as func at both corners.
    * - every port
      - u_slice0
      - R0, west north
-     - +164.4
-     - +109.5
-     - +326.1
-     - +44.2
+     - +141.3
+     - +115.4
+     - +306.0
+     - +47.6
    * - every port
      - u_slice1
      - R0, west south
-     - +267.9
-     - +41.2
-     - +387.3
-     - +12.1
+     - +273.1
+     - +42.0
+     - +391.5
+     - +13.7
    * - every port
      - u_slice2
      - MY, east north
-     - +113.4
-     - +109.7
-     - +289.3
-     - +45.1
+     - +104.8
+     - +114.1
+     - +265.0
+     - +49.9
    * - every port
      - u_slice3
      - MY, east south
-     - +279.3
-     - +44.4
-     - +396.4
-     - +15.1
+     - +271.9
+     - +45.0
+     - +395.2
+     - +14.3
    * - update lanes
      - u_slice0
      - R0, west north
-     - +359.3
-     - +121.4
-     - +612.8
+     - +362.2
+     - +115.4
+     - +618.3
+     - +53.6
+   * - update lanes
+     - u_slice1
+     - R0, west south
+     - +364.2
+     - +82.4
+     - +623.3
+     - +42.5
+   * - update lanes
+     - u_slice2
+     - MY, east north
+     - +357.1
+     - +117.3
+     - +625.9
+     - +49.9
+   * - update lanes
+     - u_slice3
+     - MY, east south
+     - +404.8
+     - +83.6
+     - +637.8
+     - +42.3
+   * - changed cells
+     - u_slice0
+     - R0, west north
+     - +339.7
+     - +115.4
+     - +570.4
+     - +64.4
+   * - changed cells
+     - u_slice1
+     - R0, west south
+     - +443.2
+     - +42.0
+     - +658.4
+     - +13.7
+   * - changed cells
+     - u_slice2
+     - MY, east north
+     - +303.9
+     - +120.4
+     - +548.0
+     - +63.4
+   * - changed cells
+     - u_slice3
+     - MY, east south
+     - +396.2
+     - +45.0
+     - +648.3
+     - +14.3
+   * - ring
+     - u_slice0
+     - R0, west north
+     - +9246.2
+     - +116.3
+     - +9607.4
+     - +47.6
+   * - ring
+     - u_slice1
+     - R0, west south
+     - +9246.2
+     - +141.3
+     - +9607.4
+     - +68.3
+   * - ring
+     - u_slice2
+     - MY, east north
+     - +5810.8
+     - +114.1
+     - +5887.4
+     - +59.2
+   * - ring
+     - u_slice3
+     - MY, east south
+     - +9187.0
+     - +141.3
+     - +9564.0
+     - +68.3
+   * - scan
+     - u_slice0
+     - R0, west north
+     - +141.3
+     - +141.5
+     - +306.0
+     - +72.3
+   * - scan
+     - u_slice1
+     - R0, west south
+     - +273.1
+     - +55.3
+     - +391.5
+     - +20.8
+   * - scan
+     - u_slice2
+     - MY, east north
+     - +104.8
+     - +118.3
+     - +265.0
+     - +60.9
+   * - scan
+     - u_slice3
+     - MY, east south
+     - +271.9
      - +50.2
-   * - update lanes
-     - u_slice1
-     - R0, west south
-     - +350.1
-     - +91.5
-     - +617.8
-     - +46.7
-   * - update lanes
-     - u_slice2
-     - MY, east north
-     - +382.7
-     - +109.7
-     - +622.2
-     - +45.1
-   * - update lanes
-     - u_slice3
-     - MY, east south
-     - +412.9
-     - +80.5
-     - +647.4
-     - +40.2
-   * - changed cells
-     - u_slice0
-     - R0, west north
-     - +333.9
-     - +126.6
-     - +569.5
-     - +66.0
-   * - changed cells
-     - u_slice1
-     - R0, west south
-     - +426.4
-     - +41.2
-     - +656.4
-     - +12.1
-   * - changed cells
-     - u_slice2
-     - MY, east north
-     - +287.9
-     - +121.6
-     - +540.3
-     - +65.6
-   * - changed cells
-     - u_slice3
-     - MY, east south
-     - +425.7
-     - +46.9
-     - +650.2
-     - +15.1
-   * - ring
-     - u_slice0
-     - R0, west north
-     - +9226.5
-     - +109.5
-     - +9596.3
-     - +44.2
-   * - ring
-     - u_slice1
-     - R0, west south
-     - +9226.5
-     - +138.4
-     - +9596.3
-     - +66.6
-   * - ring
-     - u_slice2
-     - MY, east north
-     - +5812.3
-     - +112.3
-     - +5888.2
-     - +57.9
-   * - ring
-     - u_slice3
-     - MY, east south
-     - +9245.3
-     - +138.4
-     - +9599.6
-     - +66.6
-   * - scan
-     - u_slice0
-     - R0, west north
-     - +164.4
-     - +133.5
-     - +326.1
-     - +63.2
-   * - scan
-     - u_slice1
-     - R0, west south
-     - +267.9
-     - +43.8
-     - +387.3
+     - +395.2
      - +17.4
-   * - scan
-     - u_slice2
-     - MY, east north
-     - +113.4
-     - +128.2
-     - +289.3
-     - +69.3
-   * - scan
-     - u_slice3
-     - MY, east south
-     - +279.3
-     - +44.4
-     - +396.4
-     - +17.0
    * - control
      - u_slice0
      - R0, west north
-     - +285.3
-     - +228.1
-     - +549.7
-     - +129.5
+     - +281.7
+     - +248.0
+     - +545.0
+     - +146.6
    * - control
      - u_slice1
      - R0, west south
-     - +368.1
-     - +163.4
-     - +610.4
-     - +84.3
+     - +373.3
+     - +179.2
+     - +614.4
+     - +97.7
    * - control
      - u_slice2
      - MY, east north
-     - +265.7
-     - +246.9
-     - +510.6
-     - +133.5
+     - +301.1
+     - +250.2
+     - +540.2
+     - +141.8
    * - control
      - u_slice3
      - MY, east south
-     - +337.6
-     - +208.1
-     - +577.1
-     - +101.7
+     - +344.9
+     - +225.6
+     - +581.7
+     - +114.9
 
-Every copy holds setup and hold through its ports in both orientations at both corners. The worst setup is +113.4 ps at
-SS on ``u_slice2`` (MY), from the top's ``scan_in[24]`` pin across the spine to a bank's scan input, and the update
-lanes keep at least +350.1 ps. The worst hold is +12.1 ps at FF on ``u_slice1`` (R0), from ``chg_data[22]`` into the
-merge's entry register. The copies differ by position and not by orientation. The two south copies, one in each
-orientation, have the thinner hold on their changed-cell outputs at FF (+12.1 and +15.1 ps), against +66.0 and +65.6 ps
-in the north. The merge's entry registers stand at the south end of the spine (y = 4.9 to 25.7 um in clean-7), within
-about 40 um of the south copies' changed-cell pins and 130 to 160 um from the north ones. Flat timing passed in every
-mode at both corners.
+Every copy holds setup and hold through its ports in both orientations at both corners. The worst setup is +104.8 ps at
+SS on ``u_slice2`` (MY), from the top's ``scan_in[29]`` pin across the spine to the scan input of the slice's BIST
+compare register, and the update lanes keep at least +357.1 ps. The worst hold is +13.7 ps at FF on ``u_slice1`` (R0),
+from ``chg_data[28]`` into the merge's entry register. The copies differ by position and not by orientation. The two
+south copies, one in each orientation, have the thinner hold on their changed-cell outputs at FF (+13.7 and +14.3 ps),
+against +64.4 and +63.4 ps in the north. The merge's entry registers stand at the south end of the spine (y = 4.9 to
+25.7 um in clean-10), within about 40 um of the south copies' changed-cell pins and 130 to 160 um from the north ones.
+Flat timing passed in every mode at both corners. The slice's timing models are kinder than flat timing at the
+changed-cell port, as *Cresset-OGU integration notes* describe under Slice timing views and flat timing, so take the
+timing through the slice ports from flat timing.
 
 .. code-block:: text
 
-   check: flat_timing PASS func SS: setup 10.5 ps, hold 23.2 ps, 36 s
-   check: flat_timing PASS func FF: setup 266.2 ps, hold 8.1 ps, 40 s
-   flat_timing: path     12.1 ps  u_slice1/chg_data[22]$_DFF_P_/QN -> u_chg_merge.g_slice[1].entry_data[22]$_DFF_P_/D  (crosses u_slice1 > top)
+   check: flat_timing PASS func SS: setup 11.5 ps, hold 27.2 ps, 67 s
+   check: flat_timing PASS func FF: setup 265.0 ps, hold 8.8 ps, 64 s
+   flat_timing: path     13.7 ps  u_slice1/chg_data[28]$_DFF_P_/QN -> u_chg_merge.g_slice[1].entry_data[28]$_DFF_P_/D  (crosses u_slice1 > top)
 
 Sign-off of the slice
 ---------------------
 
-``signoff run signoff/ogu_slice.toml`` in run clean-7 gave the figures below. Each mode is timed at SS, TT and FF with
-extracted parasitics, the 5% derates and the 10% macro derate.
-
-The verdict was SIGNOFF FAIL, on the ``record`` check alone. The check compares the run's figures with
-``runs/signoff.csv``, which still held those of an earlier build. The aspect figure (``slice_aspect``, 1.4946), a goal
-added at RTL freeze, was missing, and the cell count at synthesis and the wire length, which changed after that build,
-were more than 2% off. The file now holds clean-7's figures. Every other check passed (28 passed, 5 not applicable).
+``signoff run signoff/ogu_slice.toml`` in run clean-10 gave the figures below. Each mode is timed at SS, TT and FF with
+extracted parasitics, the 5% derates and the 10% macro derate. Every check passed:
 
 .. code-block:: text
 
-   FAIL  record       15 of 18 items passed, 0 s
-           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): slice_aspect
-           fail synth_cells: 14894, recorded as 15199 (within 304)
-           fail wire_length_um: 1.1654e+05, recorded as 1.2898e+05 (within 2.58e+03)
-   SIGNOFF FAIL ogu_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        54 of 54 items passed, 85 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ogu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: Worst slack of the slice alone (ps)
    :header-rows: 1
@@ -529,31 +525,31 @@ were more than 2% off. The file now holds clean-7's figures. Every other check p
      - setup FF
      - hold FF
    * - func
-     - +10.5
-     - +21.7
-     - +112.4
-     - +12.4
-     - +154.2
-     - +7.6
+     - +11.5
+     - +25.6
+     - +114.4
+     - +16.7
+     - +156.5
+     - +8.8
    * - bist
-     - +10.5
-     - +21.7
-     - +112.4
-     - +12.4
-     - +154.2
-     - +7.6
+     - +11.5
+     - +25.6
+     - +114.4
+     - +16.7
+     - +156.5
+     - +8.8
    * - shift
-     - +525.0
-     - +21.7
-     - +648.2
-     - +12.4
-     - +710.7
-     - +7.6
+     - +517.8
+     - +25.6
+     - +643.0
+     - +16.7
+     - +706.1
+     - +8.8
 
 The worst setup path in func and bist at SS runs from the read data of a grid macro to the BIST compare register
-(``g_bank[0].u_grid_ram.u_macro/rdata_out[63]`` to ``u_mbist.candidate_data[6]``), so it rests on the macro's typical
-view under the 10% derate. The worst hold path at FF is ``scan_in[0]`` to the scan input of
-``g_bank[4].u_bank.record_in[0]``.
+(``g_bank[0].u_grid_ram.u_macro/rdata_out[22]`` to ``u_mbist.candidate_data[6]``), so it rests on the macro's typical
+view under the 10% derate. The worst hold path at FF is ``scan_in[2]`` to the scan input of
+``g_bank[5].u_bank.g_record[4].entry[11]``.
 
 .. list-table:: Other sign-off figures of the slice
    :header-rows: 1
@@ -562,25 +558,25 @@ view under the 10% derate. The worst hold path at FF is ``scan_in[0]`` to the sc
      - value
      - limit
    * - mean clock arrival at the registers, clk at SS
-     - 186.8 ps
+     - 187.4 ps
      - 290 ps, the plan's share of the insertion limit
    * - clock skew (sign-off's clock_skew_ns)
-     - 28.6 ps
+     - 28.1 ps
      -
    * - port-register skew, clk at SS
-     - 10.9 ps
+     - 13.3 ps
      - 45.45 ps
    * - clock slew at TT
-     - 44.8 ps
+     - 43.6 ps
      - 60 ps
    * - static IR drop, VDD and VSS
-     - 0.35% and 0.58%
+     - 0.33% and 0.61%
      - 1.0%
    * - power on the workload run at TT
-     - 31.2 mW, of which 26.0 mW macros
+     - 31.1 mW, of which 26.0 mW macros
      -
    * - cells at synthesis, placed, registers
-     - 14,894, 18,398, 3,316
+     - 14,894, 18,351, 3,316
      -
    * - die area
      - 9443.2 um2

@@ -195,21 +195,33 @@ foreach net $touched {
 global_connect
 global_route -end_incremental
 
-# Set aside the non-default rules of the nets that keep their wires, as the
-# repair stage does, since the router reads their pin wires back without the
-# taper that the routing session gave them
-set held_rules {}
+# Set aside the non-default rules of the nets that keep their wires while
+# the router runs, as the repair stage does, since the router reads their
+# tapered pin wires back without the taper and would check them at the
+# rule's doubled spacing. The router then writes those wires back with
+# every segment tapered, so each is kept in a detached copy, and put back
+# with its rule afterwards.
+set held {}
+set scratch [odb::dbNet_create $block eco_wire_copy]
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && $net ni $touched} {
-    dict set held_rules $net $rule
-    $net setNonDefaultRule NULL
+  if {$rule eq "NULL" || $net in $touched} {
+    continue
   }
+  set copy [odb::dbWire_create $scratch]
+  $copy append [$net getWire]
+  $copy detach
+  lappend held [list $net $rule $copy]
+  $net setNonDefaultRule NULL
 }
-puts "eco: [dict size $held_rules] nets keep their wires, with their non-default rules set aside"
+odb::dbNet_destroy $scratch
+puts "eco: [llength $held] nets keep their wires, with their non-default rules set aside"
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-dict for {net rule} $held_rules {
+foreach entry $held {
+  lassign $entry net rule copy
   $net setNonDefaultRule $rule
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
 }
 
 # Record the change
