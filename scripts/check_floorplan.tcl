@@ -32,8 +32,14 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Outline and utilization
+# Outline and utilization, without the fill of a final database
 lassign [cell_areas] cell_area macro_area
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set cell_area [expr {$cell_area - [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {$level eq "ogu_slice"} {
   set ratio [expr {double([$die dy]) / [$die dx]}]
