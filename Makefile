@@ -609,8 +609,8 @@ $(ECO)/ogu_slice/ogu_slice_%.lib: $(ECO)/ogu_slice/6_final.odb flow/lib/abstract
 # The top's change is placed on the slice's new views
 ECO_SLICE_VIEWS := $(addprefix $(ECO)/ogu_slice/,ogu_slice.lef ogu_slice_ss.lib ogu_slice_tt.lib ogu_slice_ff.lib)
 $(ECO)/ogu_top/5_route_drt.odb: $(ECO_SLICE_VIEWS)
-$(ECO)/ogu_top/6_final.gds: LEVEL_LEF = $(ECO)/ogu_slice/ogu_slice.lef
-$(ECO)/ogu_top/6_final.gds: LEVEL_GDS = $(abspath $(ECO)/ogu_slice/6_final.gds)
+$(ECO)/ogu_top/6_final.gds: private LEVEL_LEF = $(ECO)/ogu_slice/ogu_slice.lef
+$(ECO)/ogu_top/6_final.gds: private LEVEL_GDS = $(abspath $(ECO)/ogu_slice/6_final.gds)
 $(ECO)/ogu_top/6_final.gds: $(ECO)/ogu_slice/6_final.gds $(ECO)/ogu_slice/ogu_slice.lef
 
 .PHONY: eco-slice eco-top
