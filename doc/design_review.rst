@@ -3,7 +3,7 @@ Cresset-OGU design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later for
 cases at the slice boundary, the scan rules, the configuration and the ring. A third review read what had landed after
-both levels were first signed off. Each finding below was worked through as a
+both levels were first signed off, and a fourth read the hand-off of release 1.0. Each finding below was worked through as a
 concrete case. The table gives the failing case, its severity, the fix now in the design and the test or run that covers
 it, by its name in the project. Bench runs are named by their plusargs (``test=order`` is the run ``+test=order`` of the
 top testbench). Murphi models are run by ``make model``.
@@ -210,3 +210,37 @@ Review of the signed-off design
      - The specification's Size section gives the measured counts and the reason for the difference. No logic is added
        or cut.
      - run clean-8
+
+Review of release 1.0's hand-off
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - The hand-off notes quoted run clean-7, which is not the release: the integration notes, the slice abstract, the
+       result tables of the BIST, scan and ring register guides, and the recorded sign-off figures.
+     - low
+     - Each gives release 1.0's figures from run clean-10, which rebuilt the release layout from an empty build folder.
+       Four figures that only clean-7 measured keep that run's name. The recorded figures of both levels are clean-10's.
+     - run clean-10; ``signoff run --record`` on its build
+   * - H2
+     - The README named release 1.0's run but not its commit.
+     - low
+     - The README names each release with its commit and its run, and says which figures belong to which.
+     - README
+   * - H3
+     - The slice's timing view and its netlist differed at the changed-cell port, for a reason not known.
+     - medium
+     - Four causes were found: the clock slew at the slice pin, the OCV derates left out of the input checks, one
+       output table for late and early paths, and the input slew. The view is kinder than flat timing, for setup and
+       hold. A view build that is never kinder needs an early library, which the top's sign-off configuration can't
+       read, and a rebuilt top, so release 1.1's views are built as release 1.0's. Flat timing is the sign-off of the
+       slice ports, and the integration notes say so. Open.
+     - integration notes, section Slice timing views and flat timing; ``make flat-timing``, ``make eco-flat-timing``
