@@ -10,7 +10,12 @@ at the ports in *Cresset-OGU interface*.
 
 The figures in these notes are those of release 1.0, which was signed off by run clean-8. Except where a section names
 another run, they come from run clean-10, which rebuilt release 1.0's layout from an empty build folder
-(``make signoff`` on commit ``ac01932``) and gave the same sign-off figures. No figure of release 1.1 is given here.
+(``make signoff`` on commit ``ac01932``) and gave the same sign-off figures. Release 1.1 adds 8 cells in each
+slice and 8 at the top by an ECO, which moved the worst sign-off slack of either level by at most 0.8 ps. Its
+sign-off figures and its hand-off views (``make eco-handoff``, in ``build/eco/handoff``, read back and checked as below)
+come from run clean-11, and the ECO's run record gives them. The per-port figures below were not measured again on
+release 1.1.
+
 Run clean-10 built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own
 checks, each beside its bad case. Both levels passed sign-off, and every step passed:
 

@@ -357,3 +357,64 @@ after it.
      - n/a
      - n/a
      - handoff_views.rst
+   * - clean-10
+     - both
+     - make signoff on ac01932 on a new machine; release 1.0's figures of clean-9 again, 26 steps passed
+     - func, shift, bist
+     - +11.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 91,643
+     - n/a
+     - eco_release_1_1.rst
+   * - eco-slice-1
+     - ogu_slice
+     - release 1.1 ECO on clean-10's slice: 8 cells, routed with no marker; sign-off passed but for the bench-fed checks
+     - func, shift, bist
+     - +11.5
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 18,359
+     - n/a
+     - eco_release_1_1.rst
+   * - eco-top-1
+     - ogu_top
+     - release 1.1 ECO on clean-10's top: 8 cells, no marker; goals failed, 205 nets counted as routed again
+     - func, shift, bist
+     - +16.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 18,247
+     - n/a
+     - eco_release_1_1.rst
+   * - clean-11
+     - both releases
+     - make signoff on 4258a0b: release 1.0 rebuilt byte-identically, release 1.1 by ECO, SIGNOFF PASS on all four
+       configurations, 46 steps passed; then --release PASS on all four
+     - func, shift, bist
+     - +11.5
+     - 0
+     - +8.0 (FF, slice 1.1)
+     - 0
+     - 0
+     - 91,683 (1.1)
+     - n/a
+     - clean_rebuild_11.rst, eco_release_1_1.rst
+   * - handoff-4
+     - both
+     - make eco-handoff on clean-11's release 1.1 build
+     - func, shift, bist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean_rebuild_11.rst
