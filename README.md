@@ -10,85 +10,125 @@ hardened once and placed four times, and `ogu_top`.
 
 <img src="doc/images/ogu_top_final.png" width="300" alt="ogu_top routed: four slices around the spine">
 
-The picture shows the routed top of run clean-8: slices 0 and 1 in the west column, slices 2 and 3 mirrored in the
+The picture shows the routed top of release 1.0 (run clean-8): slices 0 and 1 in the west column, slices 2 and 3 mirrored in the
 east column, and the spine between them with its cells and fill.
 
-**Status: both levels signed off.** `signoff run --release` gives SIGNOFF PASS on `ogu_slice` (29 checks) and then on `ogu_top` (30 checks, among them `levels`), in func, shift and bist at SS, TT and FF, and every own check of `make signoff` passes (26 steps, 0 failed). All figures below come from run clean-9, which is `make signoff` from an empty build folder on
-commit `92e1548` (runs/clean_rebuild_9.rst), unless the run column names another. Its layout is byte-identical to
-release 1.0's (run clean-8). The hand-off notes are in doc/integration.rst and doc/slice_abstract.rst.
+## Releases
 
-## Targets and results
+| release | commit | run | what it is |
+|---|---|---|---|
+| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; rebuilt from an empty build folder by clean-9 (final DEF and netlists byte-identical to clean-8's), clean-10 and clean-11 (byte-identical to clean-10's, `make release-files`) | both levels signed off, RTL frozen and locked |
+| 1.1 | `4258a0b` | clean-11 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
+
+**Status: both releases signed off at both levels.** Run clean-11 is `make signoff` from an empty build folder on
+commit `4258a0b`, on 8 threads (runs/clean_rebuild_11.rst). It rebuilt release 1.0, whose layout it left unchanged,
+signed off `ogu_slice` and `ogu_top`, built release 1.1 as an ECO on those databases, signed off `ogu_slice_eco` and
+`ogu_top_eco`, and passed every own check on both releases. `signoff run --release` passed on all four configurations
+on its build. The table below gives release 1.0's figures from clean-11, which equal clean-9's and clean-10's, and the
+release 1.1 section after it gives what the ECO changed. The hand-off notes are in doc/integration.rst and
+doc/slice_abstract.rst.
+
+## Targets and results, release 1.0
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS, 29 checks; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-9 |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks; setup +16.6 ps (SS), hold +10.1 ps (FF) | clean-9 |
-| flat timing, both levels, func, shift and bist at SS and FF | slack not negative | pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-9, `make flat-timing` |
-| ray port, 360 ps outside the block | slack not negative | worst slack through the ray ports: setup +124.9 ps (SS), hold +15.9 ps (FF) | clean-9, `make flat-timing` |
-| changed-cell port, 450 ps outside the block | slack not negative | worst slack through the changed-cell ports: setup +108.2 ps (SS), hold +41.8 ps (FF) | clean-9, `make flat-timing` |
+| sign-off, slice | SIGNOFF PASS | PASS, 29 checks; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-11 |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks; setup +16.6 ps (SS), hold +10.1 ps (FF) | clean-11 |
+| flat timing, both levels, func, shift and bist at SS and FF | slack not negative | pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-11, `make flat-timing` |
+| ray port, 360 ps outside the block | slack not negative | worst slack through the ray ports: setup +124.9 ps (SS), hold +15.9 ps (FF) | clean-11, `make flat-timing` |
+| changed-cell port, 450 ps outside the block | slack not negative | worst slack through the changed-cell ports: setup +108.2 ps (SS), hold +41.8 ps (FF) | clean-11, `make flat-timing` |
 | walker rate over a scan from the window centre | at least 0.75 (0.80 for margin) | 0.89 | bench `test=workload` |
 | walker output to bank write-back, no contention | at most 9 cycles | 8 | bench `test=latency` |
 | bank read, update and write-back | exactly 3 cycles | 3, every write checked | bench, every run |
-| clock insertion at SS with 5% late derate, to every flop and macro clock pin | at most 595 ps | 380.8 ps at the latest sink (top flops); slice flops up to 366.4 ps, slice macros 319.0 to 330.8 ps; ring_clk 248.1 ps | clean-9, `make clock-insertion` |
-| slice clock tree at SS with derate, from the slice's clk pin | at most 290 ps | latest 222.8 ps at the slice's registers (flow's final report) | clean-9 |
-| BIST or scan muxing before a macro input | at most one gate | one AOI22 on every functional path | clean-9, `make check-one-gate` |
-| SLVT share | at most 28% of cells | slice 17.4%, top 14.8%, whole block 16.9% | clean-9, `make check-vt-share` |
-| static IR drop per rail | 3% (1.0% slice, 2.0% top) | slice 0.61%, top 1.43%, sum 2.04% (VSS); VDD 1.71% | clean-9, `make check-ir-share` |
-| slice outline | at most 9,450 um2, height/width 1.48 to 1.52 | 79.488 x 118.800 um, 9,443.2 um2, 1.495 | clean-9, sign-off goals |
-| top outline | at most 45,000 um2 | 183.600 x 244.350 um, 44,862.7 um2 | clean-9, sign-off goals |
+| clock insertion at SS with 5% late derate, to every flop and macro clock pin | at most 595 ps | 380.8 ps at the latest sink (top flops); slice flops up to 366.4 ps, slice macros 319.0 to 330.8 ps; ring_clk 248.1 ps | clean-11, `make clock-insertion` |
+| slice clock tree at SS with derate, from the slice's clk pin | at most 290 ps | latest 222.8 ps at the slice's registers (flow's final report) | clean-11 |
+| BIST or scan muxing before a macro input | at most one gate | one AOI22 on every functional path | clean-11, `make check-one-gate` |
+| SLVT share | at most 28% of cells | slice 17.4%, top 14.8%, whole block 16.9% | clean-11, `make check-vt-share` |
+| static IR drop per rail | 3% (1.0% slice, 2.0% top) | slice 0.61%, top 1.43%, sum 2.04% (VSS); VDD 1.71% | clean-11, `make check-ir-share` |
+| slice outline | at most 9,450 um2, height/width 1.48 to 1.52 | 79.488 x 118.800 um, 9,443.2 um2, 1.495 | clean-11, sign-off goals |
+| top outline | at most 45,000 um2 | 183.600 x 244.350 um, 44,862.7 um2 | clean-11, sign-off goals |
 | slice starting utilization | 54% | 54.0% at the floorplan | `make check-floorplan` |
 | channel between slices of a column | at most 10 um | 4.32 um | `make check-floorplan` |
 | layers | slice M1 to M6, top signals to M7, M8 and M9 power | as required, no top signal on M7 over a slice | sign-off routing, `make check-floorplan` |
-| scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142 | clean-9, `make scan-check` |
+| scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142 | clean-11, `make scan-check` |
 | MBIST passes on every macro, injected fault flagged | required | pass; single and double faults reported at the right macro, row and bit | bench `test=bist`, `make unit` |
-| no control output unknown after reset | required | none, in Icarus with four states | clean-9, `make reset-xcheck` |
-| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20 (19 by the testbench alone), top 29 and 20; survivor top 21 | clean-9 |
-| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-9 |
-| repeatable placement | same DEF from the same inputs | top placed twice, 17,855 components, DEF identical | clean-9, `make placement-repeat` |
-| cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all | clean-9 |
+| no control output unknown after reset | required | none, in Icarus with four states | clean-11, `make reset-xcheck` |
+| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20 (19 by the testbench alone), top 29 and 20; survivor top 21 | clean-11 |
+| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-11 |
+| repeatable placement | same DEF from the same inputs | top placed twice, 17,855 components, DEF identical | clean-11, `make placement-repeat` |
+| cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all | clean-11 |
 
 Bench figures come from the twelve runs of `tb/ogu_tb.sv` on the RTL. The SRAM views are typical only, so every timing
 figure that includes a macro is an estimate under a 10% derate. The macro power in the IR figures is the
 specification's 3 mW for each grid macro and 2 mW for the list macro, so those figures are estimates too.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with 16 cells added by an ECO on its routed databases, 8 in each slice and 8 at the top,
+placed in free sites (runs/eco_release_1_1.rst). Its figures come from run clean-11, in `build/eco/`.
+
+| target | limit | release 1.1 | release 1.0, for comparison |
+|---|---|---|---|
+| sign-off, slice (`ogu_slice_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.0 ps (FF) | PASS; +11.5 ps, +8.8 ps |
+| sign-off, top (`ogu_top_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps (SS), hold +9.9 ps (FF) | PASS; +16.6 ps, +10.1 ps |
+| ECO goals, slice | cells added at most 16, nets routed again at most 40, cells moved 0 | 8, 16, 0 | n/a |
+| ECO goals, top | cells added at most 16, nets routed again at most 56, cells moved 0 | 8, 32, 0 | n/a |
+| equivalence with the synthesis of the patched RTL | proved | proved at both levels | n/a |
+| static IR drop (VSS) | 1.0% slice, 2.0% top | 0.610%, 1.423% | 0.612%, 1.425% |
+| DRC, LVS | clean | clean at both levels | clean |
+| testbench, mutants, coverage | bars of the limits | 12 runs pass; slice 30/30 and 20/20, top 29/30 and 20/20; lines 99.7% and 99.8% | the same |
+| own checks on 1.1 | pass, with bad cases | all pass: reset changes against the two syntheses, shift through 39 chains, floorplan and scan targets, one-gate rule, SLVT 16.9%, IR sum 2.03%, four-state reset, unit benches, bench bad copies, flat timing (setup +11.5 ps SS, hold +8.8 ps FF), insertion 380.8 ps | see the table above |
+| `signoff run --release` | PASS | PASS at both levels on clean-11's build | PASS at both levels on clean-11's build |
+| hand-off views | built and read back | `make eco-handoff` (run handoff-4): readback and SDC check pass at both levels, 9 mode and corner runs each | handoff-3 |
+
+The layout picture is release 1.0's. The 16 cells of the ECO do not show at its scale.
 
 ## Closed and open
 
 Closed:
 
 * Full RTL of every unit at full size: eight walkers, four slices, 32 grid and 4 list macros. The RTL was frozen at
-  `2e49727` and changed once since, in the ring station, for the reason given in the specification's RTL freeze section.
+  `2e49727`, changed once since in the ring station (the specification's RTL freeze section), and is locked as
+  release 1.0. Release 1.1 changes it only through `eco/rtl.patch`, applied to a copy.
 * Specification, interface, ring register map, review table, BIST and scan guides, integration notes and slice
-  abstract in `doc/`.
+  abstract in `doc/`. The specification, interface and ring register guides describe release 1.1, each with a
+  revision note of what 1.0 did.
 * Reference model, self-checking top testbench with twelve runs, mutants and coverage at both levels, five unit
   benches with faulty RTL copies that must fail (all in CI), and Murphi models of the bank pipeline and the update path.
-* Both levels to GDS from an empty build folder with one `make signoff`, on a thread count pinned in the flow: scan
-  stitched by placement, clock trees, routing with a repair stage that fails on any marker left, threshold-voltage
-  repair on the routed databases, fill, and the views of each level at SS, TT and FF.
-* `signoff run` passes on both levels in every mode and corner, and the project's own checks pass, each with a bad case
-  that must fail: placement repeat, floorplan and scan targets, shift simulation, one-gate rule, route repair, SLVT
-  share, IR share, four-state reset simulation, unit benches, flat timing and clock insertion.
-* `make handoff` builds and reads back every hand-off view of both levels, and `make handoff-check-bad` fails on
-  every broken view, both on clean-9's build (runs/handoff_views.rst, handoff-3).
-* The four mutants that survived release 1.0 each have a test that catches them: the clear's timing after BIST and two
-  updates for one slice in one cycle in the testbench (`make bench-bad` carries both changes), chg_data held while
-  chg_valid is low in the slice bench, and slice_busy raised at chosen cycles in the top unit bench.
+  Release 1.1's testbench and unit benches are `eco/bench.patch`: rays must wait for the RAY_ENABLE write after every
+  reset that leaves CONTROL at 0, the defaults and the ID are read back after each reset, and scans under the new
+  defaults are checked against the reference model. Three bad copies of the 1.1 RTL (CONTROL reset 1, HIT_INC default
+  7, revision 0) must each fail it (`make eco-bench-bad`).
+* Both levels to GDS from an empty build folder with one `make signoff`, on a thread count pinned in the flow, and the
+  ECO of release 1.1 on the final databases: the netlist change in `eco/changes.tcl`, held to the registers whose reset
+  value the patched RTL changes (`make eco-check-resets`), new cells in free sites only, the touched nets routed through
+  the route and repair stages, refill, GDS and views.
+* `signoff run` and `signoff run --release` pass on all four configurations, and the project's own checks pass on both
+  releases, each with a bad case that must fail.
+* `make handoff` builds and reads back every hand-off view of release 1.0 (run handoff-3, on clean-9's build), and
+  of release 1.1 (`make eco-handoff`, run handoff-4, on clean-11's build).
+* Review rows H1 (hand-off notes at the release's run), H2 (releases named with commit and run) and the cause of H3
+  (doc/design_review.rst).
 
 Open and seen:
 
-* Sign-off's mutant check leaves one survivor at the top: the slice_busy term on the shift of the spine filter's
-  history (`rtl/ogu_spine_xbar.sv`, line 117). Only an exact cycle of slice_busy shows it, which the testbench can't
-  set. The top unit bench raises a stand-in's slice_busy at chosen cycles and catches it (`make unit-bad`,
-  `ogu_top_tb_busy_shift`), but sign-off runs only the testbench and the slice bench. The slice's idle-output mutant is
-  caught by the slice bench, which sign-off counts in its function checks but not at a release.
-* The route repair stage was seen to succeed on the top only on made-up markers, four of them on clean-8's routed top
-  (runs/route_repair_top.rst). A rerouted net keeps only default spacing to a clock wire whose non-default rule was set
-  aside for the repair, and the repaired database was not taken on to GDS and sign-off. The tops of runs clean-3,
-  clean-7, clean-8 and clean-9 routed with no marker, so the stage did not route there.
-* Boundary timing between a slice's Liberty view and its netlist still differs by about 5 ps on the changed-cell
-  outputs; flat timing is the figure that counts and passes.
+* The slice's timing views are kinder than flat timing at the changed-cell port, by up to 12.5 ps of setup at the
+  outputs and 36 ps at chg_ready at SS, from four causes given in the integration notes. A view build that is never
+  kinder needs an early library, which the top's sign-off configuration can't read, and a rebuilt top, so release 1.1's
+  views are built as release 1.0's. Flat timing, which passes on both releases, is the sign-off of the slice ports.
+* Sign-off's mutant check leaves one survivor at the top in both releases: the slice_busy term on the shift of the
+  spine filter's history (`rtl/ogu_spine_xbar.sv`, line 117). The top unit bench catches it (`make unit-bad`,
+  `ogu_top_tb_busy_shift`), but sign-off runs only the testbench and the slice bench. No mutant was drawn in the lines
+  that release 1.1 changes, so those lines rest on the three bad copies of `make eco-bench-bad`.
+* In both ECOs the router left no marker, so the repair stage ran on the reloaded databases but had nothing to route.
+  Its repair of real markers on a reloaded database was seen only on made-up markers (runs/route_repair_top.rst).
+* Sign-off's frozen check counts no fill cell, and an `except` entry that matches no change fails it, so the fill
+  taken up by the ECO is listed in its record and not in the configurations.
+* The four-state reset check of release 1.1 writes no CONTROL, so ray_ready stays low through it.
+* clean-9's build was lost with an earlier machine, so release 1.0's rebuild was compared byte for byte with clean-10's
+  checksums, not with clean-9's files. clean-10 gave clean-9's sign-off figures.
+* Four figures of the hand-off notes were measured only in run clean-7 and keep that run's name.
 * The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
-* doc/integration.rst, doc/slice_abstract.rst and the result tables of the BIST, scan and ring register guides quote
-  run clean-7, which differs from clean-9 by 1 to 3 ps of slack.
 
 ## Use
 
@@ -98,8 +138,13 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants at both levels, the slice flow through placement with the floorplan, one-gate and shift checks and their bad cases, the four-state reset simulation, and `signoff run --early` at both levels |
-| `make signoff` | both levels from sources to GDS, `signoff run` on the slice and then the top, and every own check with its bad case |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, lock, design and bench of release 1.1, the slice flow through placement with the floorplan, one-gate and shift checks and their bad cases, the four-state reset simulation, and `signoff run --early` at both levels |
+| `make signoff` | release 1.0: both levels from sources to GDS, `signoff run` on the slice and then the top, and every own check with its bad case; then release 1.1: the ECO on both levels, `signoff run` on both ECO configurations, and the own checks on 1.1 |
+| `make eco-src` | the copy of the frozen sources in `build/eco/src` with the patches of `eco/` applied |
+| `make eco-slice`, `make eco-top` | release 1.1's ECO on release 1.0's final databases, in `build/eco/<level>`, with GDS, timing report and the slice's views |
+| `make eco-check-resets`, `make eco-scan-check`, `make eco-check-floorplan`, `make eco-check-one-gate`, `make eco-check-vt-share`, `make eco-check-ir-share`, `make eco-reset-xcheck`, `make eco-unit`, `make eco-bench-bad`, `make eco-flat-timing`, `make eco-clock-insertion` | the own checks on release 1.1 (`-bad` targets where the check has its own bad case) |
+| `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/` |
+| `make release-files` | the rebuilt DEF and netlists of release 1.0 against the checksums in `runs/release_1_0.sha256`; `make release-files-bad` must fail |
 | `make final gds views` | the slice's clock tree, routing, fill, GDS and views |
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
@@ -116,7 +161,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 
 | folder | content |
 |---|---|
-| `rtl/` | one SystemVerilog module per file, `ogu_pkg.sv` first |
+| `rtl/` | one SystemVerilog module per file, `ogu_pkg.sv` first; frozen at release 1.0 |
+| `eco/` | release 1.1: the RTL and test patches, the netlist change and the ECO scripts |
 | `model/` | reference model, macro models, Murphi models, spine cycle model |
 | `tb/` | top testbench and its package |
 | `tests/` | unit benches and test inputs |
