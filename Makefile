@@ -7,15 +7,21 @@ THREADS ?= 4
 SDC_DIR ?= constraints
 FLOW_HOME ?= /opt/orfs/flow
 
+# RTL folder, synthesis period and a grade's own flow settings, which the
+# 1.2 GHz grade sets
+RTL_DIR ?= rtl
+SYNTH_PERIOD_PS ?= 909
+FLOW_SETTINGS ?=
+
 export BUILD_DIR := $(BUILD)
-export THREADS SDC_DIR FLOW_HOME
+export THREADS SDC_DIR FLOW_HOME RTL_DIR SYNTH_PERIOD_PS FLOW_SETTINGS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
 KLAYOUT := klayout -zz
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-RTL := $(wildcard rtl/*.sv)
-SLICE_RTL := $(addprefix rtl/,ogu_pkg.sv ogu_slice.sv ogu_bank.sv ogu_chg_list.sv ogu_clock_gate.sv ogu_grid_ram.sv \
+RTL := $(wildcard $(RTL_DIR)/*.sv)
+SLICE_RTL := $(addprefix $(RTL_DIR)/,ogu_pkg.sv ogu_slice.sv ogu_bank.sv ogu_chg_list.sv ogu_clock_gate.sv ogu_grid_ram.sv \
   ogu_list_ram.sv ogu_local_xbar.sv ogu_mbist.sv ogu_reset_sync.sv ogu_ring_node.sv ogu_slice_in.sv ogu_slice_regs.sv \
   ogu_sync.sv)
 LIBRARY := flow/lib/libs.tcl flow/lib/common.tcl
@@ -266,8 +272,8 @@ model:
 	sh model/murphi/run.sh
 
 # Scan chains, stitched at global placement, and the shift simulation
-$(SLICE)/3_1_global.odb: flow/lib/stitch.tcl $(SDC_DIR)/ogu_slice_common.sdc
-$(TOP)/3_1_global.odb: flow/lib/stitch.tcl $(SDC_DIR)/ogu_top_common.sdc
+$(SLICE)/3_1_global.odb: flow/lib/stitch.tcl constraints/ogu_slice_common.sdc
+$(TOP)/3_1_global.odb: flow/lib/stitch.tcl constraints/ogu_top_common.sdc
 
 .PHONY: scan-check scan-check-bad
 
@@ -392,6 +398,7 @@ clock-insertion-bad:
 # BENCH_SRC names another root of rtl, tb, model and tests.
 BENCH_SRC ?= .
 BENCH_BAD := $(BUILD)/bench_bad
+BENCH_PERIOD_NS ?= 0.909
 BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
 bench-bad:
 	@mkdir -p $(BENCH_BAD)
@@ -411,7 +418,7 @@ bench-bad:
 	    -o bench --Mdir $$out/obj > $$out/build.log 2>&1 || { tail -5 $$out/build.log; exit 1; }; \
 	  make -s -C $$out/obj -f Vogu_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> $$out/build.log 2>&1 || \
 	    { tail -5 $$out/build.log; exit 1; }; \
-	  $$out/obj/bench $$run +period_ns=0.909 > $$out/bench.log 2>&1; \
+	  $$out/obj/bench $$run +period_ns=$(BENCH_PERIOD_NS) > $$out/bench.log 2>&1; \
 	  grep -q "^BENCH FAIL" $$out/bench.log || { echo "bench-bad: $$name passed $$run"; exit 1; }; \
 	  grep -qF "$$expect" $$out/bench.log || { echo "bench-bad: $$name failed without '$$expect'"; exit 1; }; \
 	  grep -m1 "^ERROR" $$out/bench.log; \
@@ -706,3 +713,72 @@ eco-reset-xcheck: eco-src
 
 eco-reset-xcheck-bad: eco-src
 	$(MAKE) reset-xcheck-bad XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD=$(ECO)
+
+# Release 2.0, the 1.2 GHz grade: both levels laid out again at 0.833 ns in
+# release 1.1's outline, from release 1.1's sources and the grade's own
+# timing patch, applied to a copy
+GRADE := $(BUILD)/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(wildcard grade/*.patch)
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE) SDC_DIR=constraints/grade RTL_DIR=$(GRADE_SRC)/rtl FLOW_SETTINGS=flow/grade \
+  SYNTH_PERIOD_PS=$(GRADE_SYNTH_PERIOD_PS)
+GRADE_SYNTH_PERIOD_PS ?= 833
+
+.PHONY: grade-src grade-place
+grade-src: $(GRADE_SRC)/patched
+$(GRADE_SRC)/patched: $(GRADE_PATCHES) $(ECO_SOURCES)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model tests $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  echo "grade-src: applying $$patch"; patch -p1 -F 0 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Both levels through placement, the top on the placed slice's views, with
+# the timing reports of func and bist
+grade-place: grade-src
+	$(GRADE_MAKE) SLICE_VIEW_STAGE=3_place place reports
+
+# Both levels to GDS, with the slice's views from its routed database and
+# the top built on them
+.PHONY: grade-slice grade-top
+grade-slice: grade-src
+	$(GRADE_MAKE) $(GRADE)/ogu_slice/6_final.gds $(GRADE)/ogu_slice/reports/6_final_timing.rpt views
+
+grade-top: grade-src
+	$(GRADE_MAKE) $(GRADE)/ogu_top/6_final.gds $(GRADE)/ogu_top/reports/6_final_timing.rpt
+
+# The grade's slice through placement, held to the flow's checks and the
+# floorplan check in the fixed outline
+.PHONY: grade-ci-flow
+grade-ci-flow: grade-src
+	$(GRADE_MAKE) ci-flow
+
+# The project's own checks on the grade, on its databases and sign-off files,
+# each beside its bad case where the check has one
+.PHONY: grade-scan-check grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share \
+  grade-reset-xcheck grade-unit grade-unit-bad grade-bench-bad grade-flat-timing grade-clock-insertion
+grade-scan-check grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share: grade-src
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+grade-reset-xcheck: grade-src
+	XCHECK_DESIGN=grade/ogu_top.json XCHECK_SRC=$(GRADE_SRC) BUILD_DIR=$(GRADE) scripts/reset_xcheck.sh
+
+grade-unit: grade-src
+	$(MAKE) unit UNIT_SRC=$(GRADE_SRC) BUILD=$(GRADE)
+
+grade-unit-bad: grade-src
+	$(MAKE) unit-bad UNIT_SRC=$(GRADE_SRC) BUILD=$(GRADE)
+
+grade-bench-bad: grade-src
+	$(MAKE) bench-bad BENCH_SRC=$(GRADE_SRC) BENCH_BAD=$(GRADE)/bench_bad BENCH_PERIOD_NS=0.833
+
+grade-flat-timing:
+	BUILD_DIR=$(GRADE) SDC_DIR=constraints/grade scripts/flat_timing.sh
+
+grade-clock-insertion:
+	@mkdir -p $(GRADE)/flat
+	BUILD_DIR=$(GRADE) SDC_DIR=constraints/grade sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
+	  | tee $(GRADE)/flat/clock_insertion.log
+	@grep -q "^check: clock_insertion PASS" $(GRADE)/flat/clock_insertion.log

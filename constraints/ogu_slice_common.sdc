@@ -65,23 +65,23 @@ foreach port [get_ports scan_in*] {
     set_output_delay {*}$arrival -min 0 [get_ports scan_out\[$bit\]]
 }
 
-# Bound each raw reset to the 909 ps core period on its way into its synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound each raw reset to the core period on its way into its synchronizer.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The resets are asynchronous at the pins, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The slice number is tied at the top and read by both clocks, so it is bounded like a reset.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {slice_id*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {slice_id*}]
 # A tied slice number never changes, so it has no hold check.
 set_false_path -hold -from [get_ports {slice_id*}]
 
-# Bound every core to ring crossing to the 909 ps core period. The handshake data is held from a
+# Bound every core to ring crossing to the core period. The handshake data is held from a
 # cycle before its request until the acknowledge, and is captured two edges after the request.
-set_max_delay 909 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 # Crossings between the asynchronous clocks have no hold relation.
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
 
-# Bound every ring to core crossing to 909 ps too, for the same handshakes.
-set_max_delay 909 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+# Bound every ring to core crossing to the core period too, for the same handshakes.
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 # Crossings between the asynchronous clocks have no hold relation.
 set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]

@@ -74,8 +74,8 @@ foreach port [get_ports scan_in*] {
     set_output_delay {*}$arrival -min 0 [get_ports scan_out\[$bit\]]
 }
 
-# Bound each raw reset to the 909 ps core period on its way into the synchronizers.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound each raw reset to the core period on its way into the synchronizers.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The resets are asynchronous at the pins, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -93,13 +93,13 @@ proc registers_of {clock other} {
 set core_registers [registers_of clk ring_clk]
 set ring_registers [registers_of ring_clk clk]
 
-# Bound every core to ring crossing to the 909 ps core period. The handshake data is held from a
+# Bound every core to ring crossing to the core period. The handshake data is held from a
 # cycle before its request until the acknowledge, and is captured two edges after the request.
-set_max_delay 909 -ignore_clock_latency -from $core_registers -to $ring_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $ring_registers
 # Crossings between the asynchronous clocks have no hold relation.
 set_false_path -hold -from $core_registers -to $ring_registers
 
-# Bound every ring to core crossing to 909 ps too, for the same handshakes.
-set_max_delay 909 -ignore_clock_latency -from $ring_registers -to $core_registers
+# Bound every ring to core crossing to the core period too, for the same handshakes.
+set_max_delay $core_period -ignore_clock_latency -from $ring_registers -to $core_registers
 # Crossings between the asynchronous clocks have no hold relation.
 set_false_path -hold -from $ring_registers -to $core_registers

@@ -2,6 +2,11 @@
 
 set sdc_mode shift
 
+# Core clock period, unless a grade of the design sets its own
+if {![info exists core_period]} {
+    set core_period 909
+}
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

@@ -10,7 +10,7 @@ file mkdir $out_dir/reports
 # The top reads the slice as a black box; both map for the core period
 set design $level
 set synth_blackboxes [dict get {ogu_slice {} ogu_top {ogu_slice}} $level]
-set synth_period_ps 909
+set synth_period_ps [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : 909}]
 
 # BIST multiplexers, one for each of the six input buses of the nine macros
 set bist_mux_count [dict get {ogu_slice 54 ogu_top 0} $level]

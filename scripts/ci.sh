@@ -35,6 +35,14 @@ step eco_src make eco-src
 step slice_eco_function signoff run signoff/ogu_slice_eco.toml --only lock,design,bench --out $out/slice_eco_function &
 step top_eco_function signoff run signoff/ogu_top_eco.toml --only lock,design,bench --out $out/top_eco_function &
 
+# Run lock, design and bench of the 1.2 GHz grade on its patched copy, and
+# place its slice through global placement in the fixed outline, held to the
+# flow's checks and the floorplan check
+step grade_src make grade-src
+step slice_grade_function signoff run signoff/ogu_slice_1200.toml --only lock,design,bench --out $out/slice_grade_function &
+step top_grade_function signoff run signoff/ogu_top_1200.toml --only lock,design,bench --out $out/top_grade_function &
+step grade_slice_flow make grade-ci-flow THREADS=4 &
+
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4
 step floorplan_check_bad make check-floorplan-bad THREADS=4

@@ -164,7 +164,8 @@ if {![array exists ::top_reference_pin]} {
 
 # Read the top's constraints for the mode, timed after the clock tree
 set ::clock_tree_built 1
-set sdc_file constraints/ogu_top_$mode.sdc
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc_file $sdc_dir/ogu_top_$mode.sdc
 if {![file readable $sdc_file]} {
   fail "constraints $sdc_file are missing"
   finish ""

@@ -36,7 +36,7 @@ for mode in $modes; do
       write)
         # Read the project's constraints and write them back resolved
         echo "handoff_sdc: writing $handoff_sdc"
-        if SDC_FILE=constraints/${level}_$mode.sdc WRITE_SDC=$handoff_sdc FIGURES=$timing/${mode}_${corner}_project.tsv \
+        if SDC_FILE=${SDC_DIR:-constraints}/${level}_$mode.sdc WRITE_SDC=$handoff_sdc FIGURES=$timing/${mode}_${corner}_project.tsv \
             run_sta "$timing/${mode}_${corner}_project.log"; then
           passed=$((passed + 1))
         else

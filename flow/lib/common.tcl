@@ -7,6 +7,11 @@ file mkdir $report_dir
 source flow/lib/libs.tcl
 source flow/$level/setup.tcl
 
+# Settings of another grade of the design, over the level's own
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)/$level.tcl
+}
+
 # Placement and routing repeat exactly only at one thread count
 set_thread_count $flow_threads
 

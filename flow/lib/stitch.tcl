@@ -26,10 +26,11 @@ proc scan_clock {inst} {
   return ""
 }
 
-# Port bits of the chains that shift on ring_clk, from the level's constraints
+# Port bits of the chains that shift on ring_clk, from the level's constraints,
+# which every grade of the design shares
 proc scan_ring_ports {} {
-  global sdc_dir design
-  set handle [open $sdc_dir/${design}_common.sdc]
+  global design
+  set handle [open constraints/${design}_common.sdc]
   set text [read $handle]
   close $handle
   if {![regexp {\nset ring_chains \{([^\}]*)\}} $text -> ports]} {

@@ -5,20 +5,25 @@ lassign [cell_areas] cell_area macro_area
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 
-# Keep the die width on a common multiple of the vertical track pitches
-# (M1, M3, M5, M7) and the site, so that a mirrored copy stays on track,
-# and the height on whole multiples of the row and M4 pitches. Of the two
-# widths next to the ideal one, take the one nearer the target utilization.
-set best_error 1.0
-foreach steps [list [expr {floor(($core_width + 2 * $core_margin) / 1.728)}] \
-    [expr {ceil(($core_width + 2 * $core_margin) / 1.728)}]] {
-  set width [expr {$steps * 1.728}]
-  set height [expr {round($width * $aspect_ratio / 2.16) * 2.16}]
-  set utilization [expr {($cell_area + $macro_area) / (($width - 2 * $core_margin) * ($height - 2 * $core_margin))}]
-  if {abs($utilization - $core_utilization) < $best_error} {
-    set best_error [expr {abs($utilization - $core_utilization)}]
-    set die_width $width
-    set die_height $height
+# A fixed outline, where one is set, takes the place of the sizing below
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+} else {
+  # Keep the die width on a common multiple of the vertical track pitches
+  # (M1, M3, M5, M7) and the site, so that a mirrored copy stays on track,
+  # and the height on whole multiples of the row and M4 pitches. Of the two
+  # widths next to the ideal one, take the one nearer the target utilization.
+  set best_error 1.0
+  foreach steps [list [expr {floor(($core_width + 2 * $core_margin) / 1.728)}] \
+      [expr {ceil(($core_width + 2 * $core_margin) / 1.728)}]] {
+    set width [expr {$steps * 1.728}]
+    set height [expr {round($width * $aspect_ratio / 2.16) * 2.16}]
+    set utilization [expr {($cell_area + $macro_area) / (($width - 2 * $core_margin) * ($height - 2 * $core_margin))}]
+    if {abs($utilization - $core_utilization) < $best_error} {
+      set best_error [expr {abs($utilization - $core_utilization)}]
+      set die_width $width
+      set die_height $height
+    }
   }
 }
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

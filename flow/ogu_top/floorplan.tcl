@@ -26,6 +26,12 @@ set column_edge [expr {ceil($core_margin / 0.048) * 0.048}]
 set core_rows [expr {ceil(($column_height + 2 * ($column_edge - $core_margin)) / 0.27)}]
 set die_width [expr {2 * $core_margin + 2 * $slice_width + $spine_width}]
 set die_height [expr {2 * $core_margin + $core_rows * 0.27}]
+
+# A fixed outline, where one is set, gives the spine the width that is left
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set spine_width [expr {$die_width - 2 * $core_margin - 2 * $slice_width}]
+}
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 puts "floorplan: top cells [format %.1f $cell_area] um2, slice [format %.3f $slice_width] x [format %.3f $slice_height] um"
 puts "floorplan: spine [format %.3f $spine_width] um, die [format %.3f $die_width] x [format %.3f $die_height] um"

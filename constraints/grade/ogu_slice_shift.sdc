@@ -1,0 +1,4 @@
+# Cresset-OGU slice, scan shift mode, 1.2 GHz grade
+
+set core_period 833
+source [file join [file dirname [info script]] .. ogu_slice_shift.sdc]
