@@ -333,21 +333,40 @@ check-ir-share-bad:
 signoff:
 	bash scripts/signoff.sh
 
-.PHONY: reset-xcheck reset-xcheck-bad
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-ray-bad
 
-# Four-state reset of the top RTL in Icarus, with no control output unknown
+# Four-state resets of the top RTL in Icarus, each followed by the RAY_ENABLE
+# write and rays, with no control output unknown. XCHECK_DESIGN and XCHECK_SRC
+# name another release's design description and patched copy, as the eco-
+# targets do (for the grade, grade/ogu_top.json and build/grade/src with
+# BUILD=build/grade).
+XCHECK_DESIGN ?= design.json
+XCHECK_SRC ?= .
+XCHECK_RUN = XCHECK_DESIGN=$(XCHECK_DESIGN) XCHECK_SRC=$(XCHECK_SRC) BUILD_DIR=$(BUILD) scripts/reset_xcheck.sh
+
 reset-xcheck:
-	scripts/reset_xcheck.sh
+	$(XCHECK_RUN)
 
 # The same check must fail when the changed-cell valid loses its reset
 reset-xcheck-bad:
 	@mkdir -p $(BUILD)/xsim
-	XCHECK_EDIT=tests/cases/reset_xcheck_bad.sed scripts/reset_xcheck.sh > $(BUILD)/xsim/reset_xcheck_bad.log 2>&1; \
+	XCHECK_EDIT=tests/cases/reset_xcheck_bad.sed $(XCHECK_RUN) > $(BUILD)/xsim/reset_xcheck_bad.log 2>&1; \
 	status=$$?; grep "^check:" $(BUILD)/xsim/reset_xcheck_bad.log; \
 	if [ $$status -eq 0 ]; then echo "reset-xcheck-bad: the bad RTL passed"; exit 1; fi; \
 	grep -q "^xcheck: FAIL chg_valid = x" $(BUILD)/xsim/reset_xcheck_bad.log || \
 	  { echo "reset-xcheck-bad: chg_valid was not reported unknown"; exit 1; }; \
 	echo "reset-xcheck-bad: the bad RTL failed as it must"
+
+# The same check must fail when CONTROL writes never set RAY_ENABLE, so rays
+# wait for good after the write
+reset-xcheck-ray-bad:
+	@mkdir -p $(BUILD)/xsim
+	XCHECK_EDIT=tests/cases/reset_xcheck_ray_bad.sed $(XCHECK_RUN) > $(BUILD)/xsim/reset_xcheck_ray_bad.log 2>&1; \
+	status=$$?; grep -E "^(check|xcheck: FAIL)" $(BUILD)/xsim/reset_xcheck_ray_bad.log; \
+	if [ $$status -eq 0 ]; then echo "reset-xcheck-ray-bad: the bad RTL passed"; exit 1; fi; \
+	grep -qE "^xcheck: FAIL .*(ray_ready did not rise|rays taken in)" $(BUILD)/xsim/reset_xcheck_ray_bad.log || \
+	  { echo "reset-xcheck-ray-bad: no missing ray_ready or ray was reported"; exit 1; }; \
+	echo "reset-xcheck-ray-bad: the bad RTL failed as it must"
 
 .PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad
 
@@ -678,9 +697,15 @@ eco-check-resets-bad: $(SLICE)/1_synth.v $(ECO)/ogu_slice/1_synth.v
 # ECO's final files, which are taken as they are
 ECO_FINAL := $(foreach level,ogu_slice ogu_top,$(addprefix $(ECO)/$(level)/,6_final.odb 6_final.def 6_final.gds)) \
   $(ECO_SLICE_VIEWS)
-.PHONY: eco-handoff
+.PHONY: eco-handoff eco-handoff-check-bad
 eco-handoff: $(ECO_FINAL)
 	$(MAKE) handoff BUILD=$(ECO) $(addprefix -o ,$(ECO_FINAL))
+
+# The bad cases of the hand-off checks on the slice's views of release 1.1,
+# which eco-handoff has built. Another release's views are checked with
+# make handoff-check-bad BUILD=<its build folder>.
+eco-handoff-check-bad:
+	$(MAKE) handoff-check-bad BUILD=$(ECO) $(addprefix -o ,$(ECO_FINAL))
 
 # The final DEF and netlists of release 1.0, rebuilt, are byte-identical to
 # the released ones
@@ -701,7 +726,7 @@ release-files-bad:
 
 # Unit benches and the four-state reset check on the patched copy, each
 # beside its bad cases
-.PHONY: eco-unit eco-unit-bad eco-reset-xcheck eco-reset-xcheck-bad
+.PHONY: eco-unit eco-unit-bad eco-reset-xcheck eco-reset-xcheck-bad eco-reset-xcheck-ray-bad
 eco-unit: eco-src
 	$(MAKE) unit UNIT_SRC=$(ECO_SRC) BUILD=$(ECO)
 
@@ -709,7 +734,7 @@ eco-unit-bad: eco-src
 	$(MAKE) unit-bad UNIT_SRC=$(ECO_SRC) BUILD=$(ECO)
 
 eco-reset-xcheck: eco-src
-	XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD_DIR=$(ECO) scripts/reset_xcheck.sh
+	$(MAKE) reset-xcheck XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD=$(ECO)
 
 eco-reset-xcheck-bad: eco-src
 	$(MAKE) reset-xcheck-bad XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD=$(ECO)
@@ -758,12 +783,12 @@ grade-ci-flow: grade-src
 # The project's own checks on the grade, on its databases and sign-off files,
 # each beside its bad case where the check has one
 .PHONY: grade-scan-check grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share \
-  grade-reset-xcheck grade-unit grade-unit-bad grade-bench-bad grade-flat-timing grade-clock-insertion
+  grade-reset-xcheck grade-reset-xcheck-bad grade-reset-xcheck-ray-bad grade-unit grade-unit-bad grade-bench-bad grade-flat-timing grade-clock-insertion
 grade-scan-check grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share: grade-src
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
-grade-reset-xcheck: grade-src
-	XCHECK_DESIGN=grade/ogu_top.json XCHECK_SRC=$(GRADE_SRC) BUILD_DIR=$(GRADE) scripts/reset_xcheck.sh
+grade-reset-xcheck grade-reset-xcheck-bad grade-reset-xcheck-ray-bad: grade-src
+	$(MAKE) $(patsubst grade-%,%,$@) XCHECK_DESIGN=grade/ogu_top.json XCHECK_SRC=$(GRADE_SRC) BUILD=$(GRADE)
 
 grade-unit: grade-src
 	$(MAKE) unit UNIT_SRC=$(GRADE_SRC) BUILD=$(GRADE)
@@ -782,3 +807,30 @@ grade-clock-insertion:
 	BUILD_DIR=$(GRADE) SDC_DIR=constraints/grade sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
 	  | tee $(GRADE)/flat/clock_insertion.log
 	@grep -q "^check: clock_insertion PASS" $(GRADE)/flat/clock_insertion.log
+
+eco-reset-xcheck-ray-bad: eco-src
+	$(MAKE) reset-xcheck-ray-bad XCHECK_DESIGN=eco/ogu_top.json XCHECK_SRC=$(ECO_SRC) BUILD=$(ECO)
+
+# The 1.2 GHz grade drops into release 1.1's slot, so its top keeps 1.1's die
+# area and every pin's name, direction, layer and box. PINS_STAGE names the
+# grade's stage (3_place once placed), and PINS_DB any other top database.
+PINS_STAGE ?= 6_final
+PINS_DB ?= $(GRADE)/ogu_top/$(PINS_STAGE).odb
+PINS_REFERENCE ?= $(ECO)/ogu_top/6_final.odb
+
+.PHONY: grade-check-pins grade-check-pins-bad
+grade-check-pins:
+	PINS_DB=$(PINS_DB) PINS_REFERENCE=$(PINS_REFERENCE) $(OPENROAD) scripts/check_pins.tcl
+
+# The same check must fail on that database with one pin moved by a track and
+# another put on the layer above
+grade-check-pins-bad:
+	@mkdir -p $(BUILD)
+	PINS_DB=$(PINS_DB) PINS_REFERENCE=$(PINS_REFERENCE) CHECK_EDIT=tests/cases/pins_bad.tcl \
+	  $(OPENROAD) scripts/check_pins.tcl > $(BUILD)/check_pins_bad.log 2>&1; \
+	status=$$?; grep "^check:" $(BUILD)/check_pins_bad.log; \
+	if [ $$status -eq 0 ]; then echo "grade-check-pins-bad: the bad pins passed"; exit 1; fi; \
+	for pin in 'pin ray_valid at' 'pin chg_valid on'; do \
+	  grep -qF "check: FAIL $$pin" $(BUILD)/check_pins_bad.log || { echo "grade-check-pins-bad: no failure for $$pin"; exit 1; }; \
+	done; \
+	echo "grade-check-pins-bad: the bad pins failed as they must"

@@ -58,9 +58,11 @@ step scan_shift_bad make scan-check-bad THREADS=4
 step unit make unit THREADS=4
 step unit_bad make unit-bad THREADS=4
 
-# Simulate both resets in four states, and the same with a register left without reset
+# Simulate the resets in four states with the RAY_ENABLE write after each, the same
+# with a register left without reset, and with RAY_ENABLE never written
 step reset_xcheck make reset-xcheck
 step reset_xcheck_bad make reset-xcheck-bad
+step reset_xcheck_ray_bad make reset-xcheck-ray-bad
 
 # Run the top testbench on bad RTL copies that it must fail
 step bench_bad make bench-bad THREADS=2

@@ -10,7 +10,7 @@ edit=${XCHECK_EDIT:-}
 # copy of an ECO
 export XCHECK_DESIGN=${XCHECK_DESIGN:-design.json}
 src=${XCHECK_SRC:-.}
-out=$build/xsim/reset_xcheck${edit:+_bad}
+out=$build/xsim/$(basename ${edit:-reset_xcheck} .sed)
 rm -rf $out
 mkdir -p $out
 

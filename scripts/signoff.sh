@@ -36,7 +36,7 @@ step top_signoff signoff run signoff/ogu_top.toml
 # Run the project's own checks, each beside its bad case
 for target in release-files release-files-bad placement-repeat placement-repeat-bad check-floorplan check-floorplan-bad scan-check scan-check-bad check-one-gate check-one-gate-bad \
     route-repair-bad check-vt-share check-vt-share-bad check-ir-share check-ir-share-bad reset-xcheck reset-xcheck-bad \
-    unit unit-bad bench-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad; do
+    reset-xcheck-ray-bad unit unit-bad bench-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad; do
   step $target make $target THREADS=$threads
 done
 
@@ -49,8 +49,8 @@ step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signof
 
 # Run the project's own checks on release 1.1
 for target in eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
-    eco-check-ir-share eco-reset-xcheck eco-reset-xcheck-bad eco-unit eco-unit-bad eco-bench-bad eco-flat-timing \
-    eco-clock-insertion; do
+    eco-check-ir-share eco-reset-xcheck eco-reset-xcheck-bad eco-reset-xcheck-ray-bad eco-unit eco-unit-bad eco-bench-bad \
+    eco-flat-timing eco-clock-insertion; do
   step $target make $target THREADS=$threads
 done
 

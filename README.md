@@ -124,7 +124,10 @@ Open and seen:
   Its repair of real markers on a reloaded database was seen only on made-up markers (runs/route_repair_top.rst).
 * Sign-off's frozen check counts no fill cell, and an `except` entry that matches no change fails it, so the fill
   taken up by the ECO is listed in its record and not in the configurations.
-* The four-state reset check of release 1.1 writes no CONTROL, so ray_ready stays low through it.
+* The four-state reset check writes RAY_ENABLE over the ring after power-up, after each reset alone and after both
+  together, and then requires ray_ready to rise and 17 rays to be taken (16 after a ring reset alone). It passes on
+  both releases and fails on its two bad copies (`make reset-xcheck-ray-bad` is the one without the RAY_ENABLE write),
+  but no `make signoff` run has included this version yet.
 * clean-9's build was lost with an earlier machine, so release 1.0's rebuild was compared byte for byte with clean-10's
   checksums, not with clean-9's files. clean-10 gave clean-9's sign-off figures.
 * Four figures of the hand-off notes were measured only in run clean-7 and keep that run's name.
@@ -143,12 +146,13 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make eco-src` | the copy of the frozen sources in `build/eco/src` with the patches of `eco/` applied |
 | `make eco-slice`, `make eco-top` | release 1.1's ECO on release 1.0's final databases, in `build/eco/<level>`, with GDS, timing report and the slice's views |
 | `make eco-check-resets`, `make eco-scan-check`, `make eco-check-floorplan`, `make eco-check-one-gate`, `make eco-check-vt-share`, `make eco-check-ir-share`, `make eco-reset-xcheck`, `make eco-unit`, `make eco-bench-bad`, `make eco-flat-timing`, `make eco-clock-insertion` | the own checks on release 1.1 (`-bad` targets where the check has its own bad case) |
-| `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/` |
+| `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/`; `make eco-handoff-check-bad` must fail on them |
+| `make grade-check-pins` | the 1.2 GHz grade's top pins and die area against release 1.1's (`PINS_STAGE`, `PINS_DB`); `make grade-check-pins-bad` must fail |
 | `make release-files` | the rebuilt DEF and netlists of release 1.0 against the checksums in `runs/release_1_0.sha256`; `make release-files-bad` must fail |
 | `make final gds views` | the slice's clock tree, routing, fill, GDS and views |
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
-| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage) |
+| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage, and also `make reset-xcheck-ray-bad`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make bench-bad` | the top testbench on the RTL copies in `tests/cases/bench_*_bad.sed`, each of which it must fail |
