@@ -448,6 +448,34 @@ bench-bad:
 eco-bench-bad: eco-src
 	$(MAKE) bench-bad BENCH_SRC=$(ECO_SRC) BENCH_BAD=$(ECO)/bench_bad
 
+.PHONY: grade-lockstep grade-lockstep-bad
+
+# Release 1.1's RTL and the grade's in one simulation of every testbench run,
+# with every output port of the top compared at every clk and ring_clk edge.
+# RELEASE_SRC and GRADE_SRC name the two roots of rtl (with tb, model and
+# tests on the release side).
+RELEASE_SRC ?= $(ECO_SRC)
+grade-lockstep: eco-src grade-src
+	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(GRADE_SRC) LOCKSTEP_OUT=$(BUILD)/lockstep scripts/lockstep.sh
+
+# The same run must fail on a grade copy with one register added
+LOCKSTEP_BAD := $(BUILD)/lockstep_bad
+grade-lockstep-bad: eco-src
+	rm -rf $(LOCKSTEP_BAD)
+	mkdir -p $(LOCKSTEP_BAD)/src
+	cp -r $(RELEASE_SRC)/rtl $(LOCKSTEP_BAD)/src/
+	case=tests/cases/lockstep_bad.sed; file=$$(sed -n 's/^# file: //p' $$case); \
+	expect=$$(sed -n 's/^# expect: //p' $$case); \
+	sed -f $$case $(RELEASE_SRC)/$$file > $(LOCKSTEP_BAD)/src/$$file; \
+	if cmp -s $(RELEASE_SRC)/$$file $(LOCKSTEP_BAD)/src/$$file; then echo "grade-lockstep-bad: the edit changes nothing"; exit 1; fi; \
+	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(LOCKSTEP_BAD)/src LOCKSTEP_OUT=$(LOCKSTEP_BAD)/run scripts/lockstep.sh \
+	  > $(LOCKSTEP_BAD)/lockstep.log 2>&1; \
+	status=$$?; grep -E "^lockstep: (built|run|FAIL)" $(LOCKSTEP_BAD)/lockstep.log; \
+	if [ $$status -eq 0 ]; then echo "grade-lockstep-bad: the bad copy passed"; exit 1; fi; \
+	caught=$$(grep -lF "$$expect" $(LOCKSTEP_BAD)/run/runs/*.log 2>/dev/null | wc -l); \
+	if [ $$caught -eq 0 ]; then echo "grade-lockstep-bad: no run failed with '$$expect'"; exit 1; fi; \
+	echo "grade-lockstep-bad: the bad copy failed as it must, $$caught runs with '$$expect'"
+
 .PHONY: unit unit-bad
 
 # Unit benches of the bank, the ring stations, the BIST controller, the slice

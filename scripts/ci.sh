@@ -43,6 +43,10 @@ step slice_grade_function signoff run signoff/ogu_slice_1200.toml --only lock,de
 step top_grade_function signoff run signoff/ogu_top_1200.toml --only lock,design,bench --out $out/top_grade_function &
 step grade_slice_flow make grade-ci-flow THREADS=4 &
 
+# Run release 1.1's RTL and the grade's side by side on every testbench run,
+# every output compared in every cycle, and the same on a copy with a register added
+(step grade_lockstep make grade-lockstep THREADS=4; step grade_lockstep_bad make grade-lockstep-bad THREADS=4) &
+
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4
 step floorplan_check_bad make check-floorplan-bad THREADS=4

@@ -156,6 +156,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make bench-bad` | the top testbench on the RTL copies in `tests/cases/bench_*_bad.sed`, each of which it must fail |
+| `make grade-lockstep` | every run of the top testbench on release 1.1's RTL (`RELEASE_SRC`, default `build/eco/src`) and the 1.2 GHz grade's (`GRADE_SRC`, default `build/grade/src`) in one simulation, failing at the first clk or ring_clk edge where an output port differs; `make grade-lockstep-bad` must fail on a grade copy with one register added (`tests/cases/lockstep_bad.sed`) |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
 
