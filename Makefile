@@ -159,8 +159,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
 	$(stream_gds)
 
 # The top merges the routed slice's layout
-$(TOP)/6_final.gds: LEVEL_LEF = $(SLICE)/ogu_slice.lef
-$(TOP)/6_final.gds: LEVEL_GDS = $(abspath $(SLICE)/6_final.gds)
+$(TOP)/6_final.gds: private LEVEL_LEF = $(SLICE)/ogu_slice.lef
+$(TOP)/6_final.gds: private LEVEL_GDS = $(abspath $(SLICE)/6_final.gds)
 $(TOP)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/ogu_slice.lef
 
 # Timing by mode at the slow corner
@@ -779,13 +779,17 @@ GRADE_SYNTH_PERIOD_PS ?= 833
 
 .PHONY: grade-src grade-place
 grade-src: $(GRADE_SRC)/patched
+# Patch a fresh copy, then update only the files whose content changed, so
+# that a new date alone does not start the grade's layout again
 $(GRADE_SRC)/patched: $(GRADE_PATCHES) $(ECO_SOURCES)
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb model tests $(GRADE_SRC)/
+	rm -rf $(GRADE)/src_new
+	mkdir -p $(GRADE)/src_new $(GRADE_SRC)
+	cp -r rtl tb model tests $(GRADE)/src_new/
 	for patch in $(GRADE_PATCHES); do \
-	  echo "grade-src: applying $$patch"; patch -p1 -F 0 --no-backup-if-mismatch -s -d $(GRADE_SRC) < $$patch || exit 1; \
+	  echo "grade-src: applying $$patch"; patch -p1 -F 0 --no-backup-if-mismatch -s -d $(GRADE)/src_new < $$patch || exit 1; \
 	done
+	rsync -rc --delete --itemize-changes --exclude patched $(GRADE)/src_new/ $(GRADE_SRC)/
+	rm -rf $(GRADE)/src_new
 	touch $@
 
 # Both levels through placement, the top on the placed slice's views, with

@@ -25,6 +25,28 @@ step() {
   grep -E "^SIGNOFF|^check: .*(PASS|FAIL)|as (it|they) must" $out/$name.log | tail -4
 }
 
+# Patch the sources of release 1.1 and of the 1.2 GHz grade once, before the
+# two chains that read them start
+step eco_src make eco-src
+step grade_src make grade-src
+
+# Build the grade at both levels beside release 1.0, sign each level off, and
+# run the project's own checks on it
+grade_chain() {
+  step grade_slice_build make grade-slice THREADS=$threads
+  step grade_slice_signoff signoff run signoff/ogu_slice_1200.toml --out build/grade/signoff/ogu_slice
+  step grade_top_build make grade-top THREADS=$threads
+  step grade_top_signoff signoff run signoff/ogu_top_1200.toml --out build/grade/signoff/ogu_top
+  for target in grade-lockstep grade-lockstep-bad grade-scan-check \
+      grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share grade-reset-xcheck \
+      grade-reset-xcheck-bad grade-reset-xcheck-ray-bad grade-unit grade-unit-bad grade-bench-bad grade-flat-timing \
+      grade-clock-insertion; do
+    step $target make $target THREADS=$threads
+  done
+}
+grade_chain > $out/grade_chain.txt 2>&1 &
+grade_pid=$!
+
 # Build the slice to GDS and its views, and sign it off
 step slice_build make build/ogu_slice/6_final.gds build/ogu_slice/reports/6_final_timing.rpt views THREADS=$threads
 step slice_signoff signoff run signoff/ogu_slice.toml
@@ -51,6 +73,15 @@ step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signof
 for target in eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
     eco-check-ir-share eco-reset-xcheck eco-reset-xcheck-bad eco-reset-xcheck-ray-bad eco-unit eco-unit-bad eco-bench-bad \
     eco-flat-timing eco-clock-insertion; do
+  step $target make $target THREADS=$threads
+done
+
+# Wait for the grade's chain, and show its progress lines
+wait $grade_pid
+cat $out/grade_chain.txt
+
+# Compare the grade's top pins with release 1.1's final top, built by now
+for target in grade-check-pins grade-check-pins-bad; do
   step $target make $target THREADS=$threads
 done
 

@@ -49,12 +49,12 @@ plusargs = ["+seed=1", "+seed=3"]
 # view without its power tables, made by scripts/macro_power_lib.py.
 [[macro]]
 name = "fakeregfile_128x64"
-lib = { typical = "build/signoff_views/fakeregfile_128x64.lib" }
+lib = { typical = "build/grade/signoff_views/fakeregfile_128x64.lib" }
 model = ["build/grade/src/tb/ogu_tb_pkg.sv", "build/grade/src/model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-lib = { typical = "build/signoff_views/fakeregfile_64x64.lib" }
+lib = { typical = "build/grade/signoff_views/fakeregfile_64x64.lib" }
 model = ["build/grade/src/tb/ogu_tb_pkg.sv", "build/grade/src/model/fakeregfile_64x64.sv"]
 
 # Crossings
