@@ -448,7 +448,7 @@ bench-bad:
 eco-bench-bad: eco-src
 	$(MAKE) bench-bad BENCH_SRC=$(ECO_SRC) BENCH_BAD=$(ECO)/bench_bad
 
-.PHONY: grade-lockstep grade-lockstep-bad
+.PHONY: grade-lockstep grade-lockstep-833 grade-lockstep-bad
 
 # Release 1.1's RTL and the grade's in one simulation of every testbench run,
 # with every output port of the top compared at every clk and ring_clk edge.
@@ -457,6 +457,13 @@ eco-bench-bad: eco-src
 RELEASE_SRC ?= $(ECO_SRC)
 grade-lockstep: eco-src grade-src
 	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(GRADE_SRC) LOCKSTEP_OUT=$(BUILD)/lockstep scripts/lockstep.sh
+
+# The same at the grade's 0.833 ns, where the testbench's checks of two runs
+# fail on both RTLs for the reasons listed in tb/pending, and their ports
+# must still be equal
+grade-lockstep-833: eco-src grade-src
+	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(GRADE_SRC) LOCKSTEP_OUT=$(BUILD)/lockstep_833 LOCKSTEP_PERIOD_NS=0.833 \
+	  LOCKSTEP_KNOWN_MISSES="bist resets_3" scripts/lockstep.sh
 
 # The same run must fail on a grade copy with one register added
 LOCKSTEP_BAD := $(BUILD)/lockstep_bad

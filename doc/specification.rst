@@ -522,6 +522,56 @@ and the layout of each level is changed by an ECO on the final database of relea
 every slice before the first ray, so rays now wait for it. The configuration defaults follow a new sensor model, and
 the revision in the top's ID lets software tell the releases apart.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (release 2.0) is release 1.1 laid out again for an SoC whose core clock runs at 1.2 GHz. It has the
+function and cycle counts of release 1.1 exactly and drops into the same slot: the top keeps release 1.1's outline
+(183.600 x 244.350 um), ports, pin names, layers and positions, and the slice keeps release 1.1's outline
+(79.488 x 118.800 um), so the top keeps its floorplan and the scan port count is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 and 1.1
+     - 1.2 GHz grade
+   * - sign-off configurations
+     - ``ogu_slice``, ``ogu_top`` (1.0), ``ogu_slice_eco``, ``ogu_top_eco`` (1.1)
+     - ``ogu_slice_1200``, ``ogu_top_1200``
+   * - clk in func and bist
+     - 0.909 ns
+     - 0.833 ns
+   * - clk in shift, ring_clk
+     - 10 ns
+     - 10 ns
+   * - ray and changed-cell ports, outside the block
+     - 360 ps and 450 ps
+     - 360 ps and 450 ps
+   * - slice port budgets
+     - 65% of the period outside the slice
+     - 65% of the period outside the slice (541.45 ps)
+   * - macro power at full rate
+     - 3 mW a grid macro, 2 mW a list macro
+     - 3.3 mW and 2.2 mW
+   * - walker to write-back, walker rate
+     - 8 cycles, 0.889
+     - 8 cycles, 0.889
+
+The ray and changed-cell budgets outside the block are fixed in picoseconds, so the block's own share of those ports
+shrinks by the full 76 ps. The slice's port budgets stay a share of the period, so the slice's side shrinks by 26.6 ps
+and the top's side by 49.4 ps. Uncertainty, derates, the clock insertion limit, the IR shares and the SLVT limit are
+those of release 1.1.
+
+The grade's sources are the frozen RTL, release 1.1's patch and then any patch of the grade's own in ``grade/``,
+applied to a copy by ``make grade-src``. A change there may only retime within the existing pipeline, restructure logic
+or move logic next to a macro, each for a path in a placed timing report. The grade has no such patch. Placement
+closed both levels at 0.833 ns with sizing, buffering and threshold-voltage swaps from release 1.1's netlist, which
+synthesized to the same 15,175 slice cells and 2,138.9 um2, so the slice starts at 53.9% in the fixed outline. The
+compare of each bank's word beside its macro was tried and left out, for the reasons in the trial record. The grade's
+RTL is therefore release 1.1's, and a lockstep run of the two compares every output port in every cycle of every
+testbench run.
+
 Revision history
 ----------------
 
@@ -530,6 +580,9 @@ Revision history
 
    * - release
      - difference
+   * - 2.0
+     - The 1.2 GHz grade of release 1.1: both levels laid out again and signed off at 0.833 ns in release 1.1's slot,
+       with release 1.1's RTL and cycle counts.
    * - 1.1
      - Rays wait for RAY_ENABLE after a reset, because CONTROL resets to 0. The configuration reset values are
        HIT_INC = +9, FREE_INC = -2 and THRESHOLD = +16. The top's ID carries the revision (1) in bits 7:4.

@@ -8,6 +8,11 @@ grade_src=${GRADE_SRC:-build/grade/src}
 out=${LOCKSTEP_OUT:-build/lockstep}
 threads=${THREADS:-4}
 run_seconds=${LOCKSTEP_RUN_SECONDS:-900}
+period_ns=${LOCKSTEP_PERIOD_NS:-0.909}
+
+# Runs whose testbench checks fail at this period for reasons listed in
+# tb/pending; they must still complete with every port equal
+known_misses=${LOCKSTEP_KNOWN_MISSES:-}
 start=$SECONDS
 
 fail() {
@@ -23,7 +28,7 @@ for file in rtl/ogu_pkg.sv rtl/ogu_top.sv tb/ogu_tb.sv tb/ogu_tb_pkg.sv model/og
   [ -f "$release_src/$file" ] || fail "$release_src/$file is missing"
 done
 [ -f "$grade_src/rtl/ogu_top.sv" ] || fail "$grade_src/rtl/ogu_top.sv is missing"
-echo "lockstep: release 1.1 from $release_src, grade from $grade_src"
+echo "lockstep: release 1.1 from $release_src, grade from $grade_src, clk $period_ns ns"
 
 rm -rf "$out"
 mkdir -p "$out/src/release/rtl" "$out/src/grade/rtl" "$out/src/grade/model" "$out/runs"
@@ -94,7 +99,7 @@ run_one() {
   name=$(printf "%02d_%s" "$index" "$(echo "$arguments" | sed -E 's/\+test=//; s/ \+seed=/_/; s/[^A-Za-z0-9_]+/_/g')")
   log="$out/runs/$name.log"
   run_start=$SECONDS
-  timeout "$run_seconds" "$out/obj/lockstep" $arguments +period_ns=0.909 < /dev/null > "$log" 2>&1
+  timeout "$run_seconds" "$out/obj/lockstep" $arguments +period_ns=$period_ns < /dev/null > "$log" 2>&1
   status=$?
   local verdict="PASS"
   local reason=""
@@ -104,7 +109,7 @@ run_one() {
     reason=$(grep -m1 "^lockstep: FAIL" "$log" | sed 's/^lockstep: FAIL //')
   elif [ $status -ne 0 ]; then
     reason="simulator exited with $status"
-  elif ! grep -q "^BENCH PASS" "$log"; then
+  elif ! grep -q "^BENCH PASS" "$log" && ! [[ " $known_misses " == *" ${name#*_} "* ]]; then
     reason="testbench did not pass: $(grep -m1 "^ERROR" "$log")"
   elif ! grep -q "^lockstep: PASS" "$log"; then
     reason="no lockstep summary"
@@ -115,6 +120,9 @@ run_one() {
     done
   fi
   [ -n "$reason" ] && verdict="FAIL"
+  if [ -z "$reason" ] && ! grep -q "^BENCH PASS" "$log"; then
+    reason="testbench miss listed in tb/pending, ports equal: $(grep -m1 "^ERROR" "$log")"
+  fi
   echo "$verdict" > "$log.result"
   echo "lockstep: run $name ($arguments) $verdict in $((SECONDS - run_start)) s${reason:+: $reason}"
 }
