@@ -16,6 +16,23 @@ ogu_slice,slice_aspect,1.49457
 ogu_slice,synth_cells,14894
 ogu_slice,timed_endpoints,27602
 ogu_slice,wire_length_um,116342
+ogu_slice_1200,bench_cycles,5563
+ogu_slice_1200,bench_walker_rate,0.89
+ogu_slice_1200,bench_write_latency,8
+ogu_slice_1200,cell_area_um2,2741.11
+ogu_slice_1200,core_area_um2,9019.54
+ogu_slice_1200,die_area_um2,9443.17
+ogu_slice_1200,excepted_endpoints,672
+ogu_slice_1200,exceptions,11
+ogu_slice_1200,hold_slack_ns,0.010201
+ogu_slice_1200,max_delays_ns,0.833
+ogu_slice_1200,period_ns,0.833
+ogu_slice_1200,power_mw,34.1022
+ogu_slice_1200,setup_slack_ns,0.010488
+ogu_slice_1200,slice_aspect,1.49457
+ogu_slice_1200,synth_cells,15166
+ogu_slice_1200,timed_endpoints,27602
+ogu_slice_1200,wire_length_um,131892
 ogu_slice_eco,bench_cycles,5563
 ogu_slice_eco,bench_walker_rate,0.89
 ogu_slice_eco,bench_write_latency,8
