@@ -66,6 +66,22 @@ ogu_top,setup_slack_ns,0.016636
 ogu_top,synth_cells,15723
 ogu_top,timed_endpoints,22035
 ogu_top,wire_length_um,126459
+ogu_top_1200,bench_cycles,5563
+ogu_top_1200,bench_walker_rate,0.89
+ogu_top_1200,bench_write_latency,8
+ogu_top_1200,cell_area_um2,2701.41
+ogu_top_1200,core_area_um2,43943
+ogu_top_1200,die_area_um2,44862.7
+ogu_top_1200,excepted_endpoints,720
+ogu_top_1200,exceptions,8
+ogu_top_1200,hold_slack_ns,0.009308
+ogu_top_1200,max_delays_ns,0.833
+ogu_top_1200,period_ns,0.833
+ogu_top_1200,power_mw,141.548
+ogu_top_1200,setup_slack_ns,0.0124
+ogu_top_1200,synth_cells,15692
+ogu_top_1200,timed_endpoints,22035
+ogu_top_1200,wire_length_um,125420
 ogu_top_eco,bench_cycles,5563
 ogu_top_eco,bench_walker_rate,0.89
 ogu_top_eco,bench_write_latency,8
