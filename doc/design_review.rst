@@ -244,3 +244,77 @@ Review of release 1.0's hand-off
        read, and a rebuilt top, so release 1.1's views are built as release 1.0's. Flat timing is the sign-off of the
        slice ports, and the integration notes say so. Open.
      - integration notes, section Slice timing views and flat timing; ``make flat-timing``, ``make eco-flat-timing``
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R2
+     - The four-state reset check of release 1.1 wrote no CONTROL, so ray_ready stayed low through it and no ray was
+       offered to a block that had just left reset.
+     - medium
+     - After power-up, after each reset alone and after both together, the check waits for CORE_BUSY to clear, writes
+       RAY_ENABLE over the ring, requires ray_ready within 2 ring cycles of the data flit and a burst of rays taken, and
+       requires every control output known throughout. A bad copy that never stores RAY_ENABLE must fail it.
+     - ``make reset-xcheck``, ``make eco-reset-xcheck``, ``make grade-reset-xcheck``, each with ``-ray-bad``
+   * - R3
+     - ``make handoff-check-bad`` had not been run on release 1.1's views.
+     - low
+     - It ran on release 1.1's hand-off views from run clean-11. The cut-short views, the broken parasitics and the
+       changed constraints each failed as they must, in 43 s.
+     - ``make eco-handoff-check-bad``
+
+1.2 GHz grade
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A second spine register would make the latency 9 and keep the walker rate above 0.75, and limits of 9 and 0.75
+       pass it. The reference model checks only words and records, so a changed-cell record leaving a cycle later than in
+       release 1.1 would go unnoticed.
+     - high
+     - The grade's limits hold the latency to exactly 8 and the walker rate to 0.884 to 0.894. A lockstep run drives
+       release 1.1's RTL and the grade's with the same stimulus on every testbench run and compares every output port at
+       every clk and ring_clk edge, at 0.909 ns and at 0.833 ns. A grade copy whose ray_ready rises a cycle late must
+       fail it.
+     - bench goals of ``ogu_top_1200``; ``make grade-lockstep``, ``grade-lockstep-833``, ``grade-lockstep-bad``
+   * - G2
+     - A top of 190.0 x 236.0 um passed the area limit but not the slot, and a slice of 78.84 x 119.772 um passed the
+       aspect goal. No check compared the pins with release 1.1's.
+     - high
+     - Width and height goals at release 1.1's outline at both levels, the outline fixed in the grade's floorplan, and
+       a check that the top's die area and every pin's name, direction, layer and box equal release 1.1's final top.
+       A top with one pin moved by a track and one on another layer must fail it.
+     - goals of both grade configurations; ``make grade-check-pins``, ``grade-check-pins-bad``
+   * - G3
+     - A compare beside each macro that carried one bit per bank would lose the failing bit, and registering the
+       mismatch words would add 512 flops that the fixed chains can't hold.
+     - high
+     - The grade keeps release 1.1's compare, which placement closed at 0.833 ns by sizing and VT. The compare beside
+       the macros with a fail flag and a 6-bit index was tried and left out: it made the slice 1.8% larger and changed
+       the BIST controller's ports, which the locked unit bench connects (runs/grade_trial.rst). No flop was added.
+     - bench ``test=bist`` on the grade's RTL (same macro, row and bit, and no error but the clear-cycle miss in
+       tb/pending); ``make grade-scan-check``
+   * - G4
+     - The slice die is 6.8 um2 under its cap, so a synthesized netlist 1% larger no longer starts at 54% in the fixed
+       outline.
+     - high
+     - The grade closes timing at placement by sizing, buffering and VT from release 1.1's netlist, which starts at
+       53.9% in the fixed outline.
+     - ``make grade-check-floorplan``; runs/grade_trial.rst

@@ -47,6 +47,22 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
 # every output compared in every cycle, and the same on a copy with a register added
 (step grade_lockstep make grade-lockstep THREADS=4; step grade_lockstep_bad make grade-lockstep-bad THREADS=4) &
 
+# Beside the flows, one after another: the unit benches and their faulty RTL
+# copies, the resets in four states with the RAY_ENABLE write after each (and
+# the same with a register left without reset and with RAY_ENABLE never
+# written), the top testbench on bad RTL copies, and the top's constraints on
+# its synthesis
+(
+  step unit make unit THREADS=2
+  step unit_bad make unit-bad THREADS=2
+  step reset_xcheck make reset-xcheck
+  step reset_xcheck_bad make reset-xcheck-bad
+  step reset_xcheck_ray_bad make reset-xcheck-ray-bad
+  step bench_bad make bench-bad THREADS=2
+  step top_synth make build/ogu_top/1_synth.v THREADS=2
+  step top_early signoff run signoff/ogu_top.toml --early build/ogu_top/1_synth.v
+) &
+
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4
 step floorplan_check_bad make check-floorplan-bad THREADS=4
@@ -58,23 +74,8 @@ step one_gate_bad make check-one-gate-bad THREADS=4
 step scan_shift scripts/scan_shift.sh ogu_slice
 step scan_shift_bad make scan-check-bad THREADS=4
 
-# Run the unit benches, and the same benches on RTL copies with one fault each
-step unit make unit THREADS=4
-step unit_bad make unit-bad THREADS=4
-
-# Simulate the resets in four states with the RAY_ENABLE write after each, the same
-# with a register left without reset, and with RAY_ENABLE never written
-step reset_xcheck make reset-xcheck
-step reset_xcheck_bad make reset-xcheck-bad
-step reset_xcheck_ray_bad make reset-xcheck-ray-bad
-
-# Run the top testbench on bad RTL copies that it must fail
-step bench_bad make bench-bad THREADS=2
-
-# Judge constraints and taps on the placed slice and the synthesized top
+# Judge constraints and taps on the placed slice
 step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_place.odb
-step top_synth make build/ogu_top/1_synth.v THREADS=4
-step top_early signoff run signoff/ogu_top.toml --early build/ogu_top/1_synth.v
 
 wait
 
