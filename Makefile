@@ -873,3 +873,14 @@ grade-check-pins-bad:
 	  grep -qF "check: FAIL $$pin" $(BUILD)/check_pins_bad.log || { echo "grade-check-pins-bad: no failure for $$pin"; exit 1; }; \
 	done; \
 	echo "grade-check-pins-bad: the bad pins failed as they must"
+
+# Hand-off views of the grade, built by the rules of release 1.0 on the
+# grade's final files, which are taken as they are, and the bad cases on them
+GRADE_FINAL := $(foreach level,ogu_slice ogu_top,$(addprefix $(GRADE)/$(level)/,6_final.odb 6_final.def 6_final.gds)) \
+  $(addprefix $(GRADE)/ogu_slice/,ogu_slice.lef ogu_slice_ss.lib ogu_slice_tt.lib ogu_slice_ff.lib)
+.PHONY: grade-handoff grade-handoff-check-bad
+grade-handoff:
+	$(GRADE_MAKE) handoff $(addprefix -o ,$(GRADE_FINAL))
+
+grade-handoff-check-bad:
+	$(GRADE_MAKE) handoff-check-bad $(addprefix -o ,$(GRADE_FINAL))

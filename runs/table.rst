@@ -418,3 +418,40 @@ after it.
      - n/a
      - n/a
      - clean_rebuild_11.rst
+   * - grade-trial-1
+     - both, 1.2 GHz grade
+     - placement at 0.833 ns from release 1.1's RTL, in release 1.1's outline (timing at 0.833 ns from here on)
+     - func, bist
+     - slice +0.7, top +9.4
+     - 0
+     - not judged
+     - not recorded
+     - not run
+     - 15,379 and 16,286
+     - 2,461.0 + 2,481.2 and 2,459.7 + 37,772.7
+     - grade_trial.rst
+   * - grade-1
+     - both, 1.2 GHz grade
+     - full pass to GDS and signoff run: SIGNOFF OPEN on both grade configurations, only the two testbench misses of
+       tb/pending and the checks that need every run open; every own check passed
+     - func, shift, bist
+     - slice +10.5, top +12.4
+     - 0
+     - slice +10.2, top +9.3 (FF)
+     - 0
+     - 0
+     - 18,503 and 18,550
+     - 2,741.1 + 2,481.2 and 2,701.4 + 37,772.7
+     - grade_full_1.rst
+   * - hcb-1.1
+     - both, release 1.1
+     - make eco-handoff-check-bad on clean-11's release 1.1 hand-off views: all three bad cases failed as they must
+     - func, bist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - doc/design_review.rst, row R3

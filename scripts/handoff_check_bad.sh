@@ -60,9 +60,9 @@ result=$?
 grep -E "^(handoff_timing: FAIL|check:)" "$bad/timing_views.log"
 expect_failure $result "$bad/timing_views.log" "timing on the broken parasitics" "did not load"
 
-# Move the core clock from 909 to 1000 ps, and hand off the project's own
+# Move the core clock to 1000 ps, and hand off the project's own
 # constraints, which source the sign-off helper
-sed 's/-name clk -period 909\.0* /-name clk -period 1000.000000 /' "$views/ogu_slice_func_SS.sdc" \
+sed 's/-name clk -period [0-9.]* /-name clk -period 1000.000000 /' "$views/ogu_slice_func_SS.sdc" \
   > "$bad/sdc/ogu_slice_func_SS.sdc"
 if ! grep -q "period 1000.000000" "$bad/sdc/ogu_slice_func_SS.sdc"; then
   echo "handoff-check-bad: the clock period could not be changed"
