@@ -550,13 +550,13 @@ handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/reports/$(le
 # mode and corner resolved on the hand-off netlist and parasitics
 define handoff_level
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_ss.lib $(HANDOFF)/$(1)/$(1)_ss.spef &: $(BUILD)/$(1)/6_final.odb \
-    flow/lib/handoff.tcl $(LIBRARY) $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_common.sdc $(2)
+    flow/lib/handoff.tcl $(LIBRARY) $(SDC_DIR)/$(1)_func.sdc constraints/$(1)_common.sdc $(2)
 	@mkdir -p $(HANDOFF)/logs
 	LEVEL=$(1) CORNER=SS THREADS=2 $(OPENROAD) flow/lib/handoff.tcl > $(HANDOFF)/logs/$(1)_ss.log 2>&1 || \
 	  (tail -20 $(HANDOFF)/logs/$(1)_ss.log; false)
 
 $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef &: $(BUILD)/$(1)/6_final.odb flow/lib/handoff.tcl $(LIBRARY) \
-    $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_common.sdc $(2)
+    $(SDC_DIR)/$(1)_func.sdc constraints/$(1)_common.sdc $(2)
 	@mkdir -p $(HANDOFF)/logs
 	LEVEL=$(1) CORNER=$$(shell echo $$* | tr a-z A-Z) THREADS=2 $(OPENROAD) flow/lib/handoff.tcl \
 	  > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/$(1)_$$*.log; false)
@@ -572,7 +572,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc)) &: \
     $(HANDOFF)/$(1)/$(1).v $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(3) \
-    $(foreach mode,$(HANDOFF_MODES) common,$(SDC_DIR)/$(1)_$(mode).sdc) scripts/handoff_sdc.sh scripts/handoff_timing.tcl \
+    $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/$(1)_$(mode).sdc) constraints/$(1)_common.sdc scripts/handoff_sdc.sh scripts/handoff_timing.tcl \
     flow/lib/libs.tcl /opt/signoff/sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" sh scripts/handoff_sdc.sh write $(1) \
@@ -881,6 +881,128 @@ GRADE_FINAL := $(foreach level,ogu_slice ogu_top,$(addprefix $(GRADE)/$(level)/,
 .PHONY: grade-handoff grade-handoff-check-bad
 grade-handoff:
 	$(GRADE_MAKE) handoff $(addprefix -o ,$(GRADE_FINAL))
+	$(GRADE_MAKE) grade-handoff-bound grade-slice-views-bound $(addprefix -o ,$(GRADE_FINAL))
+
+# The grade's bounded views must never be kinder than flat timing at any top
+# port or slice pin, in any mode at SS and FF, and the comparisons must fail
+# on their bad cases
+.PHONY: grade-views-compare grade-view-compare-bad
+grade-views-compare:
+	$(GRADE_MAKE) handoff-compare-flat COMPARE_VIEWS=$(GRADE)/handoff_bound/ogu_top
+	$(GRADE_MAKE) slice-views-compare-flat SLICE_COMPARE_VIEWS=$(GRADE)/handoff_bound/ogu_slice
+
+grade-view-compare-bad:
+	$(GRADE_MAKE) view-compare-bad
 
 grade-handoff-check-bad:
 	$(GRADE_MAKE) handoff-check-bad $(addprefix -o ,$(GRADE_FINAL))
+# Timing views against flat timing, and views bounded by it, for the 1.2 GHz
+# grade. These targets read an existing build and never build its databases
+# or sign-off files; BUILD names the build folder.
+.PHONY: handoff-compare-flat slice-views-compare-flat view-compare-bad grade-handoff-bound grade-slice-views-bound
+PORTS := $(BUILD)/flat/ports
+SLICE_PORTS := $(BUILD)/flat/slice_ports
+SLICE_PINS := $(BUILD)/flat/slice_pins
+COMPARE_MODES := func shift bist
+FLAT_FILES := $(foreach level,ogu_top ogu_slice,$(BUILD)/signoff/$(level)/layout/final.v \
+  $(foreach corner,SS FF,$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
+word_of = $(word $(1),$(subst _, ,$(2)))
+
+# Slew bounds in ps at the top's pins: clk and ring_clk reach 82.0 and
+# 54.3 ps, and the inputs up to 170.3 ps (scan_in[30]), under the
+# constraints' drivers at SS on release 1.1
+BOUND_CLOCK_SLEW ?= 90
+BOUND_INPUT_SLEW ?= 175
+
+# Bounds in ps and fF at the slice's pins, which the top presents to all
+# four copies: clock slew up to 51.4 ps (ring_clk of u_slice0), input slew
+# up to 414.7 ps (chg_ready of u_slice2), and 0.8 to 33.7 fF on the outputs
+# besides their own pin, at SS on release 1.1
+SLICE_BOUND_CLOCK_SLEW ?= 55
+SLICE_BOUND_INPUT_SLEW ?= 420
+SLICE_BOUND_LOAD_MIN ?= 0.5
+SLICE_BOUND_LOAD_MAX ?= 35
+
+# Margins in ps. The reader times the clock pin's driver into the view's
+# lumped pin capacitance, which at FF put release 1.1's clock up to 3.2 ps
+# later than the distributed net does, so early arrivals keep a wider margin.
+BOUND_MARGIN ?= 0.5
+BOUND_EARLY_MARGIN ?= 4
+
+# Timing at the top's ports, flat on both levels' sign-off files, under the
+# constraints' drivers and loads (spec_MODE_CORNER) or under the bounds
+# (bound_MODE_CORNER), one mode and corner a session
+$(PORTS)/%.tsv: scripts/port_timing.tcl scripts/flat_read.tcl $(FLAT_FILES)
+	@mkdir -p $(@D)
+	LEVEL=ogu_top PORT_SIDE=flat PORT_BOUNDARY=$(call word_of,1,$*) FLAT_MODE=$(call word_of,2,$*) \
+	  FLAT_CORNER=$(call word_of,3,$*) FLAT_OUT=$(@D) PORT_FIGURES=$@.part BOUND_CLOCK_SLEW=$(BOUND_CLOCK_SLEW) \
+	  BOUND_INPUT_SLEW=$(BOUND_INPUT_SLEW) sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
+	  > $(@D)/$*.log 2>&1 || { grep -E "^(port_timing: FAIL|check:)" $(@D)/$*.log; false; }
+	@grep -E "^port_timing: .* slew |^check:" $(@D)/$*.log
+	mv $@.part $@
+
+# Timing at the slice's ports, on the slice's sign-off files alone under the
+# bounds
+$(SLICE_PORTS)/%.tsv: scripts/port_timing.tcl $(BUILD)/signoff/ogu_slice/layout/final.v
+	@mkdir -p $(@D)
+	LEVEL=ogu_slice PORT_SIDE=flat PORT_BOUNDARY=$(call word_of,1,$*) FLAT_MODE=$(call word_of,2,$*) \
+	  FLAT_CORNER=$(call word_of,3,$*) PORT_FIGURES=$@.part BOUND_CLOCK_SLEW=$(SLICE_BOUND_CLOCK_SLEW) \
+	  BOUND_INPUT_SLEW=$(SLICE_BOUND_INPUT_SLEW) BOUND_LOAD_MIN=$(SLICE_BOUND_LOAD_MIN) \
+	  BOUND_LOAD_MAX=$(SLICE_BOUND_LOAD_MAX) sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
+	  > $(@D)/$*.log 2>&1 || { grep -E "^(port_timing: FAIL|check:)" $(@D)/$*.log; false; }
+	@grep -E "^check:" $(@D)/$*.log
+	mv $@.part $@
+
+# Slack through every slice pin, flat on both levels
+$(SLICE_PINS)/flat_%.tsv: scripts/slice_pin_slack.tcl scripts/flat_read.tcl $(FLAT_FILES)
+	@mkdir -p $(@D)
+	PIN_SIDE=flat FLAT_MODE=$(call word_of,1,$*) FLAT_CORNER=$(call word_of,2,$*) FLAT_OUT=$(@D) PIN_FIGURES=$@.part \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/slice_pin_slack.tcl > $(@D)/flat_$*.log 2>&1 || \
+	  { grep -E "^(slice_pins: FAIL|check:)" $(@D)/flat_$*.log; false; }
+	@grep -E "^check:" $(@D)/flat_$*.log
+	mv $@.part $@
+
+# The top's Liberty against flat timing at every top port, every mode at SS
+# and FF; COMPARE_VIEWS names another folder of the top's views
+COMPARE_VIEWS ?= $(BUILD)/handoff/ogu_top
+handoff-compare-flat: $(foreach mode,$(COMPARE_MODES),$(foreach corner,SS FF,$(PORTS)/spec_$(mode)_$(corner).tsv))
+	COMPARE_LEVEL=ogu_top COMPARE_VIEWS=$(COMPARE_VIEWS) scripts/view_flat_compare.sh
+
+# The comparisons must fail on the top's bounded views with a setup made
+# kinder, a setup check removed, an early arrival made later and the FF view
+# cut short, and on slice models that name narrower bounds than the top
+# presents; the top's bound measurement must fail at too narrow an input slew
+view-compare-bad: $(foreach corner,SS FF,$(PORTS)/spec_func_$(corner).tsv) $(SLICE_PINS)/flat_func_SS.tsv \
+    scripts/view_compare_bad.sh tests/cases/view_compare_bad.py
+	BOUND_DIR=$(BOUND_DIR) scripts/view_compare_bad.sh
+
+# The slice's models against flat timing at every slice pin of the top, every
+# mode at SS and FF; SLICE_COMPARE_VIEWS names another folder of models
+SLICE_COMPARE_VIEWS ?= $(SLICE)
+slice-views-compare-flat: $(foreach mode,$(COMPARE_MODES),$(foreach corner,SS FF,$(SLICE_PINS)/flat_$(mode)_$(corner).tsv))
+	COMPARE_LEVEL=ogu_slice COMPARE_VIEWS=$(SLICE_COMPARE_VIEWS) scripts/view_flat_compare.sh
+
+# Views bounded by flat timing: each check and arrival is the flat one of
+# every mode at its worst slew (and, at the slice, load), in a late view and
+# an early view for read_liberty -min, one corner a session. The top's are
+# hand-off views at SS and FF, where flat timing runs; the slice's are the
+# models that the top is built on, at SS, TT and FF.
+BOUND_DIR ?= $(BUILD)/handoff_bound
+grade-handoff-bound: $(foreach corner,ss ff,$(BOUND_DIR)/ogu_top/ogu_top_$(corner).lib)
+grade-slice-views-bound: $(foreach corner,ss tt ff,$(BOUND_DIR)/ogu_slice/ogu_slice_$(corner).lib)
+
+define bound_view
+$(BOUND_DIR)/$(1)/$(1)_$(call lower,$(2)).lib $(BOUND_DIR)/$(1)/$(1)_$(call lower,$(2))_early.lib &: \
+    flow/lib/handoff_bound.tcl $(LIBRARY) $(foreach mode,$(COMPARE_MODES),$(3)/bound_$(mode)_$(2).tsv)
+	@for file in $(BUILD)/$(1)/6_final.odb $(4); do \
+	  test -s $$$$file || { echo "bound views: $$$$file is missing"; exit 1; }; done
+	@mkdir -p $(BOUND_DIR)/logs
+	LEVEL=$(1) CORNER=$(2) BOUND_DIR=$(BOUND_DIR) BOUND_CLOCK_SLEW=$(5) BOUND_MARGIN=$(BOUND_MARGIN) \
+	  BOUND_EARLY_MARGIN=$(BOUND_EARLY_MARGIN) BOUND_FIGURES="$(foreach mode,$(COMPARE_MODES),$(3)/bound_$(mode)_$(2).tsv)" \
+	  $(OPENROAD) flow/lib/handoff_bound.tcl > $(BOUND_DIR)/logs/$(1)_$(call lower,$(2)).log 2>&1 || \
+	  (tail -20 $(BOUND_DIR)/logs/$(1)_$(call lower,$(2)).log; false)
+	@grep "^handoff_bound:" $(BOUND_DIR)/logs/$(1)_$(call lower,$(2)).log
+endef
+$(foreach corner,SS FF,$(eval $(call bound_view,ogu_top,$(corner),$(PORTS),$(SLICE)/ogu_slice.lef \
+  $(SLICE)/ogu_slice_$(call lower,$(corner)).lib,$(BOUND_CLOCK_SLEW))))
+$(foreach corner,SS TT FF,$(eval $(call bound_view,ogu_slice,$(corner),$(SLICE_PORTS),,$(SLICE_BOUND_CLOCK_SLEW))))

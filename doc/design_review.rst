@@ -257,6 +257,17 @@ Review of release 1.1
      - severity
      - fix
      - test or run
+   * - H4
+     - The top's hand-off Liberty of release 1.1 asks up to 89.6 ps less setup (``scan_in[29]``) and 32.4 ps less hold
+       than flat timing at SS, and gives the early arrival of ``ray_ready`` 170.6 ps late, since one table serves late and
+       early paths. It has no arc on ``scan_en`` for shift mode. The slice's models are kinder at every slice interface.
+     - high
+     - For the 1.2 GHz grade, views bounded by flat timing at every port and in every mode: the checks derated at the
+       worst slews, the output tables set on the flat arrivals, and an early library for ``read_liberty -min``. The slice's
+       models are bounded the same way, and the top's sign-off reads their late library alone, so hold through the slice
+       outputs rests on flat timing. Releases 1.0 and 1.1 keep their views, and the integration notes give their errors.
+     - ``make handoff-compare-flat`` and ``make slice-views-compare-flat``, with ``make view-compare-bad``;
+       run handoff-5
    * - R2
      - The four-state reset check of release 1.1 wrote no CONTROL, so ray_ready stayed low through it and no ray was
        offered to a block that had just left reset.

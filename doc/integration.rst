@@ -694,6 +694,192 @@ parasitics, not from the slice models. The project's flat-timing check (``make f
 ``make eco-flat-timing`` for release 1.1) does this in every mode at SS and FF. In run clean-10 it leaves every copy at
 least 303.9 ps of setup and 13.7 ps of hold through the changed-cell port.
 
+For the 1.2 GHz grade, whose top is laid out anew, ``make grade-slice-views-bound BUILD=<folder>`` writes the slice's
+models in that manner into ``handoff_bound/ogu_slice/`` of the folder, a late and an early library at SS, TT and FF,
+by the same script as the top's bounded views (see Top timing view and flat timing). The figures are measured on the
+slice's sign-off netlist and parasitics alone, in func, shift and bist, at bounds that hold what the top presents to
+all four copies (``SLICE_BOUND_*``): up to 55 ps of clock slew, 420 ps of input slew, and 0.5 to 35 fF on each output
+besides its own pin. The late tables are set at the largest load and the early ones at the smallest.
+``make slice-views-compare-flat`` times the top on a set of models (``SLICE_COMPARE_VIEWS``, by default the flow's) and
+flat, and compares the worst setup and hold slack through every slice pin of the four copies, in every mode at SS and
+FF. It also reports the clock slew, input slew and loads at the slice pins and fails where they leave the bounds that a
+bounded model names in its comment. On release 1.1's build (run handoff-5) the flow's models were kinder at every
+interface and the bounded ones at none:
+
+.. list-table:: Model slack less flat slack through the slice pins, worst of each interface and copy (ps)
+   :header-rows: 1
+
+   * - interface
+     - flow's models, SS setup / hold
+     - flow's models, FF setup / hold
+     - bounded, SS setup / hold
+     - bounded, FF setup / hold
+   * - update lanes
+     - +62.8 / +18.2
+     - +28.7 / +8.9
+     - -27.9 / -10.4
+     - -15.5 / -6.9
+   * - changed cells
+     - +35.7 / +10.2
+     - +33.6 / +5.7
+     - -13.8 / -11.1
+     - -11.4 / -6.7
+   * - ring
+     - +91.5 / +19.2
+     - +54.6 / +11.6
+     - -29.2 / -5.4
+     - -14.0 / -3.7
+   * - scan
+     - +74.0 / +19.1
+     - +45.7 / +10.4
+     - -19.3 / -6.2
+     - -14.7 / -5.2
+   * - slice_busy
+     - +10.2 / +4.8
+     - +5.3 / +3.3
+     - -28.7 / -11.3
+     - -16.5 / -6.8
+
+The resets and the slice number are bounded by ``set_max_delay`` and are left out of the bounded models and of the
+comparison. The flow's models gave ``rst_n`` of ``u_slice3`` up to 175.2 ps more slack at SS than flat timing, the
+bounded ones 186.6 ps, so take the reset paths from flat timing. The top's sign-off configuration takes one Liberty per
+corner for a hardened block, which cannot carry the early tables. With the late library alone, hold through the
+slice outputs is taken from the latest arrival less 5%, which gave up to 68.2 ps more hold slack than flat timing at SS
+(``scan_out[1]`` of ``u_slice1``, 47.5 ps at ``chg_valid``) and 35.6 ps at FF, more than the flow's models give. One
+library per corner can bound the setup side or the hold side, not both. Build the grade's top on the late libraries,
+repair its hold with the early ones read by ``read_liberty -min``, and keep flat timing as the sign-off of the slice
+ports.
+
+Top timing view and flat timing
+-------------------------------
+
+You time the block in the SoC with the top's Liberty, ``ogu_top_ss.lib`` and ``ogu_top_ff.lib`` of the hand-off set.
+``make handoff-compare-flat`` holds that view to flat timing on both levels' sign-off netlists and parasitics, at every
+port of the ray, changed-cell, ring and scan interfaces, in func, shift and bist at SS and FF (``BUILD`` names the build
+folder, and ``COMPARE_VIEWS`` another folder of views). The resets are bounded by ``set_max_delay`` and are left out.
+Each figure is taken per port, edge and clock, under the constraints' BUFx4 on each clock pin, BUFx2 on every input and
+10 fF on every output, without clock uncertainty, and counts from the clock edge at the clock port ahead of its driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - the view is kinder where it is
+   * - setup
+     - how long before the capture edge the data must be at the input pin
+     - smaller
+   * - hold
+     - how long after the launch edge the data at the input pin must not change
+     - smaller
+   * - late
+     - the latest arrival at the output pin
+     - smaller
+   * - early
+     - the earliest arrival at the output pin
+     - larger
+
+The flat figures come from ``scripts/port_timing.tcl`` on the flat design. The view is timed by the same script in a
+socket of its own, as your STA times it: ``write_timing_model`` writes underated delays, so the socket applies the 5%
+derates to the view's delay arcs, and OpenSTA applies none to its checks. The check fails where a figure of the view is
+kinder by more than 0.01 ps, where a flat check has no arc in the view, and where a view or a figure file can't be
+read. ``make view-compare-bad`` must fail on damaged copies of the bounded views below.
+
+The release 1.1 views were compared on clean-11's build (run handoff-5). They are kinder than flat timing in every
+group, by the same figures in all three modes:
+
+.. list-table:: View less flat, positive where the view is kinder, worst of each group (ps)
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - release 1.1, SS
+     - release 1.1, FF
+     - bounded, SS
+     - bounded, FF
+   * - ray
+     - setup / hold
+     - +25.2 / +23.4
+     - +18.8 / +7.8
+     - -41.1 / -16.6
+     - -17.7 / -14.4
+   * - ray
+     - late / early
+     - -18.5 / +170.6
+     - -15.6 / +100.7
+     - -37.9 / -8.7
+     - -25.9 / -1.1
+   * - changed cells
+     - setup / hold
+     - +18.1 / +25.7
+     - +15.7 / +8.6
+     - -44.5 / -16.9
+     - -18.9 / -15.2
+   * - changed cells
+     - late / early
+     - -16.6 / +92.4
+     - -14.8 / +49.8
+     - -36.0 / -7.9
+     - -24.7 / -0.8
+   * - ring
+     - setup / hold
+     - +26.4 / +24.0
+     - +17.2 / +9.8
+     - -48.4 / -14.6
+     - -23.0 / -13.5
+   * - ring
+     - late / early
+     - +0.7 / +18.4
+     - -2.0 / +10.2
+     - -18.5 / -10.7
+     - -12.2 / -4.2
+   * - scan
+     - setup / hold
+     - +89.6 / +32.4
+     - +59.4 / +22.7
+     - -18.6 / -10.0
+     - -9.2 / -3.3
+   * - scan
+     - late / early
+     - +3.4 / +51.8
+     - -0.9 / +31.1
+     - -15.8 / -4.7
+     - -11.1 / -0.8
+
+The causes are those of the slice's models, at the top's own pins. The input checks lack the derates and are taken at an
+ideal clock and input edge (18 to 26 ps of setup and hold at SS). The one table of each output serves early paths too, so
+the early arrival of ``ray_ready`` is that of the latest path less 5%, 170.6 ps after the earliest one. The scan inputs
+into the slices rest on the slice models' kind checks, so ``scan_in[29]`` needs 89.6 ps more setup than the view states.
+In shift mode the view has no arc on ``scan_en``, since it was written in func with ``scan_en`` held, and flat timing
+has four checks there.
+
+Bounded views
+~~~~~~~~~~~~~
+
+For the 1.2 GHz grade, ``make grade-handoff-bound BUILD=<folder>`` writes views of the top that are never kinder than flat
+timing into ``handoff_bound/ogu_top/`` of that folder: ``ogu_top_<corner>.lib`` and ``ogu_top_<corner>_early.lib`` at SS
+and FF. The flat session of each mode measures every check with the derates, the setup at an ideal clock edge and the
+largest input slew, the hold at the largest clock slew and an ideal input edge, the late arrival at the largest clock
+slew and the early one at an ideal clock edge. The bounds are 90 ps of clock slew and 175 ps of input slew
+(``BOUND_CLOCK_SLEW``, ``BOUND_INPUT_SLEW``), over the 82.0 ps at ``clk`` and 170.3 ps at ``scan_in[30]`` that the
+constraints' drivers give at SS. After measuring, the session applies those drivers and fails if their slews exceed the
+bounds. An OpenROAD session for each corner then writes the model at the largest clock slew, raises each check to the
+largest flat figure of the three modes plus 0.5 ps, adds the checks of ``scan_en`` from shift mode, and moves each
+output table onto the latest flat arrival plus 0.5 ps, divided by the 1.05 derate that you apply. The early view moves
+the tables onto the earliest flat arrival less 4 ps, divided by 0.95. The wider early margin is needed because your STA
+times the clock pin's driver into the view's lumped pin capacitance, which at FF puts the clock up to 3.2 ps later than
+the distributed net does.
+
+To use the bounded views, read the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``
+at each corner, and derate the block's delay arcs by the specification's 5%. On release 1.1's build they were never
+kinder than flat timing in any of the six mode and corner runs (table above), at a cost of up to 52 ps of setup,
+39 ps of hold, 52 ps of late and 13 ps of early arrival at SS. One library per corner cannot carry the early arrivals,
+because a single output table serves late and early paths. Read alone, the late view gives the early arrivals of the
+latest path less 5%, up to 188.2 ps later than flat timing at SS (``ray_ready``) and 110.1 ps at FF, while its checks
+and late arrivals stay bounded. The bounded views hold at the constraints' boundary, and were not
+compared at other loads, at slews above the bounds or with other clock drivers. Flat timing does not run at TT, so no
+bounded view is written there.
+
 Known limits
 ------------
 
@@ -705,6 +891,10 @@ Known limits
 * The IR figures assume the bump array described under Power, with ideal sources.
 * The activity for power comes from the testbench's workload run without cell delays, so glitch power is left out.
 * The fakeregfile cells have no layout in the kit. DRC and LVS were run by sign-off with them as empty cells.
-* The slice's timing models are kinder than flat timing at the changed-cell port, by up to 35.7 ps for setup at SS, as
-  described under Slice timing views and flat timing. The top's own sign-off rests on them, so paths through the slice
-  ports are signed off by flat timing. The hand-off slice models were not compared with flat timing.
+* The slice's timing models of both releases are kinder than flat timing at every slice interface, by up to 91.5 ps of
+  setup and 19.2 ps of hold at SS on release 1.1, as described under Slice timing views and flat timing. The top's own
+  sign-off rests on them, so paths through the slice ports are signed off by flat timing. The hand-off slice models
+  were not compared with flat timing.
+* The top's Liberty of both releases is kinder than flat timing at its own ports, by up to 89.6 ps of setup, 32.4 ps
+  of hold and 170.6 ps of early arrival at SS on release 1.1, as described under Top timing view and flat timing.
+  Time the block's ports in the SoC with that in mind, or flat on the hand-off netlists and parasitics.

@@ -492,9 +492,9 @@ from ``chg_data[28]`` into the merge's entry register. The copies differ by posi
 south copies, one in each orientation, have the thinner hold on their changed-cell outputs at FF (+13.7 and +14.3 ps),
 against +64.4 and +63.4 ps in the north. The merge's entry registers stand at the south end of the spine (y = 4.9 to
 25.7 um in clean-10), within about 40 um of the south copies' changed-cell pins and 130 to 160 um from the north ones.
-Flat timing passed in every mode at both corners. The slice's timing models are kinder than flat timing at the
-changed-cell port, as *Cresset-OGU integration notes* describe under Slice timing views and flat timing, so take the
-timing through the slice ports from flat timing.
+Flat timing passed in every mode at both corners. The slice's timing models are kinder than flat timing at every
+interface, as *Cresset-OGU integration notes* describe under Slice timing views and flat timing, so take the timing
+through the slice ports from flat timing.
 
 .. code-block:: text
 

@@ -455,3 +455,16 @@ after it.
      - n/a
      - n/a
      - doc/design_review.rst, row R3
+   * - handoff-5
+     - both
+     - release 1.1's views against flat timing (kinder at every port group), and views bounded by flat
+       timing (never kinder), on clean-11's build
+     - func, shift, bist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_flat_compare.rst

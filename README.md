@@ -6,7 +6,7 @@ value for each cell of a 128x128 robot-centred grid in 32 two-port SRAM banks. A
 one of four bank slices, each slice applies it in a fixed three-cycle read, update and write-back pipeline, and cells
 that cross the occupancy threshold leave on a 32-bit changed-cell port. Configuration, status and memory BIST run over a
 register ring on its own 100 MHz clock. The block is built in ASAP7 for 1.1 GHz at SS as two levels: `ogu_slice`,
-hardened once and placed four times, and `ogu_top`.
+hardened once and placed four times, and `ogu_top`, and again as a 1.2 GHz grade in the same slot.
 
 <img src="doc/images/ogu_top_final.png" width="300" alt="ogu_top routed: four slices around the spine">
 
@@ -19,14 +19,19 @@ east column, and the spine between them with its cells and fill.
 |---|---|---|---|
 | 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; rebuilt from an empty build folder by clean-9 (final DEF and netlists byte-identical to clean-8's), clean-10 and clean-11 (byte-identical to clean-10's, `make release-files`) | both levels signed off, RTL frozen and locked |
 | 1.1 | `4258a0b` | clean-11 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
+| 2.0, 1.2 GHz grade | not released | grade-1, in a working build on commits `15a43be` to `a118184` | release 1.1 laid out again at 0.833 ns in release 1.1's slot, with release 1.1's RTL; SIGNOFF OPEN at both levels on two testbench misses (below) |
 
-**Status: both releases signed off at both levels.** Run clean-11 is `make signoff` from an empty build folder on
-commit `4258a0b`, on 8 threads (runs/clean_rebuild_11.rst). It rebuilt release 1.0, whose layout it left unchanged,
-signed off `ogu_slice` and `ogu_top`, built release 1.1 as an ECO on those databases, signed off `ogu_slice_eco` and
-`ogu_top_eco`, and passed every own check on both releases. `signoff run --release` passed on all four configurations
-on its build. The table below gives release 1.0's figures from clean-11, which equal clean-9's and clean-10's, and the
-release 1.1 section after it gives what the ECO changed. The hand-off notes are in doc/integration.rst and
-doc/slice_abstract.rst.
+**Status.** Releases 1.0 and 1.1 are signed off at both levels. Run clean-11 is `make signoff` from an empty build
+folder on commit `4258a0b`, on 8 threads (runs/clean_rebuild_11.rst). It rebuilt release 1.0, whose layout it left
+unchanged, signed off `ogu_slice` and `ogu_top`, built release 1.1 as an ECO on those databases, signed off
+`ogu_slice_eco` and `ogu_top_eco`, and passed every own check on both releases. `signoff run --release` passed on all
+four configurations on its build. The hand-off notes are in doc/integration.rst and doc/slice_abstract.rst.
+
+The 1.2 GHz grade is built and judged but not released. Run grade-1 closed both levels at 0.833 ns with release 1.1's
+RTL, and `signoff run` gives SIGNOFF OPEN on `ogu_slice_1200` and `ogu_top_1200`: every physical and timing check
+passes, and what is open comes only from two runs of the locked testbench that fail at 0.833 ns on release 1.1's RTL as
+well (tb/pending). Its figures are in the grade's table below. No clean `make signoff` that includes the grade has
+finished yet, so release 2.0 is not named.
 
 ## Targets and results, release 1.0
 
@@ -83,6 +88,39 @@ placed in free sites (runs/eco_release_1_1.rst). Its figures come from run clean
 
 The layout picture is release 1.0's. The 16 cells of the ECO do not show at its scale.
 
+## The 1.2 GHz grade
+
+The grade is release 1.1's function and cycle counts, laid out again at 0.833 ns in release 1.1's outline, ports and
+pin positions (doc/specification.rst, section 1.2 GHz grade). Its sources are release 1.1's: placement closed both
+levels from release 1.1's netlist by sizing, buffering and VT, so no RTL change of the grade's own was needed
+(runs/grade_trial.rst). Its figures come from run grade-1 in `build/grade/` (runs/grade_full_1.rst).
+
+<img src="doc/images/ogu_top_1200_final.png" width="300" alt="ogu_top of the 1.2 GHz grade, routed">
+
+| target | limit | 1.2 GHz grade (grade-1) | release 1.1, for comparison |
+|---|---|---|---|
+| sign-off, slice (`ogu_slice_1200`) | SIGNOFF PASS | OPEN: 24 checks pass; setup +10.5 ps (SS), hold +10.2 ps (FF); open bench, coverage, mutants, gatesim on the testbench misses | PASS; +11.5 ps, +8.0 ps at 0.909 ns |
+| sign-off, top (`ogu_top_1200`) | SIGNOFF PASS | OPEN: 24 checks pass; setup +12.4 ps (SS), hold +9.3 ps (FF); open as the slice, and `levels` on the slice's OPEN | PASS; +16.6 ps, +9.9 ps |
+| flat timing, both levels, every mode at SS and FF | slack not negative | pass in all 6 runs; setup +10.5 ps (SS), hold +9.3 ps (FF) | +11.5 ps, +8.8 ps |
+| ray port, 360 ps outside | slack not negative | setup +109.4 ps (SS), hold +18.8 ps (FF) | +124.9 ps, +15.9 ps (1.0) |
+| changed-cell port, 450 ps outside | slack not negative | setup +12.4 ps (SS), hold +34.2 ps (FF) | +108.2 ps, +41.8 ps (1.0) |
+| walker to write-back, walker rate | exactly 8 cycles, 0.884 to 0.894 | 8, 0.89 | 8, 0.89 |
+| every output port cycle for cycle release 1.1's | equal in every cycle of every testbench run | equal in all 12 runs at 0.909 ns and at 0.833 ns (`make grade-lockstep`, `grade-lockstep-833`) | n/a |
+| outline, pins | release 1.1's to 1 nm | slice 79.488 x 118.800 um, top 183.600 x 244.350 um; 227 of 227 top pins equal in name, direction, layer and box (`make grade-check-pins`) | the same |
+| slice starting utilization | 54% | 53.9% at the floorplan, release 1.1's netlist (15,175 cells, 2,138.9 um2) | 54.0% |
+| clock insertion at SS with the late derate | at most 595 ps | 393.7 ps (top flops); slice flops up to 377.0 ps, slice macros 315.6 to 331.6 ps | 380.8 ps |
+| SLVT share | at most 28% of each level | slice 20.6%, top 14.6%, block 19.4% | 17.4%, 14.8%, 16.9% (1.0) |
+| static IR drop (VSS) | 1.0% slice, 2.0% top, 3% in all | 0.365%, 1.563%, sum 1.93% (macros at 3.3 and 2.2 mW) | 0.610%, 1.423%, 2.03% |
+| scan chains | existing chains, at most 500 flops | 39 chains shift (`make grade-scan-check`), no flop added | 39 |
+| BIST at full speed | every macro, fault located | same macro, row and bit as release 1.1 in `test=bist` | pass |
+| DRC, LVS, routing markers | clean | clean at both levels, 0 markers | clean |
+
+The two testbench misses (tb/pending) fail on release 1.1's RTL at 0.833 ns too. In `test=resets` seed 3 the
+testbench's COMMAND-handshake sweep never waits for the reply to its COMMAND, so after a core reset the next access
+can take that reply as its own, and at 0.833 ns it does for most draws. In `test=bist` a check counts a fixed number of
+clk cycles across a ring-to-clk crossing, which varies by one with the phase of the clocks. The lockstep run holds both
+runs to release 1.1's outputs at every edge.
+
 ## Closed and open
 
 Closed:
@@ -109,13 +147,41 @@ Closed:
   of release 1.1 (`make eco-handoff`, run handoff-4, on clean-11's build).
 * Review rows H1 (hand-off notes at the release's run), H2 (releases named with commit and run) and the cause of H3
   (doc/design_review.rst).
+* The 1.2 GHz grade, built beside releases 1.0 and 1.1 by the same flow: constraints at 833 ps that reuse the
+  levels' own, release 1.1's outline fixed at both levels, both levels to GDS with no RTL change of its own, and
+  `signoff run` on both grade configurations with every physical and timing check passing (run grade-1). Its own checks
+  pass on it, each beside its bad case, including the pin check against release 1.1's top (G2) and the lockstep run
+  against release 1.1's RTL at 0.909 and 0.833 ns (G1). Review rows G1 to G4 are in doc/design_review.rst.
+* R2: the four-state reset check writes RAY_ENABLE after power-up and after each reset, then requires ray_ready to rise
+  and rays to be taken, on all three designs, with a bad copy that never enables rays. R3: `make handoff-check-bad`
+  failed as it must on release 1.1's views (run hcb-1.1).
+* H4: the top's hand-off Liberty of release 1.1 was compared with flat timing at every top port, and the slice's
+  models at every slice pin, in every mode at SS and FF (run handoff-5). Both are kinder, by up to 89.6 ps of setup at
+  the top's scan inputs and 170.6 ps of early arrival at ray_ready. Views bounded by flat timing, with an early library
+  for `read_liberty -min`, were never kinder on that build.
 
 Open and seen:
 
-* The slice's timing views are kinder than flat timing at the changed-cell port, by up to 12.5 ps of setup at the
-  outputs and 36 ps at chg_ready at SS, from four causes given in the integration notes. A view build that is never
-  kinder needs an early library, which the top's sign-off configuration can't read, and a rebuilt top, so release 1.1's
-  views are built as release 1.0's. Flat timing, which passes on both releases, is the sign-off of the slice ports.
+* Release 2.0 is not released: no clean `make signoff` that includes the grade has finished, so the grade's figures
+  are those of the working build (run grade-1), and `signoff run --release` was not run on the grade. The release bars
+  cannot pass while the two testbench misses stand open.
+* Two runs of the locked testbench fail at 0.833 ns on release 1.1's RTL and on the grade's, for reasons in the
+  testbench (tb/pending): `test=resets` seed 3 does not wait for a COMMAND reply, and `test=bist` counts a fixed number
+  of clk cycles across a crossing. Coverage and mutants are taken only when every run passes, so neither was judged on
+  the grade. The grade's RTL is release 1.1's, whose coverage and mutants passed at 0.909 ns.
+* The lockstep run compares scan_out, which the RTL ties low, so scan is not exercised there, and it runs in Verilator's
+  two states. Its bad copy is caught at start-up in every run, and no bad copy moves a changed-cell record in
+  mid-traffic.
+* The compare of each bank's BIST word beside its macro (review row G3) was tried and left out, since placement closed
+  the compare without it and it made the slice 1.8% larger (runs/grade_trial.rst).
+* The timing views of both releases are kinder than flat timing (run handoff-5 on release 1.1, runs/handoff_flat_compare.rst).
+  At SS the top's hand-off Liberty asks up to 89.6 ps less setup and 32.4 ps less hold at its ports and gives early
+  arrivals up to 170.6 ps late, and the slice's models give up to 91.5 ps more setup and 19.2 ps more hold slack through
+  the slice pins. Both releases keep their views, and the integration notes give these errors. Flat timing, which passes
+  on both releases, is the sign-off of the slice ports.
+* Views bounded by flat timing, built for the 1.2 GHz grade, were never kinder on release 1.1's build, except through
+  the slice resets, which they leave out. They need an early library for each corner, which the top's sign-off
+  configuration can't read, and the grade's own build has not been compared yet.
 * Sign-off's mutant check leaves one survivor at the top in both releases: the slice_busy term on the shift of the
   spine filter's history (`rtl/ogu_spine_xbar.sv`, line 117). The top unit bench catches it (`make unit-bad`,
   `ogu_top_tb_busy_shift`), but sign-off runs only the testbench and the slice bench. No mutant was drawn in the lines
@@ -141,22 +207,28 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants at both levels, lock, design and bench of release 1.1, the slice flow through placement with the floorplan, one-gate and shift checks and their bad cases, the four-state reset simulation, and `signoff run --early` at both levels |
-| `make signoff` | release 1.0: both levels from sources to GDS, `signoff run` on the slice and then the top, and every own check with its bad case; then release 1.1: the ECO on both levels, `signoff run` on both ECO configurations, and the own checks on 1.1 |
+| `make ci` | the test command: function checks with coverage and mutants at both levels, lock, design and bench of release 1.1 and of the 1.2 GHz grade, the lockstep run of the grade against release 1.1 and its bad case, the slice flow through placement (release 1.0 and the grade) with the floorplan, one-gate and shift checks and their bad cases, the unit benches, the four-state reset simulation, the bench bad copies, and `signoff run --early` at both levels |
+| `make signoff` | release 1.0: both levels from sources to GDS, `signoff run` on the slice and then the top, and every own check with its bad case; then release 1.1: the ECO on both levels, `signoff run` on both ECO configurations, and the own checks on 1.1; beside release 1.0, the 1.2 GHz grade: both levels to GDS in `build/grade/`, `signoff run` on both grade configurations and the own checks on the grade, the pin check last |
 | `make eco-src` | the copy of the frozen sources in `build/eco/src` with the patches of `eco/` applied |
 | `make eco-slice`, `make eco-top` | release 1.1's ECO on release 1.0's final databases, in `build/eco/<level>`, with GDS, timing report and the slice's views |
 | `make eco-check-resets`, `make eco-scan-check`, `make eco-check-floorplan`, `make eco-check-one-gate`, `make eco-check-vt-share`, `make eco-check-ir-share`, `make eco-reset-xcheck`, `make eco-unit`, `make eco-bench-bad`, `make eco-flat-timing`, `make eco-clock-insertion` | the own checks on release 1.1 (`-bad` targets where the check has its own bad case) |
 | `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/`; `make eco-handoff-check-bad` must fail on them |
+| `make grade-src`, `make grade-place` | the grade's sources in `build/grade/src` (release 1.1's, with any patch in `grade/`), and both levels through placement with timing reports |
+| `make grade-slice`, `make grade-top` | the grade's levels to GDS in `build/grade/<level>`, at 0.833 ns in release 1.1's outline |
+| `make grade-scan-check`, `make grade-check-floorplan`, `make grade-check-one-gate`, `make grade-check-vt-share`, `make grade-check-ir-share`, `make grade-reset-xcheck`, `make grade-unit`, `make grade-bench-bad`, `make grade-flat-timing`, `make grade-clock-insertion` | the own checks on the grade (`-bad` targets where the check has its own bad case) |
+| `make grade-lockstep`, `make grade-lockstep-833` | every run of the top testbench on release 1.1's RTL and the grade's in one simulation, at 0.909 and 0.833 ns, failing at the first clk or ring_clk edge where an output differs; `make grade-lockstep-bad` must fail |
+| `make grade-handoff` | the grade's hand-off views in `build/grade/handoff/` as for release 1.0, and the views bounded by flat timing in `build/grade/handoff_bound/`; `make grade-views-compare` holds the bounded views to flat timing, and `make grade-view-compare-bad`, `make grade-handoff-check-bad` must fail |
 | `make grade-check-pins` | the 1.2 GHz grade's top pins and die area against release 1.1's (`PINS_STAGE`, `PINS_DB`); `make grade-check-pins-bad` must fail |
 | `make release-files` | the rebuilt DEF and netlists of release 1.0 against the checksums in `runs/release_1_0.sha256`; `make release-files-bad` must fail |
 | `make final gds views` | the slice's clock tree, routing, fill, GDS and views |
 | `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
 | `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
-| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage, and also `make reset-xcheck-ray-bad`) |
+| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage) |
+| `make handoff-compare-flat`, `make slice-views-compare-flat` | the top's Liberty at every top port, and the slice's models at every slice pin, against flat timing in every mode at SS and FF (`COMPARE_VIEWS` and `SLICE_COMPARE_VIEWS` name other views); `make view-compare-bad` must fail |
+| `make grade-handoff-bound`, `make grade-slice-views-bound` | views bounded by flat timing, a late and an early library per corner, in `handoff_bound/` of the build folder, for the 1.2 GHz grade |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make bench-bad` | the top testbench on the RTL copies in `tests/cases/bench_*_bad.sed`, each of which it must fail |
-| `make grade-lockstep` | every run of the top testbench on release 1.1's RTL (`RELEASE_SRC`, default `build/eco/src`) and the 1.2 GHz grade's (`GRADE_SRC`, default `build/grade/src`) in one simulation, failing at the first clk or ring_clk edge where an output port differs; `make grade-lockstep-bad` must fail on a grade copy with one register added (`tests/cases/lockstep_bad.sed`) |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
 
