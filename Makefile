@@ -881,18 +881,22 @@ GRADE_FINAL := $(foreach level,ogu_slice ogu_top,$(addprefix $(GRADE)/$(level)/,
 .PHONY: grade-handoff grade-handoff-check-bad
 grade-handoff:
 	$(GRADE_MAKE) handoff $(addprefix -o ,$(GRADE_FINAL))
-	$(GRADE_MAKE) grade-handoff-bound grade-slice-views-bound $(addprefix -o ,$(GRADE_FINAL))
+	$(GRADE_MAKE) grade-handoff-bound grade-slice-views-bound $(GRADE_BOUNDS) $(addprefix -o ,$(GRADE_FINAL))
+
+# The grade's top pins see slower input edges than release 1.1's: up to
+# 197.1 ps at scan_in[29] under the constraints' drivers at SS (run grade-1)
+GRADE_BOUNDS := BOUND_INPUT_SLEW=205
 
 # The grade's bounded views must never be kinder than flat timing at any top
 # port or slice pin, in any mode at SS and FF, and the comparisons must fail
 # on their bad cases
 .PHONY: grade-views-compare grade-view-compare-bad
 grade-views-compare:
-	$(GRADE_MAKE) handoff-compare-flat COMPARE_VIEWS=$(GRADE)/handoff_bound/ogu_top
-	$(GRADE_MAKE) slice-views-compare-flat SLICE_COMPARE_VIEWS=$(GRADE)/handoff_bound/ogu_slice
+	$(GRADE_MAKE) handoff-compare-flat COMPARE_VIEWS=$(GRADE)/handoff_bound/ogu_top $(GRADE_BOUNDS)
+	$(GRADE_MAKE) slice-views-compare-flat SLICE_COMPARE_VIEWS=$(GRADE)/handoff_bound/ogu_slice $(GRADE_BOUNDS)
 
 grade-view-compare-bad:
-	$(GRADE_MAKE) view-compare-bad
+	$(GRADE_MAKE) view-compare-bad $(GRADE_BOUNDS)
 
 grade-handoff-check-bad:
 	$(GRADE_MAKE) handoff-check-bad $(addprefix -o ,$(GRADE_FINAL))

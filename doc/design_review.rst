@@ -264,10 +264,13 @@ Review of release 1.1
      - high
      - For the 1.2 GHz grade, views bounded by flat timing at every port and in every mode: the checks derated at the
        worst slews, the output tables set on the flat arrivals, and an early library for ``read_liberty -min``. The slice's
-       models are bounded the same way, and the top's sign-off reads their late library alone, so hold through the slice
-       outputs rests on flat timing. Releases 1.0 and 1.1 keep their views, and the integration notes give their errors.
+       models are bounded the same way. One library per corner can't carry the early clock-to-output, so a sign-off that
+       reads the late library alone still needs flat timing for hold through the slice outputs. The grade's top was
+       built and signed off on the slice's flow models, as release 1.1's, and paths through the slice pins rest on flat
+       timing. Releases 1.0 and 1.1 keep their views, and the integration notes give their errors. Open until the grade's
+       bounded views are compared on its own build.
      - ``make handoff-compare-flat`` and ``make slice-views-compare-flat``, with ``make view-compare-bad``;
-       run handoff-5
+       run handoff-5; ``make grade-views-compare``
    * - R2
      - The four-state reset check of release 1.1 wrote no CONTROL, so ray_ready stayed low through it and no ray was
        offered to a block that had just left reset.

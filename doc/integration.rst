@@ -880,6 +880,44 @@ and late arrivals stay bounded. The bounded views hold at the constraints' bound
 compared at other loads, at slews above the bounds or with other clock drivers. Flat timing does not run at TT, so no
 bounded view is written there.
 
+The 1.2 GHz grade
+-----------------
+
+The grade (``ogu_slice_1200`` and ``ogu_top_1200``) runs the core clock at 0.833 ns and drops into release 1.1's slot:
+the die, every pin's name, direction, layer and position, and the supply straps are release 1.1's, so you place it as
+you place release 1.1 (``make grade-check-pins`` compares all 227 top pins and the die area with release 1.1's final
+top). Its function and cycle counts are release 1.1's, and the ray and changed-cell ports keep their 360 ps and 450 ps
+outside the block, so the block's own share of those ports is 76 ps shorter. The figures below come from run grade-1,
+a working build of the grade (runs/grade_full_1.rst).
+
+.. list-table:: Flat timing of the grade on both levels' sign-off files (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - ray
+     - +109.4
+     - +18.8
+   * - changed cells
+     - +12.4
+     - +34.2
+   * - whole design, every mode
+     - +10.5
+     - +9.3
+
+Clock insertion from the clk pin at SS with the late derate is at most 393.7 ps (the top's flops), and 315.6 to
+331.6 ps at the slice macros. The static IR drop is 0.365% in the slice and 1.563% at the top (VSS), with the macros at
+3.3 mW and 2.2 mW.
+
+``make grade-handoff`` builds the grade's hand-off set in ``build/grade/handoff`` by the rules of release 1.0, reads
+every view back and times the stand-alone SDC against the project's constraints, which passed in all 9 mode and corner
+runs at both levels. ``make grade-handoff-check-bad`` failed on its three bad cases as it must. The same target builds
+the views bounded by flat timing in ``build/grade/handoff_bound``: for the top, ``ogu_top_ss.lib`` and
+``ogu_top_ff.lib`` with ``ogu_top_ss_early.lib`` and ``ogu_top_ff_early.lib`` for ``read_liberty -min``. Time the
+grade with the bounded pair, not with the hand-off set's Liberty, which is written as release 1.1's and is kinder than
+flat timing in the same way.
+
 Known limits
 ------------
 

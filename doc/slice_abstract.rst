@@ -587,3 +587,18 @@ view under the 10% derate. The worst hold path at FF is ``scan_in[2]`` to the sc
    * - lines and branches covered
      - 99.7% and 99.6%
      - 90%
+
+The 1.2 GHz grade
+-----------------
+
+The grade's slice (``build/grade/ogu_slice``, run grade-1) has release 1.1's outline and the same pins: all 138 pin
+shapes and the die area of its final database equal those of release 1.1's final slice, by the check of
+``scripts/check_pins.tcl`` run on the two slice databases. Its budgets are the same shares of the 0.833 ns period: the
+top may take 541.45 ps outside the slice in func and bist, and the slice keeps 291.55 ps, 264.55 ps after the setup
+uncertainty. Scan shift and the ring keep their 6.5 ns. In the grade's sign-off (``ogu_slice_1200``) every port met its
+budget, with the slice's worst setup slack +10.5 ps at SS and worst hold slack +10.2 ps at FF.
+
+The grade's top is built on the slice's flow models, written as for release 1.1. Paths through the slice pins are
+signed off by flat timing on both levels' sign-off files, which passed in all six mode and corner runs (worst setup
++10.5 ps at SS, worst hold +9.3 ps at FF). The models bounded by flat timing that the integration notes describe are
+built for the grade's hand-off; the top was not rebuilt on them.
