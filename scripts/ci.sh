@@ -47,14 +47,16 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
 # every output compared in every cycle, and the same on a copy with a register added
 (step grade_lockstep make grade-lockstep THREADS=4; step grade_lockstep_bad make grade-lockstep-bad THREADS=4) &
 
-# Beside the flows, one after another: the unit benches and their faulty RTL
-# copies, the resets in four states with the RAY_ENABLE write after each (and
-# the same with a register left without reset and with RAY_ENABLE never
+# Beside the flows, in two queues: the unit benches and their faulty RTL
+# copies; and the resets in four states with the RAY_ENABLE write after each
+# (and the same with a register left without reset and with RAY_ENABLE never
 # written), the top testbench on bad RTL copies, and the top's constraints on
 # its synthesis
 (
   step unit make unit THREADS=2
   step unit_bad make unit-bad THREADS=2
+) &
+(
   step reset_xcheck make reset-xcheck
   step reset_xcheck_bad make reset-xcheck-bad
   step reset_xcheck_ray_bad make reset-xcheck-ray-bad
