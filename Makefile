@@ -883,9 +883,11 @@ grade-handoff:
 	$(GRADE_MAKE) handoff $(addprefix -o ,$(GRADE_FINAL))
 	$(GRADE_MAKE) grade-handoff-bound grade-slice-views-bound $(GRADE_BOUNDS) $(addprefix -o ,$(GRADE_FINAL))
 
-# The grade's top pins see slower input edges than release 1.1's: up to
-# 197.1 ps at scan_in[29] under the constraints' drivers at SS (run grade-1)
-GRADE_BOUNDS := BOUND_INPUT_SLEW=205
+# The grade's pins see slower edges and larger loads than release 1.1's, at
+# SS in run grade-1: up to 197.1 ps of input slew at the top's scan_in[29],
+# and at the slices 62.3 ps of clock slew at u_slice0/ring_clk and 35.2 fF on
+# u_slice0/ring_out_data[12]
+GRADE_BOUNDS := BOUND_INPUT_SLEW=205 SLICE_BOUND_CLOCK_SLEW=70 SLICE_BOUND_LOAD_MAX=40
 
 # The grade's bounded views must never be kinder than flat timing at any top
 # port or slice pin, in any mode at SS and FF, and the comparisons must fail

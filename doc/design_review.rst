@@ -267,8 +267,8 @@ Review of release 1.1
        models are bounded the same way. One library per corner can't carry the early clock-to-output, so a sign-off that
        reads the late library alone still needs flat timing for hold through the slice outputs. The grade's top was
        built and signed off on the slice's flow models, as release 1.1's, and paths through the slice pins rest on flat
-       timing. Releases 1.0 and 1.1 keep their views, and the integration notes give their errors. Open until the grade's
-       bounded views are compared on its own build.
+       timing. Releases 1.0 and 1.1 keep their views, and the integration notes give their errors. On the grade's build
+       the bounded views were never kinder (run handoff-6).
      - ``make handoff-compare-flat`` and ``make slice-views-compare-flat``, with ``make view-compare-bad``;
        run handoff-5; ``make grade-views-compare``
    * - R2

@@ -468,3 +468,28 @@ after it.
      - n/a
      - n/a
      - handoff_flat_compare.rst
+   * - clean-12
+     - all three designs
+     - make signoff on 229c312: 72 steps passed; 1.0 and 1.1 SIGNOFF PASS, 1.0 byte-identical, grade OPEN on the
+       testbench misses with grade-1's figures
+     - func, shift, bist
+     - grade +10.5
+     - 0
+     - grade +9.3 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - clean_rebuild_12.rst
+   * - handoff-6
+     - both, 1.2 GHz grade
+     - make grade-handoff, grade-views-compare, grade-view-compare-bad and grade-handoff-check-bad on grade-1's build
+     - func, shift, bist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff_grade_1.rst

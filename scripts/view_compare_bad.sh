@@ -53,8 +53,7 @@ COMPARE_LEVEL=ogu_slice COMPARE_VIEWS=$bad/ogu_slice COMPARE_OUT=$bad/ogu_slice/
 result=$?
 grep "^check:" "$bad/slice.log"
 expect_failure $result "$bad/slice.log" "comparison of the slice models at narrow bounds" \
-  "clock slew 51.4 ps at u_slice0/ring_clk lies outside the bound of the views (40 ps)" \
-  "output load, most 33.6 fF at u_slice3/ring_out_data[11] lies outside the bound of the views (17 fF)"
+  "ring_clk lies outside the bound of the views (40 ps)" "lies outside the bound of the views (17 fF)"
 
 # Measure the top's ports at an input slew bound below what the constraints'
 # drivers give
@@ -64,7 +63,7 @@ LEVEL=ogu_top PORT_SIDE=flat PORT_BOUNDARY=bound FLAT_MODE=func FLAT_CORNER=SS F
 result=$?
 grep -E "^check:|^port_timing: .* slew " "$bad/bound.log"
 expect_failure $result "$bad/bound.log" "measurement at a narrow input slew bound" \
-  "the input slew scan_in[30] reaches 170.3" "over the bound of 100 ps"
+  "the input slew scan_in[" "over the bound of 100 ps"
 
 if [ $status -ne 0 ]; then
   echo "view-compare-bad: FAIL a bad case was not caught"

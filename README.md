@@ -19,7 +19,7 @@ east column, and the spine between them with its cells and fill.
 |---|---|---|---|
 | 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; rebuilt from an empty build folder by clean-9 (final DEF and netlists byte-identical to clean-8's), clean-10 and clean-11 (byte-identical to clean-10's, `make release-files`) | both levels signed off, RTL frozen and locked |
 | 1.1 | `4258a0b` | clean-11 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
-| 2.0, 1.2 GHz grade | not released | grade-1, in a working build on commits `15a43be` to `a118184` | release 1.1 laid out again at 0.833 ns in release 1.1's slot, with release 1.1's RTL; SIGNOFF OPEN at both levels on two testbench misses (below) |
+| 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1 (working build), rebuilt from empty by clean-12 with equal figures | release 1.1 laid out again at 0.833 ns in release 1.1's slot, with release 1.1's RTL; SIGNOFF OPEN at both levels on two testbench misses (below), released with them listed |
 
 **Status.** Releases 1.0 and 1.1 are signed off at both levels. Run clean-11 is `make signoff` from an empty build
 folder on commit `4258a0b`, on 8 threads (runs/clean_rebuild_11.rst). It rebuilt release 1.0, whose layout it left
@@ -30,8 +30,9 @@ four configurations on its build. The hand-off notes are in doc/integration.rst 
 The 1.2 GHz grade is built and judged but not released. Run grade-1 closed both levels at 0.833 ns with release 1.1's
 RTL, and `signoff run` gives SIGNOFF OPEN on `ogu_slice_1200` and `ogu_top_1200`: every physical and timing check
 passes, and what is open comes only from two runs of the locked testbench that fail at 0.833 ns on release 1.1's RTL as
-well (tb/pending). Its figures are in the grade's table below. No clean `make signoff` that includes the grade has
-finished yet, so release 2.0 is not named.
+well (tb/pending). Its figures are in the grade's table below. Run clean-12, `make signoff` from an empty build
+folder on commit `229c312` (runs/clean_rebuild_12.rst), passed all 72 steps: SIGNOFF PASS on the four configurations of
+releases 1.0 and 1.1, release 1.0's layout byte-identical, and the grade OPEN with figures equal to grade-1's.
 
 ## Targets and results, release 1.0
 
@@ -162,9 +163,8 @@ Closed:
 
 Open and seen:
 
-* Release 2.0 is not released: no clean `make signoff` that includes the grade has finished, so the grade's figures
-  are those of the working build (run grade-1), and `signoff run --release` was not run on the grade. The release bars
-  cannot pass while the two testbench misses stand open.
+* Release 2.0 is named at clean-12's commit but is not signed off: `signoff run --release` was not run on the grade,
+  and its bars cannot pass while the two testbench misses stand open.
 * Two runs of the locked testbench fail at 0.833 ns on release 1.1's RTL and on the grade's, for reasons in the
   testbench (tb/pending): `test=resets` seed 3 does not wait for a COMMAND reply, and `test=bist` counts a fixed number
   of clk cycles across a crossing. Coverage and mutants are taken only when every run passes, so neither was judged on
@@ -181,7 +181,9 @@ Open and seen:
   on both releases, is the sign-off of the slice ports.
 * Views bounded by flat timing, built for the 1.2 GHz grade, were never kinder on release 1.1's build, except through
   the slice resets, which they leave out. They need an early library for each corner, which the top's sign-off
-  configuration can't read, and the grade's own build has not been compared yet.
+  configuration can't read. On the grade's own build (run handoff-6, runs/handoff_grade_1.rst) the bounded top views
+  and slice models were never kinder in any mode at SS and FF, after the bounds were widened for the grade's slews and
+  loads. The grade's top was built on the slice's flow models, so paths through the slice pins rest on flat timing.
 * Sign-off's mutant check leaves one survivor at the top in both releases: the slice_busy term on the shift of the
   spine filter's history (`rtl/ogu_spine_xbar.sv`, line 117). The top unit bench catches it (`make unit-bad`,
   `ogu_top_tb_busy_shift`), but sign-off runs only the testbench and the slice bench. No mutant was drawn in the lines
@@ -193,7 +195,7 @@ Open and seen:
 * The four-state reset check writes RAY_ENABLE over the ring after power-up, after each reset alone and after both
   together, and then requires ray_ready to rise and 17 rays to be taken (16 after a ring reset alone). It passes on
   both releases and fails on its two bad copies (`make reset-xcheck-ray-bad` is the one without the RAY_ENABLE write),
-  but no `make signoff` run has included this version yet.
+  and run clean-12 included it.
 * clean-9's build was lost with an earlier machine, so release 1.0's rebuild was compared byte for byte with clean-10's
   checksums, not with clean-9's files. clean-10 gave clean-9's sign-off figures.
 * Four figures of the hand-off notes were measured only in run clean-7 and keep that run's name.
