@@ -54,7 +54,7 @@ index 46c345e..de83a57 100644
        staged_hit_inc[slice] = HIT_INC_RESET;
        staged_free_inc[slice] = FREE_INC_RESET;
 diff --git a/tb/ogu_tb.sv b/tb/ogu_tb.sv
-index 13dd301..4790f50 100644
+index 9ceb378..0d2db5d 100644
 --- a/tb/ogu_tb.sv
 +++ b/tb/ogu_tb.sv
 @@ -54,6 +54,13 @@ module ogu_tb;
@@ -110,7 +110,7 @@ index 13dd301..4790f50 100644
      if (ray_valid && ray_ready) begin
        if (!rst_n && core_low_cycles >= RESET_GRACE_CYCLES)
          fail("ray taken while the core is in reset");
-@@ -379,6 +411,9 @@ module ogu_tb;
+@@ -391,6 +423,9 @@ module ogu_tb;
      else if (frame.header[15] != write || frame.header[12:0] != {3'(station), 10'(address)}) begin
        fail($sformatf("ring header returned as 0x%04x for station %0d address 0x%03x", frame.header, station, address));
      end
@@ -120,7 +120,7 @@ index 13dd301..4790f50 100644
    endtask
  
    task automatic ring_read(int station, int address, output logic [15:0] data);
-@@ -440,16 +475,72 @@ module ogu_tb;
+@@ -452,16 +487,72 @@ module ogu_tb;
  
    function automatic void after_core_reset();
      ogu_ref_pkg::reset_core();
@@ -194,7 +194,7 @@ index 13dd301..4790f50 100644
      ring_cycles(RING_RESET_CYCLES + 1);
      @(posedge clk);
      #(CORE_DRIVE_DELAY);
-@@ -458,9 +549,8 @@ module ogu_tb;
+@@ -470,9 +561,8 @@ module ogu_tb;
      @(posedge ring_clk);
      #(RING_DRIVE_DELAY);
      ring_rst_n = 1'b1;
@@ -205,7 +205,7 @@ index 13dd301..4790f50 100644
      check_cleared("start-up");
      note("start-up done");
    endtask
-@@ -481,10 +571,12 @@ module ogu_tb;
+@@ -493,10 +583,12 @@ module ogu_tb;
      #(RING_DRIVE_DELAY);
      ring_rst_n = 1'b0;
      ring_in_valid = 1'b0;
@@ -219,7 +219,7 @@ index 13dd301..4790f50 100644
      ring_frames.delete();
    endtask
  
-@@ -715,10 +807,10 @@ module ogu_tb;
+@@ -727,10 +819,10 @@ module ogu_tb;
      int x1;
      int y1;
      ring_read(TOP_STATION, TOP_ID, id);
@@ -232,7 +232,7 @@ index 13dd301..4790f50 100644
  
      rays = 720;
      for (int ray = 0; ray < rays; ray++) begin
-@@ -956,7 +1048,7 @@ module ogu_tb;
+@@ -968,7 +1060,7 @@ module ogu_tb;
          check_all("random before the new configuration");
          if (seed == 1) begin
            for (int slice = 0; slice < 4; slice++)
@@ -241,7 +241,7 @@ index 13dd301..4790f50 100644
          end
          else begin
            for (int slice = 0; slice < 4; slice++)
-@@ -1032,7 +1124,7 @@ module ogu_tb;
+@@ -1044,7 +1136,7 @@ module ogu_tb;
      send_ray(make_ray(16, 10, 18, 10, 1'b0, 1'b0, 8));
      send_ray(make_ray(200, 10, 18, 10, 1'b0, 1'b0, 9));
      check_all("limits: origin outside opens a scan");
@@ -250,7 +250,7 @@ index 13dd301..4790f50 100644
      ring_read(TOP_STATION, TOP_STATUS, status);
      if (!status[1])
        fail($sformatf("top STATUS 0x%04x with scan 9 opened by a ray outside: SCAN_OPEN must be set", status));
-@@ -1109,12 +1201,86 @@ module ogu_tb;
+@@ -1121,12 +1213,86 @@ module ogu_tb;
          stage_config(slice, 8'sd2 + 8'(write), -8'sd1 - 8'(write), 8'sd4 + 8'(slice));
    endtask
  
@@ -338,7 +338,7 @@ index 13dd301..4790f50 100644
      fork
        if (core)
          core_reset(CORE_RESET_CYCLES + extra_cycles);
-@@ -1123,15 +1289,31 @@ module ogu_tb;
+@@ -1135,15 +1301,31 @@ module ogu_tb;
      join
      if (ring) begin
        ring_cycles(RING_WAKE_CYCLES - 2);
@@ -372,7 +372,7 @@ index 13dd301..4790f50 100644
      traffic_burst(1);
      check_all(what);
    endtask
-@@ -1153,13 +1335,13 @@ module ogu_tb;
+@@ -1165,13 +1347,13 @@ module ogu_tb;
      reset_mid_traffic(1'b1, 1'b0, 0, "core reset alone after two staged writes");
      check_counters("core reset");
  
@@ -392,7 +392,7 @@ index 13dd301..4790f50 100644
  
      // a ray offered during the reset is taken after it
      wait_quiet();
-@@ -1211,7 +1393,7 @@ module ogu_tb;
+@@ -1223,7 +1405,7 @@ module ogu_tb;
      ring_cycles(RING_WAKE_CYCLES - 2);
      if (ring_frames.size() != 0)
        fail("a frame sent during the ring reset came back");
@@ -401,7 +401,7 @@ index 13dd301..4790f50 100644
  
      // resets swept over the cycles of a COMMAND handshake
      for (int offset = 0; offset < 12; offset++)
-@@ -1222,7 +1404,10 @@ module ogu_tb;
+@@ -1234,7 +1416,10 @@ module ogu_tb;
          clk_cycles(offset * 11 + $urandom_range(10));
          if (kind == 0) begin
            core_reset(CORE_RESET_CYCLES);
@@ -413,7 +413,7 @@ index 13dd301..4790f50 100644
          end
          else begin
            ring_reset(RING_RESET_CYCLES);
-@@ -1345,8 +1530,9 @@ module ogu_tb;
+@@ -1357,8 +1542,9 @@ module ogu_tb;
        fail($sformatf("%s: ring returned%s, expected%s", what, flit_list(), (wanted == "") ? " none" : wanted));
    endfunction
  
@@ -425,7 +425,7 @@ index 13dd301..4790f50 100644
    task automatic window_case(bit core, bit ring, int cycle, int frame, logic [15:0] id);
      string names [4] = '{"ID read", "HIT_INC write", "CONTROL write", "COMMAND write"};
      string what;
-@@ -1375,7 +1561,7 @@ module ogu_tb;
+@@ -1387,7 +1573,7 @@ module ogu_tb;
        2: begin
          station = TOP_STATION;
          address = TOP_CONTROL;
@@ -434,7 +434,7 @@ index 13dd301..4790f50 100644
        end
        default: begin
          station = 5;
-@@ -1388,6 +1574,8 @@ module ogu_tb;
+@@ -1400,6 +1586,8 @@ module ogu_tb;
  
      // send the frame and judge what returns
      pulse_resets(core, ring, 1'b0);
@@ -443,7 +443,7 @@ index 13dd301..4790f50 100644
      window_frame(cycle, {write, 2'b00, 3'(station), 10'(address)}, value);
      window_collect();
      if (outcome != DROPPED) begin
-@@ -1397,7 +1585,10 @@ module ogu_tb;
+@@ -1409,7 +1597,10 @@ module ogu_tb;
      check_flits(what, expected);
      returned = flit_list();
      if (core) begin
@@ -455,7 +455,7 @@ index 13dd301..4790f50 100644
        check_cleared(what);
      end
  
-@@ -1406,14 +1597,16 @@ module ogu_tb;
+@@ -1418,14 +1609,16 @@ module ogu_tb;
        1: begin
          if (outcome == TAKEN)
            ogu_ref_pkg::staged_hit_inc[0] = value[7:0];
@@ -475,7 +475,7 @@ index 13dd301..4790f50 100644
            ring_cycles(CORE_WRITE_SPACING);
            core_write(TOP_STATION, TOP_CONTROL, 16'h0001);
          end
-@@ -1430,6 +1623,8 @@ module ogu_tb;
+@@ -1442,6 +1635,8 @@ module ogu_tb;
        default: begin
        end
      endcase
@@ -484,7 +484,7 @@ index 13dd301..4790f50 100644
      if (outcome == TAKEN)
        verdict = "taken";
      else if (outcome == REFUSED)
-@@ -1458,6 +1653,13 @@ module ogu_tb;
+@@ -1470,6 +1665,13 @@ module ogu_tb;
      // Keep the ring idle for the wake-up time, because the checks below read registers.
      if (ring)
        ring_cycles(RING_WAKE_CYCLES);
@@ -498,7 +498,7 @@ index 13dd301..4790f50 100644
      wait_rays_taken(4000);
      if (accept_cycles.size() != 1)
        fail($sformatf("%s: %0d rays taken, expected 1", what, accept_cycles.size()));
-@@ -1493,6 +1695,8 @@ module ogu_tb;
+@@ -1505,6 +1707,8 @@ module ogu_tb;
      logic [15:0] id;
      ogu_tb_pkg::pairing_check = 1'b1;
      ring_read(TOP_STATION, TOP_ID, id);
@@ -507,7 +507,7 @@ index 13dd301..4790f50 100644
  
      // ring frames in each cycle of the window
      for (int cycle = 1; cycle <= RING_WAKE_CYCLES; cycle++) begin
-@@ -1508,10 +1712,12 @@ module ogu_tb;
+@@ -1520,10 +1724,12 @@ module ogu_tb;
      window_case(1'b1, 1'b1, 1, 3, id);
      frame_behind_cut();
  
@@ -523,7 +523,7 @@ index 13dd301..4790f50 100644
      check_counters("reset edge");
    endtask
  
-@@ -1544,17 +1750,17 @@ module ogu_tb;
+@@ -1556,17 +1762,17 @@ module ogu_tb;
      bit returned;
      ogu_tb_pkg::pairing_check = 1'b1;
  
@@ -546,7 +546,7 @@ index 13dd301..4790f50 100644
        check_register(4 + slice, SLICE_COMMAND, 16'h0000, 16'hffff, $sformatf("slice %0d COMMAND", slice));
        check_register(4 + slice, SLICE_STATUS, 16'h0002, 16'h001f, $sformatf("slice %0d STATUS", slice));
        check_register(4 + slice, SLICE_BIST_ADDR, 16'h0000, 16'hffff, $sformatf("slice %0d BIST_ADDR", slice));
-@@ -1584,7 +1790,7 @@ module ogu_tb;
+@@ -1596,7 +1802,7 @@ module ogu_tb;
      for (int slice = 0; slice < 4; slice++) begin
        ring_write(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice));
        check_register(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice), 16'h00ff, "HIT_INC read back");
@@ -555,7 +555,7 @@ index 13dd301..4790f50 100644
      end
  
      // a second core-side write within the handshake is refused
-@@ -1636,16 +1842,17 @@ module ogu_tb;
+@@ -1648,16 +1854,17 @@ module ogu_tb;
  
      // RAY_ENABLE holds the ray port
      core_write(TOP_STATION, TOP_CONTROL, 16'h0000);
@@ -575,7 +575,7 @@ index 13dd301..4790f50 100644
      send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 12));
      send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 13));
      send_ray(make_ray(64, 64, 20, 91, 1'b0, 1'b1, 14));
-@@ -1860,7 +2067,7 @@ module ogu_tb;
+@@ -1928,7 +2135,7 @@ module ogu_tb;
      send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
      send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b1, 9));
      check_all("bist: same cells after BIST");
@@ -584,7 +584,7 @@ index 13dd301..4790f50 100644
  
      // one stuck bit at every bit position, each slice in turn, so that every constant of the bit encoder is reported
      for (int bit_index = 0; bit_index < 64; bit_index++) begin
-@@ -1952,7 +2159,7 @@ module ogu_tb;
+@@ -2020,7 +2227,7 @@ module ogu_tb;
      send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b0, 51));
      send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b1, 50));
      check_all("order: filter history across implicit closes");
@@ -593,7 +593,7 @@ index 13dd301..4790f50 100644
  
      // The empty scan 1 opens by a ray that no walker takes, so the walker of the second free compares with the free
      // that its neighbour made two scans back.
-@@ -1960,7 +2167,7 @@ module ogu_tb;
+@@ -2028,7 +2235,7 @@ module ogu_tb;
      send_ray(make_ray(-1, 0, 5, 5, 1'b0, 1'b0, 1));
      send_ray(make_ray(0, 0, 0, 0, 1'b1, 1'b1, 0));
      check_all("order: filter history two scans back");

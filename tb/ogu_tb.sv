@@ -327,11 +327,23 @@ module ogu_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // ring clock edges, in core cycles from the clock origin
+  real ring_edge_position [$];
+
+  always @(posedge ring_clk)
+    ring_edge_position.push_back(($realtime - ogu_tb_pkg::clock_origin) / ogu_tb_pkg::clock_period);
+
+  // ring edge at which each header was sent, counted as in ring_edge_position
+  int sent_header_edge [$];
+  int sent_header_station [$];
+
   task automatic ring_send(bit write, int station, int address, logic [15:0] value);
     @(posedge ring_clk);
     #(RING_DRIVE_DELAY);
     ring_in_valid = 1'b1;
     ring_in_data = {write, 2'b00, 3'(station), 10'(address)};
+    sent_header_edge.push_back(ring_edge_position.size());
+    sent_header_station.push_back(station);
     @(posedge ring_clk);
     #(RING_DRIVE_DELAY);
     ring_in_data = value;
@@ -1693,21 +1705,62 @@ module ogu_tb;
   localparam int BIST_RUN_CYCLES = 772;
   localparam int BIST_END_AFTER_MARCH = BIST_RUN_CYCLES - MARCH_CYCLES;
 
+  // Two synchronizer cycles, the load, the clear's start and its first write
+  localparam int CLEAR_AFTER_REQUEST = 5;
+
   longint clear_gap_min = 1000000;
   longint clear_gap_max = 0;
   int load_offset_first = -1;
 
-  // ring clock edges, in core cycles from the clock origin
-  real ring_edge_position [$];
-
-  always @(posedge ring_clk)
-    ring_edge_position.push_back(($realtime - ogu_tb_pkg::clock_origin) / ogu_tb_pkg::clock_period);
-
-  function automatic real ring_edge_after(real position);
+  // Index of the first ring edge after a position, -1 if none recorded
+  function automatic int ring_edge_index_after(real position);
     for (int i = ring_edge_position.size() - 1; i > 0; i--)
       if (ring_edge_position[i - 1] <= position)
-        return ring_edge_position[i];
-    return -1.0;
+        return i;
+    return -1;
+  endfunction
+
+  // The first ring edge from an index on at which no frame is in flight at a slice's station. A header sent to
+  // the station reaches it as many edges after ring_in as the station's place on the ring, and its data flit one
+  // edge later.
+  function automatic int request_edge(int slice, int from);
+    int place;
+    int edge_index;
+    bit in_flight;
+    place = slice == 0 ? 1 : slice == 1 ? 2 : slice == 3 ? 3 : 4;
+    edge_index = from;
+    do begin
+      in_flight = 1'b0;
+      for (int i = 0; i < sent_header_edge.size(); i++)
+        if (sent_header_station[i] == 4 + slice
+            && (edge_index == sent_header_edge[i] + place || edge_index == sent_header_edge[i] + place + 1))
+          in_flight = 1'b1;
+      if (in_flight)
+        edge_index++;
+    end while (in_flight);
+    return edge_index;
+  endfunction
+
+  // Two positions within one simulation step (1 ps)
+  function automatic bit same_step(real first, real second);
+    return (first > second ? first - second : second - first) * ogu_tb_pkg::clock_period < 0.0005;
+  endfunction
+
+  // Core cycles from the first clk edge after a ring edge to a cycle. A clk edge in the ring edge's own step counts
+  // as the first one after it.
+  function automatic int cycles_after_ring_edge(longint cycle, real ring_edge);
+    longint first;
+    first = same_step(ring_edge, $floor(ring_edge + 0.5)) ? longint'($floor(ring_edge + 0.5)) :
+                                                            longint'($floor(ring_edge)) + 1;
+    return int'(cycle - first);
+  endfunction
+
+  // A clk edge in the ring edge's own step may miss the request, and only then is one cycle more allowed
+  function automatic bit clear_offset_ok(longint cycle, real ring_edge);
+    int offset;
+    offset = cycles_after_ring_edge(cycle, ring_edge);
+    return offset == CLEAR_AFTER_REQUEST
+           || (offset == CLEAR_AFTER_REQUEST + 1 && same_step(ring_edge, $floor(ring_edge + 0.5)));
   endfunction
 
   // With a phase of 0 or more, rays that close a scan on the last word of every bank of the slice follow the command
@@ -1720,7 +1773,10 @@ module ogu_tb;
     longint march_start;
     longint march_end;
     longint clear_gap;
-    real ring_edge;
+    real bist_end;
+    int end_edge;
+    int request;
+    int request_early;
     int load_offset;
     frame_t frame;
     bit returned;
@@ -1766,18 +1822,30 @@ module ogu_tb;
     note($sformatf("bist: slice %0d March at the macro pins from cycle %0d to %0d, clear %0d cycles after it", slice,
                    march_start, march_end, clear_gap));
 
-    // The configuration request after BIST crosses to the ring at the first ring edge after the run has ended. From
-    // that edge on, the load and the clear take fixed cycles of each clock, so the clear must write row 0 the same
-    // whole number of core cycles after that edge in every run, whatever the phase of the two clocks.
-    ring_edge = ring_edge_after(real'(march_end + BIST_END_AFTER_MARCH));
-    load_offset = int'($floor(real'(ogu_tb_pkg::last_zero_row_cycle[slice * 9]) - ring_edge));
-    if (ring_edge < 0.0)
-      fail($sformatf("slice %0d no ring edge recorded after the end of BIST", slice));
-    else if (load_offset_first < 0)
-      load_offset_first = load_offset;
-    else if (load_offset != load_offset_first)
-      fail($sformatf("slice %0d clear wrote row 0 %0d cycles after the ring edge that follows BIST, %0d in the first run",
-                     slice, load_offset, load_offset_first));
+    // The slice asks for its configuration at the clk edge that ends BIST. The request is synchronized to ring_clk
+    // and raised by the station at the third ring edge after that clk edge, or later while a frame is in flight there,
+    // then synchronized back. The clear must write row 0 exactly CLEAR_AFTER_REQUEST core cycles after the first clk
+    // edge that follows the raising edge.
+    bist_end = real'(march_end + BIST_END_AFTER_MARCH);
+    end_edge = ring_edge_index_after(bist_end + 0.0005 / ogu_tb_pkg::clock_period);
+    request = end_edge < 1 ? -1 : request_edge(slice, end_edge + 2);
+    if (request < 0 || request >= ring_edge_position.size()) begin
+      fail($sformatf("slice %0d no ring edges recorded after the end of BIST", slice));
+    end
+    else begin
+      load_offset = cycles_after_ring_edge(ogu_tb_pkg::last_zero_row_cycle[slice * 9], ring_edge_position[request]);
+      if (load_offset_first < 0)
+        load_offset_first = load_offset;
+
+      // A ring edge in the same simulation step as the clk edge that ends BIST may sample it, and the request then
+      // rises a ring cycle earlier.
+      request_early = request_edge(slice, end_edge + 1);
+      if (!clear_offset_ok(ogu_tb_pkg::last_zero_row_cycle[slice * 9], ring_edge_position[request])
+          && !(same_step(ring_edge_position[end_edge - 1], bist_end)
+               && clear_offset_ok(ogu_tb_pkg::last_zero_row_cycle[slice * 9], ring_edge_position[request_early])))
+        fail($sformatf("slice %0d clear wrote row 0 %0d cycles after the clk edge that samples its request, expected %0d",
+                       slice, load_offset, CLEAR_AFTER_REQUEST));
+    end
     if (march_end - march_start != MARCH_CYCLES - 1)
       fail($sformatf("slice %0d March took %0d cycles at the macro pins, expected %0d", slice,
                      march_end - march_start + 1, MARCH_CYCLES));
@@ -1919,7 +1987,7 @@ module ogu_tb;
         fail($sformatf("bist: phase %0d, March started %0d cycles after the slice drained, and %0d cycles at phase 0",
                        phase, start_gap, first_gap));
     end
-    note($sformatf("bist: clear started %0d to %0d cycles after the last March read, %0d after the ring edge that follows BIST",
+    note($sformatf("bist: clear started %0d to %0d cycles after the last March read, %0d after the clk edge that samples the request",
                    clear_gap_min, clear_gap_max, load_offset_first));
     check_all("bist: sweep ahead of BIST");
   endtask
