@@ -54,10 +54,10 @@ index 46c345e..de83a57 100644
        staged_hit_inc[slice] = HIT_INC_RESET;
        staged_free_inc[slice] = FREE_INC_RESET;
 diff --git a/tb/ogu_tb.sv b/tb/ogu_tb.sv
-index 9ceb378..0d2db5d 100644
+index 6b054f2..cad173a 100644
 --- a/tb/ogu_tb.sv
 +++ b/tb/ogu_tb.sv
-@@ -54,6 +54,13 @@ module ogu_tb;
+@@ -55,6 +55,13 @@ module ogu_tb;
    localparam logic [15:0] COMMAND_CLEAR = 16'd1;
    localparam logic [15:0] COMMAND_BIST = 16'd2;
  
@@ -71,7 +71,7 @@ index 9ceb378..0d2db5d 100644
    // ports
    logic clk = 1'b0;
    logic ring_clk = 1'b0;
-@@ -179,6 +186,20 @@ module ogu_tb;
+@@ -180,6 +187,20 @@ module ogu_tb;
    int core_low_cycles = 0;
    longint ray_held_cycles = 0;
  
@@ -92,7 +92,7 @@ index 9ceb378..0d2db5d 100644
    function automatic void send_ray(logic [71:0] ray);
      ray_queue.push_back(ray);
    endfunction
-@@ -195,6 +216,17 @@ module ogu_tb;
+@@ -196,6 +217,17 @@ module ogu_tb;
  
      if (ray_valid && !ray_ready)
        ray_held_cycles++;
@@ -110,7 +110,7 @@ index 9ceb378..0d2db5d 100644
      if (ray_valid && ray_ready) begin
        if (!rst_n && core_low_cycles >= RESET_GRACE_CYCLES)
          fail("ray taken while the core is in reset");
-@@ -391,6 +423,9 @@ module ogu_tb;
+@@ -407,6 +439,9 @@ module ogu_tb;
      else if (frame.header[15] != write || frame.header[12:0] != {3'(station), 10'(address)}) begin
        fail($sformatf("ring header returned as 0x%04x for station %0d address 0x%03x", frame.header, station, address));
      end
@@ -119,8 +119,8 @@ index 9ceb378..0d2db5d 100644
 +    end
    endtask
  
-   task automatic ring_read(int station, int address, output logic [15:0] data);
-@@ -452,16 +487,72 @@ module ogu_tb;
+   // A frame's header is sampled at ring_out RING_RETURN_EDGES ring edges after ring_in sampled it, one register per
+@@ -476,16 +511,72 @@ module ogu_tb;
  
    function automatic void after_core_reset();
      ogu_ref_pkg::reset_core();
@@ -194,7 +194,7 @@ index 9ceb378..0d2db5d 100644
      ring_cycles(RING_RESET_CYCLES + 1);
      @(posedge clk);
      #(CORE_DRIVE_DELAY);
-@@ -470,9 +561,8 @@ module ogu_tb;
+@@ -494,9 +585,8 @@ module ogu_tb;
      @(posedge ring_clk);
      #(RING_DRIVE_DELAY);
      ring_rst_n = 1'b1;
@@ -205,7 +205,7 @@ index 9ceb378..0d2db5d 100644
      check_cleared("start-up");
      note("start-up done");
    endtask
-@@ -493,10 +583,12 @@ module ogu_tb;
+@@ -517,10 +607,12 @@ module ogu_tb;
      #(RING_DRIVE_DELAY);
      ring_rst_n = 1'b0;
      ring_in_valid = 1'b0;
@@ -219,7 +219,7 @@ index 9ceb378..0d2db5d 100644
      ring_frames.delete();
    endtask
  
-@@ -727,10 +819,10 @@ module ogu_tb;
+@@ -751,10 +843,10 @@ module ogu_tb;
      int x1;
      int y1;
      ring_read(TOP_STATION, TOP_ID, id);
@@ -232,7 +232,7 @@ index 9ceb378..0d2db5d 100644
  
      rays = 720;
      for (int ray = 0; ray < rays; ray++) begin
-@@ -968,7 +1060,7 @@ module ogu_tb;
+@@ -992,7 +1084,7 @@ module ogu_tb;
          check_all("random before the new configuration");
          if (seed == 1) begin
            for (int slice = 0; slice < 4; slice++)
@@ -241,7 +241,7 @@ index 9ceb378..0d2db5d 100644
          end
          else begin
            for (int slice = 0; slice < 4; slice++)
-@@ -1044,7 +1136,7 @@ module ogu_tb;
+@@ -1068,7 +1160,7 @@ module ogu_tb;
      send_ray(make_ray(16, 10, 18, 10, 1'b0, 1'b0, 8));
      send_ray(make_ray(200, 10, 18, 10, 1'b0, 1'b0, 9));
      check_all("limits: origin outside opens a scan");
@@ -250,7 +250,7 @@ index 9ceb378..0d2db5d 100644
      ring_read(TOP_STATION, TOP_STATUS, status);
      if (!status[1])
        fail($sformatf("top STATUS 0x%04x with scan 9 opened by a ray outside: SCAN_OPEN must be set", status));
-@@ -1121,12 +1213,86 @@ module ogu_tb;
+@@ -1145,12 +1237,86 @@ module ogu_tb;
          stage_config(slice, 8'sd2 + 8'(write), -8'sd1 - 8'(write), 8'sd4 + 8'(slice));
    endtask
  
@@ -338,7 +338,7 @@ index 9ceb378..0d2db5d 100644
      fork
        if (core)
          core_reset(CORE_RESET_CYCLES + extra_cycles);
-@@ -1135,15 +1301,31 @@ module ogu_tb;
+@@ -1159,15 +1325,31 @@ module ogu_tb;
      join
      if (ring) begin
        ring_cycles(RING_WAKE_CYCLES - 2);
@@ -372,7 +372,7 @@ index 9ceb378..0d2db5d 100644
      traffic_burst(1);
      check_all(what);
    endtask
-@@ -1165,13 +1347,13 @@ module ogu_tb;
+@@ -1193,13 +1375,13 @@ module ogu_tb;
      reset_mid_traffic(1'b1, 1'b0, 0, "core reset alone after two staged writes");
      check_counters("core reset");
  
@@ -392,7 +392,7 @@ index 9ceb378..0d2db5d 100644
  
      // a ray offered during the reset is taken after it
      wait_quiet();
-@@ -1223,7 +1405,7 @@ module ogu_tb;
+@@ -1251,7 +1433,7 @@ module ogu_tb;
      ring_cycles(RING_WAKE_CYCLES - 2);
      if (ring_frames.size() != 0)
        fail("a frame sent during the ring reset came back");
@@ -401,11 +401,12 @@ index 9ceb378..0d2db5d 100644
  
      // resets swept over the cycles of a COMMAND handshake
      for (int offset = 0; offset < 12; offset++)
-@@ -1234,7 +1416,10 @@ module ogu_tb;
-         clk_cycles(offset * 11 + $urandom_range(10));
-         if (kind == 0) begin
-           core_reset(CORE_RESET_CYCLES);
+@@ -1274,7 +1456,11 @@ module ogu_tb;
+             fail($sformatf("COMMAND %0d cycles ahead of a core reset returned header 0x%04x, expected 0xd404",
+                            offset * 11, frame.header));
+           check_return(frame, returned, command_edge);
 -          wait_ray_ready(4000);
++
 +          if (ray_port_closed)
 +            open_ray_port($sformatf("core reset %0d cycles into a COMMAND handshake", offset * 11));
 +          else
@@ -413,7 +414,7 @@ index 9ceb378..0d2db5d 100644
          end
          else begin
            ring_reset(RING_RESET_CYCLES);
-@@ -1357,8 +1542,9 @@ module ogu_tb;
+@@ -1412,8 +1598,9 @@ module ogu_tb;
        fail($sformatf("%s: ring returned%s, expected%s", what, flit_list(), (wanted == "") ? " none" : wanted));
    endfunction
  
@@ -425,7 +426,7 @@ index 9ceb378..0d2db5d 100644
    task automatic window_case(bit core, bit ring, int cycle, int frame, logic [15:0] id);
      string names [4] = '{"ID read", "HIT_INC write", "CONTROL write", "COMMAND write"};
      string what;
-@@ -1387,7 +1573,7 @@ module ogu_tb;
+@@ -1442,7 +1629,7 @@ module ogu_tb;
        2: begin
          station = TOP_STATION;
          address = TOP_CONTROL;
@@ -434,7 +435,7 @@ index 9ceb378..0d2db5d 100644
        end
        default: begin
          station = 5;
-@@ -1400,6 +1586,8 @@ module ogu_tb;
+@@ -1455,6 +1642,8 @@ module ogu_tb;
  
      // send the frame and judge what returns
      pulse_resets(core, ring, 1'b0);
@@ -443,7 +444,7 @@ index 9ceb378..0d2db5d 100644
      window_frame(cycle, {write, 2'b00, 3'(station), 10'(address)}, value);
      window_collect();
      if (outcome != DROPPED) begin
-@@ -1409,7 +1597,10 @@ module ogu_tb;
+@@ -1464,7 +1653,10 @@ module ogu_tb;
      check_flits(what, expected);
      returned = flit_list();
      if (core) begin
@@ -455,7 +456,7 @@ index 9ceb378..0d2db5d 100644
        check_cleared(what);
      end
  
-@@ -1418,14 +1609,16 @@ module ogu_tb;
+@@ -1473,14 +1665,16 @@ module ogu_tb;
        1: begin
          if (outcome == TAKEN)
            ogu_ref_pkg::staged_hit_inc[0] = value[7:0];
@@ -475,7 +476,7 @@ index 9ceb378..0d2db5d 100644
            ring_cycles(CORE_WRITE_SPACING);
            core_write(TOP_STATION, TOP_CONTROL, 16'h0001);
          end
-@@ -1442,6 +1635,8 @@ module ogu_tb;
+@@ -1497,6 +1691,8 @@ module ogu_tb;
        default: begin
        end
      endcase
@@ -484,7 +485,7 @@ index 9ceb378..0d2db5d 100644
      if (outcome == TAKEN)
        verdict = "taken";
      else if (outcome == REFUSED)
-@@ -1470,6 +1665,13 @@ module ogu_tb;
+@@ -1525,6 +1721,13 @@ module ogu_tb;
      // Keep the ring idle for the wake-up time, because the checks below read registers.
      if (ring)
        ring_cycles(RING_WAKE_CYCLES);
@@ -498,7 +499,7 @@ index 9ceb378..0d2db5d 100644
      wait_rays_taken(4000);
      if (accept_cycles.size() != 1)
        fail($sformatf("%s: %0d rays taken, expected 1", what, accept_cycles.size()));
-@@ -1505,6 +1707,8 @@ module ogu_tb;
+@@ -1560,6 +1763,8 @@ module ogu_tb;
      logic [15:0] id;
      ogu_tb_pkg::pairing_check = 1'b1;
      ring_read(TOP_STATION, TOP_ID, id);
@@ -507,7 +508,7 @@ index 9ceb378..0d2db5d 100644
  
      // ring frames in each cycle of the window
      for (int cycle = 1; cycle <= RING_WAKE_CYCLES; cycle++) begin
-@@ -1520,10 +1724,12 @@ module ogu_tb;
+@@ -1575,10 +1780,12 @@ module ogu_tb;
      window_case(1'b1, 1'b1, 1, 3, id);
      frame_behind_cut();
  
@@ -523,7 +524,7 @@ index 9ceb378..0d2db5d 100644
      check_counters("reset edge");
    endtask
  
-@@ -1556,17 +1762,17 @@ module ogu_tb;
+@@ -1611,17 +1818,17 @@ module ogu_tb;
      bit returned;
      ogu_tb_pkg::pairing_check = 1'b1;
  
@@ -546,7 +547,7 @@ index 9ceb378..0d2db5d 100644
        check_register(4 + slice, SLICE_COMMAND, 16'h0000, 16'hffff, $sformatf("slice %0d COMMAND", slice));
        check_register(4 + slice, SLICE_STATUS, 16'h0002, 16'h001f, $sformatf("slice %0d STATUS", slice));
        check_register(4 + slice, SLICE_BIST_ADDR, 16'h0000, 16'hffff, $sformatf("slice %0d BIST_ADDR", slice));
-@@ -1596,7 +1802,7 @@ module ogu_tb;
+@@ -1651,7 +1858,7 @@ module ogu_tb;
      for (int slice = 0; slice < 4; slice++) begin
        ring_write(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice));
        check_register(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice), 16'h00ff, "HIT_INC read back");
@@ -555,7 +556,7 @@ index 9ceb378..0d2db5d 100644
      end
  
      // a second core-side write within the handshake is refused
-@@ -1648,16 +1854,17 @@ module ogu_tb;
+@@ -1703,16 +1910,17 @@ module ogu_tb;
  
      // RAY_ENABLE holds the ray port
      core_write(TOP_STATION, TOP_CONTROL, 16'h0000);
@@ -575,7 +576,7 @@ index 9ceb378..0d2db5d 100644
      send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 12));
      send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 13));
      send_ray(make_ray(64, 64, 20, 91, 1'b0, 1'b1, 14));
-@@ -1928,7 +2135,7 @@ module ogu_tb;
+@@ -1983,7 +2191,7 @@ module ogu_tb;
      send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
      send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b1, 9));
      check_all("bist: same cells after BIST");
@@ -584,7 +585,7 @@ index 9ceb378..0d2db5d 100644
  
      // one stuck bit at every bit position, each slice in turn, so that every constant of the bit encoder is reported
      for (int bit_index = 0; bit_index < 64; bit_index++) begin
-@@ -2020,7 +2227,7 @@ module ogu_tb;
+@@ -2075,7 +2283,7 @@ module ogu_tb;
      send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b0, 51));
      send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b1, 50));
      check_all("order: filter history across implicit closes");
@@ -593,7 +594,7 @@ index 9ceb378..0d2db5d 100644
  
      // The empty scan 1 opens by a ray that no walker takes, so the walker of the second free compares with the free
      // that its neighbour made two scans back.
-@@ -2028,7 +2235,7 @@ module ogu_tb;
+@@ -2083,7 +2291,7 @@ module ogu_tb;
      send_ray(make_ray(-1, 0, 5, 5, 1'b0, 1'b0, 1));
      send_ray(make_ray(0, 0, 0, 0, 1'b1, 1'b1, 0));
      check_all("order: filter history two scans back");

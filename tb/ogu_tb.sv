@@ -24,6 +24,7 @@ module ogu_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_WAKE_CYCLES = 8;
   localparam int CORE_WRITE_SPACING = 10;
+  localparam int RING_RETURN_EDGES = 5;
   localparam int RESET_GRACE_CYCLES = 4;
 
   // Tasks drive just after a clock edge, because Verilator runs a non-blocking assignment in an initial block at once.
@@ -290,6 +291,7 @@ module ogu_tb;
   typedef struct {
     logic [15:0] header;
     logic [15:0] data;
+    int          header_edge;
   } frame_t;
 
   frame_t ring_frames [$];
@@ -299,24 +301,37 @@ module ogu_tb;
 
   int ring_low_cycles = 0;
 
+  // ring edges seen, the first edge that sampled ring_rst_n low, and frames returned, none of them ever cleared
+  int ring_edges_seen = 0;
+  int ring_reset_edge = -1;
+  int ring_header_edge;
+  int ring_frames_returned = 0;
+  frame_t ring_frame_last;
+
   always @(posedge ring_clk) begin
     ring_low_cycles = ring_rst_n ? 0 : ring_low_cycles + 1;
     if (!ring_rst_n && ring_out_valid && ring_low_cycles > 4)
       fail("ring_out_valid high while the ring is in reset");
     if (!ring_rst_n) begin
+      if (ring_low_cycles == 1)
+        ring_reset_edge = ring_edges_seen;
       ring_have_header = 1'b0;
     end
     else if (ring_out_valid) begin
       ring_flits.push_back(ring_out_data);
       if (!ring_have_header) begin
         ring_header = ring_out_data;
+        ring_header_edge = ring_edges_seen;
         ring_have_header = 1'b1;
       end
       else begin
-        ring_frames.push_back('{ring_header, ring_out_data});
+        ring_frame_last = '{ring_header, ring_out_data, ring_header_edge};
+        ring_frames.push_back(ring_frame_last);
+        ring_frames_returned++;
         ring_have_header = 1'b0;
       end
     end
+    ring_edges_seen++;
   end
 
   task automatic ring_cycles(int count);
@@ -379,6 +394,7 @@ module ogu_tb;
     ring_send(write, station, address, value);
     ring_idle();
     ring_receive(frame, returned);
+    check_return(frame, returned, sent_header_edge[$]);
     data = frame.data;
     taken = frame.header[14];
     refused = frame.header[13];
@@ -392,6 +408,14 @@ module ogu_tb;
       fail($sformatf("ring header returned as 0x%04x for station %0d address 0x%03x", frame.header, station, address));
     end
   endtask
+
+  // A frame's header is sampled at ring_out RING_RETURN_EDGES ring edges after ring_in sampled it, one register per
+  // station, so a reply seen at any other edge belongs to another access.
+  function automatic void check_return(frame_t frame, bit returned, int sent_edge);
+    if (returned && frame.header_edge != sent_edge + RING_RETURN_EDGES)
+      fail($sformatf("reply 0x%04x came back %0d ring edges after its header, expected %0d", frame.header,
+                     frame.header_edge - sent_edge, RING_RETURN_EDGES));
+  endfunction
 
   task automatic ring_read(int station, int address, output logic [15:0] data);
     bit taken;
@@ -1153,6 +1177,10 @@ module ogu_tb;
     bit taken;
     bit refused;
     longint released;
+    frame_t frame;
+    bit returned;
+    int command_edge;
+    int returned_before;
     ogu_tb_pkg::pairing_check = 1'b1;
     void'($urandom(seed + 100));
     ray_gap_percent = 20;
@@ -1229,16 +1257,43 @@ module ogu_tb;
     for (int offset = 0; offset < 12; offset++)
       for (int kind = 0; kind < 2; kind++) begin
         wait_quiet();
+        ring_frames.delete();
         ring_send(1'b1, 5, SLICE_COMMAND, COMMAND_CLEAR);
+        command_edge = sent_header_edge[$];
+        returned_before = ring_frames_returned;
         ring_idle();
         clk_cycles(offset * 11 + $urandom_range(10));
         if (kind == 0) begin
           core_reset(CORE_RESET_CYCLES);
+
+          // Take the COMMAND's reply. The header passed the station before the reset fell, so it was taken.
+          ring_receive(frame, returned);
+          if (!returned)
+            fail($sformatf("COMMAND %0d cycles ahead of a core reset did not return", offset * 11));
+          else if (frame.header != 16'hd404)
+            fail($sformatf("COMMAND %0d cycles ahead of a core reset returned header 0x%04x, expected 0xd404",
+                           offset * 11, frame.header));
+          check_return(frame, returned, command_edge);
           wait_ray_ready(4000);
         end
         else begin
           ring_reset(RING_RESET_CYCLES);
           ring_cycles(RING_WAKE_CYCLES);
+
+          // The reply returns whole when its data flit is sampled before the ring reset, and is lost otherwise
+          if (command_edge + RING_RETURN_EDGES + 1 < ring_reset_edge) begin
+            if (ring_frames_returned != returned_before + 1)
+              fail($sformatf("COMMAND ahead of a ring reset %0d edges later: %0d frames returned, expected 1",
+                             ring_reset_edge - command_edge, ring_frames_returned - returned_before));
+            else if (ring_frame_last.header != 16'hd404)
+              fail($sformatf("COMMAND ahead of a ring reset returned header 0x%04x, expected 0xd404",
+                             ring_frame_last.header));
+            check_return(ring_frame_last, 1'b1, command_edge);
+          end
+          else if (ring_frames_returned != returned_before) begin
+            fail($sformatf("COMMAND cut by a ring reset %0d edges later: %0d frames returned, expected none",
+                           ring_reset_edge - command_edge, ring_frames_returned - returned_before));
+          end
           ring_frames.delete();
         end
         wait_slices_idle(4000);
