@@ -458,12 +458,10 @@ RELEASE_SRC ?= $(ECO_SRC)
 grade-lockstep: eco-src grade-src
 	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(GRADE_SRC) LOCKSTEP_OUT=$(BUILD)/lockstep scripts/lockstep.sh
 
-# The same at the grade's 0.833 ns, where the testbench's checks of two runs
-# fail on both RTLs for the reasons listed in tb/pending, and their ports
-# must still be equal
+# The same at the grade's 0.833 ns
 grade-lockstep-833: eco-src grade-src
 	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(GRADE_SRC) LOCKSTEP_OUT=$(BUILD)/lockstep_833 LOCKSTEP_PERIOD_NS=0.833 \
-	  LOCKSTEP_KNOWN_MISSES="bist resets_3" scripts/lockstep.sh
+	  scripts/lockstep.sh
 
 # The same run must fail on a grade copy with one register added
 LOCKSTEP_BAD := $(BUILD)/lockstep_bad

@@ -332,3 +332,40 @@ Review of release 1.1
      - The grade closes timing at placement by sizing, buffering and VT from release 1.1's netlist, which starts at
        53.9% in the fixed outline.
      - ``make grade-check-floorplan``; runs/grade_trial.rst
+
+Review of release 2.0 (testbench and checks)
+--------------------------------------------
+
+These rows come from reading release 2.0's records and testbench. The architecture does not change, so no new review
+of the plan was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - ``test=resets`` seed 3 at 0.833 ns: after a core reset inside the COMMAND handshake the reply stays queued, and
+       the STATUS read takes it (0xd404), so every later access is one frame off. The same sweep fails on release
+       1.1's RTL at 0.909 ns under seeds 2, 4 and 5, so the releases passed on their seeds.
+     - high
+     - Each access takes its own reply, and checks that it returns exactly 5 ring edges after its header. After a core
+       reset in the handshake the bench takes the COMMAND's reply and requires it taken (0xd404), because the header
+       passed before the reset fell. After a ring reset it requires the reply whole when its data flit returned before
+       the reset, and none otherwise.
+     - ``test=resets`` under seeds 1 to 5 from 0.800 to 1.000 ns on releases 1.0 and 1.1; bad copies
+       ``bench_reply_late_bad`` and ``bench_reply_header_bad`` (runs/bench_corrections.rst)
+   * - V2
+     - ``test=bist`` at 0.833 ns: slice 2 clears row 0 30 clk cycles after the ring edge, 29 in the first run, because
+       the count spans two ring periods (24.010 clk cycles) before the crossing. Fails on release 1.1 at 0.910 ns.
+     - high
+     - The count is anchored on the ring edge at which the station raises the configuration request, which is the
+       third after BIST ends or later while a frame is in flight at the station. Row 0 must be written exactly 5 clk
+       cycles after the first clk edge that follows it, with one more allowed only where the two edges fall in one
+       simulation step.
+     - ``test=bist`` from 0.800 to 1.000 ns on releases 1.0 and 1.1; bad copy ``bench_clear_late_bad``
+       (runs/bench_corrections.rst). At 0.950 and 1.000 ns the run still fails in its phase sweep, listed in tb/pending.

@@ -572,6 +572,29 @@ compare of each bank's word beside its macro was tried and left out, for the rea
 RTL is therefore release 1.1's, and a lockstep run of the two compares every output port in every cycle of every
 testbench run.
 
+Testbench
+---------
+
+The top testbench (``tb/``) drives rays and the register ring from this specification, checks every grid word and
+changed-cell record against the reference model, and runs the twelve runs that sign-off lists in each design file.
+It takes the core period from ``+period_ns`` and runs ``ring_clk`` at 10 ns, so every run can be repeated at other
+periods. Two of its checks depend on the crossing between the clocks and are written so that they hold at any phase.
+
+Every ring access takes its own reply. The header of a reply is sampled at ``ring_out`` exactly 5 ring edges after
+``ring_in`` sampled it, one register per station, and a reply seen at any other edge fails the access. Run
+``test=resets`` lands a core reset or a ring reset on each offset of a COMMAND handshake. After a core reset the bench
+takes the COMMAND's reply, which must show the COMMAND taken (0xd404), because the station decides on the header and
+the header passed before the reset fell. After a ring reset the reply must return whole if its data flit returned
+before the reset, and not at all otherwise. The sweep once left this reply for the next access to take, which made the
+run pass or fail by its seed and period.
+
+Run ``test=bist`` checks when the clear after BIST starts. The slice asks for its configuration at the clk edge that
+ends BIST, the station raises the request at the third ring edge after it (later while a frame is in flight at the
+station), and the request is synchronized back. Row 0 must then be written exactly 5 clk cycles after the first clk edge
+that follows the raising ring edge. Only where that clk edge falls in the ring edge's simulation step is one cycle more
+allowed, because the simulator may then sample the request a cycle later. The count was once taken from an earlier
+ring edge, across two ring periods, so it moved by one with the phase of the clocks.
+
 Revision history
 ----------------
 

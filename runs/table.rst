@@ -493,3 +493,28 @@ after it.
      - n/a
      - n/a
      - handoff_grade_1.rst
+   * - tbfix-1
+     - testbench, releases 1.0 and 1.1
+     - corrected runs from 0.800 to 1.000 ns: all pass but test=bist at 0.950 and 1.000 ns; three bad copies fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_corrections.rst
+   * - so-tbfix-1
+     - ogu_top_1200
+     - signoff run --only bench,coverage,mutants on grade-1's build, corrected testbench: no miss but the stale pending
+       rows; survivor 21 only
+     - func
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_corrections.rst

@@ -1,0 +1,93 @@
+Testbench corrections (runs tbfix-1 and so-tbfix-1)
+===================================================
+
+Two runs of the top testbench failed at 0.833 ns on the grade and on release 1.1's RTL, and both also made the passes
+of releases 1.0 and 1.1 depend on their seed and period (runs/grade_full_1.rst). Both causes were in the testbench.
+
+Causes and fixes
+----------------
+
+``test=resets`` seed 3. The COMMAND-handshake sweep sent a COMMAND, landed a core reset on a chosen cycle of the
+handshake, and never took the COMMAND's reply. The next access emptied the frame queue before the reply had arrived
+and then took it as its own, so the STATUS read got 0xd404 and every later access was one frame off. The sweep now
+takes the reply after each reset. After a core reset it must read 0xd404 (taken), because the station decides on the
+header and the header passed before the reset fell. After a ring reset the reply must return whole if its data flit
+returned before the first edge that sampled the reset, and not at all otherwise. Every ring access now also checks
+that its reply's header is sampled at ``ring_out`` exactly 5 ring edges after ``ring_in`` sampled its own header.
+
+``test=bist``. The check counted clk cycles from the first ring edge after BIST to the clear's first write of row 0,
+with the station's request raised two ring edges later, and compared each run with the first one. Two ring periods
+are 22.002 clk cycles at 0.909 ns and 24.010 at 0.833 ns, so the count moved by one with the phase of the clocks. A
+probe of the RTL (not kept) showed the request rising at the third ring edge after the clk edge at which needs_config
+rises, and the first write of row 0 exactly 5 clk cycles after the first clk edge that follows it, in every run at
+0.833 ns that were read. The check now computes that ring edge, moves it on past any edge at which a frame to the slice is in flight
+at its station (the request waits for such a frame), and requires exactly 5 cycles, or 6 only where a clk edge falls
+in that ring edge's simulation step.
+
+Runs (tbfix-1)
+--------------
+
+Benches built with Verilator at -O0 from release 1.0's RTL and from release 1.1's (``make eco-src``, with the rebased
+eco/bench.patch), commit fd23c74's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - periods (ns)
+     - release 1.0
+     - release 1.1
+   * - all twelve sign-off runs
+     - 0.833, 0.909
+     - 24 of 24 pass
+     - 24 of 24 pass
+   * - ``test=resets`` seeds 1 to 5
+     - 0.800, 0.833 (seed 3 above), 0.870, 0.910, 0.950, 1.000
+     - 30 of 30 pass
+     - 25 of 25 pass (0.833 not run beyond seed 3)
+   * - ``test=bist``
+     - 0.800, 0.870, 0.910
+     - pass
+     - pass
+   * - ``test=bist``
+     - 0.950, 1.000
+     - fail (below)
+     - fail (below)
+
+Bad copies, each run at 0.833, 0.909 and 1.000 ns on release 1.0's RTL, failed at every period with the expected text:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad copy
+     - run
+     - first error at 0.833 ns
+   * - ``bench_reply_late_bad`` (ring output registered once more)
+     - ``test=resets`` seed 3
+     - reply 0xd001 came back 6 ring edges after its header, expected 5
+   * - ``bench_reply_header_bad`` (E set on a taken COMMAND to slice 1)
+     - ``test=resets`` seed 3
+     - COMMAND 0 cycles ahead of a core reset returned header 0xf404, expected 0xd404
+   * - ``bench_clear_late_bad`` (third synchronizer stage on the configuration request)
+     - ``test=bist``
+     - slice 0 clear wrote row 0 6 cycles after the clk edge that samples its request, expected 5
+
+Miss found by the sweep
+-----------------------
+
+``test=bist`` fails at 0.950 and 1.000 ns on both RTLs, in the phase sweep that sends eight rays a chosen number of
+clk cycles after a BIST command: at phase 6 (1.000 ns) or 7 (0.950 ns) the command reaches the core before the rays,
+the slice drains at once and runs BIST, and the rays are walked only after it. The bench assumes the rays lead the
+command and then compares the March and the records with the wrong order. The phases are counted in clk cycles from a
+ring edge, and the command's crossing takes fewer clk cycles at a longer period. This is a fault of the stimulus, not
+of the design (the probe showed the slice in drain 8 cycles and then in BIST as specified). It is listed in tb/pending
+and not fixed in this change.
+
+Sign-off on the grade (so-tbfix-1)
+----------------------------------
+
+``signoff run signoff/ogu_top_1200.toml --only bench,coverage,mutants`` on the working build of run grade-1 with
+the corrected testbench: bench and coverage passed every item but the pending rows that no longer fail
+("nothing fails under the pending row ... remove the row"), and mutants left only survivor 21 (the slice_busy term on
+the shift of the spine filter's history, ogu_spine_xbar.sv line 117), within the bars. The rows for bench, coverage
+and mutants were removed from tb/pending.

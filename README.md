@@ -27,12 +27,15 @@ unchanged, signed off `ogu_slice` and `ogu_top`, built release 1.1 as an ECO on 
 `ogu_slice_eco` and `ogu_top_eco`, and passed every own check on both releases. `signoff run --release` passed on all
 four configurations on its build. The hand-off notes are in doc/integration.rst and doc/slice_abstract.rst.
 
-The 1.2 GHz grade is built and judged but not released. Run grade-1 closed both levels at 0.833 ns with release 1.1's
-RTL, and `signoff run` gives SIGNOFF OPEN on `ogu_slice_1200` and `ogu_top_1200`: every physical and timing check
-passes, and what is open comes only from two runs of the locked testbench that fail at 0.833 ns on release 1.1's RTL as
-well (tb/pending). Its figures are in the grade's table below. Run clean-12, `make signoff` from an empty build
-folder on commit `229c312` (runs/clean_rebuild_12.rst), passed all 72 steps: SIGNOFF PASS on the four configurations of
-releases 1.0 and 1.1, release 1.0's layout byte-identical, and the grade OPEN with figures equal to grade-1's.
+The 1.2 GHz grade (release 2.0, run grade-1, rebuilt from empty by clean-12 on `229c312`) closed both levels at
+0.833 ns with release 1.1's RTL, with every physical and timing check passing, and was left OPEN on two runs of the
+testbench. Both causes were in the testbench and are now corrected (review rows V1 and V2, runs/bench_corrections.rst):
+every ring access takes its own reply at its exact return edge, and the clear count after BIST is anchored on the ring
+edge that raises the configuration request. On grade-1's build with the corrected testbench, `signoff run` passes
+bench, coverage and mutants of `ogu_top_1200` apart from the pending rows they no longer need (run so-tbfix-1).
+Release 2.1 (the grade signed off on release 2.0's layout) and the sign-off of releases 1.0 and 1.1 again with the
+corrected testbench need one `make signoff` from an empty build folder, which has not been run on the corrected
+testbench. Releases 1.0 and 1.1 first passed on the testbench as it was, which depended on its seeds and period.
 
 ## Targets and results, release 1.0
 
@@ -116,11 +119,8 @@ levels from release 1.1's netlist by sizing, buffering and VT, so no RTL change 
 | BIST at full speed | every macro, fault located | same macro, row and bit as release 1.1 in `test=bist` | pass |
 | DRC, LVS, routing markers | clean | clean at both levels, 0 markers | clean |
 
-The two testbench misses (tb/pending) fail on release 1.1's RTL at 0.833 ns too. In `test=resets` seed 3 the
-testbench's COMMAND-handshake sweep never waits for the reply to its COMMAND, so after a core reset the next access
-can take that reply as its own, and at 0.833 ns it does for most draws. In `test=bist` a check counts a fixed number of
-clk cycles across a ring-to-clk crossing, which varies by one with the phase of the clocks. The lockstep run holds both
-runs to release 1.1's outputs at every edge.
+The grade's two sign-off figures above come from run grade-1, on the testbench as it was. The two runs that left it
+OPEN failed for reasons in the testbench, now corrected; the grade has not been signed off again since.
 
 ## Closed and open
 
@@ -163,12 +163,12 @@ Closed:
 
 Open and seen:
 
-* Release 2.0 is named at clean-12's commit but is not signed off: `signoff run --release` was not run on the grade,
-  and its bars cannot pass while the two testbench misses stand open.
-* Two runs of the locked testbench fail at 0.833 ns on release 1.1's RTL and on the grade's, for reasons in the
-  testbench (tb/pending): `test=resets` seed 3 does not wait for a COMMAND reply, and `test=bist` counts a fixed number
-  of clk cycles across a crossing. Coverage and mutants are taken only when every run passes, so neither was judged on
-  the grade. The grade's RTL is release 1.1's, whose coverage and mutants passed at 0.909 ns.
+* Release 2.0 is named at clean-12's commit but is not signed off: `signoff run --release` was not run on the grade.
+* The testbench's two faults (V1, V2) are corrected, and the corrected runs pass from 0.800 to 1.000 ns on releases
+  1.0 and 1.1 except `test=bist` at 0.950 and 1.000 ns, whose phase sweep assumes that its rays reach the slice ahead
+  of the BIST command (tb/pending, runs/bench_corrections.rst). No `make signoff` from empty has run on the corrected
+  testbench, so release 2.1 is not built and releases 1.0 and 1.1 are not yet signed off again with it. Gate-level
+  runs of the grade on the corrected testbench are listed in tb/pending until they are seen to pass.
 * The lockstep run compares scan_out, which the RTL ties low, so scan is not exercised there, and it runs in Verilator's
   two states. Its bad copy is caught at start-up in every run, and no bad copy moves a changed-cell record in
   mid-traffic.
