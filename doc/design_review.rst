@@ -369,3 +369,4 @@ of the plan was run.
        simulation step.
      - ``test=bist`` from 0.800 to 1.000 ns on releases 1.0 and 1.1; bad copy ``bench_clear_late_bad``
        (runs/bench_corrections.rst). At 0.950 and 1.000 ns the run still fails in its phase sweep, listed in tb/pending.
+       Slice mutant 96 (BIST ends three cycles early) survives the corrected run at 0.833 ns.

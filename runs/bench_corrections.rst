@@ -86,8 +86,30 @@ and not fixed in this change.
 Sign-off on the grade (so-tbfix-1)
 ----------------------------------
 
-``signoff run signoff/ogu_top_1200.toml --only bench,coverage,mutants`` on the working build of run grade-1 with
-the corrected testbench: bench and coverage passed every item but the pending rows that no longer fail
-("nothing fails under the pending row ... remove the row"), and mutants left only survivor 21 (the slice_busy term on
-the shift of the spine filter's history, ogu_spine_xbar.sv line 117), within the bars. The rows for bench, coverage
-and mutants were removed from tb/pending.
+``signoff run`` on the working build of run grade-1 with the corrected testbench, ``--only bench,coverage,mutants``
+and ``--only gatesim`` on ``ogu_top_1200``, and ``--only bench,gatesim,coverage,mutants`` on ``ogu_slice_1200``. Every
+item passed but the pending rows that no longer fail ("nothing fails under the pending row ... remove the row"), so the
+rows for bench, gatesim, coverage and mutants were removed from tb/pending. Coverage of the slice by its own bench:
+lines 99.7%, branches 99.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivors
+     - what the mutant does
+   * - top
+     - 21
+     - the slice_busy term on the shift of the spine filter's history stuck at 1 (ogu_spine_xbar.sv line 117), as in
+       every release
+   * - slice
+     - 96
+     - ``drain_count == 2'd3`` stuck at 1 (ogu_mbist.sv line 89): BIST ends three cycles early
+
+Survivor 96 is new at the slice, and the corrected ``test=bist`` is the cause. Ending BIST three cycles early moves the
+configuration request only when a ring edge falls within those three cycles, and at 0.833 ns ring_clk is 12.0048 clk
+cycles, so every BIST command, sent on the ring, ends BIST at almost the same phase of the ring clock. The old check
+compared each run with the first and killed it at 0.909 ns by the same phase chance that made it fail on good designs.
+The bad copy ``bench_bist_end_bad`` still fails the corrected run at 0.909 ns (slice 1 clear wrote row 0 -6 cycles after
+the clk edge that samples its request) and passes it at 0.833 ns. A test that places the end of BIST on every clk
+phase of the ring period is needed and is not written yet. Both mutant bars still pass.

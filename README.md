@@ -32,7 +32,9 @@ The 1.2 GHz grade (release 2.0, run grade-1, rebuilt from empty by clean-12 on `
 testbench. Both causes were in the testbench and are now corrected (review rows V1 and V2, runs/bench_corrections.rst):
 every ring access takes its own reply at its exact return edge, and the clear count after BIST is anchored on the ring
 edge that raises the configuration request. On grade-1's build with the corrected testbench, `signoff run` passes
-bench, coverage and mutants of `ogu_top_1200` apart from the pending rows they no longer need (run so-tbfix-1).
+bench, gatesim, coverage and mutants of `ogu_top_1200` and `ogu_slice_1200` apart from the pending rows they no longer
+need, which are removed (run so-tbfix-1). Mutant 96 of the slice (BIST ending three cycles early) survives there: the
+corrected `test=bist` kills it only when a ring edge falls within those three cycles, which at 0.833 ns it never does.
 Release 2.1 (the grade signed off on release 2.0's layout) and the sign-off of releases 1.0 and 1.1 again with the
 corrected testbench need one `make signoff` from an empty build folder, which has not been run on the corrected
 testbench. Releases 1.0 and 1.1 first passed on the testbench as it was, which depended on its seeds and period.
@@ -168,7 +170,10 @@ Open and seen:
   1.0 and 1.1 except `test=bist` at 0.950 and 1.000 ns, whose phase sweep assumes that its rays reach the slice ahead
   of the BIST command (tb/pending, runs/bench_corrections.rst). No `make signoff` from empty has run on the corrected
   testbench, so release 2.1 is not built and releases 1.0 and 1.1 are not yet signed off again with it. Gate-level
-  runs of the grade on the corrected testbench are listed in tb/pending until they are seen to pass.
+  runs of the grade pass on the corrected testbench (run so-tbfix-1).
+* Slice mutant 96 (BIST ends three cycles early) survives sign-off's draw on the grade with the corrected `test=bist`,
+  whose old, phase-dependent count killed it at 0.909 ns. A test that ends BIST on every clk phase of the ring period is
+  not written yet (runs/bench_corrections.rst).
 * The lockstep run compares scan_out, which the RTL ties low, so scan is not exercised there, and it runs in Verilator's
   two states. Its bad copy is caught at start-up in every run, and no bad copy moves a changed-cell record in
   mid-traffic.
