@@ -1,5 +1,5 @@
 # file: rtl/ogu_mbist.sv
 # run: +test=bist
-# expect: cycles after the ring edge that follows BIST
+# expect: cycles after the clk edge that samples its request, expected 5
 # End BIST three cycles early, in the first drain cycle
 s/if (drain_count == 2'd3) begin/if (1'b1) begin/
