@@ -448,6 +448,21 @@ bench-bad:
 eco-bench-bad: eco-src
 	$(MAKE) bench-bad BENCH_SRC=$(ECO_SRC) BENCH_BAD=$(ECO)/bench_bad
 
+.PHONY: bench-sweep bench-sweep-ci
+
+# Every testbench run at each core period on releases 1.0 and 1.1, the runs
+# that draw at random under ten seeds, and each bad copy with a "# sweep: yes"
+# line, which must fail at every period. The script's SWEEP_ variables
+# choose other periods, seeds, tests or bad copies.
+SWEEP_RELEASES ?= 1.0:. 1.1:$(ECO_SRC)
+bench-sweep: eco-src
+	SWEEP_RELEASES="$(SWEEP_RELEASES)" SWEEP_OUT=$(BUILD)/bench_sweep scripts/bench_sweep.sh
+
+# The same at two periods on the two runs that depend on the phase of the clocks
+bench-sweep-ci: eco-src
+	SWEEP_RELEASES="$(SWEEP_RELEASES)" SWEEP_OUT=$(BUILD)/bench_sweep_ci SWEEP_PERIODS="0.833 0.910" \
+	  SWEEP_TESTS="resets bist" SWEEP_SEEDS="3 5" scripts/bench_sweep.sh
+
 .PHONY: grade-lockstep grade-lockstep-833 grade-lockstep-bad
 
 # Release 1.1's RTL and the grade's in one simulation of every testbench run,
@@ -463,23 +478,33 @@ grade-lockstep-833: eco-src grade-src
 	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(GRADE_SRC) LOCKSTEP_OUT=$(BUILD)/lockstep_833 LOCKSTEP_PERIOD_NS=0.833 \
 	  scripts/lockstep.sh
 
-# The same run must fail on a grade copy with one register added
+# The same run must fail on every grade copy in tests/cases/lockstep_*bad.sed
+# with the text of its expect line. The run lines of a case, if any, name the
+# only runs that it needs, and its after line the clk cycle up to which every
+# port must still be equal, for a case that differs only in mid-traffic.
 LOCKSTEP_BAD := $(BUILD)/lockstep_bad
 grade-lockstep-bad: eco-src
 	rm -rf $(LOCKSTEP_BAD)
-	mkdir -p $(LOCKSTEP_BAD)/src
-	cp -r $(RELEASE_SRC)/rtl $(LOCKSTEP_BAD)/src/
-	case=tests/cases/lockstep_bad.sed; file=$$(sed -n 's/^# file: //p' $$case); \
-	expect=$$(sed -n 's/^# expect: //p' $$case); \
-	sed -f $$case $(RELEASE_SRC)/$$file > $(LOCKSTEP_BAD)/src/$$file; \
-	if cmp -s $(RELEASE_SRC)/$$file $(LOCKSTEP_BAD)/src/$$file; then echo "grade-lockstep-bad: the edit changes nothing"; exit 1; fi; \
-	RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$(LOCKSTEP_BAD)/src LOCKSTEP_OUT=$(LOCKSTEP_BAD)/run scripts/lockstep.sh \
-	  > $(LOCKSTEP_BAD)/lockstep.log 2>&1; \
-	status=$$?; grep -E "^lockstep: (built|run|FAIL)" $(LOCKSTEP_BAD)/lockstep.log; \
-	if [ $$status -eq 0 ]; then echo "grade-lockstep-bad: the bad copy passed"; exit 1; fi; \
-	caught=$$(grep -lF "$$expect" $(LOCKSTEP_BAD)/run/runs/*.log 2>/dev/null | wc -l); \
-	if [ $$caught -eq 0 ]; then echo "grade-lockstep-bad: no run failed with '$$expect'"; exit 1; fi; \
-	echo "grade-lockstep-bad: the bad copy failed as it must, $$caught runs with '$$expect'"
+	for case in tests/cases/lockstep_*bad.sed; do \
+	  name=$$(basename $$case .sed); out=$(LOCKSTEP_BAD)/$$name; \
+	  file=$$(sed -n 's/^# file: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  runs=$$(sed -n 's/^# run: //p' $$case); after=$$(sed -n 's/^# after: //p' $$case); \
+	  mkdir -p $$out/src; cp -r $(RELEASE_SRC)/rtl $$out/src/; \
+	  sed -f $$case $(RELEASE_SRC)/$$file > $$out/src/$$file; \
+	  if cmp -s $(RELEASE_SRC)/$$file $$out/src/$$file; then echo "grade-lockstep-bad: $$name changes nothing"; exit 1; fi; \
+	  echo "grade-lockstep-bad: $$name on $${runs:-every run}"; \
+	  RELEASE_SRC=$(RELEASE_SRC) GRADE_SRC=$$out/src LOCKSTEP_OUT=$$out/run LOCKSTEP_RUNS="$$runs" scripts/lockstep.sh \
+	    > $$out/lockstep.log 2>&1; \
+	  status=$$?; grep -E "^lockstep: (built|run|FAIL)" $$out/lockstep.log; \
+	  if [ $$status -eq 0 ]; then echo "grade-lockstep-bad: $$name passed"; exit 1; fi; \
+	  caught=$$(grep -lF "$$expect" $$out/run/runs/*.log 2>/dev/null | wc -l); \
+	  if [ $$caught -eq 0 ]; then echo "grade-lockstep-bad: $$name failed no run with '$$expect'"; exit 1; fi; \
+	  first=$$(grep -hF "$$expect" $$out/run/runs/*.log | sed -nE 's/.* at clk cycle ([0-9]+),.*/\1/p' | sort -n | head -1); \
+	  earliest=$$(sed -nE 's/^lockstep: FAIL port .* at clk cycle ([0-9]+),.*/\1/p' $$out/run/runs/*.log | sort -n | head -1); \
+	  if [ -n "$$after" ] && [ "$${earliest:-0}" -le "$$after" ]; then \
+	    echo "grade-lockstep-bad: $$name differs at clk cycle $$earliest, not after $$after"; exit 1; fi; \
+	  echo "grade-lockstep-bad: $$name failed as it must, $$caught runs with '$$expect', the first at clk cycle $$first"; \
+	done
 
 .PHONY: unit unit-bad
 

@@ -48,13 +48,15 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
 (step grade_lockstep make grade-lockstep THREADS=4; step grade_lockstep_bad make grade-lockstep-bad THREADS=4) &
 
 # Beside the flows, in two queues: the unit benches and their faulty RTL
-# copies; and the resets in four states with the RAY_ENABLE write after each
-# (and the same with a register left without reset and with RAY_ENABLE never
-# written), the top testbench on bad RTL copies, and the top's constraints on
-# its synthesis
+# copies, then test=resets and test=bist of releases 1.0 and 1.1 at 0.833 and
+# 0.910 ns with the bad copies marked for the sweep; and the resets in four
+# states with the RAY_ENABLE write after each (and the same with a register
+# left without reset and with RAY_ENABLE never written), the top testbench on
+# bad RTL copies, and the top's constraints on its synthesis
 (
   step unit make unit THREADS=2
   step unit_bad make unit-bad THREADS=2
+  step bench_sweep_ci make bench-sweep-ci THREADS=2
 ) &
 (
   step reset_xcheck make reset-xcheck

@@ -127,11 +127,16 @@ run_one() {
   echo "lockstep: run $name ($arguments) $verdict in $((SECONDS - run_start)) s${reason:+: $reason}"
 }
 
-# Run every bench workload, THREADS at a time
+# Run every bench workload, or only those that LOCKSTEP_RUNS names one a
+# line, THREADS at a time
 runs_file="$out/runs.txt"
-python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$runs_file" || \
-  fail "no bench runs in design.json"
-[ -s "$runs_file" ] || fail "no bench runs in design.json"
+if [ -n "${LOCKSTEP_RUNS:-}" ]; then
+  echo "$LOCKSTEP_RUNS" > "$runs_file"
+else
+  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$runs_file" || \
+    fail "no bench runs in design.json"
+fi
+[ -s "$runs_file" ] || fail "no bench runs to compare"
 run_count=$(wc -l < "$runs_file")
 echo "lockstep: $run_count runs, $threads at a time"
 runs_start=$SECONDS
