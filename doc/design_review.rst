@@ -370,3 +370,11 @@ of the plan was run.
      - ``test=bist`` from 0.800 to 1.000 ns on releases 1.0 and 1.1; bad copy ``bench_clear_late_bad``
        (runs/bench_corrections.rst). At 0.950 and 1.000 ns the run still fails in its phase sweep, listed in tb/pending.
        Slice mutant 96 (BIST ends three cycles early) survives the corrected run at 0.833 ns.
+   * - V4
+     - The lockstep compare's bad copy differs from the first cycles, so a compare that stopped after start-up would
+       still pass.
+     - medium
+     - A second bad copy holds the 1001st changed-cell record after reset back by one cycle, and must differ from
+       release 1.1's RTL only after clk cycle 10,000. It first differs at chg_valid at clk cycle 11,665 in
+       ``test=random`` seed 2, after 1,000 equal records.
+     - ``make grade-lockstep-bad`` (both bad copies)

@@ -72,6 +72,47 @@ Bad copies, each run at 0.833, 0.909 and 1.000 ns on release 1.0's RTL, failed a
      - ``test=bist``
      - slice 0 clear wrote row 0 6 cycles after the clk edge that samples its request, expected 5
 
+Period sweep (bench-sweep-1)
+----------------------------
+
+``make bench-sweep THREADS=8`` on commit 29a2afc, 700 s: all twelve runs at 0.800, 0.833, 0.870, 0.909, 0.910, 0.950 and
+1.000 ns on releases 1.0 and 1.1, ``random``, ``resets`` and ``order`` under seeds 1 to 10 (the only runs that draw at
+random), and the three bad copies marked for the sweep at every period. 574 of 574 runs gave a result. Every run passed
+but ``test=bist`` at 0.950 and 1.000 ns on both releases, and every bad copy failed with its text at every period
+(runs/bench_sweep_1.txt has the matrix).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - 0.800 to 0.910 ns
+     - 0.950 ns
+     - 1.000 ns
+   * - 38 runs a release (8 fixed, 3 x 10 seeded), 1.0 and 1.1
+     - all pass
+     - all pass but ``bist``
+     - all pass but ``bist``
+   * - ``bench_clear_late_bad``, ``bench_reply_header_bad``, ``bench_reply_late_bad``, on 1.0 and 1.1
+     - caught
+     - caught
+     - caught
+
+On the testbench as it was (the same sweep on commit 9ef232f, in a separate build), ``test=bist`` failed at every
+period but 0.909 ns on release 1.0 and at 0.800, 0.833, 0.910, 0.950 and 1.000 ns on release 1.1, with counts off by up
+to two ring periods (55 against 30 at 0.800 ns), and release 1.1's ``test=resets`` failed in 43 of 70 cells of seed
+and period, each with ``ring header returned as 0xd404 for station 0 address 0x002``. Release 1.0's ``test=resets`` passed
+there under every seed. Reading the code gives the reason: after the core reset release 1.0's sweep waits for
+ray_ready, about 170 clk cycles, and the reply has returned by then and is discarded by the next access, while release
+1.1's sweep writes RAY_ENABLE over the ring at once, and that write took the reply.
+
+Lockstep bad copies
+-------------------
+
+``make grade-lockstep-bad THREADS=4`` in a separate build: the first bad copy (ray_ready a cycle late) failed 12 runs at
+port ray_ready from clk cycle 491. The second (the 1001st changed-cell record held back a cycle) failed ``test=random``
+seed 2 at port chg_valid at clk cycle 11,665, after 1,000 equal records, and the target requires it to be equal up to
+cycle 10,000 (a copy set to 20,000 failed that requirement).
+
 Miss found by the sweep
 -----------------------
 

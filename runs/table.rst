@@ -518,3 +518,16 @@ after it.
      - n/a
      - n/a
      - bench_corrections.rst
+   * - bench-sweep-1
+     - testbench, releases 1.0 and 1.1
+     - make bench-sweep on 29a2afc: 574 runs, all pass but test=bist at 0.950 and 1.000 ns on both releases; three bad
+       copies caught at every period
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_corrections.rst

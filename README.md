@@ -168,15 +168,14 @@ Open and seen:
 * Release 2.0 is named at clean-12's commit but is not signed off: `signoff run --release` was not run on the grade.
 * The testbench's two faults (V1, V2) are corrected, and the corrected runs pass from 0.800 to 1.000 ns on releases
   1.0 and 1.1 except `test=bist` at 0.950 and 1.000 ns, whose phase sweep assumes that its rays reach the slice ahead
-  of the BIST command (tb/pending, runs/bench_corrections.rst). No `make signoff` from empty has run on the corrected
+  of the BIST command (run bench-sweep-1, tb/pending, runs/bench_corrections.rst). No `make signoff` from empty has run on the corrected
   testbench, so release 2.1 is not built and releases 1.0 and 1.1 are not yet signed off again with it. Gate-level
   runs of the grade pass on the corrected testbench (run so-tbfix-1).
 * Slice mutant 96 (BIST ends three cycles early) survives sign-off's draw on the grade with the corrected `test=bist`,
   whose old, phase-dependent count killed it at 0.909 ns. A test that ends BIST on every clk phase of the ring period is
   not written yet (runs/bench_corrections.rst).
 * The lockstep run compares scan_out, which the RTL ties low, so scan is not exercised there, and it runs in Verilator's
-  two states. Its bad copy is caught at start-up in every run, and no bad copy moves a changed-cell record in
-  mid-traffic.
+  two states. Its second bad copy (V4) differs only from the 1001st changed-cell record on.
 * The compare of each bank's BIST word beside its macro (review row G3) was tried and left out, since placement closed
   the compare without it and it made the slice 1.8% larger (runs/grade_trial.rst).
 * The timing views of both releases are kinder than flat timing (run handoff-5 on release 1.1, runs/handoff_flat_compare.rst).
@@ -223,7 +222,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make grade-src`, `make grade-place` | the grade's sources in `build/grade/src` (release 1.1's, with any patch in `grade/`), and both levels through placement with timing reports |
 | `make grade-slice`, `make grade-top` | the grade's levels to GDS in `build/grade/<level>`, at 0.833 ns in release 1.1's outline |
 | `make grade-scan-check`, `make grade-check-floorplan`, `make grade-check-one-gate`, `make grade-check-vt-share`, `make grade-check-ir-share`, `make grade-reset-xcheck`, `make grade-unit`, `make grade-bench-bad`, `make grade-flat-timing`, `make grade-clock-insertion` | the own checks on the grade (`-bad` targets where the check has its own bad case) |
-| `make grade-lockstep`, `make grade-lockstep-833` | every run of the top testbench on release 1.1's RTL and the grade's in one simulation, at 0.909 and 0.833 ns, failing at the first clk or ring_clk edge where an output differs; `make grade-lockstep-bad` must fail |
+| `make grade-lockstep`, `make grade-lockstep-833` | every run of the top testbench on release 1.1's RTL and the grade's in one simulation, at 0.909 and 0.833 ns, failing at the first clk or ring_clk edge where an output differs; `make grade-lockstep-bad` must fail on both bad copies, one of them only in mid-traffic |
 | `make grade-handoff` | the grade's hand-off views in `build/grade/handoff/` as for release 1.0, and the views bounded by flat timing in `build/grade/handoff_bound/`; `make grade-views-compare` holds the bounded views to flat timing, and `make grade-view-compare-bad`, `make grade-handoff-check-bad` must fail |
 | `make grade-check-pins` | the 1.2 GHz grade's top pins and die area against release 1.1's (`PINS_STAGE`, `PINS_DB`); `make grade-check-pins-bad` must fail |
 | `make release-files` | the rebuilt DEF and netlists of release 1.0 against the checksums in `runs/release_1_0.sha256`; `make release-files-bad` must fail |
@@ -236,6 +235,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
 | `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
 | `make bench-bad` | the top testbench on the RTL copies in `tests/cases/bench_*_bad.sed`, each of which it must fail |
+| `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, the runs that draw at random under ten seeds, and the bad copies marked for the sweep at every period (`bench-sweep-ci`: the part that CI runs) |
 | `make model` | both Murphi models (about 8 minutes) |
 | `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
 
