@@ -370,6 +370,14 @@ of the plan was run.
      - ``test=bist`` from 0.800 to 1.000 ns on releases 1.0 and 1.1; bad copy ``bench_clear_late_bad``
        (runs/bench_corrections.rst). At 0.950 and 1.000 ns the run still fails in its phase sweep, listed in tb/pending.
        Slice mutant 96 (BIST ends three cycles early) survives the corrected run at 0.833 ns.
+   * - V3
+     - Sign-off's draw leaves top mutant 21 alive in every release: a busy slice's filter history entry stays valid a
+       cycle too long, and only the top unit bench, which sign-off can't run, catches it.
+     - medium
+     - ``test=ring`` sends CLEAR to one slice while two walkers follow one row, swept over the offsets of the crossing
+       so that slice_busy falls on every phase of the filter's shift, and checks at the slice inputs how many times
+       each cell reached its slice against the filter's rule.
+     - sign-off mutants at the top on release 1.0's RTL, 30 of 30 caught; bad copy ``bench_filter_shift_bad``
    * - V4
      - The lockstep compare's bad copy differs from the first cycles, so a compare that stopped after start-up would
        still pass.

@@ -895,6 +895,323 @@ module ogu_tb;
   endtask
 
   //
+  // Spine filter against slice_busy
+  //
+
+  localparam int FILTER_CELLS = 12;
+  localparam int FILTER_SCAN = 22;
+  localparam int FILTER_END_X = 60;
+  localparam int FILTER_PHASE_FIRST = -1;
+  localparam int FILTER_PHASES = 5;
+  localparam int FILTER_TRIALS = 10;
+  localparam int FILTER_BUSY_MIN = 100;
+  localparam int FILTER_WAIT_LIMIT = 4000;
+  localparam int FILTER_PIPELINE_CYCLES = 40;
+
+  // Core edges, numbered here, with the rays taken and ray_ready at each edge of a filter trial. The top holds
+  // ray_ready low from the cycle after a slice is busy, so with the port empty ray_ready sampled low at edge e means
+  // that slice_busy was high at edge e - 1.
+  longint filter_edge = 0;
+  bit filter_watch = 1'b0;
+  longint filter_taken [$];
+  bit filter_ready [longint];
+
+  always @(posedge clk) begin
+    filter_edge++;
+    if (filter_watch) begin
+      if (ray_valid && ray_ready)
+        filter_taken.push_back(filter_edge);
+      filter_ready[filter_edge] = ray_ready;
+    end
+  end
+
+  real filter_sample_phase [4][$];
+  int filter_sample_latency [4][$];
+  int filter_phases [2][4][FILTER_PHASES];
+  longint filter_dropped = 0;
+
+  // Send CLEAR to one slice, and give the first edge after the ring edge that takes its data flit, with the phase of
+  // that ring edge in the clk period. Edge n of the count is at the clock origin plus n - 1 periods.
+  task automatic filter_clear_send(int slice, output longint sent, output real phase);
+    longint since_origin;
+    longint period_ps;
+    ogu_tb_pkg::expect_clear();
+    for (int id = 0; id < ogu_tb_pkg::NUM_MACROS; id++)
+      if (id / 9 != slice)
+        for (int row = 0; row < 128; row++)
+          ogu_tb_pkg::cleared[id][row] = 1'b1;
+    ring_frames.delete();
+    filter_taken.delete();
+    filter_ready.delete();
+    filter_watch = 1'b1;
+    ring_send(1'b1, 4 + slice, SLICE_COMMAND, COMMAND_CLEAR);
+    ring_idle();
+    since_origin = longint'(($realtime - RING_DRIVE_DELAY - ogu_tb_pkg::clock_origin) * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
+    sent = since_origin / period_ps + 2;
+    phase = real'(since_origin % period_ps) / real'(period_ps);
+    if (sent < filter_edge - 1 || sent > filter_edge + 1)
+      fail($sformatf("ring: filter sweep counts edge %0d after the CLEAR at edge %0d", sent, filter_edge));
+  endtask
+
+  // Edges from the CLEAR's ring edge to the first busy edge, taken from the trial whose ring edge fell nearest in
+  // phase. The count steps by one where the ring edge that crosses the request passes a clk edge.
+  function automatic int filter_latency(int slice, real phase);
+    real nearest;
+    int latency;
+    nearest = 2.0;
+    latency = 0;
+    foreach (filter_sample_phase[slice][i]) begin
+      real distance;
+      distance = phase - filter_sample_phase[slice][i];
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance > 0.5)
+        distance = 1.0 - distance;
+      if (distance < nearest) begin
+        nearest = distance;
+        latency = filter_sample_latency[slice][i];
+      end
+    end
+    return latency;
+  endfunction
+
+  // Take the CLEAR's reply, wait for the slice to open and the held updates to reach the banks, and give the first
+  // and last busy edges seen after the edge named
+  task automatic filter_clear_end(int slice, longint after, string name, output longint busy_first,
+                                  output longint busy_last);
+    frame_t frame;
+    bit returned;
+    longint low_edge;
+    longint high_edge;
+    longint position;
+    ring_receive(frame, returned);
+    if (!returned || !frame.header[14] || frame.header[13])
+      fail($sformatf("%s: CLEAR returned header 0x%04x, expected it taken", name, frame.header));
+    ogu_ref_pkg::clear_slice(slice);
+    reset_record_counts(slice);
+
+    low_edge = -1;
+    high_edge = -1;
+    position = after + 1;
+    while (high_edge < 0 && filter_edge - after < FILTER_WAIT_LIMIT) begin
+      @(posedge clk);
+      #(CORE_DRIVE_DELAY);
+      for (; position <= filter_edge && high_edge < 0; position++) begin
+        if (low_edge < 0 && !filter_ready[position])
+          low_edge = position;
+        else if (low_edge >= 0 && filter_ready[position])
+          high_edge = position;
+      end
+    end
+    clk_cycles(FILTER_PIPELINE_CYCLES);
+    filter_watch = 1'b0;
+    check_cleared(name);
+
+    busy_first = low_edge - 1;
+    busy_last = high_edge - 2;
+    if (low_edge < 0 || high_edge < 0)
+      fail($sformatf("%s: ray_ready did not fall and rise again within %0d cycles of the CLEAR", name,
+                     FILTER_WAIT_LIMIT));
+    else if (high_edge - low_edge < FILTER_BUSY_MIN)
+      fail($sformatf("%s: ray_ready low for only %0d cycles, too short for the clear", name, high_edge - low_edge));
+  endtask
+
+  // Bank reads of one trial, each an update that reached a slice, by macro and row
+  function automatic void filter_reads(ref int reads [int]);
+    reads.delete();
+    foreach (ogu_tb_pkg::access_log[i])
+      if (!ogu_tb_pkg::access_log[i].write)
+        reads[ogu_tb_pkg::access_log[i].id * 128 + ogu_tb_pkg::access_log[i].row]++;
+  endfunction
+
+  // One trial: CLEAR to a slice, and a leader and a follower ray on one row timed so that the slice turns busy a set
+  // number of edges before the leader's last filter decision. The follower is taken one cycle after the leader and
+  // starts lag - 1 cells further back, so each of its cells meets the leader's same cell lag edges after the leader's
+  // decision, in the first place of the history for a lag of 1 and in the second for 2.
+  task automatic filter_trial(int slice, int lag, int y, int x1, int offset);
+    string name;
+    longint sent;
+    real phase;
+    longint queued;
+    longint taken;
+    longint busy_first;
+    longint busy_last;
+    int x0;
+    int expected [int];
+    int reads [int];
+    int late;
+    int forwarded;
+    int dropped;
+    int mismatches;
+    x0 = x1 - FILTER_CELLS + 1;
+    name = $sformatf("ring: filter sweep slice %0d lag %0d row %0d end %0d offset %0d", slice, lag, y, x1, offset);
+    ogu_tb_pkg::access_log.delete();
+
+    // The leader's last decision falls at edge taken + 2 + FILTER_CELLS, with taken two edges after queuing.
+    filter_clear_send(slice, sent, phase);
+    queued = sent + filter_latency(slice, phase) + offset - FILTER_CELLS - 4;
+    if (queued < filter_edge)
+      fail($sformatf("%s: the CLEAR reaches the slice too soon to place the rays ahead of it", name));
+    while (filter_edge < queued) begin
+      @(posedge clk);
+      #(CORE_DRIVE_DELAY);
+    end
+    send_ray(make_ray(x0, y, x1, y, 1'b0, 1'b0, FILTER_SCAN));
+    send_ray(make_ray(x0 - lag + 1, y, x1, y, 1'b0, 1'b0, FILTER_SCAN));
+    filter_clear_end(slice, queued, name, busy_first, busy_last);
+    if (busy_first > sent) begin
+      filter_sample_phase[slice].push_back(phase);
+      filter_sample_latency[slice].push_back(int'(busy_first - sent));
+    end
+    if (filter_taken.size() != 2 || filter_taken[1] != filter_taken[0] + 1) begin
+      fail($sformatf("%s: the two rays were not taken on consecutive cycles", name));
+      return;
+    end
+    taken = filter_taken[0];
+    if (busy_first <= taken + 1) begin
+      fail($sformatf("%s: slice %0d was busy at edge %0d, before both rays were taken", name, slice, busy_first));
+      return;
+    end
+
+    // Leader: every cell reaches its slice, since its own previous walker holds nothing on this row.
+    late = 0;
+    for (int k = 0; k < FILTER_CELLS; k++) begin
+      longint decided;
+      decided = taken + 3 + k;
+      expected[macro_of(x0 + k, y) * 128 + y]++;
+      if (slice_of(x0 + k, y) == slice && decided >= busy_first - 1)
+        late++;
+      if (slice_of(x0 + k, y) == slice && busy_first - decided >= FILTER_PHASE_FIRST
+          && busy_first - decided < FILTER_PHASE_FIRST + FILTER_PHASES)
+        filter_phases[lag - 1][slice][busy_first - decided - FILTER_PHASE_FIRST]++;
+    end
+
+    // The walkers stop once a walker FIFO fills behind the busy slice, at an edge the bench can't see. A second
+    // leader cell of that slice would be decided on one side of the stall or the other, so the trial must not have one.
+    if (late > 1) begin
+      fail($sformatf("%s: %0d leader cells of slice %0d decided after the slice turned busy, at most 1 can be judged",
+                     name, late, slice));
+      return;
+    end
+
+    // Follower: a cell ahead of the leader's start has no copy ahead. A later cell is dropped when the leader's copy
+    // was sent to a slice that was not busy from the edge of the leader's decision up to the edge before its own.
+    forwarded = 0;
+    dropped = 0;
+    for (int x = x0 - lag + 1; x <= x1; x++) begin
+      longint decided;
+      decided = taken + 3 + x - x0;
+      if (x < x0 || (slice_of(x, y) == slice && decided >= busy_first - lag + 1 && decided <= busy_last)) begin
+        expected[macro_of(x, y) * 128 + y]++;
+        forwarded++;
+      end
+      else begin
+        dropped++;
+      end
+    end
+    filter_dropped += dropped;
+
+    // the copies that reached each slice, cell by cell
+    filter_reads(reads);
+    foreach (expected[key])
+      if (!reads.exists(key))
+        reads[key] = 0;
+    mismatches = 0;
+    foreach (reads[key]) begin
+      int expect_count;
+      int x;
+      expect_count = expected.exists(key) ? expected[key] : 0;
+      if (reads[key] != expect_count) begin
+        x = x0 - lag + 1;
+        while (x <= x1 && macro_of(x, y) * 128 + y != key)
+          x++;
+        mismatches++;
+        if (x > x1)
+          fail($sformatf("%s: macro %0d row %0d read %0d times, expected %0d", name, key / 128, key % 128, reads[key],
+                         expect_count));
+        else
+          fail($sformatf("%s: cell (%0d,%0d) of slice %0d reached the slice %0d times, expected %0d, %s %0d edges",
+                         name, x, y, slice_of(x, y), reads[key], expect_count, "leader's decision to first busy edge",
+                         busy_first - (taken + 3 + x - x0)));
+      end
+    end
+    note($sformatf("%s: busy at edges %0d to %0d, leader's last decision %0d, follower sent %0d of %0d, %0d differ",
+                   name, busy_first, busy_last, taken + 2 + FILTER_CELLS, forwarded, FILTER_CELLS + lag - 1,
+                   mismatches));
+  endtask
+
+  // A CLEAR swept across the filter's shift while two walkers follow one row, for each slice and both places of the
+  // history, until the slice has turned busy before the leader's entry for it is written, as it is written, as it moves
+  // to the second place, as it is compared and after.
+  task automatic filter_sweep();
+    longint sent;
+    real phase;
+    longint busy_first;
+    longint busy_last;
+    logic [15:0] filtered;
+    int y;
+    ogu_tb_pkg::keep_log = 1'b1;
+    filter_dropped = 0;
+    foreach (filter_phases[lag, slice, place])
+      filter_phases[lag][slice][place] = 0;
+
+    // edges from the CLEAR's ring edge to the first busy edge, with no traffic
+    for (int slice = 0; slice < 4; slice++) begin
+      filter_sample_phase[slice].delete();
+      filter_sample_latency[slice].delete();
+      filter_clear_send(slice, sent, phase);
+      filter_clear_end(slice, sent, $sformatf("ring: filter sweep, CLEAR of slice %0d alone", slice), busy_first,
+                       busy_last);
+      filter_sample_phase[slice].push_back(phase);
+      filter_sample_latency[slice].push_back(int'(busy_first - sent));
+      note($sformatf("ring: filter sweep, slice %0d busy %0d edges after the CLEAR at phase %0.3f, for %0d edges", slice,
+                     busy_first - sent, phase, busy_last - busy_first + 1));
+    end
+
+    // The counter is a snapshot, so it is read twice and the second value kept.
+    ring_read(TOP_STATION, TOP_UPDATES_FILTERED, filtered);
+    ring_cycles(24);
+    ring_read(TOP_STATION, TOP_UPDATES_FILTERED, filtered);
+
+    // Place the cell before the hit in the busy slice, and aim each trial at a busy edge not yet seen against the
+    // leader's decision on that cell.
+    y = 2;
+    for (int lag = 2; lag >= 1; lag--)
+      for (int slice = 0; slice < 4; slice++) begin
+        int target;
+        int trials;
+        target = FILTER_PHASE_FIRST;
+        trials = 0;
+        while (target <= lag + 1 && trials < FILTER_TRIALS) begin
+          int x1;
+          if (filter_phases[lag - 1][slice][target - FILTER_PHASE_FIRST] != 0) begin
+            target++;
+            continue;
+          end
+          x1 = FILTER_END_X;
+          while (slice_of(x1 - 1, y) != slice)
+            x1++;
+          filter_trial(slice, lag, y, x1, 1 - target);
+          trials++;
+          y = (y + 3) % 128;
+        end
+        if (target <= lag + 1)
+          fail($sformatf("ring: filter sweep, %0d trials with lag %0d never made slice %0d busy %0d edges after %s",
+                         FILTER_TRIALS, lag, slice, target, "the leader's decision"));
+      end
+    check_counter(TOP_STATION, TOP_UPDATES_FILTERED, longint'(filtered) + filter_dropped,
+                  "UPDATES_FILTERED after the filter sweep");
+
+    ogu_tb_pkg::keep_log = 1'b0;
+
+    // The grid of the open scan is not defined after a CLEAR under traffic, so every slice is cleared before the check.
+    clear_slices();
+    send_ray(make_ray(64, 64, 70, 64, 1'b0, 1'b1, FILTER_SCAN));
+    check_all("ring: after the filter sweep");
+  endtask
+
+  //
   // Random traffic with back-pressure on both ports
   //
 
@@ -1747,6 +2064,7 @@ module ogu_tb;
     check_all("ring: frees after a slice CLEAR");
     check_cell(40, 40, {-8'sd5, 6'd20, 2'd0}, "ring: free after a CLEAR of slice 0");
     check_cell(41, 40, {-8'sd5, 6'd20, 2'd0}, "ring: free after a CLEAR of slice 1");
+    filter_sweep();
   endtask
 
   //
