@@ -105,6 +105,25 @@ there under every seed. Reading the code gives the reason: after the core reset 
 ray_ready, about 170 clk cycles, and the reply has returned by then and is discarded by the next access, while release
 1.1's sweep writes RAY_ENABLE over the ring at once, and that write took the reply.
 
+Top mutant 21 (V3)
+------------------
+
+``test=ring`` gained a sweep that sends CLEAR to one slice while two walkers follow one row, over the offsets of the
+crossing, so that slice_busy falls on every phase of the spine filter's shift, and counts at the slice inputs how many
+times each cell reached its slice against the filter's rule. ``signoff run signoff/ogu_top.toml --only
+lock,design,bench,mutants`` (release 1.0's RTL, in a separate build) gave 30 of 30 caught, 20 of 20 in control. The bad
+copy ``bench_filter_shift_bad`` (mutant 21 written out) fails ``test=ring`` at 0.833 and 0.909 ns ("cell (60,8) of
+slice 0 reached the slice 1 times, expected 2"). All twelve runs passed at 0.833 and 0.909 ns on releases 1.0 and 1.1
+with it, and ``test=ring`` at 0.800 and 1.000 ns; the period sweep bench-sweep-1 ran before this change. On the
+grade, ``signoff run signoff/ogu_top_1200.toml --only bench,mutants`` on grade-1's build (run so-tbfix-2) passed bench
+16 of 16 with no pending row, and caught 30 of 30 mutants, 20 of 20 in control.
+
+The check judges slice_busy from ray_ready: with no ray waiting, ray_ready falls in the cycle after a slice turns busy
+(review row R1), and the bench takes that cycle as the first in which the slice's history entries are cleared. The
+interface guide does not state that alignment. The bench cannot see the walkers stall behind the busy slice, so it
+judges only trials with at most one leader cell of that slice after the slice turns busy, and fails the run if a
+phase is still missing after ten trials.
+
 Lockstep bad copies
 -------------------
 

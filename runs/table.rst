@@ -531,3 +531,15 @@ after it.
      - n/a
      - n/a
      - bench_corrections.rst
+   * - so-tbfix-2
+     - ogu_top_1200
+     - signoff run --only bench,mutants on grade-1's build, testbench of d0568d6: bench 16 of 16, mutants 30 of 30
+     - func
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_corrections.rst

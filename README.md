@@ -188,10 +188,12 @@ Open and seen:
   configuration can't read. On the grade's own build (run handoff-6, runs/handoff_grade_1.rst) the bounded top views
   and slice models were never kinder in any mode at SS and FF, after the bounds were widened for the grade's slews and
   loads. The grade's top was built on the slice's flow models, so paths through the slice pins rest on flat timing.
-* Sign-off's mutant check leaves one survivor at the top in both releases: the slice_busy term on the shift of the
-  spine filter's history (`rtl/ogu_spine_xbar.sv`, line 117). The top unit bench catches it (`make unit-bad`,
-  `ogu_top_tb_busy_shift`), but sign-off runs only the testbench and the slice bench. No mutant was drawn in the lines
-  that release 1.1 changes, so those lines rest on the three bad copies of `make eco-bench-bad`.
+* Top mutant 21 (the slice_busy term on the shift of the spine filter's history, `rtl/ogu_spine_xbar.sv` line 117)
+  survived sign-off's draw in releases 1.0 to 2.0. `test=ring` now checks the filter's rule at the slice inputs with
+  slice_busy swept over every phase of the shift (V3), and `signoff run --only lock,design,bench,mutants` on `ogu_top`
+  caught 30 of 30, as did `ogu_top_1200` on grade-1's build (run so-tbfix-2). Mutants were not run again on `ogu_top_eco` and `ogu_slice_eco` with the corrected testbench. No
+  mutant was drawn in the lines that release 1.1 changes, so those lines rest on the three bad copies of
+  `make eco-bench-bad`.
 * In both ECOs the router left no marker, so the repair stage ran on the reloaded databases but had nothing to route.
   Its repair of real markers on a reloaded database was seen only on made-up markers (runs/route_repair_top.rst).
 * Sign-off's frozen check counts no fill cell, and an `except` entry that matches no change fails it, so the fill
