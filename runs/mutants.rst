@@ -59,3 +59,6 @@ Each change is kept as a bad case that must fail: ``tests/cases/bench_bist_end_b
    bench-bad: bench_bist_end_bad failed +test=bist as it must
    ERROR   cycle 2617: two grants: slice 3 turn 2 cell (71,106) written at cycle 2597, expected 2596
    bench-bad: bench_two_grants_bad failed +test=latency as it must
+
+Later change: top 21 is caught by ``test=ring`` since the testbench corrections of review row V3, and sign-off caught
+30 of 30 at the top (runs/bench_corrections.rst, runs so-tbfix-2). Slice 96 survives on the grade at 0.833 ns there.
