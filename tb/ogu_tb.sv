@@ -2136,8 +2136,9 @@ module ogu_tb;
            || (offset == CLEAR_AFTER_REQUEST + 1 && same_step(ring_edge, $floor(ring_edge + 0.5)));
   endfunction
 
-  // With a phase of 0 or more, rays that close a scan on the last word of every bank of the slice follow the command
-  // by that many cycles, so the command is taken while their sweep runs.
+  // With a phase of 0 or more, rays that close a scan on the last word of every bank of the slice follow the command's
+  // header by that many cycles, so the command is taken just before their sweep reaches the slice and the slice drains
+  // the sweep before it starts BIST.
   task automatic run_bist(int slice, bit expect_fail, int macro, int row, int bit_index, int phase = -1);
     logic [15:0] status;
     logic [15:0] address;
@@ -2160,13 +2161,25 @@ module ogu_tb;
       core_write(4 + slice, SLICE_COMMAND, COMMAND_BIST);
     end
     else begin
+      // The rays go to the port from the ring edge that samples the command's header plus the phase in clk cycles.
+      // The slice takes the command while its drained flag, sampled before that edge, still says drained, and then
+      // closes its ports about three ring cycles after it, so over phases 0 to one ring period all eight rays reach
+      // the slice after the command is taken and before the ports close. When the window was probed between 0.800
+      // and 1.000 ns, starts 10 cycles earlier than phase 0 and 7 cycles later than the last phase still passed.
       ring_frames.delete();
-      ring_send(1'b1, 4 + slice, SLICE_COMMAND, COMMAND_BIST);
-      ring_idle();
-      clk_cycles(phase);
-      for (int bank = 0; bank < 8; bank++)
-        send_ray(make_ray(cell_in_bank(slice, bank, 127, 3), 127, cell_in_bank(slice, bank, 127, 3), 127, 1'b1,
-                          bank == 7, 30 + phase));
+      fork
+        begin
+          ring_send(1'b1, 4 + slice, SLICE_COMMAND, COMMAND_BIST);
+          ring_idle();
+        end
+        begin
+          ring_cycles(2);
+          clk_cycles(phase);
+          for (int bank = 0; bank < 8; bank++)
+            send_ray(make_ray(cell_in_bank(slice, bank, 127, 3), 127, cell_in_bank(slice, bank, 127, 3), 127, 1'b1,
+                              bank == 7, 30 + phase));
+        end
+      join
       ring_receive(frame, returned);
       if (!returned || !frame.header[14] || frame.header[13])
         fail($sformatf("slice %0d BIST command ahead of the rays not taken (header 0x%04x)", slice, frame.header));
@@ -2260,6 +2273,7 @@ module ogu_tb;
     int seen;
     longint start_gap;
     longint first_gap;
+    int phases;
     ogu_tb_pkg::pairing_check = 1'b1;
     slice_counters_valid = 1'b0;
 
@@ -2347,7 +2361,11 @@ module ogu_tb;
 
     // BIST taken while a close sweep still runs. The slice waits until it has drained, so the records of the sweep
     // come out first, and then starts the March a fixed number of cycles later, whatever the phase of the drain.
-    for (int phase = 0; phase < 8; phase++) begin
+    // The phase runs over a whole ring period in clk cycles, so that the end of BIST, and with it the request for
+    // the configuration, falls on every clk cycle of the ring period and the clear count is checked on each.
+    phases = int'($ceil(ring_edge_position[$] - ring_edge_position[$ - 1] - 0.001));
+    note($sformatf("bist: phase sweep over %0d clk cycles of the ring period", phases));
+    for (int phase = 0; phase < phases; phase++) begin
       run_bist(0, 1'b0, 0, 0, 0, phase);
       start_gap = ogu_tb_pkg::first_zero_row_cycle[0] - slice_record_cycle[0];
       note($sformatf("bist: phase %0d, last record of slice 0 at cycle %0d, March started %0d cycles later", phase,
