@@ -37,7 +37,7 @@ grade_chain() {
   step grade_slice_signoff signoff run signoff/ogu_slice_1200.toml --out build/grade/signoff/ogu_slice
   step grade_top_build make grade-top THREADS=$threads
   step grade_top_signoff signoff run signoff/ogu_top_1200.toml --out build/grade/signoff/ogu_top
-  for target in grade-lockstep grade-lockstep-833 grade-lockstep-bad grade-scan-check \
+  for target in grade-release-files grade-release-files-bad grade-lockstep grade-lockstep-833 grade-lockstep-bad grade-scan-check \
       grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share grade-reset-xcheck \
       grade-reset-xcheck-bad grade-reset-xcheck-ray-bad grade-unit grade-unit-bad grade-bench-bad grade-flat-timing \
       grade-clock-insertion; do
