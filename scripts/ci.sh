@@ -47,12 +47,12 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
 # every output compared in every cycle, and the same on a copy with a register added
 (step grade_lockstep make grade-lockstep THREADS=4; step grade_lockstep_bad make grade-lockstep-bad THREADS=4) &
 
-# Beside the flows, in two queues: the unit benches and their faulty RTL
+# Beside the flows, in three queues: the unit benches and their faulty RTL
 # copies, then test=resets and test=bist of releases 1.0 and 1.1 at 0.833 and
-# 0.910 ns with the bad copies marked for the sweep; and the resets in four
+# 0.910 ns with the bad copies marked for the sweep; the resets in four
 # states with the RAY_ENABLE write after each (and the same with a register
-# left without reset and with RAY_ENABLE never written), the top testbench on
-# bad RTL copies, and the top's constraints on its synthesis
+# left without reset and with RAY_ENABLE never written), and the top's
+# constraints on its synthesis; and the top testbench on bad RTL copies
 (
   step unit make unit THREADS=2
   step unit_bad make unit-bad THREADS=2
@@ -62,10 +62,10 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
   step reset_xcheck make reset-xcheck
   step reset_xcheck_bad make reset-xcheck-bad
   step reset_xcheck_ray_bad make reset-xcheck-ray-bad
-  step bench_bad make bench-bad THREADS=2
   step top_synth make build/ogu_top/1_synth.v THREADS=2
   step top_early signoff run signoff/ogu_top.toml --early build/ogu_top/1_synth.v
 ) &
+step bench_bad make bench-bad THREADS=2 &
 
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4
