@@ -368,8 +368,8 @@ of the plan was run.
        cycles after the first clk edge that follows it, with one more allowed only where the two edges fall in one
        simulation step.
      - ``test=bist`` from 0.800 to 1.000 ns on releases 1.0 and 1.1; bad copy ``bench_clear_late_bad``
-       (runs/bench_corrections.rst). At 0.950 and 1.000 ns the run still fails in its phase sweep, listed in tb/pending.
-       Slice mutant 96 (BIST ends three cycles early) survives the corrected run at 0.833 ns.
+       (runs/bench_corrections.rst). The phase sweep of the run failed at 0.950 and 1.000 ns, and slice mutant 96 (BIST
+       ends three cycles early) survived it at 0.833 ns: see V5.
    * - V3
      - Sign-off's draw leaves top mutant 21 alive in every release: a busy slice's filter history entry stays valid a
        cycle too long, and only the top unit bench, which sign-off can't run, catches it.
@@ -386,3 +386,13 @@ of the plan was run.
        release 1.1's RTL only after clk cycle 10,000. It first differs at chg_valid at clk cycle 11,665 in
        ``test=random`` seed 2, after 1,000 equal records.
      - ``make grade-lockstep-bad`` (both bad copies)
+   * - V5
+     - The phase sweep of ``test=bist`` counted the start of its rays in clk cycles from the frame of the BIST command,
+       so at 0.950 and 1.000 ns the slice closed its ports before the rays reached it (run bench-sweep-1). Its eight
+       phases also left the end of BIST on only part of the ring period, so slice mutant 96 survived at 0.833 ns.
+     - medium
+     - The rays start at the ring edge that samples the command's header plus the phase, inside the window that the
+       probe found at every period, and the phase runs over a whole ring period in clk cycles, so the end of BIST falls
+       on every clk cycle of the ring period.
+     - ``test=bist`` at seven periods from 0.800 to 1.000 ns on releases 1.0 and 1.1 (run bench-sweep-2); bad copy
+       ``bench_bist_end_bad`` (mutant 96) marked for the sweep; sign-off's mutants on the grade (run clean-13)

@@ -595,6 +595,18 @@ that follows the raising ring edge. Only where that clk edge falls in the ring e
 allowed, because the simulator may then sample the request a cycle later. The count was once taken from an earlier
 ring edge, across two ring periods, so it moved by one with the phase of the clocks.
 
+The same run sends BIST while a sweep of eight rays still runs in the slice, and requires the slice to drain the sweep
+and start the March 4 clk cycles after its last record. The rays start at the ring edge that samples the command's
+header plus a phase in clk cycles, so that they reach the slice after it has taken the command and before it closes
+its ports, and the phase runs over one ring period rounded up to whole clk cycles. The end of BIST, and with it the
+configuration request, then falls on every clk cycle of the ring period, and the clear count above is checked on each;
+a BIST that ends early is caught wherever that moves the request. The sweep once counted the phase from the command's
+frame and ran over eight phases, so at longer core periods the slice closed its ports before the rays arrived.
+
+Run ``test=ring`` checks the spine filter's rule at the slice inputs: a CLEAR is sent to one slice while two walkers
+follow one row, over the offsets of the crossing, so that slice_busy falls on every phase of the filter's shift, and
+each cell must reach its slice as often as the rule allows.
+
 Revision history
 ----------------
 

@@ -1,5 +1,5 @@
-Testbench corrections (runs tbfix-1 and so-tbfix-1)
-===================================================
+Testbench corrections (runs tbfix-1, so-tbfix-1 and bench-sweep-2)
+==================================================================
 
 Two runs of the top testbench failed at 0.833 ns on the grade and on release 1.1's RTL, and both also made the passes
 of releases 1.0 and 1.1 depend on their seed and period (runs/grade_full_1.rst). Both causes were in the testbench.
@@ -135,13 +135,62 @@ cycle 10,000 (a copy set to 20,000 failed that requirement).
 Miss found by the sweep
 -----------------------
 
-``test=bist`` fails at 0.950 and 1.000 ns on both RTLs, in the phase sweep that sends eight rays a chosen number of
-clk cycles after a BIST command: at phase 6 (1.000 ns) or 7 (0.950 ns) the command reaches the core before the rays,
-the slice drains at once and runs BIST, and the rays are walked only after it. The bench assumes the rays lead the
-command and then compares the March and the records with the wrong order. The phases are counted in clk cycles from a
-ring edge, and the command's crossing takes fewer clk cycles at a longer period. This is a fault of the stimulus, not
-of the design (the probe showed the slice in drain 8 cycles and then in BIST as specified). It is listed in tb/pending
-and not fixed in this change.
+``test=bist`` failed at 0.950 and 1.000 ns on both RTLs, in the phase sweep that sent eight rays a chosen number of
+clk cycles after a BIST command: at phase 6 (1.000 ns) or 7 (0.950 ns) the command reached the core before the rays,
+the slice drained at once and ran BIST, and the rays were walked only after it. The bench assumed the rays led the
+command and then compared the March and the records in the wrong order. The phases were counted in clk cycles from a
+ring edge, and the command's crossing takes fewer clk cycles at a longer period. This was a fault of the stimulus, not
+of the design (the probe showed the slice in drain 8 cycles and then in BIST as specified). It was listed in tb/pending
+and is corrected in the next section.
+
+Phase sweep of ``test=bist`` (commit 53702ef)
+---------------------------------------------
+
+A probe of the testbench (a copy with notes added, not kept) printed, for each phase, the cycles at which the eight
+rays were taken, the cycle at which ray_ready fell for the command, and the last record of the sweep, on release 1.0's
+RTL:
+
+* The slice takes the command only while its drained flag, sampled before the ring edge at which its station takes
+  the header, says drained, and it closes its ports about three ring cycles after the ring edge that samples the
+  header (ray_ready fell 38.3 clk cycles after that edge at 0.909 ns, 34 at 1.000 ns). Rays that are taken too late
+  are held in the top behind the busy slice and walked after BIST.
+* With the old start (after the command's frame and the idle that follows it), phase 7 passed and phase 8 failed at
+  0.909 ns, its rays taken 20 cycles after the sampling edge and not at the slice when the ports closed; at 1.000 ns
+  phase 5 passed and 6 failed.
+* Starting the rays one ring period earlier, 8 cycles before the sampling edge at 1.000 ns and 10.5 at 0.800 ns,
+  still passed every phase up to 13 at 0.800, 0.833, 0.870, 0.909, 0.950 and 1.000 ns. Starting them three ring
+  periods before the sampling edge made the slice refuse the command at 0.800 and 1.000 ns (the later phases of that
+  probe ran on a slice left in the wrong state and told nothing).
+* The sweep's records leave the slice about 540 cycles after its rays are taken, so the drain always ends well after
+  the ports close and the March starts 4 cycles after the last record in every passing phase.
+
+The rays now start at the ring edge that samples the command's header plus the phase in clk cycles, and the phase
+runs over one ring period rounded up (13 phases at 0.800 and 0.833 ns, 12 at 0.870 and 0.909 ns, 11 at 0.910 and
+0.950 ns, 10 at 1.000 ns). Between 0.800 and 1.000 ns that window starts at least 10 cycles after a start that
+passed and ends at least 7 cycles before the latest start that passed. Because the records, the drain and the March follow the rays by
+fixed counts of clk cycles, the end of BIST and the request for the configuration then fall on every clk cycle of the
+ring period, and the clear count of V2 is checked on each.
+
+Benches built with Verilator at -O0 on commit 53702ef's testbench, ``+test=bist`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - periods (ns)
+     - result
+   * - release 1.0's RTL
+     - 0.800, 0.833, 0.870, 0.909, 0.910, 0.950, 1.000
+     - pass at every period
+   * - release 1.1's RTL (``make eco-src``; eco/bench.patch applied unchanged)
+     - the same
+     - pass at every period
+   * - slice mutant 96 (``drain_count == 2'd3`` stuck at 1, the bad copy ``bench_bist_end_bad``)
+     - 0.800, 0.833, 0.909, 1.000
+     - fails at every period with 3, 4, 9 and 2 errors, each of the form "slice 0 clear wrote row 0 -7 cycles after
+       the clk edge that samples its request, expected 5" (-5 to -8 cycles, slices 0, 1 and 3)
+
+``bench_bist_end_bad`` is now marked for the sweep, so ``make bench-sweep`` requires it to fail at every period.
 
 Sign-off on the grade (so-tbfix-1)
 ----------------------------------

@@ -2081,6 +2081,9 @@ module ogu_tb;
   // Two synchronizer cycles, the load, the clear's start and its first write
   localparam int CLEAR_AFTER_REQUEST = 5;
 
+  // Quiet wait after a BIST command of the phase sweep, about twice the sweep, BIST and clear together
+  localparam int BIST_QUIET_CYCLES = 3000;
+
   longint clear_gap_min = 1000000;
   longint clear_gap_max = 0;
   int load_offset_first = -1;
@@ -2184,6 +2187,10 @@ module ogu_tb;
       if (!returned || !frame.header[14] || frame.header[13])
         fail($sformatf("slice %0d BIST command ahead of the rays not taken (header 0x%04x)", slice, frame.header));
       ring_cycles(CORE_WRITE_SPACING);
+      // No frame goes to the slice until its sweep, BIST and clear are over (about 1,400 clk cycles), so that the
+      // configuration request rises at the third ring edge after BIST ends and not after a polling frame. Polled,
+      // the request waited behind the frames and rose at the same edge in every phase at 0.950 ns.
+      clk_cycles(BIST_QUIET_CYCLES);
     end
     start = now();
     do
@@ -2226,6 +2233,9 @@ module ogu_tb;
       // A ring edge in the same simulation step as the clk edge that ends BIST may sample it, and the request then
       // rises a ring cycle earlier.
       request_early = request_edge(slice, end_edge + 1);
+      if (phase >= 0 && request != end_edge + 2)
+        fail($sformatf("slice %0d phase %0d: a frame was in flight at the station when the request was due", slice,
+                       phase));
       if (!clear_offset_ok(ogu_tb_pkg::last_zero_row_cycle[slice * 9], ring_edge_position[request])
           && !(same_step(ring_edge_position[end_edge - 1], bist_end)
                && clear_offset_ok(ogu_tb_pkg::last_zero_row_cycle[slice * 9], ring_edge_position[request_early])))
