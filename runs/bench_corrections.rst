@@ -192,6 +192,42 @@ Benches built with Verilator at -O0 on commit 53702ef's testbench, ``+test=bist`
 
 ``bench_bist_end_bad`` is now marked for the sweep, so ``make bench-sweep`` requires it to fail at every period.
 
+Period sweep on commit 8101ad2 (bench-sweep-2)
+----------------------------------------------
+
+``make bench-sweep THREADS=4``, 2,028 s, beside a ``make signoff`` that was later stopped: 588 of 588 runs gave a
+result. All 38 runs a release passed at all seven periods on releases 1.0 and 1.1, ``test=bist`` included, and
+``bench_clear_late_bad``, ``bench_reply_header_bad`` and ``bench_reply_late_bad`` were caught at every period. The new
+sweep case ``bench_bist_end_bad`` was caught at six periods and passed at 0.950 ns on both releases.
+
+The mutant's clears at 0.950 ns fell on the same cycles as the good design's in every phase, and the gap from the last
+March read to the clear fell by one cycle a phase (55 to 45): the configuration request rose at the same ring edge in
+all eleven phases. The bench polls STATUS while BIST runs, and the station holds the request while a frame to the slice
+is in flight there, so the request rose after a polling frame and not three ring edges after the end of BIST. At the
+other periods the polling left some phases free, which is why they caught it.
+
+Quiet ring in the phase sweep (commit 5205483)
+----------------------------------------------
+
+In the phase sweep the bench now sends no frame for 3,000 clk cycles after the BIST command (the sweep, BIST and the
+clear take about 1,400), and fails a phase in which a frame to the slice was in flight at its station when the
+request was due. With the wait set to 0 (a copy, not kept) that check failed in all eleven phases at 0.950 ns on
+release 1.0's RTL. Benches built with Verilator at -O0, ``+test=bist`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - periods (ns)
+     - result
+   * - release 1.0's RTL
+     - 0.800, 0.833, 0.870, 0.909, 0.910, 0.950, 1.000
+     - pass at every period; at 0.950 ns the clear gap of the sweep now runs from 31 to 40 cycles with the phase
+   * - slice mutant 96 (``bench_bist_end_bad``)
+     - the same
+     - fails at every period with 3, 3, 40, 9, 3, 3 and 2 errors, "clear wrote row 0 -5 to -30 cycles after the clk edge
+       that samples its request"
+
 Sign-off on the grade (so-tbfix-1)
 ----------------------------------
 

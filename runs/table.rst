@@ -543,3 +543,16 @@ after it.
      - n/a
      - n/a
      - bench_corrections.rst
+   * - bench-sweep-2
+     - testbench, releases 1.0 and 1.1
+     - make bench-sweep on 8101ad2: 588 runs, every run passes at all seven periods; four bad copies caught at every
+       period but bench_bist_end_bad (mutant 96) at 0.950 ns, where STATUS polling held the request
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_corrections.rst
