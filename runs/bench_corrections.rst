@@ -1,5 +1,5 @@
-Testbench corrections (runs tbfix-1, so-tbfix-1 and bench-sweep-2)
-==================================================================
+Testbench corrections (runs tbfix-1, so-tbfix-1, bench-sweep-2 and bench-sweep-3)
+=================================================================================
 
 Two runs of the top testbench failed at 0.833 ns on the grade and on release 1.1's RTL, and both also made the passes
 of releases 1.0 and 1.1 depend on their seed and period (runs/grade_full_1.rst). Both causes were in the testbench.
@@ -227,6 +227,14 @@ release 1.0's RTL. Benches built with Verilator at -O0, ``+test=bist`` alone:
      - the same
      - fails at every period with 3, 3, 40, 9, 3, 3 and 2 errors, "clear wrote row 0 -5 to -30 cycles after the clk edge
        that samples its request"
+
+Period sweep on commit 5205483 (bench-sweep-3)
+----------------------------------------------
+
+``make bench-sweep THREADS=4`` on commit 5205483, 1,815 s, beside run clean-14: 588 of 588 runs gave a result and the
+sweep passed. All 38 runs a release pass at 0.800, 0.833, 0.870, 0.909, 0.910, 0.950 and 1.000 ns on releases 1.0 and
+1.1, and the four bad copies marked for the sweep (``bench_bist_end_bad``, ``bench_clear_late_bad``,
+``bench_reply_header_bad``, ``bench_reply_late_bad``) are caught at every period on both (runs/bench_sweep_3.txt).
 
 Sign-off on the grade (so-tbfix-1)
 ----------------------------------

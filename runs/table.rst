@@ -556,3 +556,16 @@ after it.
      - n/a
      - n/a
      - bench_corrections.rst
+   * - bench-sweep-3
+     - testbench, releases 1.0 and 1.1
+     - make bench-sweep on 5205483: 588 runs, every run passes at all seven periods, four bad copies caught at every
+       period on both releases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_corrections.rst
