@@ -62,3 +62,7 @@ Each change is kept as a bad case that must fail: ``tests/cases/bench_bist_end_b
 
 Later change: top 21 is caught by ``test=ring`` since the testbench corrections of review row V3, and sign-off caught
 30 of 30 at the top (runs/bench_corrections.rst, runs so-tbfix-2). Slice 96 survives on the grade at 0.833 ns there.
+Run clean-14, on the testbench of commit 5205483, where the phase sweep of ``test=bist`` ends BIST on every clk cycle of
+the ring period: slice 96 is caught on ``ogu_slice``, ``ogu_slice_eco`` and ``ogu_slice_1200``, and top 21 on
+``ogu_top`` and ``ogu_top_1200``. Top 21 survived on ``ogu_top_eco`` (29 of 30), although the written-out bad copy fails
+the same run on release 1.1's RTL (runs/clean_rebuild_14.rst).

@@ -569,3 +569,29 @@ after it.
      - n/a
      - n/a
      - bench_corrections.rst
+   * - clean-14
+     - all three designs
+     - make signoff on 5205483: every step passed; SIGNOFF PASS on all six configurations, then --release PASS on all
+       six; 1.0 byte-identical, grade equal to release 2.0 (clean-12); mutant 21 survives on ogu_top_eco only
+     - func, shift, bist
+     - grade +10.5
+     - 0
+     - grade +9.3 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - clean_rebuild_14.rst
+   * - handoff-7
+     - grade, both levels
+     - make grade-handoff and grade-handoff-check-bad on clean-14's build: readback and SDC check pass, 9 mode and
+       corner runs a level; the three bad cases fail
+     - func, shift, bist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean_rebuild_14.rst

@@ -13,235 +13,175 @@ hardened once and placed four times, and `ogu_top`, and again as a 1.2 GHz grade
 The picture shows the routed top of release 1.0 (run clean-8): slices 0 and 1 in the west column, slices 2 and 3 mirrored in the
 east column, and the spine between them with its cells and fill.
 
+## Status
+
+Release 2.1 is signed off. Run clean-14 is `make signoff` from an empty build folder on commit `5205483`, on 8 threads
+(12,430 s, 74 steps, 0 failed, runs/clean_rebuild_14.rst). It built releases 1.0, 1.1 and the 1.2 GHz grade with the corrected testbench and
+gave SIGNOFF PASS on all six configurations: `ogu_slice`, `ogu_top`, `ogu_slice_eco`, `ogu_top_eco`, `ogu_slice_1200`
+and `ogu_top_1200`. Release 1.0's final DEF and netlists are byte-identical to the released ones, the grade's final
+DEF, netlists and GDS equal release 2.0's (run clean-12), and every own check passed beside its bad case.
+`signoff run --release` passed on all six configurations on its build, and `make grade-handoff` read the grade's
+views back (run handoff-7). The figures below come from clean-14 unless a row names another run; the commits after
+`5205483` change only records and documents. The hand-off notes are in doc/integration.rst and doc/slice_abstract.rst.
+
 ## Releases
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; rebuilt from an empty build folder by clean-9 (final DEF and netlists byte-identical to clean-8's), clean-10 and clean-11 (byte-identical to clean-10's, `make release-files`) | both levels signed off, RTL frozen and locked |
-| 1.1 | `4258a0b` | clean-11 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
-| 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1 (working build), rebuilt from empty by clean-12 with equal figures | release 1.1 laid out again at 0.833 ns in release 1.1's slot, with release 1.1's RTL; SIGNOFF OPEN at both levels on two testbench misses (below), released with them listed |
+| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; signed off again with the corrected testbench by clean-14 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
+| 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
+| 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1, rebuilt by clean-12 | release 1.1 laid out again at 0.833 ns in release 1.1's slot; SIGNOFF OPEN on two testbench faults, released with them listed |
+| 2.1, 1.2 GHz grade | `5205483` | clean-14 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench |
 
-**Status.** Releases 1.0 and 1.1 are signed off at both levels. Run clean-11 is `make signoff` from an empty build
-folder on commit `4258a0b`, on 8 threads (runs/clean_rebuild_11.rst). It rebuilt release 1.0, whose layout it left
-unchanged, signed off `ogu_slice` and `ogu_top`, built release 1.1 as an ECO on those databases, signed off
-`ogu_slice_eco` and `ogu_top_eco`, and passed every own check on both releases. `signoff run --release` passed on all
-four configurations on its build. The hand-off notes are in doc/integration.rst and doc/slice_abstract.rst.
+Releases 1.0 and 1.1 first passed sign-off on the testbench as it was, whose `test=resets` and `test=bist` passed or
+failed by their seed and core period (runs/bench_corrections.rst). They were signed off again with the corrected
+testbench in run clean-14: release 1.0's layout byte-identical, release 1.1's made again by the same ECO on it. Older status notes and the tables of releases 1.1 and 2.0 are in
+doc/release_history.rst.
 
-The 1.2 GHz grade (release 2.0, run grade-1, rebuilt from empty by clean-12 on `229c312`) closed both levels at
-0.833 ns with release 1.1's RTL, with every physical and timing check passing, and was left OPEN on two runs of the
-testbench. Both causes were in the testbench and are now corrected (review rows V1 and V2, runs/bench_corrections.rst):
-every ring access takes its own reply at its exact return edge, and the clear count after BIST is anchored on the ring
-edge that raises the configuration request. On grade-1's build with the corrected testbench, `signoff run` passes
-bench, gatesim, coverage and mutants of `ogu_top_1200` and `ogu_slice_1200` apart from the pending rows they no longer
-need, which are removed (run so-tbfix-1). Mutant 96 of the slice (BIST ending three cycles early) survives there: the
-corrected `test=bist` kills it only when a ring edge falls within those three cycles, which at 0.833 ns it never does.
-Release 2.1 (the grade signed off on release 2.0's layout) and the sign-off of releases 1.0 and 1.1 again with the
-corrected testbench need one `make signoff` from an empty build folder, which has not been run on the corrected
-testbench. Releases 1.0 and 1.1 first passed on the testbench as it was, which depended on its seeds and period.
+## Targets at 1.1 GHz (releases 1.0 and 1.1)
 
-## Targets and results, release 1.0
+Release 1.0's layout, and release 1.1's: release 1.0 with 16 cells added by an ECO on its routed databases, 8 in each
+slice and 8 at the top (runs/eco_release_1_1.rst). Every figure is from run clean-14 unless a row names another run.
 
-| target | limit | result | run |
+| target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS, 29 checks; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-11 |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks; setup +16.6 ps (SS), hold +10.1 ps (FF) | clean-11 |
-| flat timing, both levels, func, shift and bist at SS and FF | slack not negative | pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) | clean-11, `make flat-timing` |
-| ray port, 360 ps outside the block | slack not negative | worst slack through the ray ports: setup +124.9 ps (SS), hold +15.9 ps (FF) | clean-11, `make flat-timing` |
-| changed-cell port, 450 ps outside the block | slack not negative | worst slack through the changed-cell ports: setup +108.2 ps (SS), hold +41.8 ps (FF) | clean-11, `make flat-timing` |
-| walker rate over a scan from the window centre | at least 0.75 (0.80 for margin) | 0.89 | bench `test=workload` |
-| walker output to bank write-back, no contention | at most 9 cycles | 8 | bench `test=latency` |
-| bank read, update and write-back | exactly 3 cycles | 3, every write checked | bench, every run |
-| clock insertion at SS with 5% late derate, to every flop and macro clock pin | at most 595 ps | 380.8 ps at the latest sink (top flops); slice flops up to 366.4 ps, slice macros 319.0 to 330.8 ps; ring_clk 248.1 ps | clean-11, `make clock-insertion` |
-| slice clock tree at SS with derate, from the slice's clk pin | at most 290 ps | latest 222.8 ps at the slice's registers (flow's final report) | clean-11 |
-| BIST or scan muxing before a macro input | at most one gate | one AOI22 on every functional path | clean-11, `make check-one-gate` |
-| SLVT share | at most 28% of cells | slice 17.4%, top 14.8%, whole block 16.9% | clean-11, `make check-vt-share` |
-| static IR drop per rail | 3% (1.0% slice, 2.0% top) | slice 0.61%, top 1.43%, sum 2.04% (VSS); VDD 1.71% | clean-11, `make check-ir-share` |
-| slice outline | at most 9,450 um2, height/width 1.48 to 1.52 | 79.488 x 118.800 um, 9,443.2 um2, 1.495 | clean-11, sign-off goals |
-| top outline | at most 45,000 um2 | 183.600 x 244.350 um, 44,862.7 um2 | clean-11, sign-off goals |
-| slice starting utilization | 54% | 54.0% at the floorplan | `make check-floorplan` |
-| channel between slices of a column | at most 10 um | 4.32 um | `make check-floorplan` |
-| layers | slice M1 to M6, top signals to M7, M8 and M9 power | as required, no top signal on M7 over a slice | sign-off routing, `make check-floorplan` |
-| scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142 | clean-11, `make scan-check` |
-| MBIST passes on every macro, injected fault flagged | required | pass; single and double faults reported at the right macro, row and bit | bench `test=bist`, `make unit` |
-| no control output unknown after reset | required | none, in Icarus with four states | clean-11, `make reset-xcheck` |
-| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20 (19 by the testbench alone), top 29 and 20; survivor top 21 | clean-11 |
-| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-11 |
-| repeatable placement | same DEF from the same inputs | top placed twice, 17,855 components, DEF identical | clean-11, `make placement-repeat` |
-| cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all | clean-11 |
+| sign-off, slice (`ogu_slice`, `ogu_slice_eco`) | SIGNOFF PASS | PASS, 29 checks; setup +11.5 ps (SS), hold +8.8 ps (FF) | PASS, 30 checks with `frozen`; setup +11.5 ps, hold +8.0 ps |
+| sign-off, top (`ogu_top`, `ogu_top_eco`) | SIGNOFF PASS | PASS, 30 checks; setup +16.6 ps (SS), hold +10.1 ps (FF) | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps |
+| `signoff run --release` | PASS | PASS at both levels | PASS at both levels |
+| layout unchanged | final DEF and netlists as released | byte-identical (`make release-files`) | not compared file for file (no checksum list was kept for release 1.1); sign-off's frozen check finds no change of pins, outline, clock tree or placement against release 1.0 |
+| ECO goals (slice; top) | cells added at most 16, nets routed again at most 40 (56 at the top), cells moved 0 | n/a | 8, 16, 0; 8, 32, 0 |
+| flat timing, both levels, func, shift and bist at SS and FF | slack not negative | pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) | pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) (`make eco-flat-timing`) |
+| ray port, 360 ps outside the block (run clean-11) | slack not negative | setup +124.9 ps (SS), hold +15.9 ps (FF) | not measured apart |
+| changed-cell port, 450 ps outside the block (run clean-11) | slack not negative | setup +108.2 ps (SS), hold +41.8 ps (FF) | not measured apart |
+| walker rate over a scan from the window centre | at least 0.75 (0.80 for margin) | 0.89 (`test=workload`) | 0.89 |
+| walker output to bank write-back, no contention | at most 9 cycles | 8 (`test=latency`) | 8 |
+| bank read, update and write-back | exactly 3 cycles | 3, every write checked | 3 |
+| clock insertion at SS with 5% late derate, to every flop and macro clock pin | at most 595 ps | 380.8 ps at the latest sink (top flops); slice flops up to 366.4 ps, slice macros 319.0 to 330.8 ps; ring_clk 248.1 ps | 380.8 ps at the latest sink; ring_clk 249.5 ps (`make eco-clock-insertion`) |
+| slice clock tree at SS with derate, from the slice's clk pin | at most 290 ps | latest 222.8 ps at the slice's registers (run clean-11, flow's final report) | unchanged by the ECO |
+| BIST or scan muxing before a macro input | at most one gate | one AOI22 on every functional path (`make check-one-gate`) | the same (`make eco-check-one-gate`) |
+| SLVT share | at most 28% of cells | slice 17.4%, top 14.8%, whole block 16.9% | slice 17.4%, top 14.8%, whole block 16.9% |
+| static IR drop per rail | 3% (1.0% slice, 2.0% top) | slice 0.612%, top 1.425%, sum 2.037% (VSS); VDD 1.709% | slice 0.610%, top 1.423%, sum 2.034% (VSS); VDD 1.707% |
+| slice outline | at most 9,450 um2, height/width 1.48 to 1.52 | 79.488 x 118.800 um, 9,443.2 um2, 1.495 | the same |
+| top outline | at most 45,000 um2 | 183.600 x 244.350 um, 44,862.7 um2 | the same |
+| slice starting utilization | 54% | 54.0% at the floorplan (`make check-floorplan`) | the same |
+| channel between slices of a column | at most 10 um | 4.32 um | the same |
+| layers | slice M1 to M6, top signals to M7, M8 and M9 power | as required, no top signal on M7 over a slice | the same |
+| scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142; all 39 shift (`make scan-check`) | 39 shift (`make eco-scan-check`) |
+| MBIST passes on every macro, injected fault flagged | required | pass; single and double faults at the right macro, row and bit (`test=bist`, `make unit`) | the same |
+| no control output unknown after reset | required | none, in Icarus with four states (`make reset-xcheck`) | none (`make eco-reset-xcheck`) |
+| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20; top 29 and 20, survivor top 21 (below) |
+| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | slice 99.7% / 99.6%, top 99.8% / 99.8% |
+| repeatable placement | same DEF from the same inputs | top placed twice, 17,855 components, DEF identical (`make placement-repeat`) | n/a |
+| cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all | 16 more |
 
 Bench figures come from the twelve runs of `tb/ogu_tb.sv` on the RTL. The SRAM views are typical only, so every timing
 figure that includes a macro is an estimate under a 10% derate. The macro power in the IR figures is the
 specification's 3 mW for each grid macro and 2 mW for the list macro, so those figures are estimates too.
 
-## Release 1.1
-
-Release 1.1 is release 1.0 with 16 cells added by an ECO on its routed databases, 8 in each slice and 8 at the top,
-placed in free sites (runs/eco_release_1_1.rst). Its figures come from run clean-11, in `build/eco/`.
-
-| target | limit | release 1.1 | release 1.0, for comparison |
-|---|---|---|---|
-| sign-off, slice (`ogu_slice_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.0 ps (FF) | PASS; +11.5 ps, +8.8 ps |
-| sign-off, top (`ogu_top_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps (SS), hold +9.9 ps (FF) | PASS; +16.6 ps, +10.1 ps |
-| ECO goals, slice | cells added at most 16, nets routed again at most 40, cells moved 0 | 8, 16, 0 | n/a |
-| ECO goals, top | cells added at most 16, nets routed again at most 56, cells moved 0 | 8, 32, 0 | n/a |
-| equivalence with the synthesis of the patched RTL | proved | proved at both levels | n/a |
-| static IR drop (VSS) | 1.0% slice, 2.0% top | 0.610%, 1.423% | 0.612%, 1.425% |
-| DRC, LVS | clean | clean at both levels | clean |
-| testbench, mutants, coverage | bars of the limits | 12 runs pass; slice 30/30 and 20/20, top 29/30 and 20/20; lines 99.7% and 99.8% | the same |
-| own checks on 1.1 | pass, with bad cases | all pass: reset changes against the two syntheses, shift through 39 chains, floorplan and scan targets, one-gate rule, SLVT 16.9%, IR sum 2.03%, four-state reset, unit benches, bench bad copies, flat timing (setup +11.5 ps SS, hold +8.8 ps FF), insertion 380.8 ps | see the table above |
-| `signoff run --release` | PASS | PASS at both levels on clean-11's build | PASS at both levels on clean-11's build |
-| hand-off views | built and read back | `make eco-handoff` (run handoff-4): readback and SDC check pass at both levels, 9 mode and corner runs each | handoff-3 |
-
-The layout picture is release 1.0's. The 16 cells of the ECO do not show at its scale.
-
-## The 1.2 GHz grade
+## Targets of the 1.2 GHz grade (release 2.1)
 
 The grade is release 1.1's function and cycle counts, laid out again at 0.833 ns in release 1.1's outline, ports and
-pin positions (doc/specification.rst, section 1.2 GHz grade). Its sources are release 1.1's: placement closed both
-levels from release 1.1's netlist by sizing, buffering and VT, so no RTL change of the grade's own was needed
-(runs/grade_trial.rst). Its figures come from run grade-1 in `build/grade/` (runs/grade_full_1.rst).
+pin positions (doc/specification.rst, section 1.2 GHz grade), with release 1.1's RTL (runs/grade_trial.rst). Its
+layout was made by run grade-1 and reproduced by clean-12 and clean-14 (runs/grade_full_1.rst).
 
 <img src="doc/images/ogu_top_1200_final.png" width="300" alt="ogu_top of the 1.2 GHz grade, routed">
 
-| target | limit | 1.2 GHz grade (grade-1) | release 1.1, for comparison |
+| target | limit | 1.2 GHz grade, release 2.1 | run |
 |---|---|---|---|
-| sign-off, slice (`ogu_slice_1200`) | SIGNOFF PASS | OPEN: 24 checks pass; setup +10.5 ps (SS), hold +10.2 ps (FF); open bench, coverage, mutants, gatesim on the testbench misses | PASS; +11.5 ps, +8.0 ps at 0.909 ns |
-| sign-off, top (`ogu_top_1200`) | SIGNOFF PASS | OPEN: 24 checks pass; setup +12.4 ps (SS), hold +9.3 ps (FF); open as the slice, and `levels` on the slice's OPEN | PASS; +16.6 ps, +9.9 ps |
-| flat timing, both levels, every mode at SS and FF | slack not negative | pass in all 6 runs; setup +10.5 ps (SS), hold +9.3 ps (FF) | +11.5 ps, +8.8 ps |
-| ray port, 360 ps outside | slack not negative | setup +109.4 ps (SS), hold +18.8 ps (FF) | +124.9 ps, +15.9 ps (1.0) |
-| changed-cell port, 450 ps outside | slack not negative | setup +12.4 ps (SS), hold +34.2 ps (FF) | +108.2 ps, +41.8 ps (1.0) |
-| walker to write-back, walker rate | exactly 8 cycles, 0.884 to 0.894 | 8, 0.89 | 8, 0.89 |
-| every output port cycle for cycle release 1.1's | equal in every cycle of every testbench run | equal in all 12 runs at 0.909 ns and at 0.833 ns (`make grade-lockstep`, `grade-lockstep-833`) | n/a |
-| outline, pins | release 1.1's to 1 nm | slice 79.488 x 118.800 um, top 183.600 x 244.350 um; 227 of 227 top pins equal in name, direction, layer and box (`make grade-check-pins`) | the same |
-| slice starting utilization | 54% | 53.9% at the floorplan, release 1.1's netlist (15,175 cells, 2,138.9 um2) | 54.0% |
-| clock insertion at SS with the late derate | at most 595 ps | 393.7 ps (top flops); slice flops up to 377.0 ps, slice macros 315.6 to 331.6 ps | 380.8 ps |
-| SLVT share | at most 28% of each level | slice 20.6%, top 14.6%, block 19.4% | 17.4%, 14.8%, 16.9% (1.0) |
-| static IR drop (VSS) | 1.0% slice, 2.0% top, 3% in all | 0.365%, 1.563%, sum 1.93% (macros at 3.3 and 2.2 mW) | 0.610%, 1.423%, 2.03% |
-| scan chains | existing chains, at most 500 flops | 39 chains shift (`make grade-scan-check`), no flop added | 39 |
-| BIST at full speed | every macro, fault located | same macro, row and bit as release 1.1 in `test=bist` | pass |
-| DRC, LVS, routing markers | clean | clean at both levels, 0 markers | clean |
+| sign-off, slice (`ogu_slice_1200`) | SIGNOFF PASS | PASS, 29 checks; setup +10.5 ps (SS), hold +10.2 ps (FF); `--release` PASS | clean-14 |
+| sign-off, top (`ogu_top_1200`) | SIGNOFF PASS | PASS, 30 checks with `levels`; setup +12.4 ps (SS), hold +9.3 ps (FF); `--release` PASS | clean-14 |
+| layout unchanged | release 2.0's final DEF, netlists and GDS | equal (GDS with its dates zeroed), `make grade-release-files` | clean-14 against clean-12 |
+| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | clean-14 |
+| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-14 |
+| flat timing, both levels, every mode at SS and FF | slack not negative | pass in all 6 runs; setup +10.5 ps (SS), hold +9.3 ps (FF) | clean-14, `make grade-flat-timing` |
+| ray port, 360 ps outside | slack not negative | setup +109.4 ps (SS), hold +18.8 ps (FF) | grade-1 |
+| changed-cell port, 450 ps outside | slack not negative | setup +12.4 ps (SS), hold +34.2 ps (FF) | grade-1 |
+| walker to write-back, walker rate | exactly 8 cycles, 0.884 to 0.894 | 8, 0.89 | clean-14 (bench) |
+| every output port cycle for cycle release 1.1's | equal in every cycle of every testbench run | equal in all 12 runs at 0.909 ns and at 0.833 ns (`make grade-lockstep`, `grade-lockstep-833`) | clean-14 |
+| outline, pins | release 1.1's to 1 nm | slice 79.488 x 118.800 um, top 183.600 x 244.350 um; 227 of 227 top pins equal (`make grade-check-pins`) | clean-14 |
+| slice starting utilization | 54% | 53.9% at the floorplan, release 1.1's netlist | grade-1 |
+| clock insertion at SS with the late derate | at most 595 ps | 393.7 ps (top flops); slice flops up to 377.0 ps, slice macros 315.6 to 331.6 ps | clean-14, `make grade-clock-insertion` |
+| SLVT share | at most 28% of each level | slice 20.6%, top 14.6%, block 19.4% | clean-14, `make grade-check-vt-share` |
+| static IR drop (VSS) | 1.0% slice, 2.0% top, 3% in all | 0.365%, 1.563%, sum 1.93% | clean-14, `make grade-check-ir-share` |
+| scan chains | existing chains, at most 500 flops | 39 chains shift (`make grade-scan-check`), no flop added | clean-14 |
+| BIST at full speed | every macro, fault located | pass at 0.833 ns; the phase sweep ends BIST on every clk cycle of the ring period | clean-14 (bench) |
+| DRC, LVS, routing markers | clean | clean at both levels, 0 markers | clean-14 (sign-off) |
+| hand-off views | built and read back | read back at both levels, and the stand-alone SDC gives the project's slack at every endpoint in 9 mode and corner runs a level; `make grade-handoff-check-bad` fails on all three bad cases | handoff-7, on clean-14's build |
 
-The grade's two sign-off figures above come from run grade-1, on the testbench as it was. The two runs that left it
-OPEN failed for reasons in the testbench, now corrected; the grade has not been signed off again since.
+## Build and test
+
+The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+It also needs Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, all on the machine's path. `make model` installs `rumur` from Debian when it is
+missing. `build/` holds every result and is rebuilt by make from the committed files.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command (`.ci/run`): function checks with coverage and mutants, lock, design and bench of all three designs, the lockstep run of the grade against release 1.1, the slice flow through placement with its checks, the unit benches, the four-state reset simulation, the bench bad copies, part of the period sweep and `signoff run --early` |
+| `make signoff` | all three designs from an empty build folder: release 1.0 to GDS and `signoff run` on both levels, release 1.1 as an ECO on its databases, the grade beside them, and every own check with its bad case |
+| `signoff run signoff/<configuration>.toml` | sign-off of one configuration: `ogu_slice`, `ogu_top` (1.0), `ogu_slice_eco`, `ogu_top_eco` (1.1), `ogu_slice_1200`, `ogu_top_1200` (the grade); `--release` at a release |
+| `make release-files`, `make grade-release-files` | release 1.0's and release 2.0's final files against their checksums in `runs/` |
+| `make handoff`, `make eco-handoff`, `make grade-handoff` | the hand-off views of each release, read back and with the SDC timed against the project's |
+| `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, with the bad copies that must fail at every period |
+
+doc/build_targets.rst lists every target.
 
 ## Closed and open
 
 Closed:
 
-* Full RTL of every unit at full size: eight walkers, four slices, 32 grid and 4 list macros. The RTL was frozen at
-  `2e49727`, changed once since in the ring station (the specification's RTL freeze section), and is locked as
-  release 1.0. Release 1.1 changes it only through `eco/rtl.patch`, applied to a copy.
-* Specification, interface, ring register map, review table, BIST and scan guides, integration notes and slice
-  abstract in `doc/`. The specification, interface and ring register guides describe release 1.1, each with a
-  revision note of what 1.0 did.
-* Reference model, self-checking top testbench with twelve runs, mutants and coverage at both levels, five unit
-  benches with faulty RTL copies that must fail (all in CI), and Murphi models of the bank pipeline and the update path.
-  Release 1.1's testbench and unit benches are `eco/bench.patch`: rays must wait for the RAY_ENABLE write after every
-  reset that leaves CONTROL at 0, the defaults and the ID are read back after each reset, and scans under the new
-  defaults are checked against the reference model. Three bad copies of the 1.1 RTL (CONTROL reset 1, HIT_INC default
-  7, revision 0) must each fail it (`make eco-bench-bad`).
-* Both levels to GDS from an empty build folder with one `make signoff`, on a thread count pinned in the flow, and the
-  ECO of release 1.1 on the final databases: the netlist change in `eco/changes.tcl`, held to the registers whose reset
-  value the patched RTL changes (`make eco-check-resets`), new cells in free sites only, the touched nets routed through
-  the route and repair stages, refill, GDS and views.
-* `signoff run` and `signoff run --release` pass on all four configurations, and the project's own checks pass on both
-  releases, each with a bad case that must fail.
-* `make handoff` builds and reads back every hand-off view of release 1.0 (run handoff-3, on clean-9's build), and
-  of release 1.1 (`make eco-handoff`, run handoff-4, on clean-11's build).
-* Review rows H1 (hand-off notes at the release's run), H2 (releases named with commit and run) and the cause of H3
-  (doc/design_review.rst).
-* The 1.2 GHz grade, built beside releases 1.0 and 1.1 by the same flow: constraints at 833 ps that reuse the
-  levels' own, release 1.1's outline fixed at both levels, both levels to GDS with no RTL change of its own, and
-  `signoff run` on both grade configurations with every physical and timing check passing (run grade-1). Its own checks
-  pass on it, each beside its bad case, including the pin check against release 1.1's top (G2) and the lockstep run
-  against release 1.1's RTL at 0.909 and 0.833 ns (G1). Review rows G1 to G4 are in doc/design_review.rst.
-* R2: the four-state reset check writes RAY_ENABLE after power-up and after each reset, then requires ray_ready to rise
-  and rays to be taken, on all three designs, with a bad copy that never enables rays. R3: `make handoff-check-bad`
-  failed as it must on release 1.1's views (run hcb-1.1).
-* H4: the top's hand-off Liberty of release 1.1 was compared with flat timing at every top port, and the slice's
-  models at every slice pin, in every mode at SS and FF (run handoff-5). Both are kinder, by up to 89.6 ps of setup at
-  the top's scan inputs and 170.6 ps of early arrival at ray_ready. Views bounded by flat timing, with an early library
-  for `read_liberty -min`, were never kinder on that build.
+* Full RTL of every unit at full size (eight walkers, four slices, 32 grid and 4 list macros), frozen and locked as
+  release 1.0; release 1.1 changes it only through `eco/rtl.patch`, applied to a copy. The grade uses release 1.1's RTL.
+* Both levels of all three designs to GDS from an empty build folder with one `make signoff` on a pinned thread count,
+  with release 1.1 as an ECO on release 1.0's routed databases, and every own check passing beside its bad case.
+* Release 2.1: clean-14 gives SIGNOFF PASS on all six configurations, `signoff run --release` passes on all six on its
+  build, release 1.0's final DEF and netlists are byte-identical to the released ones and the grade's final DEF,
+  netlists and GDS equal release 2.0's (GDS compared with its dates zeroed), and `make grade-handoff` reads the
+  grade's views back (run handoff-7).
+* The testbench corrections of the architecture's section on release 2.1 (review rows V1 to V5,
+  runs/bench_corrections.rst): each ring access takes its own reply at its exact return edge; the clear after BIST is
+  counted from the ring edge that raises the configuration request; `test=bist`'s phase sweep starts its rays from
+  the edge that samples the command and covers every clk cycle of the ring period on a quiet ring; `test=ring` checks
+  the spine filter's rule at the slice inputs with slice_busy on every phase of its shift; the lockstep compare has a
+  bad copy that differs only in mid-traffic. Every testbench run passes at seven core periods from 0.800 to
+  1.000 ns on releases 1.0 and 1.1, and every bad copy marked for the sweep fails at each (run bench-sweep-3).
+* Sign-off's mutant draw catches slice mutant 96 at every slice level and top mutant 21 on `ogu_top` and `ogu_top_1200`
+  (run clean-14): 30 of 30 at five configurations, 29 of 30 on `ogu_top_eco` (below).
+* Hand-off views of every release, read back (runs handoff-3, handoff-4 and handoff-7); integration notes and slice
+  abstract in doc/.
 
 Open and seen:
 
-* Release 2.0 is named at clean-12's commit but is not signed off: `signoff run --release` was not run on the grade.
-* The testbench's two faults (V1, V2) are corrected, and the corrected runs pass from 0.800 to 1.000 ns on releases
-  1.0 and 1.1 except `test=bist` at 0.950 and 1.000 ns, whose phase sweep assumes that its rays reach the slice ahead
-  of the BIST command (run bench-sweep-1, tb/pending, runs/bench_corrections.rst). No `make signoff` from empty has run on the corrected
-  testbench, so release 2.1 is not built and releases 1.0 and 1.1 are not yet signed off again with it. Gate-level
-  runs of the grade pass on the corrected testbench (run so-tbfix-1).
-* Slice mutant 96 (BIST ends three cycles early) survives sign-off's draw on the grade with the corrected `test=bist`,
-  whose old, phase-dependent count killed it at 0.909 ns. A test that ends BIST on every clk phase of the ring period is
-  not written yet (runs/bench_corrections.rst).
-* The lockstep run compares scan_out, which the RTL ties low, so scan is not exercised there, and it runs in Verilator's
-  two states. Its second bad copy (V4) differs only from the 1001st changed-cell record on.
-* The compare of each bank's BIST word beside its macro (review row G3) was tried and left out, since placement closed
-  the compare without it and it made the slice 1.8% larger (runs/grade_trial.rst).
-* The timing views of both releases are kinder than flat timing (run handoff-5 on release 1.1, runs/handoff_flat_compare.rst).
-  At SS the top's hand-off Liberty asks up to 89.6 ps less setup and 32.4 ps less hold at its ports and gives early
-  arrivals up to 170.6 ps late, and the slice's models give up to 91.5 ps more setup and 19.2 ps more hold slack through
-  the slice pins. Both releases keep their views, and the integration notes give these errors. Flat timing, which passes
-  on both releases, is the sign-off of the slice ports.
-* Views bounded by flat timing, built for the 1.2 GHz grade, were never kinder on release 1.1's build, except through
-  the slice resets, which they leave out. They need an early library for each corner, which the top's sign-off
-  configuration can't read. On the grade's own build (run handoff-6, runs/handoff_grade_1.rst) the bounded top views
-  and slice models were never kinder in any mode at SS and FF, after the bounds were widened for the grade's slews and
-  loads. The grade's top was built on the slice's flow models, so paths through the slice pins rest on flat timing.
 * Top mutant 21 (the slice_busy term on the shift of the spine filter's history, `rtl/ogu_spine_xbar.sv` line 117)
-  survived sign-off's draw in releases 1.0 to 2.0. `test=ring` now checks the filter's rule at the slice inputs with
-  slice_busy swept over every phase of the shift (V3), and `signoff run --only lock,design,bench,mutants` on `ogu_top`
-  caught 30 of 30, as did `ogu_top_1200` on grade-1's build (run so-tbfix-2). Mutants were not run again on `ogu_top_eco` and `ogu_slice_eco` with the corrected testbench. No
-  mutant was drawn in the lines that release 1.1 changes, so those lines rest on the three bad copies of
-  `make eco-bench-bad`.
-* In both ECOs the router left no marker, so the repair stage ran on the reloaded databases but had nothing to route.
-  Its repair of real markers on a reloaded database was seen only on made-up markers (runs/route_repair_top.rst).
-* Sign-off's frozen check counts no fill cell, and an `except` entry that matches no change fails it, so the fill
-  taken up by the ECO is listed in its record and not in the configurations.
-* The four-state reset check writes RAY_ENABLE over the ring after power-up, after each reset alone and after both
-  together, and then requires ray_ready to rise and 17 rays to be taken (16 after a ring reset alone). It passes on
-  both releases and fails on its two bad copies (`make reset-xcheck-ray-bad` is the one without the RAY_ENABLE write),
-  and run clean-12 included it.
-* clean-9's build was lost with an earlier machine, so release 1.0's rebuild was compared byte for byte with clean-10's
-  checksums, not with clean-9's files. clean-10 gave clean-9's sign-off figures.
-* Four figures of the hand-off notes were measured only in run clean-7 and keep that run's name.
+  survived sign-off's draw on `ogu_top_eco` in run clean-14, while `test=ring` caught it on `ogu_top` and
+  `ogu_top_1200`, whose RTL is release 1.1's too; the bar passes (29 of 30, 20 of 20 in control). The bad copy that
+  writes the mutant out on release 1.1's RTL (`bench_filter_shift_bad`) fails `test=ring` at 0.909 ns with sign-off's
+  plusargs, and sign-off's own mutant 21 on the same run passes it with the same busy edges, so the two differ; which
+  bit of the history's valid flags sign-off's draw changes there was not found, nor whether the sweep's two walkers
+  ever use it. A sweep over every pair of walkers is not written (runs/clean_rebuild_14.rst).
+* The timing views are kinder than flat timing at the slice pins and the top's ports (runs/handoff_flat_compare.rst,
+  runs/handoff_grade_1.rst). Views bounded by flat timing need an early library for each corner, which the top's
+  sign-off configuration can't read, so flat timing stays the sign-off of the slice ports and the grade's top was
+  built on the slice's flow models.
+* The lockstep run compares scan_out, which the RTL ties low, so scan is not exercised there, and it runs in
+  Verilator's two states.
+* The compare of each bank's BIST word beside its macro (review row G3) was tried and left out (runs/grade_trial.rst).
+* In both ECOs the router left no marker, so the repair stage's repair of real markers on a reloaded database was
+  seen only on made-up markers (runs/route_repair_top.rst).
+* Sign-off's frozen check counts no fill cell, so the fill taken up by the ECO is listed in its record and not in the
+  configurations.
+* No mutant was drawn in the lines that release 1.1 changes; they rest on the three bad copies of `make eco-bench-bad`.
+* The phase sweep of `test=bist` rests on a window found by probing between 0.800 and 1.000 ns; outside that range of
+  core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
+* `.ci/run` passed on a clean clone of commit 3320f90 (29 passed, 0 failed) in 1,941 s beside run clean-14, over its
+  20-minute aim; its longest queue is the unit benches, their bad copies and the CI part of the period sweep.
+* Release 1.1's ECO, made again in clean-14, differs from clean-11's by under 0.3 ps of slack and 19 um of wire
+  (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
+* The `test=ring` filter check infers slice_busy from ray_ready falling a cycle later (review row R1), an alignment
+  that the interface guide does not state.
+* clean-9's build was lost with an earlier machine, so release 1.0 is compared with clean-10's checksums. Four figures
+  of the hand-off notes were measured only in run clean-7 and keep that run's name.
 * The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
-
-## Use
-
-The project needs the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
-and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the machine's path. `make model` installs
-`rumur` from Debian when it is missing.
-
-| command | what it does |
-|---|---|
-| `make ci` | the test command: function checks with coverage and mutants at both levels, lock, design and bench of release 1.1 and of the 1.2 GHz grade, the lockstep run of the grade against release 1.1 and its bad case, the slice flow through placement (release 1.0 and the grade) with the floorplan, one-gate and shift checks and their bad cases, the unit benches, the four-state reset simulation, the bench bad copies, and `signoff run --early` at both levels |
-| `make signoff` | release 1.0: both levels from sources to GDS, `signoff run` on the slice and then the top, and every own check with its bad case; then release 1.1: the ECO on both levels, `signoff run` on both ECO configurations, and the own checks on 1.1; beside release 1.0, the 1.2 GHz grade: both levels to GDS in `build/grade/`, `signoff run` on both grade configurations and the own checks on the grade, the pin check last |
-| `make eco-src` | the copy of the frozen sources in `build/eco/src` with the patches of `eco/` applied |
-| `make eco-slice`, `make eco-top` | release 1.1's ECO on release 1.0's final databases, in `build/eco/<level>`, with GDS, timing report and the slice's views |
-| `make eco-check-resets`, `make eco-scan-check`, `make eco-check-floorplan`, `make eco-check-one-gate`, `make eco-check-vt-share`, `make eco-check-ir-share`, `make eco-reset-xcheck`, `make eco-unit`, `make eco-bench-bad`, `make eco-flat-timing`, `make eco-clock-insertion` | the own checks on release 1.1 (`-bad` targets where the check has its own bad case) |
-| `make eco-handoff` | the hand-off views of release 1.1 in `build/eco/handoff/`; `make eco-handoff-check-bad` must fail on them |
-| `make grade-src`, `make grade-place` | the grade's sources in `build/grade/src` (release 1.1's, with any patch in `grade/`), and both levels through placement with timing reports |
-| `make grade-slice`, `make grade-top` | the grade's levels to GDS in `build/grade/<level>`, at 0.833 ns in release 1.1's outline |
-| `make grade-scan-check`, `make grade-check-floorplan`, `make grade-check-one-gate`, `make grade-check-vt-share`, `make grade-check-ir-share`, `make grade-reset-xcheck`, `make grade-unit`, `make grade-bench-bad`, `make grade-flat-timing`, `make grade-clock-insertion` | the own checks on the grade (`-bad` targets where the check has its own bad case) |
-| `make grade-lockstep`, `make grade-lockstep-833` | every run of the top testbench on release 1.1's RTL and the grade's in one simulation, at 0.909 and 0.833 ns, failing at the first clk or ring_clk edge where an output differs; `make grade-lockstep-bad` must fail on both bad copies, one of them only in mid-traffic |
-| `make grade-handoff` | the grade's hand-off views in `build/grade/handoff/` as for release 1.0, and the views bounded by flat timing in `build/grade/handoff_bound/`; `make grade-views-compare` holds the bounded views to flat timing, and `make grade-view-compare-bad`, `make grade-handoff-check-bad` must fail |
-| `make grade-check-pins` | the 1.2 GHz grade's top pins and die area against release 1.1's (`PINS_STAGE`, `PINS_DB`); `make grade-check-pins-bad` must fail |
-| `make release-files` | the rebuilt DEF and netlists of release 1.0 against the checksums in `runs/release_1_0.sha256`; `make release-files-bad` must fail |
-| `make final gds views` | the slice's clock tree, routing, fill, GDS and views |
-| `make build/ogu_top/6_final.gds` | the top on the slice's views, with its repair stage |
-| `make flat-timing`, `make clock-insertion` | flat timing and insertion on both levels' sign-off netlists and parasitics |
-| `make scan-check`, `make check-one-gate`, `make check-vt-share`, `make check-ir-share`, `make reset-xcheck`, `make placement-repeat` | the own checks, each with a `-bad` target that must fail (`make route-repair-bad` for the route repair stage) |
-| `make handoff-compare-flat`, `make slice-views-compare-flat` | the top's Liberty at every top port, and the slice's models at every slice pin, against flat timing in every mode at SS and FF (`COMPARE_VIEWS` and `SLICE_COMPARE_VIEWS` name other views); `make view-compare-bad` must fail |
-| `make grade-handoff-bound`, `make grade-slice-views-bound` | views bounded by flat timing, a late and an early library per corner, in `handoff_bound/` of the build folder, for the 1.2 GHz grade |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC of each mode and corner), read back and with the SDC timed against the project's; `make handoff-check-bad` must fail |
-| `make unit`, `make unit-bad` | the unit benches, and the same benches on RTL copies that must fail |
-| `make bench-bad` | the top testbench on the RTL copies in `tests/cases/bench_*_bad.sed`, each of which it must fail |
-| `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, the runs that draw at random under ten seeds, and the bad copies marked for the sweep at every period (`bench-sweep-ci`: the part that CI runs) |
-| `make model` | both Murphi models (about 8 minutes) |
-| `signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench` | the testbench alone |
-
-`build/` holds every result and is rebuilt by make from the committed files.
 
 ## Layout of the repository
 
@@ -251,10 +191,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, all on the mach
 | `eco/` | release 1.1: the RTL and test patches, the netlist change and the ECO scripts |
 | `model/` | reference model, macro models, Murphi models, spine cycle model |
 | `tb/` | top testbench and its package |
-| `tests/` | unit benches and test inputs |
-| `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library and per-level setup, floorplan and clock files |
-| `scripts/` | the project's own checks and the CI script |
+| `tests/` | unit benches and test inputs, bad copies of the RTL |
+| `constraints/` | SDC by level and mode, and the grade's |
+| `flow/` | Tcl flow library and per-level setup, floorplan and clock files, and the grade's |
+| `scripts/` | the project's own checks, the sweep and the CI and sign-off scripts |
 | `signoff/` | the specification's limits and the sign-off configurations |
-| `doc/` | specification, interface, ring registers, BIST, scan, integration notes, slice abstract, design review |
+| `doc/` | specification, interface, ring registers, BIST, scan, integration notes, slice abstract, design review, release history, build targets |
 | `runs/` | run table and run records |
