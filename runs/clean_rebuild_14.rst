@@ -92,10 +92,12 @@ Sign-off's mutant 21 (``rtl/ogu_spine_xbar.sv`` line 117, ``!slice_busy[...]`` s
   same run and plusargs: fails, first on that row 8 trial with the same busy edges ("cell (60,8) of slice 0 reached the
   slice 1 times, expected 2"), and on two more trials.
 
-So sign-off's mutated logic on this configuration differs from the written-out copy, which changes that line for every
-walker. Which of the history's valid flags sign-off's draw changes here, and whether the
-sweep's two walkers ever use it, was not found in the time left. A filter sweep over every pair of walkers is not
-written. The mutant bar passes (29 of 30, at least 85%).
+Sign-off's mutated model (``mutants/mutated.v``) is the same file, byte for byte, for ``ogu_top_eco`` and
+``ogu_top_1200``, and there mutant 21's select drives a single term (``_12719_ | on[21]``, ANDed with one bit of a
+vector), so it changes part of the history's valid logic, not the line for every walker as the written-out copy does.
+The same change is caught at 0.833 ns and not at 0.909 ns: the filter sweep reaches the changed term at one period and
+not at the other. Which walker and history place that term belongs to, and a filter sweep over every pair of walkers
+that would reach it at every period, were not done in the time left. The mutant bar passes (29 of 30, at least 85%).
 
 Release runs
 ------------

@@ -156,9 +156,10 @@ Open and seen:
   survived sign-off's draw on `ogu_top_eco` in run clean-14, while `test=ring` caught it on `ogu_top` and
   `ogu_top_1200`, whose RTL is release 1.1's too; the bar passes (29 of 30, 20 of 20 in control). The bad copy that
   writes the mutant out on release 1.1's RTL (`bench_filter_shift_bad`) fails `test=ring` at 0.909 ns with sign-off's
-  plusargs, and sign-off's own mutant 21 on the same run passes it with the same busy edges, so the two differ; which
-  bit of the history's valid flags sign-off's draw changes there was not found, nor whether the sweep's two walkers
-  ever use it. A sweep over every pair of walkers is not written (runs/clean_rebuild_14.rst).
+  plusargs, and sign-off's own mutant 21 on the same run passes it with the same busy edges. Sign-off's mutated model
+  is the same file for `ogu_top_eco` and `ogu_top_1200` and changes a single term of the valid logic, so the filter
+  sweep reaches that term at 0.833 ns and not at 0.909 ns. Which walker the term belongs to was not found, and a
+  sweep over every pair of walkers is not written (runs/clean_rebuild_14.rst).
 * The timing views are kinder than flat timing at the slice pins and the top's ports (runs/handoff_flat_compare.rst,
   runs/handoff_grade_1.rst). Views bounded by flat timing need an early library for each corner, which the top's
   sign-off configuration can't read, so flat timing stays the sign-off of the slice ports and the grade's top was
