@@ -377,7 +377,9 @@ of the plan was run.
      - ``test=ring`` sends CLEAR to one slice while two walkers follow one row, swept over the offsets of the crossing
        so that slice_busy falls on every phase of the filter's shift, and checks at the slice inputs how many times
        each cell reached its slice against the filter's rule.
-     - sign-off mutants at the top on release 1.0's RTL, 30 of 30 caught; bad copy ``bench_filter_shift_bad``
+     - sign-off mutants at the top on release 1.0's RTL, 30 of 30 caught; bad copy ``bench_filter_shift_bad``. In run
+       clean-14 caught on ``ogu_top`` and ``ogu_top_1200`` and not on ``ogu_top_eco`` at 0.909 ns, whose mutated model
+       changes one term of the valid logic (runs/clean_rebuild_14.rst); open
    * - V4
      - The lockstep compare's bad copy differs from the first cycles, so a compare that stopped after start-up would
        still pass.
