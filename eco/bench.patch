@@ -54,7 +54,7 @@ index 46c345e..de83a57 100644
        staged_hit_inc[slice] = HIT_INC_RESET;
        staged_free_inc[slice] = FREE_INC_RESET;
 diff --git a/tb/ogu_tb.sv b/tb/ogu_tb.sv
-index 3beb1d2..ca8c0b2 100644
+index 38ab8a4..9766a66 100644
 --- a/tb/ogu_tb.sv
 +++ b/tb/ogu_tb.sv
 @@ -55,6 +55,13 @@ module ogu_tb;
@@ -232,7 +232,7 @@ index 3beb1d2..ca8c0b2 100644
  
      rays = 720;
      for (int ray = 0; ray < rays; ray++) begin
-@@ -1309,7 +1401,7 @@ module ogu_tb;
+@@ -1360,7 +1452,7 @@ module ogu_tb;
          check_all("random before the new configuration");
          if (seed == 1) begin
            for (int slice = 0; slice < 4; slice++)
@@ -241,7 +241,7 @@ index 3beb1d2..ca8c0b2 100644
          end
          else begin
            for (int slice = 0; slice < 4; slice++)
-@@ -1385,7 +1477,7 @@ module ogu_tb;
+@@ -1436,7 +1528,7 @@ module ogu_tb;
      send_ray(make_ray(16, 10, 18, 10, 1'b0, 1'b0, 8));
      send_ray(make_ray(200, 10, 18, 10, 1'b0, 1'b0, 9));
      check_all("limits: origin outside opens a scan");
@@ -250,7 +250,7 @@ index 3beb1d2..ca8c0b2 100644
      ring_read(TOP_STATION, TOP_STATUS, status);
      if (!status[1])
        fail($sformatf("top STATUS 0x%04x with scan 9 opened by a ray outside: SCAN_OPEN must be set", status));
-@@ -1462,12 +1554,86 @@ module ogu_tb;
+@@ -1513,12 +1605,86 @@ module ogu_tb;
          stage_config(slice, 8'sd2 + 8'(write), -8'sd1 - 8'(write), 8'sd4 + 8'(slice));
    endtask
  
@@ -338,7 +338,7 @@ index 3beb1d2..ca8c0b2 100644
      fork
        if (core)
          core_reset(CORE_RESET_CYCLES + extra_cycles);
-@@ -1476,15 +1642,31 @@ module ogu_tb;
+@@ -1527,15 +1693,31 @@ module ogu_tb;
      join
      if (ring) begin
        ring_cycles(RING_WAKE_CYCLES - 2);
@@ -372,7 +372,7 @@ index 3beb1d2..ca8c0b2 100644
      traffic_burst(1);
      check_all(what);
    endtask
-@@ -1510,13 +1692,13 @@ module ogu_tb;
+@@ -1561,13 +1743,13 @@ module ogu_tb;
      reset_mid_traffic(1'b1, 1'b0, 0, "core reset alone after two staged writes");
      check_counters("core reset");
  
@@ -392,7 +392,7 @@ index 3beb1d2..ca8c0b2 100644
  
      // a ray offered during the reset is taken after it
      wait_quiet();
-@@ -1568,7 +1750,7 @@ module ogu_tb;
+@@ -1619,7 +1801,7 @@ module ogu_tb;
      ring_cycles(RING_WAKE_CYCLES - 2);
      if (ring_frames.size() != 0)
        fail("a frame sent during the ring reset came back");
@@ -401,7 +401,7 @@ index 3beb1d2..ca8c0b2 100644
  
      // resets swept over the cycles of a COMMAND handshake
      for (int offset = 0; offset < 12; offset++)
-@@ -1591,7 +1773,11 @@ module ogu_tb;
+@@ -1642,7 +1824,11 @@ module ogu_tb;
              fail($sformatf("COMMAND %0d cycles ahead of a core reset returned header 0x%04x, expected 0xd404",
                             offset * 11, frame.header));
            check_return(frame, returned, command_edge);
@@ -414,7 +414,7 @@ index 3beb1d2..ca8c0b2 100644
          end
          else begin
            ring_reset(RING_RESET_CYCLES);
-@@ -1729,8 +1915,9 @@ module ogu_tb;
+@@ -1780,8 +1966,9 @@ module ogu_tb;
        fail($sformatf("%s: ring returned%s, expected%s", what, flit_list(), (wanted == "") ? " none" : wanted));
    endfunction
  
@@ -426,7 +426,7 @@ index 3beb1d2..ca8c0b2 100644
    task automatic window_case(bit core, bit ring, int cycle, int frame, logic [15:0] id);
      string names [4] = '{"ID read", "HIT_INC write", "CONTROL write", "COMMAND write"};
      string what;
-@@ -1759,7 +1946,7 @@ module ogu_tb;
+@@ -1810,7 +1997,7 @@ module ogu_tb;
        2: begin
          station = TOP_STATION;
          address = TOP_CONTROL;
@@ -435,7 +435,7 @@ index 3beb1d2..ca8c0b2 100644
        end
        default: begin
          station = 5;
-@@ -1772,6 +1959,8 @@ module ogu_tb;
+@@ -1823,6 +2010,8 @@ module ogu_tb;
  
      // send the frame and judge what returns
      pulse_resets(core, ring, 1'b0);
@@ -444,7 +444,7 @@ index 3beb1d2..ca8c0b2 100644
      window_frame(cycle, {write, 2'b00, 3'(station), 10'(address)}, value);
      window_collect();
      if (outcome != DROPPED) begin
-@@ -1781,7 +1970,10 @@ module ogu_tb;
+@@ -1832,7 +2021,10 @@ module ogu_tb;
      check_flits(what, expected);
      returned = flit_list();
      if (core) begin
@@ -456,7 +456,7 @@ index 3beb1d2..ca8c0b2 100644
        check_cleared(what);
      end
  
-@@ -1790,14 +1982,16 @@ module ogu_tb;
+@@ -1841,14 +2033,16 @@ module ogu_tb;
        1: begin
          if (outcome == TAKEN)
            ogu_ref_pkg::staged_hit_inc[0] = value[7:0];
@@ -476,7 +476,7 @@ index 3beb1d2..ca8c0b2 100644
            ring_cycles(CORE_WRITE_SPACING);
            core_write(TOP_STATION, TOP_CONTROL, 16'h0001);
          end
-@@ -1814,6 +2008,8 @@ module ogu_tb;
+@@ -1865,6 +2059,8 @@ module ogu_tb;
        default: begin
        end
      endcase
@@ -485,7 +485,7 @@ index 3beb1d2..ca8c0b2 100644
      if (outcome == TAKEN)
        verdict = "taken";
      else if (outcome == REFUSED)
-@@ -1842,6 +2038,13 @@ module ogu_tb;
+@@ -1893,6 +2089,13 @@ module ogu_tb;
      // Keep the ring idle for the wake-up time, because the checks below read registers.
      if (ring)
        ring_cycles(RING_WAKE_CYCLES);
@@ -499,7 +499,7 @@ index 3beb1d2..ca8c0b2 100644
      wait_rays_taken(4000);
      if (accept_cycles.size() != 1)
        fail($sformatf("%s: %0d rays taken, expected 1", what, accept_cycles.size()));
-@@ -1877,6 +2080,8 @@ module ogu_tb;
+@@ -1928,6 +2131,8 @@ module ogu_tb;
      logic [15:0] id;
      ogu_tb_pkg::pairing_check = 1'b1;
      ring_read(TOP_STATION, TOP_ID, id);
@@ -508,7 +508,7 @@ index 3beb1d2..ca8c0b2 100644
  
      // ring frames in each cycle of the window
      for (int cycle = 1; cycle <= RING_WAKE_CYCLES; cycle++) begin
-@@ -1892,10 +2097,12 @@ module ogu_tb;
+@@ -1943,10 +2148,12 @@ module ogu_tb;
      window_case(1'b1, 1'b1, 1, 3, id);
      frame_behind_cut();
  
@@ -524,7 +524,7 @@ index 3beb1d2..ca8c0b2 100644
      check_counters("reset edge");
    endtask
  
-@@ -1928,17 +2135,17 @@ module ogu_tb;
+@@ -1979,17 +2186,17 @@ module ogu_tb;
      bit returned;
      ogu_tb_pkg::pairing_check = 1'b1;
  
@@ -547,7 +547,7 @@ index 3beb1d2..ca8c0b2 100644
        check_register(4 + slice, SLICE_COMMAND, 16'h0000, 16'hffff, $sformatf("slice %0d COMMAND", slice));
        check_register(4 + slice, SLICE_STATUS, 16'h0002, 16'h001f, $sformatf("slice %0d STATUS", slice));
        check_register(4 + slice, SLICE_BIST_ADDR, 16'h0000, 16'hffff, $sformatf("slice %0d BIST_ADDR", slice));
-@@ -1968,7 +2175,7 @@ module ogu_tb;
+@@ -2019,7 +2226,7 @@ module ogu_tb;
      for (int slice = 0; slice < 4; slice++) begin
        ring_write(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice));
        check_register(4 + slice, SLICE_HIT_INC, 16'h00a5 + 16'(slice), 16'h00ff, "HIT_INC read back");
@@ -556,7 +556,7 @@ index 3beb1d2..ca8c0b2 100644
      end
  
      // a second core-side write within the handshake is refused
-@@ -2020,16 +2227,17 @@ module ogu_tb;
+@@ -2071,16 +2278,17 @@ module ogu_tb;
  
      // RAY_ENABLE holds the ray port
      core_write(TOP_STATION, TOP_CONTROL, 16'h0000);
@@ -576,7 +576,7 @@ index 3beb1d2..ca8c0b2 100644
      send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 12));
      send_ray(make_ray(64, 64, 20, 90, 1'b0, 1'b1, 13));
      send_ray(make_ray(64, 64, 20, 91, 1'b0, 1'b1, 14));
-@@ -2301,7 +2509,7 @@ module ogu_tb;
+@@ -2376,7 +2584,7 @@ module ogu_tb;
      send_ray(make_ray(21, 37, 21, 37, 1'b1, 1'b0, 9));
      send_ray(make_ray(22, 37, 22, 37, 1'b0, 1'b1, 9));
      check_all("bist: same cells after BIST");
@@ -585,7 +585,7 @@ index 3beb1d2..ca8c0b2 100644
  
      // one stuck bit at every bit position, each slice in turn, so that every constant of the bit encoder is reported
      for (int bit_index = 0; bit_index < 64; bit_index++) begin
-@@ -2393,7 +2601,7 @@ module ogu_tb;
+@@ -2472,7 +2680,7 @@ module ogu_tb;
      send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b0, 51));
      send_ray(make_ray(37, 45, 37, 45, 1'b1, 1'b1, 50));
      check_all("order: filter history across implicit closes");
@@ -594,7 +594,7 @@ index 3beb1d2..ca8c0b2 100644
  
      // The empty scan 1 opens by a ray that no walker takes, so the walker of the second free compares with the free
      // that its neighbour made two scans back.
-@@ -2401,7 +2609,7 @@ module ogu_tb;
+@@ -2480,7 +2688,7 @@ module ogu_tb;
      send_ray(make_ray(-1, 0, 5, 5, 1'b0, 1'b0, 1));
      send_ray(make_ray(0, 0, 0, 0, 1'b1, 1'b1, 0));
      check_all("order: filter history two scans back");

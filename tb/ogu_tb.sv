@@ -907,6 +907,9 @@ module ogu_tb;
   localparam int FILTER_BUSY_MIN = 100;
   localparam int FILTER_WAIT_LIMIT = 4000;
   localparam int FILTER_PIPELINE_CYCLES = 40;
+  // Walkers of the specification's spine, and the first cell of the fillers, right of every trial's cells
+  localparam int FILTER_WALKERS = 8;
+  localparam int FILTER_FILLER_X = 96;
 
   // Core edges, numbered here, with the rays taken and ray_ready at each edge of a filter trial. The top holds
   // ray_ready low from the cycle after a slice is busy, so with the port empty ray_ready sampled low at edge e means
@@ -927,8 +930,15 @@ module ogu_tb;
 
   real filter_sample_phase [4][$];
   int filter_sample_latency [4][$];
-  int filter_phases [2][4][FILTER_PHASES];
+  int filter_phases [2][FILTER_WALKERS][FILTER_PHASES];
   longint filter_dropped = 0;
+
+  // Rays walked since the sweep began. Dispatch rotates from the walker after the last one loaded, and every ray of
+  // the sweep is sent with all walkers idle, so ray n of the sweep goes to walker (first + n) mod 8, with first the
+  // walker that takes the sweep's first ray. The bench can't see which walker that is, so it names walkers by n mod 8;
+  // placing the leader on all eight values places it on every walker.
+  int filter_walked = 0;
+  int filter_fillers = 0;
 
   // Send CLEAR to one slice, and give the first edge after the ring edge that takes its data flit, with the phase of
   // that ring edge in the clk period. Edge n of the count is at the clock origin plus n - 1 periods.
@@ -1025,11 +1035,26 @@ module ogu_tb;
         reads[ogu_tb_pkg::access_log[i].id * 128 + ogu_tb_pkg::access_log[i].row]++;
   endfunction
 
+  // A ray of one cell, so that the next ray goes to the next walker. Each filler hits a cell of its own, right of every
+  // trial's cells, so the filter never drops one and none of them matches a trial's cell.
+  task automatic filter_filler();
+    int x;
+    int y;
+    x = FILTER_FILLER_X + filter_fillers % (128 - FILTER_FILLER_X);
+    y = 127 - (filter_fillers / (128 - FILTER_FILLER_X)) % 128;
+    send_ray(make_ray(x, y, x, y, 1'b0, 1'b0, FILTER_SCAN));
+    filter_fillers++;
+    filter_walked++;
+    wait_rays_taken(FILTER_WAIT_LIMIT);
+    clk_cycles(FILTER_PIPELINE_CYCLES);
+  endtask
+
   // One trial: CLEAR to a slice, and a leader and a follower ray on one row timed so that the slice turns busy a set
   // number of edges before the leader's last filter decision. The follower is taken one cycle after the leader and
   // starts lag - 1 cells further back, so each of its cells meets the leader's same cell lag edges after the leader's
-  // decision, in the first place of the history for a lag of 1 and in the second for 2.
-  task automatic filter_trial(int slice, int lag, int y, int x1, int offset);
+  // decision, in the first place of the history for a lag of 1 and in the second for 2. The leader goes to walker
+  // number walker of the sweep (filter_walked mod 8) and the follower to the next.
+  task automatic filter_trial(int slice, int lag, int walker, int y, int x1, int offset);
     string name;
     longint sent;
     real phase;
@@ -1045,7 +1070,10 @@ module ogu_tb;
     int dropped;
     int mismatches;
     x0 = x1 - FILTER_CELLS + 1;
-    name = $sformatf("ring: filter sweep slice %0d lag %0d row %0d end %0d offset %0d", slice, lag, y, x1, offset);
+    name = $sformatf("ring: filter sweep slice %0d lag %0d walker %0d row %0d end %0d offset %0d", slice, lag, walker, y,
+                     x1, offset);
+    if (filter_walked % FILTER_WALKERS != walker)
+      fail($sformatf("%s: the leader goes to walker %0d of the sweep", name, filter_walked % FILTER_WALKERS));
     ogu_tb_pkg::access_log.delete();
 
     // The leader's last decision falls at edge taken + 2 + FILTER_CELLS, with taken two edges after queuing.
@@ -1059,6 +1087,7 @@ module ogu_tb;
     end
     send_ray(make_ray(x0, y, x1, y, 1'b0, 1'b0, FILTER_SCAN));
     send_ray(make_ray(x0 - lag + 1, y, x1, y, 1'b0, 1'b0, FILTER_SCAN));
+    filter_walked += 2;
     filter_clear_end(slice, queued, name, busy_first, busy_last);
     if (busy_first > sent) begin
       filter_sample_phase[slice].push_back(phase);
@@ -1084,7 +1113,7 @@ module ogu_tb;
         late++;
       if (slice_of(x0 + k, y) == slice && busy_first - decided >= FILTER_PHASE_FIRST
           && busy_first - decided < FILTER_PHASE_FIRST + FILTER_PHASES)
-        filter_phases[lag - 1][slice][busy_first - decided - FILTER_PHASE_FIRST]++;
+        filter_phases[lag - 1][walker][busy_first - decided - FILTER_PHASE_FIRST]++;
     end
 
     // The walkers stop once a walker FIFO fills behind the busy slice, at an edge the bench can't see. A second
@@ -1141,9 +1170,11 @@ module ogu_tb;
                    mismatches));
   endtask
 
-  // A CLEAR swept across the filter's shift while two walkers follow one row, for each slice and both places of the
-  // history, until the slice has turned busy before the leader's entry for it is written, as it is written, as it moves
-  // to the second place, as it is compared and after.
+  // A CLEAR swept across the filter's shift while two walkers follow one row, with the leader on each walker and for
+  // both places of the history, until the slice has turned busy before the leader's entry for it is written, as it is
+  // written, as it moves to the second place, as it is compared and after. Walker w's trials clear slice w mod 4, so
+  // each slice is swept twice. The history's logic is per walker, so a fault in one walker's entry is met only when the
+  // leader runs on that walker at the one edge where the fault shows.
   task automatic filter_sweep();
     longint sent;
     real phase;
@@ -1153,8 +1184,10 @@ module ogu_tb;
     int y;
     ogu_tb_pkg::keep_log = 1'b1;
     filter_dropped = 0;
-    foreach (filter_phases[lag, slice, place])
-      filter_phases[lag][slice][place] = 0;
+    filter_walked = 0;
+    filter_fillers = 0;
+    foreach (filter_phases[lag, walker, place])
+      filter_phases[lag][walker][place] = 0;
 
     // edges from the CLEAR's ring edge to the first busy edge, with no traffic
     for (int slice = 0; slice < 4; slice++) begin
@@ -1175,31 +1208,49 @@ module ogu_tb;
     ring_read(TOP_STATION, TOP_UPDATES_FILTERED, filtered);
 
     // Place the cell before the hit in the busy slice, and aim each trial at a busy edge not yet seen against the
-    // leader's decision on that cell.
+    // leader's decision on that cell, on the walker that the leader goes to next. When that walker has seen every edge,
+    // or has used its trials, a filler moves the leader on by one walker.
     y = 2;
-    for (int lag = 2; lag >= 1; lag--)
-      for (int slice = 0; slice < 4; slice++) begin
+    for (int lag = 2; lag >= 1; lag--) begin
+      int trials [FILTER_WALKERS];
+      foreach (trials[walker])
+        trials[walker] = 0;
+      forever begin
+        int walker;
+        int slice;
         int target;
-        int trials;
+        int x1;
+        bit left;
+        left = 1'b0;
+        foreach (trials[w])
+          for (int place = FILTER_PHASE_FIRST; place <= lag + 1; place++)
+            if (filter_phases[lag - 1][w][place - FILTER_PHASE_FIRST] == 0 && trials[w] < FILTER_TRIALS)
+              left = 1'b1;
+        if (!left)
+          break;
+        walker = filter_walked % FILTER_WALKERS;
         target = FILTER_PHASE_FIRST;
-        trials = 0;
-        while (target <= lag + 1 && trials < FILTER_TRIALS) begin
-          int x1;
-          if (filter_phases[lag - 1][slice][target - FILTER_PHASE_FIRST] != 0) begin
-            target++;
-            continue;
-          end
-          x1 = FILTER_END_X;
-          while (slice_of(x1 - 1, y) != slice)
-            x1++;
-          filter_trial(slice, lag, y, x1, 1 - target);
-          trials++;
-          y = (y + 3) % 128;
+        while (target <= lag + 1 && filter_phases[lag - 1][walker][target - FILTER_PHASE_FIRST] != 0)
+          target++;
+        if (target > lag + 1 || trials[walker] >= FILTER_TRIALS) begin
+          filter_filler();
+          continue;
         end
-        if (target <= lag + 1)
-          fail($sformatf("ring: filter sweep, %0d trials with lag %0d never made slice %0d busy %0d edges after %s",
-                         FILTER_TRIALS, lag, slice, target, "the leader's decision"));
+        slice = walker % 4;
+        x1 = FILTER_END_X;
+        while (slice_of(x1 - 1, y) != slice)
+          x1++;
+        filter_trial(slice, lag, walker, y, x1, 1 - target);
+        trials[walker]++;
+        y = (y + 3) % 128;
       end
+      for (int walker = 0; walker < FILTER_WALKERS; walker++)
+        for (int target = FILTER_PHASE_FIRST; target <= lag + 1; target++)
+          if (filter_phases[lag - 1][walker][target - FILTER_PHASE_FIRST] == 0)
+            fail($sformatf("ring: filter sweep, %0d trials with lag %0d never made slice %0d busy %0d edges after %s %0d",
+                           FILTER_TRIALS, lag, walker % 4, target, "the leader's decision on walker", walker));
+    end
+    note($sformatf("ring: filter sweep, %0d rays walked, %0d of them fillers", filter_walked, filter_fillers));
     check_counter(TOP_STATION, TOP_UPDATES_FILTERED, longint'(filtered) + filter_dropped,
                   "UPDATES_FILTERED after the filter sweep");
 
