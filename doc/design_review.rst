@@ -379,7 +379,7 @@ of the plan was run.
        each cell reached its slice against the filter's rule.
      - sign-off mutants at the top on release 1.0's RTL, 30 of 30 caught; bad copy ``bench_filter_shift_bad``. In run
        clean-14 caught on ``ogu_top`` and ``ogu_top_1200`` and not on ``ogu_top_eco`` at 0.909 ns, whose mutated model
-       changes one term of the valid logic (runs/clean_rebuild_14.rst); open
+       changes one term of the valid logic (runs/clean_rebuild_14.rst): see V6
    * - V4
      - The lockstep compare's bad copy differs from the first cycles, so a compare that stopped after start-up would
        still pass.
@@ -398,3 +398,13 @@ of the plan was run.
        on every clk cycle of the ring period.
      - ``test=bist`` at seven periods from 0.800 to 1.000 ns on releases 1.0 and 1.1 (run bench-sweep-2); bad copy
        ``bench_bist_end_bad`` (mutant 96) marked for the sweep; sign-off's mutants on the grade (run clean-13)
+   * - V6
+     - Top mutant 21 survived on ``ogu_top_eco`` in run clean-14. It is one walker's term (walker 4), and the filter
+       sweep sent two rays a trial, so its leader stayed on walkers of one parity: a copy with one walker's term held
+       was caught on walkers 0, 4, 6 at 0.833 ns and 2, 6 at 0.909 ns only.
+     - medium
+     - The sweep counts the rays walked since it began and moves the leader on by one walker with a one-cell filler
+       ray, so every walker leads at every place of the filter's shift for both lags.
+     - the eight one-walker copies of release 1.1's RTL fail ``test=ring`` at seven periods from 0.800 to 1.000 ns; sign-off mutants on
+       ``ogu_top_eco``, 30 of 30 with mutant 21 (run so-walker-1); bad copy ``bench_filter_walker_bad`` marked for the
+       sweep (runs/filter_walkers.rst)

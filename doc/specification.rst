@@ -605,7 +605,10 @@ frame and ran over eight phases, so at longer core periods the slice closed its 
 
 Run ``test=ring`` checks the spine filter's rule at the slice inputs: a CLEAR is sent to one slice while two walkers
 follow one row, over the offsets of the crossing, so that slice_busy falls on every phase of the filter's shift, and
-each cell must reach its slice as often as the rule allows.
+each cell must reach its slice as often as the rule allows. The history's logic is per walker, so the leader is placed
+on every walker at every phase: the bench counts the rays walked in the sweep (dispatch rotates from the walker after
+the last one loaded, and each ray goes out with all walkers idle) and sends a one-cell filler ray to move the leader on
+by one walker. The sweep once sent two rays a trial and so left the leader on walkers of one parity.
 
 Revision history
 ----------------

@@ -22,7 +22,13 @@ and `ogu_top_1200`. Release 1.0's final DEF and netlists are byte-identical to t
 DEF, netlists and GDS equal release 2.0's (run clean-12), and every own check passed beside its bad case.
 `signoff run --release` passed on all six configurations on its build, and `make grade-handoff` read the grade's
 views back (run handoff-7). The figures below come from clean-14 unless a row names another run; the commits after
-`5205483` change only records and documents. The hand-off notes are in doc/integration.rst and doc/slice_abstract.rst.
+`5205483` change only records and documents, but for commit `7cd8cde` below. The hand-off notes are in
+doc/integration.rst and doc/slice_abstract.rst.
+
+Commit `7cd8cde` changes the testbench's `test=ring`: its filter sweep now places the leader ray on every walker at
+every place of the filter's shift (review row V6, runs/filter_walkers.rst). With it, sign-off's mutants on
+`ogu_top_eco` caught 30 of 30, top mutant 21 among them (run so-walker-1), which clean-14 had left alive. No clean
+`make signoff` on `7cd8cde` is recorded here yet, so releases are signed off on commit `5205483`'s testbench.
 
 ## Releases
 
@@ -152,14 +158,10 @@ Closed:
 
 Open and seen:
 
-* Top mutant 21 (the slice_busy term on the shift of the spine filter's history, `rtl/ogu_spine_xbar.sv` line 117)
-  survived sign-off's draw on `ogu_top_eco` in run clean-14, while `test=ring` caught it on `ogu_top` and
-  `ogu_top_1200`, whose RTL is release 1.1's too; the bar passes (29 of 30, 20 of 20 in control). The bad copy that
-  writes the mutant out on release 1.1's RTL (`bench_filter_shift_bad`) fails `test=ring` at 0.909 ns with sign-off's
-  plusargs, and sign-off's own mutant 21 on the same run passes it with the same busy edges. Sign-off's mutated model
-  is the same file for `ogu_top_eco` and `ogu_top_1200` and changes a single term of the valid logic, so the filter
-  sweep reaches that term at 0.833 ns and not at 0.909 ns. Which walker the term belongs to was not found, and a
-  sweep over every pair of walkers is not written (runs/clean_rebuild_14.rst).
+* Top mutant 21 (walker 4's slice_busy term on the shift of the spine filter's history, `rtl/ogu_spine_xbar.sv`
+  line 117) survived sign-off's draw on `ogu_top_eco` in run clean-14 (29 of 30, bar passes): the filter sweep of that
+  testbench kept its leader on walkers of one parity. Commit `7cd8cde`'s sweep catches it (run so-walker-1) and a
+  fault on any one walker at seven periods (runs/filter_walkers.rst); a clean `make signoff` on it is not recorded yet.
 * The timing views are kinder than flat timing at the slice pins and the top's ports (runs/handoff_flat_compare.rst,
   runs/handoff_grade_1.rst). Views bounded by flat timing need an early library for each corner, which the top's
   sign-off configuration can't read, so flat timing stays the sign-off of the slice ports and the grade's top was
