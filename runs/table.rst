@@ -595,3 +595,43 @@ after it.
      - n/a
      - n/a
      - clean_rebuild_14.rst
+   * - walker-probe-1
+     - top, bench only
+     - test=ring on copies of release 1.1's RTL with one walker's filter term held: old sweep catches walkers 0, 4, 6
+       at 0.833 ns and 2, 6 at 0.909 ns; mutant 21 is walker 4's term; the sweep of 7cd8cde catches all eight at seven
+       periods and the good RTL passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - filter_walkers.rst
+   * - so-walker-1
+     - ogu_top_eco
+     - signoff run --only lock,design,bench,mutants with 7cd8cde's testbench: 30 of 30 and 20 of 20 caught, mutant 21
+       by test=ring
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - filter_walkers.rst
+   * - so-walker-2
+     - ogu_top_eco
+     - signoff run --only lock,design,bench,gatesim,coverage on clean-14's build with 7cd8cde's testbench: all pass,
+       gatesim 24 of 24, lines 99.8%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - filter_walkers.rst
