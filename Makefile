@@ -458,7 +458,8 @@ SWEEP_RELEASES ?= 1.0:. 1.1:$(ECO_SRC)
 bench-sweep: eco-src
 	SWEEP_RELEASES="$(SWEEP_RELEASES)" SWEEP_OUT=$(BUILD)/bench_sweep scripts/bench_sweep.sh
 
-# The same at two periods on the two runs that depend on the phase of the clocks
+# The same at two periods on the two runs that depend on the phase of the clocks,
+# with the bad copies marked for the sweep whose run is one of those two
 bench-sweep-ci: eco-src
 	SWEEP_RELEASES="$(SWEEP_RELEASES)" SWEEP_OUT=$(BUILD)/bench_sweep_ci SWEEP_PERIODS="0.833 0.910" \
 	  SWEEP_TESTS="resets bist" SWEEP_SEEDS="3 5" scripts/bench_sweep.sh

@@ -56,7 +56,7 @@ is rebuilt by make from the committed files.
    * - ``make bench-bad``
      - the top testbench on the RTL copies in ``tests/cases/bench_*_bad.sed``, each of which it must fail
    * - ``make bench-sweep``
-     - every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, the runs that draw at random under ten seeds, and the bad copies marked for the sweep at every period (``bench-sweep-ci``: the part that CI runs)
+     - every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, the runs that draw at random under ten seeds, and the bad copies marked for the sweep at every period (``bench-sweep-ci``: the part that CI runs, ``test=resets`` and ``test=bist`` at 0.833 and 0.910 ns with the marked bad copies of those two runs)
    * - ``make model``
      - both Murphi models (about 8 minutes)
    * - ``signoff run signoff/ogu_top.toml --only design,bench --out build/so_bench``

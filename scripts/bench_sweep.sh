@@ -129,8 +129,19 @@ for release in $releases; do
     done < "$out/runs.txt"
   done
 
+  # With the tests named and no bad copies given, only the marked copies whose
+  # run is one of those tests
   cases=$bad_cases
-  [ -n "$cases" ] || cases=$(grep -lx "# sweep: yes" "$root"/tests/cases/bench_*_bad.sed 2>/dev/null)
+  if [ -z "$cases" ]; then
+    for case in $(grep -lx "# sweep: yes" "$root"/tests/cases/bench_*_bad.sed 2>/dev/null); do
+      test=$(sed -n 's/^# run: *+test=\([^ ]*\).*/\1/p' "$case")
+      [ -n "$test" ] || fail "bad case $case names no test in its run line"
+      if [ -z "$tests" ] || [[ " $tests " == *" $test "* ]]; then
+        cases="$cases $case"
+      fi
+    done
+    [ -n "$cases" ] || fail "no bad case marked for the sweep in $root/tests/cases"
+  fi
   for case in $cases; do
     [ -f "$case" ] || fail "bad case $case is missing"
     label=$name/$(basename "$case" .sed)

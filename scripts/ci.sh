@@ -47,17 +47,17 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
 # every output compared in every cycle, and the same on a copy with a register added
 (step grade_lockstep make grade-lockstep THREADS=4; step grade_lockstep_bad make grade-lockstep-bad THREADS=4) &
 
-# Beside the flows, in three queues: the unit benches and their faulty RTL
-# copies, then test=resets and test=bist of releases 1.0 and 1.1 at 0.833 and
-# 0.910 ns with the bad copies marked for the sweep; the resets in four
-# states with the RAY_ENABLE write after each (and the same with a register
-# left without reset and with RAY_ENABLE never written), and the top's
-# constraints on its synthesis; and the top testbench on bad RTL copies
+# Beside the flows, in four queues: the unit benches and their faulty RTL
+# copies; test=resets and test=bist of releases 1.0 and 1.1 at 0.833 and
+# 0.910 ns with the bad copies of those runs marked for the sweep; the resets
+# in four states with the RAY_ENABLE write after each (and the same with a
+# register left without reset and with RAY_ENABLE never written), and the
+# top's constraints on its synthesis; and the top testbench on bad RTL copies
 (
   step unit make unit THREADS=2
   step unit_bad make unit-bad THREADS=2
-  step bench_sweep_ci make bench-sweep-ci THREADS=2
 ) &
+step bench_sweep_ci make bench-sweep-ci THREADS=2 &
 (
   step reset_xcheck make reset-xcheck
   step reset_xcheck_bad make reset-xcheck-bad
