@@ -253,7 +253,9 @@ Where the order is free, any order gives the stated result.
    * - BIST or CLEAR command while updates or records are waiting
      - Refused and flagged (A and E set, STATUS.REFUSED set), unless STATUS.DRAINED is 1.
    * - BIST or CLEAR command accepted while rays are still being taken
-     - The slice closes its lanes at once and waits until it is drained, so no update is lost in the slice. A duplicate
+     - ray_ready is low from the clk cycle after the slice turns busy until the cycle after it is done, so no ray is
+       taken while any slice clears or runs BIST. The slice closes its lanes at once and waits until it is drained, so
+       no update is lost in the slice. A duplicate
        that the spine filter dropped in the few cycles before it saw slice_busy may belong to an update that the clear
        then wipes, so the grid of the open scan is not defined. Hold RAY_ENABLE at 0 and wait for STATUS.DRAINED before a
        command, and discard your map after it.

@@ -249,7 +249,11 @@ most of their cells near the centre are duplicates. Each slice takes two updates
 perfect spread. The spine therefore has a FIFO of three entries for each walker, so that a blocked walker's neighbours go
 on, and a duplicate filter. The filter compares each candidate with the last two cells of the walker holding the previous
 ray and drops a free that follows a free, or any update that follows a hit, of the same cell in the same scan. Dropped
-updates count as accepted. The filter is cleared at each close and, for one slice, while that slice is busy. All walkers
+updates count as accepted. The filter is cleared at each close and, for one slice, while that slice is busy. A ray goes
+to the first idle walker after the one loaded last, so rays sent one at a time to idle walkers take the walkers in turn.
+While any slice raises slice_busy the ray port is closed: ray_ready is a register loaded from RAY_ENABLE and no slice
+busy, so with the port's skid register empty it falls one clk cycle after slice_busy rises and rises one cycle after it
+falls. The testbench reads a slice's busy window from ray_ready on that basis (section Testbench). All walkers
 stall together when any walker FIFO is full, which keeps each walker one or two cells behind its neighbour so that the
 filter keeps finding the copies. The plan also compared with the candidates waiting at the same slice. The spine cycle
 model (``model/spine/spine_model.py``) shows that this adds 0.002 to the rate for about 600 cells on the arbitration

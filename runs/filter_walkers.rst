@@ -76,6 +76,12 @@ Same scratch builds, release 1.1's RTL with the rebased eco/bench.patch, seed 1:
 
 The copy of walker 5 is kept as ``tests/cases/bench_filter_walker_bad.sed``, marked for the sweep.
 
+Two more one-walker copies of the same always block, at 0.833 and 0.909 ns: the term that writes the first place
+(``history_valid[w][0] <= !slice_busy[...]``, line 115) held at 1 on walker 3 fails in the sweep's lag 1 trials ("cell
+(61,98) of slice 1 reached the slice 1 times, expected 2", busy one edge before the leader's decision); the term that
+keeps an entry while the walker does not move (line 120) held at 1 on walker 6 fails in the run's earlier check of a
+free after a CLEAR on every walker in turn ("cell (41,40) holds L 0 stamp 0 state 0, expected L 0 stamp 20 state 1").
+
 Sign-off's mutants (so-walker-1, so-walker-2)
 ---------------------------------------------
 

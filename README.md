@@ -180,8 +180,6 @@ Open and seen:
   20-minute aim; its longest queue is the unit benches, their bad copies and the CI part of the period sweep.
 * Release 1.1's ECO, made again in clean-14, differs from clean-11's by under 0.3 ps of slack and 19 um of wire
   (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
-* The `test=ring` filter check infers slice_busy from ray_ready falling a cycle later (review row R1), an alignment
-  that the interface guide does not state.
 * clean-9's build was lost with an earlier machine, so release 1.0 is compared with clean-10's checksums. Four figures
   of the hand-off notes were measured only in run clean-7 and keep that run's name.
 * The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
