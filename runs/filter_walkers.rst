@@ -97,4 +97,7 @@ clean run: all five checks passed, bench 16 of 16, gate-level simulation 24 of 2
 Period sweep (bench-sweep-4)
 ----------------------------
 
-``make bench-sweep THREADS=4`` on commit 7cd8cde: not recorded yet.
+``make bench-sweep THREADS=4`` on commit f7a955b (the testbench of 7cd8cde), 1,832 s beside run clean-15: 602 of 602
+runs gave a result and the sweep passed. Every testbench run passes at 0.800, 0.833, 0.870, 0.909, 0.910, 0.950 and
+1.000 ns on releases 1.0 and 1.1, and the five bad copies marked for the sweep, ``bench_filter_walker_bad`` among them,
+are caught at every period on both (runs/bench_sweep_4.txt).

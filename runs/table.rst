@@ -635,3 +635,17 @@ after it.
      - n/a
      - n/a
      - filter_walkers.rst
+   * - bench-sweep-4
+     - top, bench only
+     - make bench-sweep on f7a955b (7cd8cde's testbench), 1,832 s: 602 of 602 runs; every run passes at seven periods
+       from 0.800 to 1.000 ns on 1.0 and 1.1; five marked bad copies, bench_filter_walker_bad among them, caught at
+       every period
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - filter_walkers.rst
