@@ -176,8 +176,9 @@ Open and seen:
 * No mutant was drawn in the lines that release 1.1 changes; they rest on the three bad copies of `make eco-bench-bad`.
 * The phase sweep of `test=bist` rests on a window found by probing between 0.800 and 1.000 ns; outside that range of
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
-* `.ci/run` passed on a clean clone of commit 3320f90 (29 passed, 0 failed) in 1,941 s beside run clean-14, over its
-  20-minute aim; its longest queue is the unit benches, their bad copies and the CI part of the period sweep.
+* `.ci/run` passed on a clean clone of commit 994bd3d with an empty HOME (29 passed, 0 failed) in 1,430 s beside run
+  clean-15, over its 20-minute aim; its longest steps are the CI part of the period sweep (1,428 s) and the bench bad
+  copies (1,304 s), each in a queue of its own, which build their benches one bad copy at a time.
 * Release 1.1's ECO, made again in clean-14, differs from clean-11's by under 0.3 ps of slack and 19 um of wire
   (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
 * clean-9's build was lost with an earlier machine, so release 1.0 is compared with clean-10's checksums. Four figures
