@@ -419,10 +419,18 @@ BENCH_SRC ?= .
 BENCH_BAD := $(BUILD)/bench_bad
 BENCH_PERIOD_NS ?= 0.909
 BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
+# With BENCH_BAD_SKIP_SWEPT set, the copies that bench-sweep-ci runs (marked
+# for the sweep, with a run of one of its tests) are left to it and named.
+BENCH_SWEEP_CI_TESTS := resets bist
+BENCH_BAD_SKIP_SWEPT ?=
 bench-bad:
 	@mkdir -p $(BENCH_BAD)
 	for case in $(BENCH_SRC)/tests/cases/bench_*_bad.sed; do \
 	  name=$$(basename $$case .sed); out=$(BENCH_BAD)/$$name; \
+	  if [ -n "$(BENCH_BAD_SKIP_SWEPT)" ] && grep -qx "# sweep: yes" $$case && \
+	    grep -qE "^# run: \+test=($$(echo $(BENCH_SWEEP_CI_TESTS) | tr ' ' '|'))( |$$)" $$case; then \
+	    echo "bench-bad: $$name left to bench-sweep-ci"; continue; \
+	  fi; \
 	  file=$$(sed -n 's/^# file: //p' $$case); run=$$(sed -n 's/^# run: //p' $$case); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  rm -rf $$out; mkdir -p $$out/rtl; cp $(BENCH_SRC)/rtl/*.sv $$out/rtl/; \
@@ -462,7 +470,7 @@ bench-sweep: eco-src
 # with the bad copies marked for the sweep whose run is one of those two
 bench-sweep-ci: eco-src
 	SWEEP_RELEASES="$(SWEEP_RELEASES)" SWEEP_OUT=$(BUILD)/bench_sweep_ci SWEEP_PERIODS="0.833 0.910" \
-	  SWEEP_TESTS="resets bist" SWEEP_SEEDS="3 5" scripts/bench_sweep.sh
+	  SWEEP_TESTS="$(BENCH_SWEEP_CI_TESTS)" SWEEP_SEEDS="3 5" scripts/bench_sweep.sh
 
 .PHONY: grade-lockstep grade-lockstep-833 grade-lockstep-bad
 

@@ -54,7 +54,7 @@ is rebuilt by make from the committed files.
    * - ``make unit``, ``make unit-bad``
      - the unit benches, and the same benches on RTL copies that must fail
    * - ``make bench-bad``
-     - the top testbench on the RTL copies in ``tests/cases/bench_*_bad.sed``, each of which it must fail
+     - the top testbench on the RTL copies in ``tests/cases/bench_*_bad.sed``, each of which it must fail; CI sets ``BENCH_BAD_SKIP_SWEPT=1`` and leaves the copies that ``bench-sweep-ci`` runs to it, naming each
    * - ``make bench-sweep``
      - every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, the runs that draw at random under ten seeds, and the bad copies marked for the sweep at every period (``bench-sweep-ci``: the part that CI runs, ``test=resets`` and ``test=bist`` at 0.833 and 0.910 ns with the marked bad copies of those two runs)
    * - ``make model``

@@ -52,12 +52,13 @@ step grade_slice_flow make grade-ci-flow THREADS=4 &
 # 0.910 ns with the bad copies of those runs marked for the sweep; the resets
 # in four states with the RAY_ENABLE write after each (and the same with a
 # register left without reset and with RAY_ENABLE never written), and the
-# top's constraints on its synthesis; and the top testbench on bad RTL copies
+# top's constraints on its synthesis; and the top testbench on the bad RTL
+# copies that the sweep's part does not run
 (
   step unit make unit THREADS=2
   step unit_bad make unit-bad THREADS=2
 ) &
-step bench_sweep_ci make bench-sweep-ci THREADS=2 &
+step bench_sweep_ci make bench-sweep-ci THREADS=4 &
 (
   step reset_xcheck make reset-xcheck
   step reset_xcheck_bad make reset-xcheck-bad
@@ -65,7 +66,7 @@ step bench_sweep_ci make bench-sweep-ci THREADS=2 &
   step top_synth make build/ogu_top/1_synth.v THREADS=2
   step top_early signoff run signoff/ogu_top.toml --early build/ogu_top/1_synth.v
 ) &
-step bench_bad make bench-bad THREADS=2 &
+step bench_bad make bench-bad BENCH_BAD_SKIP_SWEPT=1 THREADS=2 &
 
 # Place the slice through global placement and hold it to the flow's checks
 step slice_flow make ci-flow THREADS=4
