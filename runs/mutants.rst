@@ -65,4 +65,7 @@ Later change: top 21 is caught by ``test=ring`` since the testbench corrections 
 Run clean-14, on the testbench of commit 5205483, where the phase sweep of ``test=bist`` ends BIST on every clk cycle of
 the ring period: slice 96 is caught on ``ogu_slice``, ``ogu_slice_eco`` and ``ogu_slice_1200``, and top 21 on
 ``ogu_top`` and ``ogu_top_1200``. Top 21 survived on ``ogu_top_eco`` (29 of 30), although the written-out bad copy fails
-the same run on release 1.1's RTL (runs/clean_rebuild_14.rst).
+the same run on release 1.1's RTL (runs/clean_rebuild_14.rst). The mutant is walker 4's term of that line, and the
+filter sweep of that testbench kept its leader on walkers of one parity; since commit 7cd8cde the sweep places the
+leader on every walker, and sign-off caught 30 of 30 on ``ogu_top_eco`` with mutant 21 (run so-walker-1,
+runs/filter_walkers.rst).
