@@ -406,5 +406,6 @@ of the plan was run.
      - The sweep counts the rays walked since it began and moves the leader on by one walker with a one-cell filler
        ray, so every walker leads at every place of the filter's shift for both lags.
      - the eight one-walker copies of release 1.1's RTL fail ``test=ring`` at seven periods from 0.800 to 1.000 ns; sign-off mutants on
-       ``ogu_top_eco``, 30 of 30 with mutant 21 (run so-walker-1); bad copy ``bench_filter_walker_bad`` marked for the
-       sweep (runs/filter_walkers.rst)
+       ``ogu_top_eco``, 30 of 30 with mutant 21 (run so-walker-1), and at all six configurations in run clean-15; bad
+       copy ``bench_filter_walker_bad`` marked for the sweep, caught at every period (runs/filter_walkers.rst, run
+       bench-sweep-4)

@@ -624,7 +624,7 @@ Revision history
      - difference
    * - 2.1
      - No change of the design or its layout: release 2.0's layout signed off with the corrected testbench (section
-       Testbench).
+       Testbench), whose filter sweep in ``test=ring`` places its leader on every walker.
    * - 2.0
      - The 1.2 GHz grade of release 1.1: both levels laid out again and signed off at 0.833 ns in release 1.1's slot,
        with release 1.1's RTL and cycle counts.

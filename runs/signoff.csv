@@ -41,15 +41,15 @@ ogu_slice_eco,core_area_um2,9019.54
 ogu_slice_eco,die_area_um2,9443.17
 ogu_slice_eco,excepted_endpoints,672
 ogu_slice_eco,exceptions,11
-ogu_slice_eco,hold_slack_ns,0.008084
+ogu_slice_eco,hold_slack_ns,0.008016
 ogu_slice_eco,max_delays_ns,0.909
 ogu_slice_eco,period_ns,0.909
-ogu_slice_eco,power_mw,31.0421
-ogu_slice_eco,setup_slack_ns,0.011489
+ogu_slice_eco,power_mw,31.042
+ogu_slice_eco,setup_slack_ns,0.011484
 ogu_slice_eco,slice_aspect,1.49457
 ogu_slice_eco,synth_cells,15166
 ogu_slice_eco,timed_endpoints,27602
-ogu_slice_eco,wire_length_um,116431
+ogu_slice_eco,wire_length_um,116449
 ogu_top,bench_cycles,5563
 ogu_top,bench_walker_rate,0.89
 ogu_top,bench_write_latency,8
@@ -90,11 +90,11 @@ ogu_top_eco,core_area_um2,43943
 ogu_top_eco,die_area_um2,44862.7
 ogu_top_eco,excepted_endpoints,720
 ogu_top_eco,exceptions,8
-ogu_top_eco,hold_slack_ns,0.009912
+ogu_top_eco,hold_slack_ns,0.009881
 ogu_top_eco,max_delays_ns,0.909
 ogu_top_eco,period_ns,0.909
 ogu_top_eco,power_mw,128.968
-ogu_top_eco,setup_slack_ns,0.016833
+ogu_top_eco,setup_slack_ns,0.016636
 ogu_top_eco,synth_cells,15692
 ogu_top_eco,timed_endpoints,22035
 ogu_top_eco,wire_length_um,126548

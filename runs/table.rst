@@ -649,3 +649,18 @@ after it.
      - n/a
      - n/a
      - filter_walkers.rst
+   * - clean-15
+     - all three designs
+     - make signoff on 7cd8cde from empty, stopped once during the tops' routing and started again on the same build
+       folder: 74 steps passed; SIGNOFF PASS on all six, mutants 30 of 30 at all six (top 21 caught on ogu_top_eco);
+       1.0 byte-identical, grade equal to release 2.0; --release PASS on all six; release 1.1's rows of signoff.csv
+       recorded
+     - func, shift, bist
+     - grade +10.5
+     - 0
+     - grade +9.3 (FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - clean_rebuild_15.rst

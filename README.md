@@ -15,39 +15,38 @@ east column, and the spine between them with its cells and fill.
 
 ## Status
 
-Release 2.1 is signed off. Run clean-14 is `make signoff` from an empty build folder on commit `5205483`, on 8 threads
-(12,430 s, 74 steps, 0 failed, runs/clean_rebuild_14.rst). It built releases 1.0, 1.1 and the 1.2 GHz grade with the corrected testbench and
-gave SIGNOFF PASS on all six configurations: `ogu_slice`, `ogu_top`, `ogu_slice_eco`, `ogu_top_eco`, `ogu_slice_1200`
-and `ogu_top_1200`. Release 1.0's final DEF and netlists are byte-identical to the released ones, the grade's final
-DEF, netlists and GDS equal release 2.0's (run clean-12), and every own check passed beside its bad case.
-`signoff run --release` passed on all six configurations on its build, and `make grade-handoff` read the grade's
-views back (run handoff-7). The figures below come from clean-14 unless a row names another run; the commits after
-`5205483` change only records and documents, but for commit `7cd8cde` below. The hand-off notes are in
+Release 2.1 is signed off. Run clean-15 is `make signoff` on commit `7cd8cde`, on 8 threads, from an empty build
+folder; it was stopped once during the tops' routing, when every process of the session ended, and started again on
+the same build folder, which went on from the finished stages (runs/clean_rebuild_15.rst). It built releases 1.0, 1.1
+and the 1.2 GHz grade with the corrected testbench and gave SIGNOFF PASS on all six configurations: `ogu_slice`,
+`ogu_top`, `ogu_slice_eco`, `ogu_top_eco`, `ogu_slice_1200` and `ogu_top_1200`. Release 1.0's final DEF and netlists
+are byte-identical to the released ones, the grade's final DEF, netlists and GDS equal release 2.0's (run clean-12),
+and every own check passed beside its bad case. Sign-off's mutant check catches 30 of 30 at every configuration, top
+mutant 21 on `ogu_top_eco` too, since `7cd8cde`'s filter sweep places its leader on every walker (review row V6,
+runs/filter_walkers.rst). `signoff run --release` passed on all six configurations on its build, each from a clean checkout of `7cd8cde`. The figures
+below come from clean-15 unless a row names another run; clean-14, on commit `5205483`'s testbench, gave the same
+figures. The commits after `7cd8cde` change the CI scripts, records and documents only. The hand-off notes are in
 doc/integration.rst and doc/slice_abstract.rst.
-
-Commit `7cd8cde` changes the testbench's `test=ring`: its filter sweep now places the leader ray on every walker at
-every place of the filter's shift (review row V6, runs/filter_walkers.rst). With it, sign-off's mutants on
-`ogu_top_eco` caught 30 of 30, top mutant 21 among them (run so-walker-1), which clean-14 had left alive. No clean
-`make signoff` on `7cd8cde` is recorded here yet, so releases are signed off on commit `5205483`'s testbench.
 
 ## Releases
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; signed off again with the corrected testbench by clean-14 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
-| 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
+| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; signed off again with the corrected testbench by clean-14 and clean-15 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
+| 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14 and clean-15 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
 | 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1, rebuilt by clean-12 | release 1.1 laid out again at 0.833 ns in release 1.1's slot; SIGNOFF OPEN on two testbench faults, released with them listed |
-| 2.1, 1.2 GHz grade | `5205483` | clean-14 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench |
+| 2.1, 1.2 GHz grade | `7cd8cde` | clean-15 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench; a first sign-off on `5205483` (clean-14) left top mutant 21 alive on `ogu_top_eco` |
 
 Releases 1.0 and 1.1 first passed sign-off on the testbench as it was, whose `test=resets` and `test=bist` passed or
 failed by their seed and core period (runs/bench_corrections.rst). They were signed off again with the corrected
-testbench in run clean-14: release 1.0's layout byte-identical, release 1.1's made again by the same ECO on it. Older status notes and the tables of releases 1.1 and 2.0 are in
+testbench in runs clean-14 and clean-15: release 1.0's layout byte-identical, release 1.1's made again by the same ECO
+on it. Older status notes and the tables of releases 1.1 and 2.0 are in
 doc/release_history.rst.
 
 ## Targets at 1.1 GHz (releases 1.0 and 1.1)
 
 Release 1.0's layout, and release 1.1's: release 1.0 with 16 cells added by an ECO on its routed databases, 8 in each
-slice and 8 at the top (runs/eco_release_1_1.rst). Every figure is from run clean-14 unless a row names another run.
+slice and 8 at the top (runs/eco_release_1_1.rst). Every figure is from run clean-15 unless a row names another run.
 
 | target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
@@ -75,7 +74,7 @@ slice and 8 at the top (runs/eco_release_1_1.rst). Every figure is from run clea
 | scan chains | at most 500 flops, balanced within 2% | slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142; all 39 shift (`make scan-check`) | 39 shift (`make eco-scan-check`) |
 | MBIST passes on every macro, injected fault flagged | required | pass; single and double faults at the right macro, row and bit (`test=bist`, `make unit`) | the same |
 | no control output unknown after reset | required | none, in Icarus with four states (`make reset-xcheck`) | none (`make eco-reset-xcheck`) |
-| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20; top 29 and 20, survivor top 21 (below) |
+| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
 | coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | slice 99.7% / 99.6%, top 99.8% / 99.8% |
 | repeatable placement | same DEF from the same inputs | top placed twice, 17,855 components, DEF identical (`make placement-repeat`) | n/a |
 | cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all | 16 more |
@@ -88,31 +87,31 @@ specification's 3 mW for each grid macro and 2 mW for the list macro, so those f
 
 The grade is release 1.1's function and cycle counts, laid out again at 0.833 ns in release 1.1's outline, ports and
 pin positions (doc/specification.rst, section 1.2 GHz grade), with release 1.1's RTL (runs/grade_trial.rst). Its
-layout was made by run grade-1 and reproduced by clean-12 and clean-14 (runs/grade_full_1.rst).
+layout was made by run grade-1 and reproduced by clean-12, clean-14 and clean-15 (runs/grade_full_1.rst).
 
 <img src="doc/images/ogu_top_1200_final.png" width="300" alt="ogu_top of the 1.2 GHz grade, routed">
 
 | target | limit | 1.2 GHz grade, release 2.1 | run |
 |---|---|---|---|
-| sign-off, slice (`ogu_slice_1200`) | SIGNOFF PASS | PASS, 29 checks; setup +10.5 ps (SS), hold +10.2 ps (FF); `--release` PASS | clean-14 |
-| sign-off, top (`ogu_top_1200`) | SIGNOFF PASS | PASS, 30 checks with `levels`; setup +12.4 ps (SS), hold +9.3 ps (FF); `--release` PASS | clean-14 |
-| layout unchanged | release 2.0's final DEF, netlists and GDS | equal (GDS with its dates zeroed), `make grade-release-files` | clean-14 against clean-12 |
-| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | clean-14 |
-| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-14 |
-| flat timing, both levels, every mode at SS and FF | slack not negative | pass in all 6 runs; setup +10.5 ps (SS), hold +9.3 ps (FF) | clean-14, `make grade-flat-timing` |
+| sign-off, slice (`ogu_slice_1200`) | SIGNOFF PASS | PASS, 29 checks; setup +10.5 ps (SS), hold +10.2 ps (FF); `--release` PASS | clean-15 |
+| sign-off, top (`ogu_top_1200`) | SIGNOFF PASS | PASS, 30 checks with `levels`; setup +12.4 ps (SS), hold +9.3 ps (FF); `--release` PASS | clean-15 |
+| layout unchanged | release 2.0's final DEF, netlists and GDS | equal (GDS with its dates zeroed), `make grade-release-files` | clean-15 against clean-12 |
+| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | clean-15 |
+| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | clean-15 |
+| flat timing, both levels, every mode at SS and FF | slack not negative | pass in all 6 runs; setup +10.5 ps (SS), hold +9.3 ps (FF) | clean-15, `make grade-flat-timing` |
 | ray port, 360 ps outside | slack not negative | setup +109.4 ps (SS), hold +18.8 ps (FF) | grade-1 |
 | changed-cell port, 450 ps outside | slack not negative | setup +12.4 ps (SS), hold +34.2 ps (FF) | grade-1 |
-| walker to write-back, walker rate | exactly 8 cycles, 0.884 to 0.894 | 8, 0.89 | clean-14 (bench) |
-| every output port cycle for cycle release 1.1's | equal in every cycle of every testbench run | equal in all 12 runs at 0.909 ns and at 0.833 ns (`make grade-lockstep`, `grade-lockstep-833`) | clean-14 |
-| outline, pins | release 1.1's to 1 nm | slice 79.488 x 118.800 um, top 183.600 x 244.350 um; 227 of 227 top pins equal (`make grade-check-pins`) | clean-14 |
+| walker to write-back, walker rate | exactly 8 cycles, 0.884 to 0.894 | 8, 0.89 | clean-15 (bench) |
+| every output port cycle for cycle release 1.1's | equal in every cycle of every testbench run | equal in all 12 runs at 0.909 ns and at 0.833 ns (`make grade-lockstep`, `grade-lockstep-833`) | clean-15 |
+| outline, pins | release 1.1's to 1 nm | slice 79.488 x 118.800 um, top 183.600 x 244.350 um; 227 of 227 top pins equal (`make grade-check-pins`) | clean-15 |
 | slice starting utilization | 54% | 53.9% at the floorplan, release 1.1's netlist | grade-1 |
-| clock insertion at SS with the late derate | at most 595 ps | 393.7 ps (top flops); slice flops up to 377.0 ps, slice macros 315.6 to 331.6 ps | clean-14, `make grade-clock-insertion` |
-| SLVT share | at most 28% of each level | slice 20.6%, top 14.6%, block 19.4% | clean-14, `make grade-check-vt-share` |
-| static IR drop (VSS) | 1.0% slice, 2.0% top, 3% in all | 0.365%, 1.563%, sum 1.93% | clean-14, `make grade-check-ir-share` |
-| scan chains | existing chains, at most 500 flops | 39 chains shift (`make grade-scan-check`), no flop added | clean-14 |
-| BIST at full speed | every macro, fault located | pass at 0.833 ns; the phase sweep ends BIST on every clk cycle of the ring period | clean-14 (bench) |
-| DRC, LVS, routing markers | clean | clean at both levels, 0 markers | clean-14 (sign-off) |
-| hand-off views | built and read back | read back at both levels, and the stand-alone SDC gives the project's slack at every endpoint in 9 mode and corner runs a level; `make grade-handoff-check-bad` fails on all three bad cases | handoff-7, on clean-14's build |
+| clock insertion at SS with the late derate | at most 595 ps | 393.7 ps (top flops); slice flops up to 377.0 ps, slice macros 315.6 to 331.6 ps | clean-15, `make grade-clock-insertion` |
+| SLVT share | at most 28% of each level | slice 20.6%, top 14.6%, block 19.4% | clean-15, `make grade-check-vt-share` |
+| static IR drop (VSS) | 1.0% slice, 2.0% top, 3% in all | 0.365%, 1.563%, sum 1.93% | clean-15, `make grade-check-ir-share` |
+| scan chains | existing chains, at most 500 flops | 39 chains shift (`make grade-scan-check`), no flop added | clean-15 |
+| BIST at full speed | every macro, fault located | pass at 0.833 ns; the phase sweep ends BIST on every clk cycle of the ring period | clean-15 (bench) |
+| DRC, LVS, routing markers | clean | clean at both levels, 0 markers | clean-15 (sign-off) |
+| hand-off views | built and read back | read back at both levels, and the stand-alone SDC gives the project's slack at every endpoint in 9 mode and corner runs a level; `make grade-handoff-check-bad` fails on all three bad cases | handoff-7, on clean-14's build, whose grade layout equals clean-15's |
 
 ## Build and test
 
@@ -140,28 +139,30 @@ Closed:
   release 1.0; release 1.1 changes it only through `eco/rtl.patch`, applied to a copy. The grade uses release 1.1's RTL.
 * Both levels of all three designs to GDS from an empty build folder with one `make signoff` on a pinned thread count,
   with release 1.1 as an ECO on release 1.0's routed databases, and every own check passing beside its bad case.
-* Release 2.1: clean-14 gives SIGNOFF PASS on all six configurations, `signoff run --release` passes on all six on its
-  build, release 1.0's final DEF and netlists are byte-identical to the released ones and the grade's final DEF,
+* Release 2.1: clean-15 gives SIGNOFF PASS on all six configurations, `signoff run --release` passes on all six on
+  its build, release 1.0's final DEF and netlists are byte-identical to the released ones and the grade's final DEF,
   netlists and GDS equal release 2.0's (GDS compared with its dates zeroed), and `make grade-handoff` reads the
   grade's views back (run handoff-7).
-* The testbench corrections of the architecture's section on release 2.1 (review rows V1 to V5,
+* The testbench corrections of the architecture's section on release 2.1 (review rows V1 to V6,
   runs/bench_corrections.rst): each ring access takes its own reply at its exact return edge; the clear after BIST is
   counted from the ring edge that raises the configuration request; `test=bist`'s phase sweep starts its rays from
   the edge that samples the command and covers every clk cycle of the ring period on a quiet ring; `test=ring` checks
-  the spine filter's rule at the slice inputs with slice_busy on every phase of its shift; the lockstep compare has a
-  bad copy that differs only in mid-traffic. Every testbench run passes at seven core periods from 0.800 to
-  1.000 ns on releases 1.0 and 1.1, and every bad copy marked for the sweep fails at each (run bench-sweep-3).
-* Sign-off's mutant draw catches slice mutant 96 at every slice level and top mutant 21 on `ogu_top` and `ogu_top_1200`
-  (run clean-14): 30 of 30 at five configurations, 29 of 30 on `ogu_top_eco` (below).
+  the spine filter's rule at the slice inputs with slice_busy on every phase of its shift and the leader ray on every
+  walker; the lockstep compare has a bad copy that differs only in mid-traffic. Every testbench run passes at seven
+  core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, and every bad copy marked for the sweep fails at each
+  (run bench-sweep-4).
+* Sign-off's mutant draw catches 30 of 30 and 20 of 20 at all six configurations, slice mutant 96 and top mutant 21
+  (walker 4's filter term, runs/filter_walkers.rst) among them (run clean-15).
 * Hand-off views of every release, read back (runs handoff-3, handoff-4 and handoff-7); integration notes and slice
   abstract in doc/.
 
 Open and seen:
 
-* Top mutant 21 (walker 4's slice_busy term on the shift of the spine filter's history, `rtl/ogu_spine_xbar.sv`
-  line 117) survived sign-off's draw on `ogu_top_eco` in run clean-14 (29 of 30, bar passes): the filter sweep of that
-  testbench kept its leader on walkers of one parity. Commit `7cd8cde`'s sweep catches it (run so-walker-1) and a
-  fault on any one walker at seven periods (runs/filter_walkers.rst); a clean `make signoff` on it is not recorded yet.
+* Run clean-15 was stopped once, at about 23:48 during both tops' detailed routing, when every process of the session
+  ended (a CI run was going on beside it; the machine's memory is the likely cause, not confirmed by any log). It was
+  started again on the same build folder and went on from the finished stages, so it is not one uninterrupted run
+  from empty; release 1.0's and the grade's final files equal their released checksums, and release 1.1's ECO has no
+  checksum list (runs/clean_rebuild_15.rst).
 * The timing views are kinder than flat timing at the slice pins and the top's ports (runs/handoff_flat_compare.rst,
   runs/handoff_grade_1.rst). Views bounded by flat timing need an early library for each corner, which the top's
   sign-off configuration can't read, so flat timing stays the sign-off of the slice ports and the grade's top was
@@ -176,11 +177,12 @@ Open and seen:
 * No mutant was drawn in the lines that release 1.1 changes; they rest on the three bad copies of `make eco-bench-bad`.
 * The phase sweep of `test=bist` rests on a window found by probing between 0.800 and 1.000 ns; outside that range of
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
-* `.ci/run` passed on a clean clone of commit 994bd3d with an empty HOME (29 passed, 0 failed) in 1,430 s beside run
-  clean-15, over its 20-minute aim; its longest steps are the CI part of the period sweep (1,428 s) and the bench bad
-  copies (1,304 s), each in a queue of its own, which build their benches one bad copy at a time.
-* Release 1.1's ECO, made again in clean-14, differs from clean-11's by under 0.3 ps of slack and 19 um of wire
-  (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
+* `.ci/run` passed on a clean clone of commit b3d220b with an empty HOME (29 passed, 0 failed) in 962 s beside run
+  clean-15's own checks, under its 20-minute aim; on an idle machine it was not timed.
+* Release 1.1's ECO, made again in clean-14 and clean-15 with equal figures, differs from clean-11's by under 0.3 ps of
+  slack and 19 um of wire (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
+  Release 1.1's rows of runs/signoff.csv were written again from clean-15's build by `signoff run --record`; the rows
+  of release 1.0 and the grade stay from runs clean-10 and grade-1, which clean-15 matches but for rounding.
 * clean-9's build was lost with an earlier machine, so release 1.0 is compared with clean-10's checksums. Four figures
   of the hand-off notes were measured only in run clean-7 and keep that run's name.
 * The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
