@@ -25,7 +25,7 @@ and every own check passed beside its bad case. Sign-off's mutant check catches 
 mutant 21 on `ogu_top_eco` too, since `7cd8cde`'s filter sweep places its leader on every walker (review row V6,
 runs/filter_walkers.rst). `signoff run --release` passed on all six configurations on its build, each from a clean checkout of `7cd8cde`. The figures
 below come from clean-15 unless a row names another run; clean-14, on commit `5205483`'s testbench, gave the same
-figures. The commits after `7cd8cde` change the CI scripts, records and documents only. The hand-off notes are in
+figures. The commits after `7cd8cde` change the CI and period-sweep scripts, records and documents only. The hand-off notes are in
 doc/integration.rst and doc/slice_abstract.rst.
 
 ## Releases
