@@ -112,3 +112,6 @@ CI
 ``.ci/run`` passed on a clean clone of commit b3d220b with an empty HOME, beside this run's own checks: 29 passed, 0
 failed, in 962 s. Its longest steps were the CI part of the period sweep (957 s, four builds at a time) and
 ``bench_bad`` (684 s, which left the four copies of ``test=resets`` and ``test=bist`` to the sweep and named them).
+
+After the run, ``.ci/run`` passed on a clean clone of commit 6c349db with an empty HOME and nothing else running: 29
+passed, 0 failed, in 818 s (the sweep's part 815 s, ``bench_bad`` 583 s).

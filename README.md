@@ -177,8 +177,9 @@ Open and seen:
 * No mutant was drawn in the lines that release 1.1 changes; they rest on the three bad copies of `make eco-bench-bad`.
 * The phase sweep of `test=bist` rests on a window found by probing between 0.800 and 1.000 ns; outside that range of
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
-* `.ci/run` passed on a clean clone of commit b3d220b with an empty HOME (29 passed, 0 failed) in 962 s beside run
-  clean-15's own checks, under its 20-minute aim; on an idle machine it was not timed.
+* `.ci/run` passed on a clean clone of commit 6c349db with an empty HOME (29 passed, 0 failed) in 818 s with no other
+  run beside it, and on b3d220b in 962 s beside run clean-15's own checks, under its 20-minute aim. Its longest steps
+  are the CI part of the period sweep (815 s) and the bench bad copies (583 s).
 * Release 1.1's ECO, made again in clean-14 and clean-15 with equal figures, differs from clean-11's by under 0.3 ps of
   slack and 19 um of wire (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
   Release 1.1's rows of runs/signoff.csv were written again from clean-15's build by `signoff run --record`; the rows
