@@ -414,8 +414,10 @@ clock-insertion-bad:
 # with the run and the error text named in the file's header. The testbench's
 # main process becomes one function of 20 MB of C++, which takes over 15 minutes
 # to compile with optimization, so the bad copies are built without it.
-# BENCH_SRC names another root of rtl, tb, model and tests.
+# BENCH_SRC names another root of rtl, tb, model and tests, and BENCH_CASES
+# other bad copies.
 BENCH_SRC ?= .
+BENCH_CASES ?= $(BENCH_SRC)/tests/cases/bench_*_bad.sed
 BENCH_BAD := $(BUILD)/bench_bad
 BENCH_PERIOD_NS ?= 0.909
 BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
@@ -425,7 +427,7 @@ BENCH_SWEEP_CI_TESTS := resets bist
 BENCH_BAD_SKIP_SWEPT ?=
 bench-bad:
 	@mkdir -p $(BENCH_BAD)
-	for case in $(BENCH_SRC)/tests/cases/bench_*_bad.sed; do \
+	for case in $(BENCH_CASES); do \
 	  name=$$(basename $$case .sed); out=$(BENCH_BAD)/$$name; \
 	  if [ -n "$(BENCH_BAD_SKIP_SWEPT)" ] && grep -qx "# sweep: yes" $$case && \
 	    grep -qE "^# run: \+test=($$(echo $(BENCH_SWEEP_CI_TESTS) | tr ' ' '|'))( |$$)" $$case; then \
@@ -1090,3 +1092,155 @@ endef
 $(foreach corner,SS FF,$(eval $(call bound_view,ogu_top,$(corner),$(PORTS),$(SLICE)/ogu_slice.lef \
   $(SLICE)/ogu_slice_$(call lower,$(corner)).lib,$(BOUND_CLOCK_SLEW))))
 $(foreach corner,SS TT FF,$(eval $(call bound_view,ogu_slice,$(corner),$(SLICE_PORTS),,$(SLICE_BOUND_CLOCK_SLEW))))
+
+# Releases 1.2 and 2.2: the ring stations' load repair, an ECO on the routed
+# databases of release 1.1 and of the 1.2 GHz grade. The patches in eco12/
+# are applied to a copy of each release's patched sources. A sub-make names
+# the build folder, the start folder and the grade's settings, and takes the
+# start databases as they are.
+REPAIR ?= $(BUILD)/eco12
+REPAIR_START ?= $(ECO)
+REPAIR_BASE ?= $(ECO_SRC)
+REPAIR_FILL_PREFIX ?= ECO12_FILL_
+REPAIR_SRC := $(REPAIR)/src
+REPAIR_PATCHES := $(wildcard eco12/*.patch)
+REPAIR_SCRIPTS := eco/eco.tcl eco12/changes.tcl $(LIBRARY)
+REPAIR_SLICE_VIEWS := $(addprefix $(REPAIR)/ogu_slice/,ogu_slice.lef ogu_slice_ss.lib ogu_slice_tt.lib ogu_slice_ff.lib)
+repair_make = $(MAKE) $(foreach level,ogu_slice ogu_top,-o $(1)/$(level)/6_final.odb) REPAIR=$(2) REPAIR_START=$(1)
+ECO12 := $(BUILD)/eco12
+GRADE22 := $(BUILD)/grade22
+ECO12_MAKE = $(call repair_make,$(ECO),$(ECO12)) REPAIR_BASE=$(ECO_SRC) REPAIR_FILL_PREFIX=ECO12_FILL_
+GRADE22_MAKE = $(call repair_make,$(GRADE),$(GRADE22)) REPAIR_BASE=$(GRADE_SRC) REPAIR_FILL_PREFIX=ECO22_FILL_ \
+  SDC_DIR=constraints/grade FLOW_SETTINGS=flow/grade SYNTH_PERIOD_PS=$(GRADE_SYNTH_PERIOD_PS)
+
+.PHONY: eco12-src eco12-slice eco12-top grade22-src grade22-slice grade22-top repair-src repair-slice repair-top
+eco12-src: eco-src
+	$(ECO12_MAKE) repair-src
+
+eco12-slice: eco-slice eco12-src
+	$(ECO12_MAKE) repair-slice
+
+eco12-top: eco-top eco12-slice
+	$(ECO12_MAKE) repair-top
+
+grade22-src: grade-src
+	$(GRADE22_MAKE) repair-src
+
+grade22-slice: grade-slice grade22-src
+	$(GRADE22_MAKE) repair-slice
+
+grade22-top: grade-top grade22-slice
+	$(GRADE22_MAKE) repair-top
+
+repair-src: $(REPAIR_SRC)/patched
+repair-slice: $(REPAIR)/ogu_slice/1_synth.v $(REPAIR)/ogu_slice/6_final.gds $(REPAIR)/ogu_slice/reports/6_final_timing.rpt \
+  $(REPAIR_SLICE_VIEWS)
+repair-top: $(REPAIR)/ogu_top/1_synth.v $(REPAIR)/ogu_top/6_final.gds $(REPAIR)/ogu_top/reports/6_final_timing.rpt
+
+$(REPAIR_SRC)/patched: $(REPAIR_PATCHES) $(REPAIR_BASE)/patched
+	rm -rf $(REPAIR_SRC)
+	mkdir -p $(REPAIR_SRC)
+	cp -r $(addprefix $(REPAIR_BASE)/,rtl tb model tests) $(REPAIR_SRC)/
+	for patch in $(REPAIR_PATCHES); do \
+	  echo "repair-src: applying $$patch"; patch -p1 -F 0 --no-backup-if-mismatch -s -d $(REPAIR_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the repaired RTL, which equivalence compares with the ECO's netlist
+$(REPAIR)/%/1_synth.v: $(REPAIR_SRC)/patched flow/synth.tcl flow/lib/libs.tcl flow/lib/bist_mux_map.v
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(REPAIR) RTL_DIR=$(REPAIR_SRC)/rtl yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1 || \
+	  (tail -20 $(@D)/1_synth.log; false)
+	@grep -E "cells$$|Chip area" $(@D)/reports/synth_stat.txt
+
+# New cells in free sites of the start database and their nets routed, the
+# router's leftovers repaired, then fill under new names and the final files
+$(REPAIR)/%/5_route_drt.odb: $(REPAIR_START)/%/6_final.odb $(REPAIR_SCRIPTS)
+	@mkdir -p $(@D)
+	cp $(REPAIR_START)/$*/scan_chains.txt $(@D)/
+	LEVEL=$* BUILD_DIR=$(REPAIR) ECO_START=$< ECO_CHANGES=eco12/changes.tcl $(OPENROAD) eco/eco.tcl > $(@D)/5_route.log 2>&1 || \
+	  (grep "^eco:" $(@D)/5_route.log; tail -20 $(@D)/5_route.log; false)
+	@grep -E "^eco: [0-9]|Number of violations" $(@D)/5_route.log | tail -2
+
+$(REPAIR)/%/5_route.odb: $(REPAIR)/%/5_route_drt.odb flow/lib/route_repair.tcl
+	LEVEL=$* BUILD_DIR=$(REPAIR) $(OPENROAD) flow/lib/route_repair.tcl > $(@D)/5_route_repair.log 2>&1 || \
+	  (grep "^route:" $(@D)/5_route_repair.log; tail -5 $(@D)/5_route_repair.log; false)
+	@grep "^route:" $(@D)/5_route_repair.log
+
+$(REPAIR)/%/6_final.odb $(REPAIR)/%/6_final.def &: $(REPAIR)/%/5_route.odb eco/eco_final.tcl
+	LEVEL=$* BUILD_DIR=$(REPAIR) ECO_FILL_PREFIX=$(REPAIR_FILL_PREFIX) $(OPENROAD) eco/eco_final.tcl > $(@D)/6_final.log 2>&1 || \
+	  (tail -20 $(@D)/6_final.log; false)
+	@grep -E "violations|Found [0-9]+ " $(@D)/6_final.log || true
+
+$(REPAIR)/%/reports/6_final_timing.rpt: $(REPAIR)/%/6_final.odb flow/lib/final_report.tcl
+	LEVEL=$* BUILD_DIR=$(REPAIR) STAGE=6_final $(OPENROAD) flow/lib/final_report.tcl > $(REPAIR)/$*/6_final_report.log 2>&1 || \
+	  (tail -20 $(REPAIR)/$*/6_final_report.log; false)
+	@grep -E "^report:|^arrival:" $(REPAIR)/$*/6_final_report.log
+
+$(REPAIR)/%/6_final.gds: $(REPAIR)/%/6_final.def
+	$(stream_gds)
+
+# The slice's views for the top, one corner a session
+$(REPAIR)/ogu_slice/ogu_slice.lef $(REPAIR)/ogu_slice/ogu_slice_ss.lib &: $(REPAIR)/ogu_slice/6_final.odb flow/lib/abstract.tcl
+	LEVEL=ogu_slice BUILD_DIR=$(REPAIR) STAGE=6_final CORNER=SS $(OPENROAD) flow/lib/abstract.tcl \
+	  > $(REPAIR)/ogu_slice/abstract_ss.log 2>&1 || (tail -20 $(REPAIR)/ogu_slice/abstract_ss.log; false)
+
+$(REPAIR)/ogu_slice/ogu_slice_%.lib: $(REPAIR)/ogu_slice/6_final.odb flow/lib/abstract.tcl
+	LEVEL=ogu_slice BUILD_DIR=$(REPAIR) STAGE=6_final CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lib/abstract.tcl \
+	  > $(REPAIR)/ogu_slice/abstract_$*.log 2>&1 || (tail -20 $(REPAIR)/ogu_slice/abstract_$*.log; false)
+
+# The top's change is placed on the slice's new views
+$(REPAIR)/ogu_top/5_route_drt.odb: $(REPAIR_SLICE_VIEWS)
+$(REPAIR)/ogu_top/6_final.gds: private LEVEL_LEF = $(REPAIR)/ogu_slice/ogu_slice.lef
+$(REPAIR)/ogu_top/6_final.gds: private LEVEL_GDS = $(abspath $(REPAIR)/ogu_slice/6_final.gds)
+$(REPAIR)/ogu_top/6_final.gds: $(REPAIR)/ogu_slice/6_final.gds $(REPAIR)/ogu_slice/ogu_slice.lef
+
+# The project's own checks on releases 1.2 and 2.2, on the ECO's databases,
+# sign-off files and patched sources, each beside its bad case where the
+# check has one. The bad copies of the testbench are the repair's own.
+REPAIR_DESIGN ?= eco12/ogu_top.json
+REPAIR_PERIOD_NS ?= 0.909
+REPAIR_CHECKS := scan-check check-floorplan check-one-gate check-vt-share check-ir-share flat-timing clock-insertion \
+  reset-xcheck reset-xcheck-bad reset-xcheck-ray-bad unit unit-bad bench-bad
+.PHONY: $(addprefix eco12-,$(REPAIR_CHECKS)) $(addprefix grade22-,$(REPAIR_CHECKS)) $(addprefix repair-,$(REPAIR_CHECKS))
+$(addprefix eco12-,$(REPAIR_CHECKS)): eco12-src
+	$(ECO12_MAKE) $(patsubst eco12-%,repair-%,$@)
+
+$(addprefix grade22-,$(REPAIR_CHECKS)): grade22-src
+	$(GRADE22_MAKE) REPAIR_DESIGN=eco12/grade_ogu_top.json REPAIR_PERIOD_NS=0.833 $(patsubst grade22-%,repair-%,$@)
+
+repair-scan-check:
+	BUILD_DIR=$(REPAIR) STAGE=6_final scripts/scan_shift.sh ogu_slice
+	BUILD_DIR=$(REPAIR) STAGE=6_final SLICE_STAGE=6_final scripts/scan_shift.sh ogu_top
+
+repair-check-floorplan:
+	LEVEL=ogu_slice STAGE=6_final BUILD_DIR=$(REPAIR) $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=ogu_top STAGE=6_final BUILD_DIR=$(REPAIR) $(OPENROAD) scripts/check_floorplan.tcl
+
+repair-check-one-gate:
+	LEVEL=ogu_slice STAGE=6_final BUILD_DIR=$(REPAIR) $(OPENROAD) scripts/check_one_gate.tcl
+
+repair-check-vt-share:
+	LEVEL=ogu_slice STAGE=6_final BUILD_DIR=$(REPAIR) $(OPENROAD) scripts/check_vt_share.tcl
+	LEVEL=ogu_top STAGE=6_final SLICE_STAGE=6_final BUILD_DIR=$(REPAIR) $(OPENROAD) scripts/check_vt_share.tcl
+
+repair-check-ir-share:
+	python3 scripts/check_ir_share.py $(REPAIR)/signoff/ogu_slice/report.json $(REPAIR)/signoff/ogu_top/report.json
+
+repair-flat-timing:
+	BUILD_DIR=$(REPAIR) scripts/flat_timing.sh
+
+repair-clock-insertion:
+	@mkdir -p $(REPAIR)/flat
+	BUILD_DIR=$(REPAIR) sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl | tee $(REPAIR)/flat/clock_insertion.log
+	@grep -q "^check: clock_insertion PASS" $(REPAIR)/flat/clock_insertion.log
+
+repair-reset-xcheck repair-reset-xcheck-bad repair-reset-xcheck-ray-bad:
+	$(MAKE) $(patsubst repair-%,%,$@) XCHECK_DESIGN=$(REPAIR_DESIGN) XCHECK_SRC=$(REPAIR_SRC) BUILD=$(REPAIR)
+
+repair-unit repair-unit-bad:
+	$(MAKE) $(patsubst repair-%,%,$@) UNIT_SRC=$(REPAIR_SRC) BUILD=$(REPAIR)
+
+repair-bench-bad:
+	$(MAKE) bench-bad BENCH_SRC=$(REPAIR_SRC) BENCH_BAD=$(REPAIR)/bench_bad BENCH_PERIOD_NS=$(REPAIR_PERIOD_NS) \
+	  BENCH_CASES="$(wildcard eco12/cases/bench_*_bad.sed)"

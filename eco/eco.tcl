@@ -1,7 +1,12 @@
-# Release 1.1 ECO on a routed database
+# ECO on a routed database
 
 source flow/lib/common.tcl
-source eco/changes.tcl
+# The change list of release 1.1, or the one that ECO_CHANGES names
+if {[info exists ::env(ECO_CHANGES)]} {
+  source $::env(ECO_CHANGES)
+} else {
+  source eco/changes.tcl
+}
 read_kit
 read_db $::env(ECO_START)
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Release 1.1 final stage: antennas, fill of the freed sites and the files for sign-off
+# ECO final stage: antennas, fill of the freed sites and the files for sign-off
 
 source flow/lib/common.tcl
 read_kit
@@ -8,8 +8,12 @@ read_db $out_dir/5_route.odb
 check_antennas -verbose
 
 # Fill the sites that the new cells left free, under names of their own so
-# that no fill of release 1.0 seems to move
-filler_placement -prefix ECO_FILL_ $fill_cells
+# that no fill of the start database seems to move
+set fill_prefix ECO_FILL_
+if {[info exists ::env(ECO_FILL_PREFIX)]} {
+  set fill_prefix $::env(ECO_FILL_PREFIX)
+}
+filler_placement -prefix $fill_prefix $fill_cells
 check_placement -verbose
 
 # Write the database, DEF and netlist ahead of extraction, which would drop

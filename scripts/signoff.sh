@@ -29,6 +29,8 @@ step() {
 # two chains that read them start
 step eco_src make eco-src
 step grade_src make grade-src
+step eco12_src make eco12-src
+step grade22_src make grade22-src
 
 # Build the grade at both levels beside release 1.0, sign each level off, and
 # run the project's own checks on it
@@ -41,6 +43,18 @@ grade_chain() {
       grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share grade-reset-xcheck \
       grade-reset-xcheck-bad grade-reset-xcheck-ray-bad grade-unit grade-unit-bad grade-bench-bad grade-flat-timing \
       grade-clock-insertion; do
+    step $target make $target THREADS=$threads
+  done
+
+  # Release 2.2, the ring stations' load repair as an ECO on the grade's
+  # databases, signed off and held to the project's own checks
+  step grade22_slice_build make grade22-slice THREADS=$threads
+  step grade22_slice_signoff signoff run signoff/ogu_slice_1200_eco.toml --out build/grade22/signoff/ogu_slice
+  step grade22_top_build make grade22-top THREADS=$threads
+  step grade22_top_signoff signoff run signoff/ogu_top_1200_eco.toml --out build/grade22/signoff/ogu_top
+  for target in grade22-scan-check grade22-check-floorplan grade22-check-one-gate grade22-check-vt-share \
+      grade22-check-ir-share grade22-reset-xcheck grade22-reset-xcheck-bad grade22-reset-xcheck-ray-bad grade22-unit \
+      grade22-unit-bad grade22-bench-bad grade22-flat-timing grade22-clock-insertion; do
     step $target make $target THREADS=$threads
   done
 }
@@ -73,6 +87,18 @@ step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signof
 for target in eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
     eco-check-ir-share eco-reset-xcheck eco-reset-xcheck-bad eco-reset-xcheck-ray-bad eco-unit eco-unit-bad eco-bench-bad \
     eco-flat-timing eco-clock-insertion; do
+  step $target make $target THREADS=$threads
+done
+
+# Build release 1.2 on both levels, as an ECO on release 1.1's databases,
+# sign each level off, and run the project's own checks on it
+step eco12_slice_build make eco12-slice THREADS=$threads
+step eco12_slice_signoff signoff run signoff/ogu_slice_eco12.toml --out build/eco12/signoff/ogu_slice
+step eco12_top_build make eco12-top THREADS=$threads
+step eco12_top_signoff signoff run signoff/ogu_top_eco12.toml --out build/eco12/signoff/ogu_top
+for target in eco12-scan-check eco12-check-floorplan eco12-check-one-gate eco12-check-vt-share eco12-check-ir-share \
+    eco12-reset-xcheck eco12-reset-xcheck-bad eco12-reset-xcheck-ray-bad eco12-unit eco12-unit-bad eco12-bench-bad \
+    eco12-flat-timing eco12-clock-insertion; do
   step $target make $target THREADS=$threads
 done
 
