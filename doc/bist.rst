@@ -53,14 +53,16 @@ timed at the full clock rate.
 Running BIST
 ------------
 
-#. Stop the rays (top CONTROL.RAY_ENABLE = 0) and wait until the slice's STATUS.DRAINED is 1, with every record read
-   from the chg port.
+#. Stop the rays and drain the slice. End the scan with a ray that has ``last`` set and offer no ray after it, write
+   0 to the top's CONTROL.RAY_ENABLE, read the top's SCANS_CLOSED until it has counted that close, and then wait until
+   the slice's STATUS.DRAINED is 1, with every record read from the chg port.
 #. Write 2 to the slice's COMMAND register. The header returns with E set when the command is refused: the slice is
    busy, a previous handshake has not finished, or the slice is not drained. STATUS.REFUSED then reads 1.
-#. Wait for STATUS.BUSY to fall. The slice runs the March, loads its staged configuration and clears its grid (128
-   cycles), then opens its lanes again.
+#. Once the COMMAND's reply has returned, read STATUS until BUSY is 0. The slice runs the March, loads its staged
+   configuration and clears its grid (128 cycles), then opens its lanes again.
 #. Read STATUS.BIST_DONE and STATUS.BIST_FAIL, and on a failure BIST_ADDR (macro in bits 15 to 12, row in bits 6 to 0)
-   and BIST_BIT (bit in bits 5 to 0).
+   and BIST_BIT (bit in bits 5 to 0). These four keep the result until the next BIST or core reset, through a CLEAR and
+   a ring reset.
 #. Discard your map of the grid, since the clear sends no records, and set RAY_ENABLE again.
 
 While a slice is busy its slice_busy output is high, and the top clears that slice's entries in the spine's duplicate

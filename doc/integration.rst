@@ -298,17 +298,16 @@ its own clock. Hold each one low for at least its minimum while both clocks run:
        active configuration, its RAY_ENABLE and its grid and goes on, so write CONTROL and the staged registers again
        before the next core reset loads them.
    * - both
-     - 48 clk cycles
+     - 48 clk cycles and 4 ring_clk cycles
      - As a core reset, after which the configuration loaded is the defaults and RAY_ENABLE is 0, so no ray is taken
        until CONTROL is written.
 
-The core's minimum includes the ring's (4 ring cycles are 44 clk cycles). In a joint reset, release ``rst_n`` together
-with ``ring_rst_n`` or after it, because a core that leaves reset first samples the ring stations' handshake requests
-before the ring reset has cleared them and can load a stale configuration. A transfer can still complete at the first
-clock edge that samples a reset pin low, and is then lost with the rest of the state. Send the first ring frame no
-earlier than 8 ring cycles after ``ring_rst_n`` rises. A frame that meets the end of a ring reset is dropped whole, and
-the outcome of a frame in each of the first cycles is given in *Cresset-OGU interface*, under First accesses after a
-reset.
+In a joint reset, release ``rst_n`` together with ``ring_rst_n`` or after it, because a core that leaves reset first
+samples the ring stations' handshake requests before the ring reset has cleared them and can load a stale configuration.
+A transfer can still complete at the first clock edge that samples a reset pin low, and is then lost with the rest of
+the state. Send the first ring frame no earlier than 8 ring cycles after ``ring_rst_n`` rises. A frame that meets the
+end of a ring reset is dropped whole, and the outcome of a frame in each of the first cycles is given in *Cresset-OGU
+interface*, under First accesses after a reset.
 
 Port budgets
 ------------
@@ -547,11 +546,11 @@ core-side writes are in *Cresset-OGU ring registers*.
 
 After both resets the block comes up with rays disabled (top CONTROL.RAY_ENABLE = 0) and the default configuration
 (HIT_INC = +9, FREE_INC = -2, THRESHOLD = +16). A bring-up sequence reads the five ID registers, waits for the top's
-STATUS.CORE_BUSY to read 0, writes HIT_INC, FREE_INC and THRESHOLD and a CLEAR command in each slice whose
-configuration differs from the defaults, and then writes 0x0001 to CONTROL. The steps and the outcome of a reset of one
-domain alone are in *Cresset-OGU interface*, under Start-up. Keep RAY_ENABLE at 0 and wait for the slice's
-STATUS.DRAINED before a CLEAR or BIST command, and discard your map after it. In release 1.0, CONTROL reset to 0x0001,
-the defaults were +7, -3 and +8, and the top's ID read 0x4F08.
+STATUS.CORE_BUSY to read 0, writes HIT_INC, FREE_INC and THRESHOLD and a CLEAR command in each slice whose configuration
+differs from the defaults, and then writes 0x0001 to CONTROL. The steps and the outcome of a reset of one domain alone
+are in *Cresset-OGU interface*, under Start-up. Once rays have been sent, stop them and drain the slice before a CLEAR
+or BIST command, as for BIST (section Test modes, Memory BIST), and discard your map after it. In release 1.0, CONTROL
+reset to 0x0001, the defaults were +7, -3 and +8, and the top's ID read 0x4F08.
 
 Test modes
 ----------
@@ -569,10 +568,12 @@ each build is written to ``scan_chains.txt`` of each level.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST is started and read through the ring, one slice at a time, at the functional clock. Set RAY_ENABLE to 0, wait for
-the slice's STATUS.DRAINED, write 2 to its COMMAND register, wait for STATUS.BUSY to fall, then read
-BIST_DONE, BIST_FAIL, BIST_ADDR and BIST_BIT. The slice clears its grid afterwards. No pin changes for BIST, and
-``scan_en`` stays at 0. The steps and the results are in *Cresset-OGU memory BIST*.
+BIST is started and read through the ring, one slice at a time, at the functional clock. End the scan with a ray that
+has ``last`` set and offer no ray after it, set RAY_ENABLE to 0, and read the top's SCANS_CLOSED until it has counted
+that close. Wait for the slice's STATUS.DRAINED, write 2 to its COMMAND register, and once the reply has returned, read
+its STATUS until BUSY is 0. BIST_DONE, BIST_FAIL, BIST_ADDR and BIST_BIT then hold the result. The slice clears its grid
+afterwards. No pin changes for BIST, and ``scan_en`` stays at 0. The steps and the results are in *Cresset-OGU memory
+BIST*.
 
 Delivered views
 ---------------

@@ -181,17 +181,17 @@ every slice before the first ray. Follow these steps:
 #. Hold ``rst_n`` and ``ring_rst_n`` low for their minimum lengths, given under Resets and the ring, and release
    ``ring_rst_n`` no later than ``rst_n``.
 #. Send your first ring frame at least 8 ring cycles after ``ring_rst_n`` rises. You can read the top's ID to check the
-   revision (1 in bits 7:4 for release 1.1).
+   revision (1 in bits 7:4 for releases 1.1, 1.2 and the 1.2 GHz grade, which the ID does not tell apart).
 #. Read the top's STATUS until CORE_BUSY is 0. Every slice has then loaded its configuration and cleared its grid, and
    the core has loaded RAY_ENABLE as 0, so ray_ready stays low.
 #. For each slice whose configuration differs from the defaults in *Cresset-OGU ring registers*, write HIT_INC,
-   FREE_INC and THRESHOLD, then write 1 (CLEAR) to its COMMAND and read its STATUS until BUSY is 0. The staged values
-   take effect only at that clear.
+   FREE_INC and THRESHOLD, then write 1 (CLEAR) to its COMMAND. Once the reply has returned, read its STATUS until BUSY
+   is 0. The staged values take effect only at that clear.
 #. Write 0x0001 to the top's CONTROL. The header must return with A set and E clear. If E is set, the write was refused
    and you must send it again.
 
-ray_ready rises within two ring cycles of the ``ring_clk`` edge at which the top station takes the data flit of that
-write, and rays are taken from then on.
+ray_ready rises or falls within two ring cycles of the ``ring_clk`` edge at which the top station takes the data flit
+of a CONTROL write that sets or clears RAY_ENABLE. After the write above, rays are taken from then on.
 
 You can leave out the CLEAR commands if you write the staged registers while ``rst_n`` is still held low, at least 8
 ring cycles after ``ring_rst_n`` rises, because the configuration load at the end of the core reset carries them.
@@ -255,11 +255,13 @@ Where the order is free, any order gives the stated result.
    * - BIST or CLEAR command accepted while rays are still being taken
      - ray_ready is low from the clk cycle after the slice turns busy until the cycle after it is done, so no ray is
        taken while any slice clears or runs BIST. The slice closes its lanes at once and waits until it is drained, so
-       no update is lost in the slice. A duplicate
-       that the spine filter dropped in the few cycles before it saw slice_busy may belong to an update that the clear
-       then wipes, so the grid of the open scan is not defined. Hold RAY_ENABLE at 0 and wait for STATUS.DRAINED before a
-       command, and discard your map after it.
-   * - staged configuration written during a configuration load
+       no update is lost in the slice. A duplicate that the spine filter dropped in the few cycles before it saw
+       slice_busy may belong to an update that the clear then wipes, so the grid of the open scan is not defined.
+       STATUS.DRAINED covers the slice alone, and a ray taken before the command can still be in the ray port, a walker
+       or the spine and be applied after the clear. To avoid both, end the scan with a ray that has ``last`` set and
+       offer no ray after it, write RAY_ENABLE = 0, read the top's SCANS_CLOSED until it has counted that close, and
+       wait for the slice's STATUS.DRAINED before you write the command. Discard your map after it.
+   * - staged configuration written while a configuration load is due or running
      - Refused with A and E set, because the load is copying the staged registers. STATUS.REFUSED reports core-side
        writes only and does not change.
 
@@ -267,11 +269,12 @@ Resets and the ring
 -------------------
 
 Each reset must be held low for a minimum time while both clocks run: ``rst_n`` for 48 ``clk`` cycles and ``ring_rst_n``
-for 4 ``ring_clk`` cycles. The reset synchronizers need only 2 cycles of either clock. The core's minimum covers the ring's
-(44 ``clk`` cycles), because a core that leaves a joint reset first would sample the ring stations' handshake requests
-before the ring reset has cleared them, and could load a stale or undefined configuration. The synchronized reset of a
-domain falls after the first edge that samples its pin low, and ray_ready and chg_valid fall with it, so a transfer can
-still complete at that first edge and is then lost with the rest of the state. No transfer is taken after it.
+for 4 ``ring_clk`` cycles. The reset synchronizers need only 2 cycles of either clock. A joint reset must last at least
+48 ``clk`` cycles and 4 ``ring_clk`` cycles, with ``rst_n`` rising no earlier than ``ring_rst_n``, because a core that
+leaves a joint reset first would sample the ring stations' handshake requests before the ring reset has cleared them,
+and could load a stale or undefined configuration. The synchronized reset of a domain falls after the first edge that
+samples its pin low, and ray_ready and chg_valid fall with it, so a transfer can still complete at that first edge and
+is then lost with the rest of the state. No transfer is taken after it.
 
 A reset of one domain alone has these effects:
 
@@ -288,10 +291,13 @@ A reset of one domain alone has these effects:
        and the reloaded RAY_ENABLE is 1. The grid content and the records in flight are lost. The ring stations go on
        working, and refuse core-side writes until the core is open.
    * - ring_rst_n alone
-     - The ring stations and their registers return to their reset values: staged configuration to the defaults,
-       CONTROL to 0x0000, the copies of BUSY and CORE_BUSY to 1 and the other status copies to 0. Frames on the ring are
-       lost. The core keeps its active configuration, its RAY_ENABLE and its grid and goes on, so CONTROL can read 0
-       while rays are taken.
+     - The ring stations and their registers return to their reset values: staged configuration to the defaults, CONTROL
+       to 0x0000, the copies of BUSY and CORE_BUSY to 1 and the other status copies to 0. Frames on the ring are lost.
+       The core keeps its active configuration, its RAY_ENABLE and its grid and goes on, so CONTROL can read 0 while
+       rays are taken. A core-side write that its station has taken, but whose request has not yet reached the core, may
+       or may not take effect, even when its reply has returned. After a ring reset, read STATUS (or check what CONTROL
+       controls) and write again if needed. A ring reset during a configuration load leaves the slice with either the
+       staged values or, when the load starts after the reset, the defaults, each loaded as a whole.
    * - both
      - As a core reset, after which the configuration loaded is the defaults and RAY_ENABLE is 0. No ray is taken until
        you write CONTROL with RAY_ENABLE set.
@@ -317,17 +323,21 @@ one cycle later.
        normally.
      - Dropped, as with ring_rst_n alone.
    * - 4
-     - Taken. A core-side write (top CONTROL, slice COMMAND) is refused with A and E set, because the station's copy of
-       the core status still holds its reset value, busy. Reads and staged writes are taken.
+     - Taken. The top refuses a CONTROL write with A and E set, because its copy of the core status still holds its
+       reset value. A slice station sees the frame one to four cycles later and takes or refuses a COMMAND as in normal
+       operation. Reads and staged writes are taken, and a STATUS read returns the current status.
      - Taken. Core-side writes are refused, because the core is loading and clearing.
    * - 5 to 8
      - Taken as in normal operation.
      - Taken. Core-side writes are refused until the core is open.
 
-After a core reset, each slice loads its staged configuration as soon as its station is out of reset and no frame is in
-flight there. A staged write that arrives during the load is refused and flagged, as in the table of requests above, and
-one that is taken before the load starts is carried by it. A staged write in cycles 4 to 8 after both resets can
-therefore be refused, and the configuration loaded after both resets is the defaults only when no staged write was taken
+After a core reset, and after a CLEAR or BIST, each slice station asks the core to load the staged configuration at the
+first ring edge at which the load is due and no data flit of its own is passing, so at most one ring cycle later than on
+an idle ring, whatever frames arrive. The top station starts the reload of RAY_ENABLE in the same way. From the cycle in
+which the load is due until it is done, the station refuses staged writes with A and E set, as in the table of requests
+above, and a staged write taken before that is carried by the load. After both resets a staged write whose header is in
+cycles 4 to 9 at ``ring_in`` can therefore be refused: cycles 4 to 9 at slice 0, 4 to 8 at slice 1, 4 to 7 at slice 3
+and 4 to 6 at slice 2. The configuration loaded after both resets is the defaults only when no staged write was taken
 before the load.
 
 The next table gives the outcome of an access in the first cycle after each reset. A reset of the core alone leaves the
@@ -365,6 +375,11 @@ Revision history
 
    * - release
      - change at the ports
+   * - 1.2 and 2.2
+     - A configuration load or a CONTROL reload that is due starts at most one ring cycle later than on an idle ring,
+       whatever frames arrive, and staged writes are refused from the cycle in which the load is due. Earlier
+       releases started the load only in a ring cycle with no frame of that station in flight, so frames sent back to
+       back to one station held the block closed after a core reset, a CLEAR or BIST until the stream stopped.
    * - 1.1
      - CONTROL resets to 0x0000, so after both resets no ray is taken until you write CONTROL with RAY_ENABLE set. The
        configuration defaults are HIT_INC = +9, FREE_INC = -2 and THRESHOLD = +16. The top's ID reads 0x4F18 with

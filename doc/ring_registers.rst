@@ -61,8 +61,8 @@ Top station
      - CONTROL
      - read/write, core side
      - 0x0000
-     - bit 0 RAY_ENABLE (the ray port takes rays only while it is 1), bit 1 CLEAR_COUNTERS (write 1 to clear every
-       counter and SCAN_REUSE, reads 0)
+     - bit 0 RAY_ENABLE (the ray port takes rays only while it is 1), bit 1 CLEAR_COUNTERS (write 1 to clear the top
+       station's counters and SCAN_REUSE, reads 0)
    * - 0x002
      - STATUS
      - read only
@@ -97,7 +97,7 @@ Top station
      - SCANS_CLOSED
      - read only
      - 0
-     - scans closed
+     - scans closed, each counted once every walker and the spine have drained the scan
 
 Slice stations
 --------------
@@ -139,7 +139,9 @@ Slice stations
      - STATUS
      - read only
      -
-     - bit 0 BUSY, bit 1 DRAINED, bit 2 BIST_DONE, bit 3 BIST_FAIL, bit 4 REFUSED
+     - bit 0 BUSY, bit 1 DRAINED (the slice's lanes, bank queues, pipelines, close sweep and list are empty), bit 2
+       BIST_DONE, bit 3 BIST_FAIL, bit 4 REFUSED (the last COMMAND write was refused or held a value other than 1 or 2,
+       and a COMMAND that is taken clears it)
    * - 0x006
      - BIST_ADDR
      - read only
@@ -154,12 +156,12 @@ Slice stations
      - UPDATES_IN
      - read only
      - 0
-     - updates taken on both lanes, closes not counted, modulo 2^16
+     - updates taken on both lanes since the last core reset, closes not counted, modulo 2^16
    * - 0x009
      - RECORDS_OUT
      - read only
      - 0
-     - records sent by this slice
+     - records sent by this slice since the last core reset (a CLEAR or BIST restarts seq but not this count)
 
 Writes to a read-only register, and accesses to an address not in the map, return with E set.
 
@@ -179,13 +181,17 @@ Core-side writes
 ----------------
 
 A write to CONTROL or COMMAND crosses into the ``clk`` domain by a four-phase handshake, with the data held on the ring
-side. The station refuses such a write while the core is busy (reset, configuration load, clearing or BIST) or while its
-previous handshake has not finished. A BIST or CLEAR command is also refused unless STATUS.DRAINED is 1. Two core-side
-writes to one station whose headers are at least 10 ring cycles apart are never refused for the handshake (8 cycles is
-the typical minimum, and the two extra cycles cover one extra synchronizer cycle on each side). After a COMMAND, wait
-for STATUS.BUSY to fall before the next one. The decision to refuse is taken when the header passes, before the data
-flit arrives, so a COMMAND value other than 1 or 2 cannot set E and is reported in STATUS.REFUSED instead. Counters and
-status cross the other way through a snapshot loop, so a counter read is a few ring cycles old.
+side. The top station refuses a CONTROL write while its STATUS.CORE_BUSY is 1, which is during a core reset and the
+loads that follow it, and while any slice is busy with a command. A slice station refuses a COMMAND write while that
+slice's STATUS.BUSY is 1 or its STATUS.DRAINED is 0. Either station refuses such a write while its previous handshake
+has not finished. Two core-side writes to one station whose headers are at least 10 ring cycles apart are never refused
+for the handshake (8 cycles is the typical minimum, and the two extra cycles cover one extra synchronizer cycle on each
+side). STATUS.BUSY shows a taken COMMAND from the fourth ring cycle after the COMMAND's header until the command is
+done, so poll it only after the COMMAND's reply has returned, and wait for it to fall before the next COMMAND. The
+decision to refuse is taken when the header passes, before the data flit arrives, so a COMMAND value other than 1 or 2
+cannot set E and is reported in STATUS.REFUSED instead. Counters and status cross the other way through a snapshot loop,
+so a counter read is at most 10 ring cycles old. The copies are not refreshed while the core is in reset, so a counter
+read returns the last count from before a core reset until the first snapshot after it.
 
 Reset values in the netlist
 ---------------------------
@@ -196,6 +202,11 @@ synchronized ring reset. The reset values in the tables are therefore loaded at 
 synchronized reset low, as in the RTL. The flops, the scan chains and their order are those of release 1.0, because the
 ECO neither adds a flop nor restitches. A scan load can put any value into these flops, because shift does not use the
 data pin, so the reset values hold only after a ring reset with ``scan_en`` at 0.
+
+Release 1.2 is made by an ECO on the release 1.1 netlist, and release 2.2 by the same change on the 1.2 GHz grade's.
+Each slice gets 15 gates and the top 4. They OR the new terms into the data pins of three flops of the slice station
+(the configuration request, the taken header's error bit and bit 13 of the outgoing flit) and of one flop of the top
+station (the pending CONTROL request). The slice's gates decode the header again from ``ring_in``, and the ID keeps revision 1.
 
 The ID is not held in flops. In the release 1.1 netlist its revision bit (bit 4) is added by gates in front of bit 4 of
 the top station's outgoing flit register, and is set only in the data flit that answers a read of address 0x000. The ID
@@ -249,6 +260,9 @@ Revision history
 
    * - release
      - register map
+   * - 1.2 and 2.2
+     - A staged write is refused from the cycle in which a configuration load is due, and the load's request no longer
+       waits for a cycle with no frame of the station in flight. The map and the reset values are those of release 1.1.
    * - 1.1
      - CONTROL resets to 0x0000. HIT_INC, FREE_INC and THRESHOLD reset to +9, -2 and +16. The ID carries the revision
        in bits 7:4.

@@ -239,10 +239,10 @@ write-back cycle.
 Throughput
 ----------
 
-The limit is 0.75 updates per walker per cycle over a scan cast from the window centre. The scan workload is 720 rays from
-(64, 64) at angles of ``k * 0.5`` degrees, ending at ``(64 + round(60 cos a), 64 + round(60 sin a))``, every seventh ray at
-max range, all in one scan. It gives 39,624 walker updates. The rate is the number of walker updates divided by
-NUM_WALKERS times the cycles from the first ray taken at the ray port to the first close marker at a slice.
+The limit is 0.75 updates per walker per cycle over a scan cast from the window centre. The scan workload is 720 rays
+from (64, 64) at angles of ``k * 0.5`` degrees, ending at ``(64 + round(60 cos a), 64 + round(60 sin a))``, the rays
+with k mod 7 = 0 at max range, all in one scan. It gives 39,624 walker updates. The rate is the number of walker updates
+divided by NUM_WALKERS times the cycles from the first ray taken at the ray port to the first close marker at a slice.
 
 Rays are dispatched one per cycle in angular order, so concurrent walkers follow nearly the same line a step apart, and
 most of their cells near the centre are duplicates. Each slice takes two updates per cycle, so eight walkers need a
