@@ -1244,3 +1244,15 @@ repair-unit repair-unit-bad:
 repair-bench-bad:
 	$(MAKE) bench-bad BENCH_SRC=$(REPAIR_SRC) BENCH_BAD=$(REPAIR)/bench_bad BENCH_PERIOD_NS=$(REPAIR_PERIOD_NS) \
 	  BENCH_CASES="$(wildcard eco12/cases/bench_*_bad.sed)"
+
+# Hand-off views of releases 1.2 and 2.2, built by the rules of release 1.0 on
+# each ECO's final files, which are taken as they are
+repair_final = $(foreach level,ogu_slice ogu_top,$(addprefix $(1)/$(level)/,6_final.odb 6_final.def 6_final.gds)) \
+  $(addprefix $(1)/ogu_slice/,ogu_slice.lef ogu_slice_ss.lib ogu_slice_tt.lib ogu_slice_ff.lib)
+.PHONY: eco12-handoff grade22-handoff
+eco12-handoff:
+	$(MAKE) handoff BUILD=$(ECO12) $(addprefix -o ,$(call repair_final,$(ECO12)))
+
+grade22-handoff:
+	$(MAKE) handoff BUILD=$(GRADE22) SDC_DIR=constraints/grade FLOW_SETTINGS=flow/grade \
+	  $(addprefix -o ,$(call repair_final,$(GRADE22)))

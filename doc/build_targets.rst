@@ -10,9 +10,9 @@ is rebuilt by make from the committed files.
    * - command
      - what it does
    * - ``make ci``
-     - the test command: function checks with coverage and mutants at both levels, lock, design and bench of release 1.1 and of the 1.2 GHz grade, the lockstep run of the grade against release 1.1 and its bad case, the slice flow through placement (release 1.0 and the grade) with the floorplan, one-gate and shift checks and their bad cases, the unit benches, the four-state reset simulation, the bench bad copies, ``test=resets`` and ``test=bist`` of releases 1.0 and 1.1 at 0.833 and 0.910 ns (``make bench-sweep-ci``), and ``signoff run --early`` at both levels
+     - the test command: function checks with coverage and mutants at both levels, lock, design and bench of release 1.1 and of the 1.2 GHz grade, the lockstep run of the grade against release 1.1 and its bad case, the slice flow through placement (release 1.0 and the grade) with the floorplan, one-gate and shift checks and their bad cases, the unit benches, the four-state reset simulation, the bench bad copies, ``test=resets`` and ``test=bist`` of releases 1.0 and 1.1 at 0.833 and 0.910 ns (``make bench-sweep-ci``), and ``signoff run --early`` at both levels; for release 1.2, lock, design and bench at both levels (and of release 2.2's top), the unit benches and ``make eco12-bench-bad``
    * - ``make signoff``
-     - release 1.0: both levels from sources to GDS, ``signoff run`` on the slice and then the top, and every own check with its bad case; then release 1.1: the ECO on both levels, ``signoff run`` on both ECO configurations, and the own checks on 1.1; beside release 1.0, the 1.2 GHz grade: both levels to GDS in ``build/grade/``, ``signoff run`` on both grade configurations, the grade's release files against release 2.0's and the own checks on the grade, the pin check last
+     - release 1.0: both levels from sources to GDS, ``signoff run`` on the slice and then the top, and every own check with its bad case; then release 1.1: the ECO on both levels, ``signoff run`` on both ECO configurations, and the own checks on 1.1; beside release 1.0, the 1.2 GHz grade: both levels to GDS in ``build/grade/``, ``signoff run`` on both grade configurations, the grade's release files against release 2.0's and the own checks on the grade, the pin check last; after release 1.1, release 1.2 (the ECO, ``signoff run`` on both configurations and its own checks), and after the grade, release 2.2 the same way
    * - ``make eco-src``
      - the copy of the frozen sources in ``build/eco/src`` with the patches of ``eco/`` applied
    * - ``make eco-slice``, ``make eco-top``
@@ -21,6 +21,14 @@ is rebuilt by make from the committed files.
      - the own checks on release 1.1 (``-bad`` targets where the check has its own bad case)
    * - ``make eco-handoff``
      - the hand-off views of release 1.1 in ``build/eco/handoff/``; ``make eco-handoff-check-bad`` must fail on them
+   * - ``make eco12-src``, ``make grade22-src``
+     - the sources of release 1.2 in ``build/eco12/src`` (release 1.1's patched copy with the patches of ``eco12/``), and of release 2.2 in ``build/grade22/src`` (the grade's, with the same patches)
+   * - ``make eco12-slice``, ``make eco12-top``, ``make grade22-slice``, ``make grade22-top``
+     - the ECO of ``eco12/changes.tcl`` on release 1.1's final databases (``build/eco12/<level>``) and on the grade's (``build/grade22/<level>``), with GDS, timing report and the slice's views
+   * - ``make eco12-<check>``, ``make grade22-<check>``
+     - the own checks on releases 1.2 and 2.2: ``scan-check``, ``check-floorplan``, ``check-one-gate``, ``check-vt-share``, ``check-ir-share``, ``reset-xcheck`` with ``reset-xcheck-bad`` and ``reset-xcheck-ray-bad``, ``unit`` with ``unit-bad``, ``bench-bad`` (the bad copies in ``eco12/cases``, which must fail ``test=busy_poll``), ``flat-timing`` and ``clock-insertion``
+   * - ``make eco12-handoff``, ``make grade22-handoff``
+     - the hand-off views of releases 1.2 and 2.2 in ``build/eco12/handoff/`` and ``build/grade22/handoff/``, read back and with their constraints timed, as for release 1.0
    * - ``make grade-src``, ``make grade-place``
      - the grade's sources in ``build/grade/src`` (release 1.1's, with any patch in ``grade/``), and both levels through placement with timing reports
    * - ``make grade-slice``, ``make grade-top``

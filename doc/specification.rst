@@ -580,7 +580,8 @@ Testbench
 ---------
 
 The top testbench (``tb/``) drives rays and the register ring from this specification, checks every grid word and
-changed-cell record against the reference model, and runs the twelve runs that sign-off lists in each design file.
+changed-cell record against the reference model, and runs the twelve runs that sign-off lists in each design file. In
+releases 1.2 and 2.2 run ``test=reset_edge`` goes on with the cases of ``test=busy_poll``, which can also run alone.
 It takes the core period from ``+period_ns`` and runs ``ring_clk`` at 10 ns, so every run can be repeated at other
 periods. Two of its checks depend on the crossing between the clocks and are written so that they hold at any phase.
 
@@ -593,8 +594,9 @@ before the reset, and not at all otherwise. The sweep once left this reply for t
 run pass or fail by its seed and period.
 
 Run ``test=bist`` checks when the clear after BIST starts. The slice asks for its configuration at the clk edge that
-ends BIST, the station raises the request at the third ring edge after it (later while a frame is in flight at the
-station), and the request is synchronized back. Row 0 must then be written exactly 5 clk cycles after the first clk edge
+ends BIST, the station raises the request at the third ring edge after it (one edge later while a data flit of its own
+is passing, and in releases 1.0 and 1.1 later while any frame of its own is in flight), and the request is synchronized
+back. Row 0 must then be written exactly 5 clk cycles after the first clk edge
 that follows the raising ring edge. Only where that clk edge falls in the ring edge's simulation step is one cycle more
 allowed, because the simulator may then sample the request a cycle later. The count was once taken from an earlier
 ring edge, across two ring periods, so it moved by one with the phase of the clocks.
@@ -614,6 +616,13 @@ on every walker at every phase: the bench counts the rays walked in the sweep (d
 the last one loaded, and each ray goes out with all walkers idle) and sends a one-cell filler ray to move the leader on
 by one walker. The sweep once sent two rays a trial and so left the leader on walkers of one parity.
 
+Run ``test=busy_poll`` sends 150 frames back to back to one station across a core reset or a CLEAR: reads of the top's
+or a slice's STATUS or ID, and staged writes of a slice's HIT_INC. ray_ready must rise within 400 clk cycles of the
+release or the CLEAR while the frames go on, every STATUS read sent from 6 ring cycles after that must read the station
+idle, and at least 100 must do so. In a stream of staged writes the load must refuse a run of them and take those after
+it, and the slice must then apply the last write taken before that run, which the end of the run checks through the
+grid, and hold the last write taken in its staged register.
+
 Revision history
 ----------------
 
@@ -622,6 +631,11 @@ Revision history
 
    * - release
      - difference
+   * - 1.2 and 2.2
+     - Releases 1.1 and 2.1 with the ring stations' load repaired: a configuration load or a CONTROL reload that is due
+       starts at most one ring cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged
+       writes from the cycle in which its load is due. Both are ECOs on the routed databases, and the testbench adds
+       ``test=busy_poll``.
    * - 2.1
      - No change of the design or its layout: release 2.0's layout signed off with the corrected testbench (section
        Testbench), whose filter sweep in ``test=ring`` places its leader on every walker.
