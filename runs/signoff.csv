@@ -50,6 +50,23 @@ ogu_slice_eco,slice_aspect,1.49457
 ogu_slice_eco,synth_cells,15166
 ogu_slice_eco,timed_endpoints,27602
 ogu_slice_eco,wire_length_um,116449
+ogu_slice_eco12,bench_cycles,5563
+ogu_slice_eco12,bench_walker_rate,0.89
+ogu_slice_eco12,bench_write_latency,8
+ogu_slice_eco12,cell_area_um2,2719.01
+ogu_slice_eco12,core_area_um2,9019.54
+ogu_slice_eco12,die_area_um2,9443.17
+ogu_slice_eco12,excepted_endpoints,672
+ogu_slice_eco12,exceptions,11
+ogu_slice_eco12,hold_slack_ns,0.008258
+ogu_slice_eco12,max_delays_ns,0.909
+ogu_slice_eco12,period_ns,0.909
+ogu_slice_eco12,power_mw,31.0423
+ogu_slice_eco12,setup_slack_ns,0.011484
+ogu_slice_eco12,slice_aspect,1.49457
+ogu_slice_eco12,synth_cells,15265
+ogu_slice_eco12,timed_endpoints,27602
+ogu_slice_eco12,wire_length_um,116555
 ogu_top,bench_cycles,5563
 ogu_top,bench_walker_rate,0.89
 ogu_top,bench_write_latency,8
