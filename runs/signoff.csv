@@ -33,6 +33,23 @@ ogu_slice_1200,slice_aspect,1.49457
 ogu_slice_1200,synth_cells,15166
 ogu_slice_1200,timed_endpoints,27602
 ogu_slice_1200,wire_length_um,131892
+ogu_slice_1200_eco,bench_cycles,5563
+ogu_slice_1200_eco,bench_walker_rate,0.89
+ogu_slice_1200_eco,bench_write_latency,8
+ogu_slice_1200_eco,cell_area_um2,2742.66
+ogu_slice_1200_eco,core_area_um2,9019.54
+ogu_slice_1200_eco,die_area_um2,9443.17
+ogu_slice_1200_eco,excepted_endpoints,672
+ogu_slice_1200_eco,exceptions,11
+ogu_slice_1200_eco,hold_slack_ns,0.010115
+ogu_slice_1200_eco,max_delays_ns,0.833
+ogu_slice_1200_eco,period_ns,0.833
+ogu_slice_1200_eco,power_mw,34.1022
+ogu_slice_1200_eco,setup_slack_ns,0.010487
+ogu_slice_1200_eco,slice_aspect,1.49457
+ogu_slice_1200_eco,synth_cells,15265
+ogu_slice_1200_eco,timed_endpoints,27602
+ogu_slice_1200_eco,wire_length_um,132021
 ogu_slice_eco,bench_cycles,5563
 ogu_slice_eco,bench_walker_rate,0.89
 ogu_slice_eco,bench_write_latency,8
