@@ -132,3 +132,19 @@ ogu_top_eco,setup_slack_ns,0.016636
 ogu_top_eco,synth_cells,15692
 ogu_top_eco,timed_endpoints,22035
 ogu_top_eco,wire_length_um,126548
+ogu_top_eco12,bench_cycles,5563
+ogu_top_eco12,bench_walker_rate,0.89
+ogu_top_eco12,bench_write_latency,8
+ogu_top_eco12,cell_area_um2,2676.25
+ogu_top_eco12,core_area_um2,43943
+ogu_top_eco12,die_area_um2,44862.7
+ogu_top_eco12,excepted_endpoints,720
+ogu_top_eco12,exceptions,8
+ogu_top_eco12,hold_slack_ns,0.009857
+ogu_top_eco12,max_delays_ns,0.909
+ogu_top_eco12,period_ns,0.909
+ogu_top_eco12,power_mw,128.969
+ogu_top_eco12,setup_slack_ns,0.016636
+ogu_top_eco12,synth_cells,15838
+ogu_top_eco12,timed_endpoints,22035
+ogu_top_eco12,wire_length_um,126564
