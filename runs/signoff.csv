@@ -116,6 +116,22 @@ ogu_top_1200,setup_slack_ns,0.0124
 ogu_top_1200,synth_cells,15692
 ogu_top_1200,timed_endpoints,22035
 ogu_top_1200,wire_length_um,125420
+ogu_top_1200_eco,bench_cycles,5563
+ogu_top_1200_eco,bench_walker_rate,0.89
+ogu_top_1200_eco,bench_write_latency,8
+ogu_top_1200_eco,cell_area_um2,2701.75
+ogu_top_1200_eco,core_area_um2,43943
+ogu_top_1200_eco,die_area_um2,44862.7
+ogu_top_1200_eco,excepted_endpoints,720
+ogu_top_1200_eco,exceptions,8
+ogu_top_1200_eco,hold_slack_ns,0.009308
+ogu_top_1200_eco,max_delays_ns,0.833
+ogu_top_1200_eco,period_ns,0.833
+ogu_top_1200_eco,power_mw,141.548
+ogu_top_1200_eco,setup_slack_ns,0.0124
+ogu_top_1200_eco,synth_cells,15838
+ogu_top_1200_eco,timed_endpoints,22035
+ogu_top_1200_eco,wire_length_um,125426
 ogu_top_eco,bench_cycles,5563
 ogu_top_eco,bench_walker_rate,0.89
 ogu_top_eco,bench_write_latency,8
