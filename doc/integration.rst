@@ -14,7 +14,10 @@ another run, they come from run clean-10, which rebuilt release 1.0's layout fro
 slice and 8 at the top by an ECO, which moved the worst sign-off slack of either level by at most 0.8 ps. Its
 sign-off figures and its hand-off views (``make eco-handoff``, in ``build/eco/handoff``, read back and checked as below)
 come from run clean-11, and the ECO's run record gives them. The per-port figures below were not measured again on
-release 1.1.
+release 1.1. Releases 1.2 and 2.2 add 15 cells in each slice and 4 at the top by an ECO on the databases of release
+1.1 and of the 1.2 GHz grade, which repairs when the ring stations start a configuration load, with no change of pins,
+outline, clock tree or placement. Their sign-off figures are in their run record (runs/eco_release_1_2.rst), and the
+per-port figures and hand-off views below were not made again for them.
 
 Run clean-10 built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own
 checks, each beside its bad case. Both levels passed sign-off, and every step passed:

@@ -664,3 +664,69 @@ after it.
      - n/a
      - n/a
      - clean_rebuild_15.rst
+   * - eco12-slice-0
+     - ogu_slice
+     - eco/eco.tcl with eco12/changes.tcl on release 1.0's routed slice in a scratch folder: 15 cells placed, 41 nets
+       routed again, 0 violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - +15
+     - n/a
+     - eco_release_1_2.rst
+   * - bench-poll-1
+     - top, bench only
+     - the twelve runs and test=busy_poll on the repaired sources and on release 1.1's RTL, 0.800 to 1.000 ns: all
+       pass on the repair; busy_poll fails every case on release 1.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_release_1_2.rst
+   * - window-probe-1
+     - top, bench only
+     - a staged write in each ring cycle 1 to 14 after both resets to each slice, releases 1.1 and 1.2, 0.800 to
+       1.000 ns: refused in cycles 4 to 9 (slice 0), 8, 7 and 6 (slices 1, 3, 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_release_1_2.rst
+   * - so-eco12-slice-0
+     - ogu_slice
+     - signoff run of ogu_slice_eco12 with test=busy_poll as a 13th run: FAIL on design (13 runs, at most 12) and
+       record (no row), every other check passing
+     - func, shift, bist
+     - +11.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - +15
+     - n/a
+     - eco_release_1_2.rst
+   * - clean-16
+     - all five designs
+     - build folder from empty; make signoff on 1a1a6c9 took the stages built by hand, stopped in both chains before
+       their last checks; releases 1.2 and 2.2 built, recorded and signed off by hand in the script's order: SIGNOFF
+       PASS on ogu_slice, ogu_top, ogu_slice_1200, ogu_top_1200 and the four new configurations
+     - func, shift, bist
+     - 2.2 +10.5
+     - 0
+     - 1.2 +8.3 (FF)
+     - 0
+     - 0
+     - +15 a slice, +4 at the top
+     - n/a
+     - eco_release_1_2.rst

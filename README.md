@@ -6,7 +6,8 @@ value for each cell of a 128x128 robot-centred grid in 32 two-port SRAM banks. A
 one of four bank slices, each slice applies it in a fixed three-cycle read, update and write-back pipeline, and cells
 that cross the occupancy threshold leave on a 32-bit changed-cell port. Configuration, status and memory BIST run over a
 register ring on its own 100 MHz clock. The block is built in ASAP7 for 1.1 GHz at SS as two levels: `ogu_slice`,
-hardened once and placed four times, and `ogu_top`, and again as a 1.2 GHz grade in the same slot.
+hardened once and placed four times, and `ogu_top`, and again as a 1.2 GHz grade in the same slot. Releases 1.2 and
+2.2 repair the ring stations' configuration load on release 1.1 and on the grade by an ECO on their routed databases.
 
 <img src="doc/images/ogu_top_final.png" width="300" alt="ogu_top routed: four slices around the spine">
 
@@ -15,18 +16,25 @@ east column, and the spine between them with its cells and fill.
 
 ## Status
 
-Release 2.1 is signed off. Run clean-15 is `make signoff` on commit `7cd8cde`, on 8 threads, from an empty build
-folder; it was stopped once during the tops' routing, when every process of the session ended, and started again on
-the same build folder, which went on from the finished stages (runs/clean_rebuild_15.rst). It built releases 1.0, 1.1
-and the 1.2 GHz grade with the corrected testbench and gave SIGNOFF PASS on all six configurations: `ogu_slice`,
-`ogu_top`, `ogu_slice_eco`, `ogu_top_eco`, `ogu_slice_1200` and `ogu_top_1200`. Release 1.0's final DEF and netlists
-are byte-identical to the released ones, the grade's final DEF, netlists and GDS equal release 2.0's (run clean-12),
-and every own check passed beside its bad case. Sign-off's mutant check catches 30 of 30 at every configuration, top
-mutant 21 on `ogu_top_eco` too, since `7cd8cde`'s filter sweep places its leader on every walker (review row V6,
-runs/filter_walkers.rst). `signoff run --release` passed on all six configurations on its build, each from a clean checkout of `7cd8cde`. The figures
-below come from clean-15 unless a row names another run; clean-14, on commit `5205483`'s testbench, gave the same
-figures. The commits after `7cd8cde` change the CI and period-sweep scripts, records and documents only. The hand-off notes are in
-doc/integration.rst and doc/slice_abstract.rst.
+Releases 1.2 and 2.2 are signed off. Both ring station types used to start a due configuration load (a slice) or
+RAY_ENABLE reload (the top) only in a ring cycle with no frame of their own in flight, so frames sent back to back to
+one station held the block closed after a core reset, a CLEAR or BIST. Release 1.2 repairs this on release 1.1 and
+release 2.2 on the 1.2 GHz grade, each by an ECO on the routed databases: 15 cells in each slice and 4 at the top, no
+cell moved (runs/eco_release_1_2.rst). A due load now starts at most one ring cycle later than on an idle ring,
+whatever frames arrive, and `test=busy_poll` (run with `test=reset_edge`) fails on release 1.1's RTL and passes on the
+repaired RTL at 0.800 to 1.000 ns.
+
+Run clean-16 is `make signoff` on this machine's build folder, which started empty at 11:58 on 25 December: releases
+1.0, 1.1 and the grade were laid out again through the same make targets, and `make signoff` was started at 12:43 on
+commit `1a1a6c9` and took the stages already built. It gave SIGNOFF PASS on `ogu_slice`, `ogu_top`, `ogu_slice_1200`
+and `ogu_top_1200`, with release 1.0's final DEF and netlists byte-identical to the released ones and the grade's files
+equal to release 2.0's, and its two chains were stopped before their last checks so that the session could finish
+releases 1.2 and 2.2. Their ECOs, sign-offs and own checks were run by hand in the script's order, on commits up to
+`2f21ca4` (whose changes after `1a1a6c9` are the testbench patch's run list, records and documents): SIGNOFF PASS on
+`ogu_slice_eco12`, `ogu_top_eco12`, `ogu_slice_1200_eco` and `ogu_top_1200_eco`, and every own check of both releases
+passed beside its bad case. The tables of releases 1.2 and 2.2 come from clean-16; those of releases 1.0, 1.1 and 2.1
+stay from run clean-15 (runs/clean_rebuild_15.rst), which clean-16 matched where it ran the same step. The hand-off
+notes are in doc/integration.rst and doc/slice_abstract.rst.
 
 ## Releases
 
@@ -36,12 +44,35 @@ doc/integration.rst and doc/slice_abstract.rst.
 | 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14 and clean-15 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
 | 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1, rebuilt by clean-12 | release 1.1 laid out again at 0.833 ns in release 1.1's slot; SIGNOFF OPEN on two testbench faults, released with them listed |
 | 2.1, 1.2 GHz grade | `7cd8cde` | clean-15 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench; a first sign-off on `5205483` (clean-14) left top mutant 21 alive on `ogu_top_eco` |
+| 1.2 | `a26c619` | clean-16 | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
+| 2.2, 1.2 GHz grade | `a26c619` | clean-16 | the same ECO on release 2.1's routed databases |
 
 Releases 1.0 and 1.1 first passed sign-off on the testbench as it was, whose `test=resets` and `test=bist` passed or
 failed by their seed and core period (runs/bench_corrections.rst). They were signed off again with the corrected
 testbench in runs clean-14 and clean-15: release 1.0's layout byte-identical, release 1.1's made again by the same ECO
-on it. Older status notes and the tables of releases 1.1 and 2.0 are in
-doc/release_history.rst.
+on it. Releases 1.0, 1.1 and 2.1 lack the load repair; 1.2 and 2.2 replace 1.1 and 2.1. Release 1.1's ECO scripts stay
+in the build, because release 1.2 starts from its databases. Older status notes and the tables of releases 1.1 and 2.0
+are in doc/release_history.rst.
+
+## Targets of releases 1.2 and 2.2
+
+Release 1.2 is release 1.1's layout with 15 cells added in each slice and 4 at the top, and release 2.2 is release
+2.1's with the same change (runs/eco_release_1_2.rst). Each configuration carries sign-off's frozen check against the
+start database and the ECO's goals.
+
+| target | limit | release 1.2 | release 2.2 |
+|---|---|---|---|
+| sign-off, slice (`ogu_slice_eco12`, `ogu_slice_1200_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.3 ps (FF) | PASS, 30 checks with `frozen`; setup +10.5 ps, hold +10.1 ps |
+| sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 30 checks with `frozen` and `levels` (record written by this run); setup +12.4 ps, hold +9.3 ps |
+| ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
+| layout unchanged | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
+| router markers after the ECO | none | 0 at both levels | 0 at both levels |
+| load start under back-to-back frames | bounded | at most one ring cycle later than on an idle ring; ray_ready 166 to 189 clk cycles after a core reset under a read stream, 0.800 to 1.000 ns (run bench-poll-1) | the same RTL |
+| `test=busy_poll` | passes on the repair, fails without it | passes in `test=reset_edge` at sign-off; fails on release 1.1's RTL and on the three bad copies of `make eco12-bench-bad` | the same |
+| sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
+| coverage of lines and branches | at least 90% | slice 99.7% / 99.6%, top 99.8% / 99.8% | slice 99.7% / 99.6%, top 99.8% / 99.8% |
+| static IR drop (VSS) | 1.0% slice, 2.0% top | 0.610%, 1.423% | 0.365%, 1.563% |
+| own checks | pass beside their bad cases | flat timing in all 6 mode and corner runs (setup +11.5 ps at SS, hold +8.7 ps at FF), clock insertion 380.8 ps, IR sum 2.034%, SLVT within 28%, 39 chains shift, floorplan and one-gate checks, four-state resets and their two bad cases, unit benches and their bad copies, the three testbench bad copies | the same checks: flat timing setup +10.5 ps, hold +9.3 ps, clock insertion 393.7 ps, IR sum 1.929%, SLVT 20.6% in the slice |
 
 ## Targets at 1.1 GHz (releases 1.0 and 1.1)
 
@@ -122,9 +153,10 @@ missing. `build/` holds every result and is rebuilt by make from the committed f
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function checks with coverage and mutants, lock, design and bench of all three designs, the lockstep run of the grade against release 1.1, the slice flow through placement with its checks, the unit benches, the four-state reset simulation, the bench bad copies, part of the period sweep and `signoff run --early` |
-| `make signoff` | all three designs from an empty build folder: release 1.0 to GDS and `signoff run` on both levels, release 1.1 as an ECO on its databases, the grade beside them, and every own check with its bad case |
-| `signoff run signoff/<configuration>.toml` | sign-off of one configuration: `ogu_slice`, `ogu_top` (1.0), `ogu_slice_eco`, `ogu_top_eco` (1.1), `ogu_slice_1200`, `ogu_top_1200` (the grade); `--release` at a release |
+| `make ci` | the test command (`.ci/run`): function checks with coverage and mutants, lock, design and bench of every design (of release 2.2's top only), the lockstep run of the grade against release 1.1, the slice flow through placement with its checks, the unit benches (also on release 1.2), the four-state reset simulation, the bench bad copies and release 1.2's, part of the period sweep and `signoff run --early` |
+| `make signoff` | every design from an empty build folder: release 1.0 to GDS and `signoff run` on both levels, release 1.1 as an ECO on its databases and release 1.2 as an ECO on 1.1's, the grade beside them with release 2.2 on its databases, and every own check with its bad case |
+| `signoff run signoff/<configuration>.toml` | sign-off of one configuration: `ogu_slice`, `ogu_top` (1.0), `ogu_slice_eco`, `ogu_top_eco` (1.1), `ogu_slice_1200`, `ogu_top_1200` (the grade, 2.1), `ogu_slice_eco12`, `ogu_top_eco12` (1.2), `ogu_slice_1200_eco`, `ogu_top_1200_eco` (2.2); `--release` at a release |
+| `make eco12-slice eco12-top`, `make grade22-slice grade22-top` | releases 1.2 and 2.2 as ECOs on the routed databases of releases 1.1 and 2.1; `make eco12-<check>` and `make grade22-<check>` run the own checks on them |
 | `make release-files`, `make grade-release-files` | release 1.0's and release 2.0's final files against their checksums in `runs/` |
 | `make handoff`, `make eco-handoff`, `make grade-handoff` | the hand-off views of each release, read back and with the SDC timed against the project's |
 | `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, with the bad copies that must fail at every period |
@@ -135,6 +167,14 @@ doc/build_targets.rst lists every target.
 
 Closed:
 
+* Releases 1.2 and 2.2 (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one ring
+  cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in which
+  its load is due. Both are ECOs on the routed databases of releases 1.1 and 2.1 (15 cells a slice, 4 at the top, no
+  cell moved, pins, outline, clock tree and placement frozen), signed off on all four configurations in run clean-16.
+  `test=busy_poll` fails on release 1.1's RTL and on each of the three bad copies of `make eco12-bench-bad`.
+* The interface guide, ring registers, BIST chapter, integration notes and specification state the load rule of
+  releases 1.2 and 2.2, the window of refused staged writes after both resets, the command procedure through
+  SCANS_CLOSED, the joint reset at both grades, and the behaviour of the registers at their edges.
 * Full RTL of every unit at full size (eight walkers, four slices, 32 grid and 4 list macros), frozen and locked as
   release 1.0; release 1.1 changes it only through `eco/rtl.patch`, applied to a copy. The grade uses release 1.1's RTL.
 * Both levels of all three designs to GDS from an empty build folder with one `make signoff` on a pinned thread count,
@@ -158,11 +198,19 @@ Closed:
 
 Open and seen:
 
-* Run clean-15 was stopped once, at about 23:48 during both tops' detailed routing, when every process of the session
-  ended (a CI run was going on beside it; the machine's memory is the likely cause, not confirmed by any log). It was
-  started again on the same build folder and went on from the finished stages, so it is not one uninterrupted run
-  from empty; release 1.0's and the grade's final files equal their released checksums, and release 1.1's ECO has no
-  checksum list (runs/clean_rebuild_15.rst).
+* Run clean-16 is not one uninterrupted `make signoff`: its two chains were stopped before their last checks and the
+  steps of releases 1.2 and 2.2 were run by hand in the script's order (runs/eco_release_1_2.rst, which lists what ran
+  and what did not).
+* The machine ran out of memory once in clean-16, with two tops routing, four sign-offs and a CI run beside each other;
+  the kernel ended one record run of `ogu_top_1200_eco`, which was run again.
+* The hand-off views and per-port timing of releases 1.2 and 2.2 were not made (`make eco12-handoff`,
+  `make grade22-handoff`), the period sweep did not run on release 1.2, and no mutant was drawn on purpose in the lines
+  that release 1.2 changes; they rest on the three bad copies of `make eco12-bench-bad`.
+* The top's ID reads revision 1 in releases 1.1, 1.2 and 2.x, so software cannot tell them apart by it.
+* Seen and left as they are: the interface guide's row on ring writes while the core is busy still says that a slice
+  COMMAND is refused whenever the core is busy (a slice refuses only while it is busy or not drained); ring registers
+  says that counters and status cross through a snapshot loop (status crosses through synchronizers); the ring delay
+  is given as six ring cycles in ring registers and the integration notes and as 5 ring edges in the specification.
 * The timing views are kinder than flat timing at the slice pins and the top's ports (runs/handoff_flat_compare.rst,
   runs/handoff_grade_1.rst). Views bounded by flat timing need an early library for each corner, which the top's
   sign-off configuration can't read, so flat timing stays the sign-off of the slice ports and the grade's top was
@@ -177,9 +225,10 @@ Open and seen:
 * No mutant was drawn in the lines that release 1.1 changes; they rest on the three bad copies of `make eco-bench-bad`.
 * The phase sweep of `test=bist` rests on a window found by probing between 0.800 and 1.000 ns; outside that range of
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
-* `.ci/run` passed on a clean clone of commit 6c349db with an empty HOME (29 passed, 0 failed) in 818 s with no other
-  run beside it, and on b3d220b in 962 s beside run clean-15's own checks, under its 20-minute aim. Its longest steps
-  are the CI part of the period sweep (815 s) and the bench bad copies (583 s).
+* `.ci/run` passed on a clean clone of commit 0804b3b with an empty HOME (36 passed, 0 failed) in about 38 minutes,
+  beside clean-16's sign-offs with the machine's load above 50, over its 20-minute aim; on an idle machine it took
+  818 s before releases 1.2 and 2.2 were added. Its longest steps were the CI part of the period sweep (2,356 s) and
+  the bad copies of the two testbenches (1,997 s and 2,193 s).
 * Release 1.1's ECO, made again in clean-14 and clean-15 with equal figures, differs from clean-11's by under 0.3 ps of
   slack and 19 um of wire (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
   Release 1.1's rows of runs/signoff.csv were written again from clean-15's build by `signoff run --record`; the rows
@@ -193,7 +242,8 @@ Open and seen:
 | folder | content |
 |---|---|
 | `rtl/` | one SystemVerilog module per file, `ogu_pkg.sv` first; frozen at release 1.0 |
-| `eco/` | release 1.1: the RTL and test patches, the netlist change and the ECO scripts |
+| `eco/` | release 1.1: the RTL and test patches, the netlist change and the ECO scripts, which releases 1.2 and 2.2 use too |
+| `eco12/` | releases 1.2 and 2.2: the RTL and test patches, the netlist change, the design files and the bad copies of the testbench |
 | `model/` | reference model, macro models, Murphi models, spine cycle model |
 | `tb/` | top testbench and its package |
 | `tests/` | unit benches and test inputs, bad copies of the RTL |
