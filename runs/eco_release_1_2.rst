@@ -140,7 +140,8 @@ With two tops routing, four sign-offs and a CI run beside it, the machine ran ou
 the kernel ended the first record run of ``ogu_top_1200_eco`` during its mutant check; it was run again. Because the
 script's two chains would not finish within the session, they were stopped at 15:03 (release 1.0's chain, in its
 ``bench-bad`` step, before the sign-off of release 1.1) and at 15:20 (the grade's chain, in ``grade-bench-bad``). The
-steps of releases 1.2 and 2.2 were then run by hand in the script's order, with the script's commands. What ran:
+steps of releases 1.2 and 2.2 were then run by hand in the script's order, with the script's commands, and after
+them the steps the stopped chains had left. What ran:
 
 .. list-table::
    :header-rows: 1
@@ -151,17 +152,23 @@ steps of releases 1.2 and 2.2 were then run by hand in the script's order, with 
    * - 1.0
      - slice and top sign-off (SIGNOFF PASS, 29 and 30 checks), ``release-files`` (4 files identical to release 1.0's)
        and its bad case, ``placement-repeat`` and its bad case, floorplan, scan, one-gate, route-repair, VT and IR
-       checks with their bad cases, the four-state reset checks, ``unit`` and ``unit-bad``
-     - ``bench-bad``, ``flat-timing``, ``clock-insertion`` and their bad cases
+       checks with their bad cases, the four-state reset checks, ``unit`` and ``unit-bad``; after the stop
+       ``bench-bad``, ``flat-timing``, ``clock-insertion`` and their bad cases
+     - none
    * - 1.1
      - ECO built again (8 cells and 16 nets in the slice, 8 cells and 26 nets at the top, 0 markers, the flow's final
-       report at +11.5 / +8.2 ps and +16.6 / +9.9 ps as in clean-15)
-     - sign-off and own checks; its databases are the start of release 1.2's frozen check
+       report at +11.5 / +8.2 ps and +16.6 / +9.9 ps as in clean-15); after the stop, sign-off of both levels
+       (SIGNOFF PASS, 30 and 31 checks) and the own checks up to ``eco-unit-bad`` (reset check and its bad case, scan, floorplan, one-gate, VT
+       and IR shares, four-state resets, unit benches)
+     - ``eco-bench-bad``, ``eco-flat-timing`` and ``eco-clock-insertion``, stopped at 17:17 to end the session
+       (they passed on release 1.1 in clean-15)
    * - 2.1 (grade)
      - slice and top sign-off (SIGNOFF PASS, 29 and 30 checks), ``grade-release-files`` (6 files identical to release
        2.0's) and its bad case, the lockstep runs at 0.909 and 0.833 ns and their bad case, scan, floorplan, one-gate,
-       VT, IR and four-state reset checks, ``grade-unit`` and ``grade-unit-bad``
-     - ``grade-bench-bad``, ``grade-flat-timing``, ``grade-clock-insertion``, ``grade-check-pins``
+       VT, IR and four-state reset checks,
+       ``grade-unit`` and ``grade-unit-bad``; after the stop ``grade-bench-bad``, ``grade-flat-timing``,
+       ``grade-clock-insertion``, ``grade-check-pins`` and its bad case
+     - none
    * - 1.2
      - ECO of both levels, sign-off of both (the slice's canonical run by hand at 13:52), scan (39 chains), floorplan,
        one-gate, VT and IR checks, the four-state reset check and its two bad cases, ``unit`` and ``unit-bad``,
@@ -171,8 +178,10 @@ steps of releases 1.2 and 2.2 were then run by hand in the script's order, with 
      - the same steps for release 2.2, with the grade's settings
      - none
 
-Sign-off of the new configurations. The top of release 2.2 was signed off by its record run (the first was ended for
-want of memory), which writes the rows instead of comparing them, so its record check is not applicable:
+Sign-off of the new configurations. The top of release 2.2 was first signed off by its record run (the first record
+run was ended for want of memory), which writes the rows instead of comparing them. ``signoff run --release`` then ran
+on all four configurations from a clean checkout of ``2f21ca4`` on this build, and passed, the top of release 2.2 with
+its record check (31 checks):
 
 .. code-block:: text
 
@@ -180,6 +189,7 @@ want of memory), which writes the rows instead of comparing them, so its record 
    SIGNOFF PASS ogu_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS ogu_top_1200_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   --release: SIGNOFF PASS on all four; ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

@@ -719,8 +719,8 @@ after it.
    * - clean-16
      - all five designs
      - build folder from empty; make signoff on 1a1a6c9 took the stages built by hand, stopped in both chains before
-       their last checks; releases 1.2 and 2.2 built, recorded and signed off by hand in the script's order: SIGNOFF
-       PASS on ogu_slice, ogu_top, ogu_slice_1200, ogu_top_1200 and the four new configurations
+       their last checks; releases 1.2 and 2.2 built, recorded and signed off by hand in the script's order, then the
+       steps left but three of release 1.1: SIGNOFF PASS on all ten configurations, --release PASS on the four new
      - func, shift, bist
      - 2.2 +10.5
      - 0

@@ -29,10 +29,12 @@ Run clean-16 is `make signoff` on this machine's build folder, which started emp
 commit `1a1a6c9` and took the stages already built. It gave SIGNOFF PASS on `ogu_slice`, `ogu_top`, `ogu_slice_1200`
 and `ogu_top_1200`, with release 1.0's final DEF and netlists byte-identical to the released ones and the grade's files
 equal to release 2.0's, and its two chains were stopped before their last checks so that the session could finish
-releases 1.2 and 2.2. Their ECOs, sign-offs and own checks were run by hand in the script's order, on commits up to
+releases 1.2 and 2.2. Their ECOs, sign-offs and own checks were run by hand in the script's order, and then the steps
+that the chains had left, all but three checks of release 1.1, on commits up to
 `2f21ca4` (whose changes after `1a1a6c9` are the testbench patch's run list, records and documents): SIGNOFF PASS on
 `ogu_slice_eco12`, `ogu_top_eco12`, `ogu_slice_1200_eco` and `ogu_top_1200_eco`, and every own check of both releases
-passed beside its bad case. The tables of releases 1.2 and 2.2 come from clean-16; those of releases 1.0, 1.1 and 2.1
+passed beside its bad case. `signoff run --release` passed on all four, from a clean checkout of `2f21ca4` on
+clean-16's build. Release 1.1 was signed off again on its rebuilt ECO (`ogu_slice_eco` and `ogu_top_eco`, SIGNOFF PASS). The tables of releases 1.2 and 2.2 come from clean-16; those of releases 1.0, 1.1 and 2.1
 stay from run clean-15 (runs/clean_rebuild_15.rst), which clean-16 matched where it ran the same step. The hand-off
 notes are in doc/integration.rst and doc/slice_abstract.rst.
 
@@ -40,10 +42,10 @@ notes are in doc/integration.rst and doc/slice_abstract.rst.
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; signed off again with the corrected testbench by clean-14 and clean-15 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
-| 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14 and clean-15 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
+| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; signed off again with the corrected testbench by clean-14, clean-15 and clean-16 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
+| 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14, clean-15 and clean-16 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
 | 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1, rebuilt by clean-12 | release 1.1 laid out again at 0.833 ns in release 1.1's slot; SIGNOFF OPEN on two testbench faults, released with them listed |
-| 2.1, 1.2 GHz grade | `7cd8cde` | clean-15 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench; a first sign-off on `5205483` (clean-14) left top mutant 21 alive on `ogu_top_eco` |
+| 2.1, 1.2 GHz grade | `7cd8cde` | clean-15; signed off again by clean-16 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench; a first sign-off on `5205483` (clean-14) left top mutant 21 alive on `ogu_top_eco` |
 | 1.2 | `a26c619` | clean-16 | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
 | 2.2, 1.2 GHz grade | `a26c619` | clean-16 | the same ECO on release 2.1's routed databases |
 
@@ -63,7 +65,8 @@ start database and the ECO's goals.
 | target | limit | release 1.2 | release 2.2 |
 |---|---|---|---|
 | sign-off, slice (`ogu_slice_eco12`, `ogu_slice_1200_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.3 ps (FF) | PASS, 30 checks with `frozen`; setup +10.5 ps, hold +10.1 ps |
-| sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 30 checks with `frozen` and `levels` (record written by this run); setup +12.4 ps, hold +9.3 ps |
+| sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 31 checks with `frozen` and `levels` (`--release` run); setup +12.4 ps, hold +9.3 ps |
+| `signoff run --release` | PASS | PASS at both levels | PASS at both levels |
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
 | router markers after the ECO | none | 0 at both levels | 0 at both levels |
@@ -170,7 +173,8 @@ Closed:
 * Releases 1.2 and 2.2 (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one ring
   cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in which
   its load is due. Both are ECOs on the routed databases of releases 1.1 and 2.1 (15 cells a slice, 4 at the top, no
-  cell moved, pins, outline, clock tree and placement frozen), signed off on all four configurations in run clean-16.
+  cell moved, pins, outline, clock tree and placement frozen), signed off on all four configurations in run clean-16,
+  and `signoff run --release` passes on all four.
   `test=busy_poll` fails on release 1.1's RTL and on each of the three bad copies of `make eco12-bench-bad`.
 * The interface guide, ring registers, BIST chapter, integration notes and specification state the load rule of
   releases 1.2 and 2.2, the window of refused staged writes after both resets, the command procedure through
@@ -199,8 +203,9 @@ Closed:
 Open and seen:
 
 * Run clean-16 is not one uninterrupted `make signoff`: its two chains were stopped before their last checks and the
-  steps of releases 1.2 and 2.2 were run by hand in the script's order (runs/eco_release_1_2.rst, which lists what ran
-  and what did not).
+  steps of releases 1.2 and 2.2, then the steps left, were run by hand in the script's order (runs/eco_release_1_2.rst,
+  which lists what ran). Release 1.1's `eco-bench-bad`, `eco-flat-timing` and `eco-clock-insertion` did not run in it;
+  they last passed in clean-15.
 * The machine ran out of memory once in clean-16, with two tops routing, four sign-offs and a CI run beside each other;
   the kernel ended one record run of `ogu_top_1200_eco`, which was run again.
 * The hand-off views and per-port timing of releases 1.2 and 2.2 were not made (`make eco12-handoff`,
