@@ -128,7 +128,7 @@ violations after the detailed router's third iteration.
 Run clean-16
 ------------
 
-The build folder started empty at 11:58 on this machine, whose earlier build had been lost. Releases 1.0 and 1.1 and
+The build folder started empty at 11:58 on the machine of that session, whose earlier build had been lost. Releases 1.0 and 1.1 and
 the grade were laid out again through the make targets that ``make signoff`` uses, and ``make signoff`` was started at
 12:43 on commit ``1a1a6c9`` and took the stages already built. To give the new configurations their files early, the
 ECOs of releases 1.1, 1.2 and 2.2 were built by hand with ``make eco12-slice``, ``make eco12-top``, ``make

@@ -24,7 +24,7 @@ cell moved (runs/eco_release_1_2.rst). A due load now starts at most one ring cy
 whatever frames arrive, and `test=busy_poll` (run with `test=reset_edge`) fails on release 1.1's RTL and passes on the
 repaired RTL at 0.800 to 1.000 ns.
 
-Run clean-16 is `make signoff` on this machine's build folder, which started empty at 11:58 on 25 December: releases
+Run clean-16 is `make signoff` on the build folder of an earlier machine of the same kind, which started empty at 11:58 on 25 December: releases
 1.0, 1.1 and the grade were laid out again through the same make targets, and `make signoff` was started at 12:43 on
 commit `1a1a6c9` and took the stages already built. It gave SIGNOFF PASS on `ogu_slice`, `ogu_top`, `ogu_slice_1200`
 and `ogu_top_1200`, with release 1.0's final DEF and netlists byte-identical to the released ones and the grade's files
@@ -230,10 +230,13 @@ Open and seen:
 * No mutant was drawn in the lines that release 1.1 changes; they rest on the three bad copies of `make eco-bench-bad`.
 * The phase sweep of `test=bist` rests on a window found by probing between 0.800 and 1.000 ns; outside that range of
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
-* `.ci/run` passed on a clean clone of commit 0804b3b with an empty HOME (36 passed, 0 failed) in about 38 minutes,
-  beside clean-16's sign-offs with the machine's load above 50, over its 20-minute aim; on an idle machine it took
-  818 s before releases 1.2 and 2.2 were added. Its longest steps were the CI part of the period sweep (2,356 s) and
-  the bad copies of the two testbenches (1,997 s and 2,193 s).
+* `.ci/run` starts its steps in two queues (two sign-off runs and four testbench steps at a time, each started only
+  with 12 GB of memory free). With every step started at once, a CI run on commit 8d87ed9 failed `slice_function`
+  after 1,345 s (only the summary of that run was kept, so its failing item is not known), and a repeat on the same
+  commit filled the machine's 47 GB with the testbenches' C++ compiles, thrashed and timed out the top's unit bench;
+  it was stopped. With the queues, `.ci/run` passed on a clean clone of 8d87ed9 with this `scripts/ci.sh` and an
+  empty HOME, on an idle machine: 36 passed, 0 failed, in 1,122 s, with at least 19 GB free. Its longest steps were
+  the CI part of the period sweep (829 s) and the bad copies of release 1.2's and 1.0's testbenches (668 s and 538 s).
 * Release 1.1's ECO, made again in clean-14 and clean-15 with equal figures, differs from clean-11's by under 0.3 ps of
   slack and 19 um of wire (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
   Release 1.1's rows of runs/signoff.csv were written again from clean-15's build by `signoff run --record`; the rows
