@@ -1256,3 +1256,29 @@ eco12-handoff:
 grade22-handoff:
 	$(MAKE) handoff BUILD=$(GRADE22) SDC_DIR=constraints/grade FLOW_SETTINGS=flow/grade \
 	  $(addprefix -o ,$(call repair_final,$(GRADE22)))
+
+# The bad cases of the hand-off checks on the slice's views of each release
+.PHONY: eco12-handoff-check-bad grade22-handoff-check-bad
+eco12-handoff-check-bad:
+	$(MAKE) handoff-check-bad BUILD=$(ECO12) $(addprefix -o ,$(call repair_final,$(ECO12)))
+
+grade22-handoff-check-bad:
+	$(MAKE) handoff-check-bad BUILD=$(GRADE22) SDC_DIR=constraints/grade FLOW_SETTINGS=flow/grade \
+	  $(addprefix -o ,$(call repair_final,$(GRADE22)))
+
+# Views of releases 1.2 and 2.2 bounded by flat timing, built by the grade's
+# rules on each ECO's final and sign-off files, and held to flat timing at
+# every top port and slice pin. Release 1.2 takes the bounds measured on
+# release 1.1, and release 2.2 the grade's.
+.PHONY: eco12-handoff-bound grade22-handoff-bound
+repair_bound = $(MAKE) BUILD=$(1) $(2) grade-handoff-bound grade-slice-views-bound \
+	  $(addprefix -o ,$(call repair_final,$(1))) && \
+	$(MAKE) BUILD=$(1) $(2) handoff-compare-flat COMPARE_VIEWS=$(1)/handoff_bound/ogu_top \
+	  $(addprefix -o ,$(call repair_final,$(1))) && \
+	$(MAKE) BUILD=$(1) $(2) slice-views-compare-flat SLICE_COMPARE_VIEWS=$(1)/handoff_bound/ogu_slice \
+	  $(addprefix -o ,$(call repair_final,$(1)))
+eco12-handoff-bound:
+	$(call repair_bound,$(ECO12),)
+
+grade22-handoff-bound:
+	$(call repair_bound,$(GRADE22),SDC_DIR=constraints/grade FLOW_SETTINGS=flow/grade $(GRADE_BOUNDS))

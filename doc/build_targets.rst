@@ -29,6 +29,10 @@ is rebuilt by make from the committed files.
      - the own checks on releases 1.2 and 2.2: ``scan-check``, ``check-floorplan``, ``check-one-gate``, ``check-vt-share``, ``check-ir-share``, ``reset-xcheck`` with ``reset-xcheck-bad`` and ``reset-xcheck-ray-bad``, ``unit`` with ``unit-bad``, ``bench-bad`` (the bad copies in ``eco12/cases``, which must fail ``test=busy_poll``), ``flat-timing`` and ``clock-insertion``
    * - ``make eco12-handoff``, ``make grade22-handoff``
      - the hand-off views of releases 1.2 and 2.2 in ``build/eco12/handoff/`` and ``build/grade22/handoff/``, read back and with their constraints timed, as for release 1.0
+   * - ``make eco12-handoff-check-bad``, ``make grade22-handoff-check-bad``
+     - the bad cases of the hand-off checks on the slice's views of releases 1.2 and 2.2, each of which must fail
+   * - ``make eco12-handoff-bound``, ``make grade22-handoff-bound``
+     - the views of releases 1.2 and 2.2 bounded by flat timing, in ``handoff_bound/`` of ``build/eco12`` and ``build/grade22``, built as the grade's on each release's final and sign-off files and held to flat timing at every top port and slice pin; they need the release's sign-off run with ``--out build/<release>/signoff/<level>``
    * - ``make grade-src``, ``make grade-place``
      - the grade's sources in ``build/grade/src`` (release 1.1's, with any patch in ``grade/``), and both levels through placement with timing reports
    * - ``make grade-slice``, ``make grade-top``
