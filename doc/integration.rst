@@ -16,8 +16,11 @@ sign-off figures and its hand-off views (``make eco-handoff``, in ``build/eco/ha
 come from run clean-11, and the ECO's run record gives them. The per-port figures below were not measured again on
 release 1.1. Releases 1.2 and 2.2 add 15 cells in each slice and 4 at the top by an ECO on the databases of release
 1.1 and of the 1.2 GHz grade, which repairs when the ring stations start a configuration load, with no change of pins,
-outline, clock tree or placement. Their sign-off figures are in their run record (runs/eco_release_1_2.rst), and the
-per-port figures and hand-off views below were not made again for them.
+outline, clock tree or placement. Their sign-off figures are in their run record (runs/eco_release_1_2.rst). Their
+hand-off views (``make eco12-handoff`` and ``make grade22-handoff``, in ``build/eco12/handoff`` and
+``build/grade22/handoff``) and their views bounded by flat timing (``make eco12-handoff-bound`` and ``make
+grade22-handoff-bound``, in ``handoff_bound/`` of the same folders) come from run clean-17 and were checked as below.
+The per-port figures below were not measured again for them.
 
 Run clean-10 built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own
 checks, each beside its bad case. Both levels passed sign-off, and every step passed:
@@ -632,6 +635,10 @@ release. It passed on both levels, and every damaged view and constraint file fa
    check: handoff_sdc PASS ogu_top check, 9 mode and corner runs
    handoff-check-bad: every bad case failed as it must
 
+On releases 1.2 and 2.2 (run clean-17) every view was read back at both levels, every hand-off SDC passed its 9 mode
+and corner runs at both levels with no endpoint slack changed, and ``make eco12-handoff-check-bad`` and ``make
+grade22-handoff-check-bad`` failed on every bad case as they must.
+
 No endpoint slack changed between the project's and the hand-off constraints. The hand-off worst slacks were not
 compared with sign-off's on the release build. On the build of run clean-7 they differed by at most 0.88 ps (the
 slice's setup at TT, 113.25 against 112.38 ps). The macros inside the slices have no GDS in the kit, so the fakeregfile cells are empty in
@@ -877,7 +884,10 @@ the distributed net does.
 To use the bounded views, read the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``
 at each corner, and derate the block's delay arcs by the specification's 5%. On release 1.1's build they were never
 kinder than flat timing in any of the six mode and corner runs (table above), at a cost of up to 52 ps of setup,
-39 ps of hold, 52 ps of late and 13 ps of early arrival at SS. One library per corner cannot carry the early arrivals,
+39 ps of hold, 52 ps of late and 13 ps of early arrival at SS. On releases 1.2 and 2.2 (run clean-17, ``make eco12-handoff-bound``
+and ``make grade22-handoff-bound``) the bounded views of the top and of the slice were never kinder than flat timing in
+any of the six mode and corner runs of each level, and the constraints' drivers stayed within the bounds. Time
+releases 1.2 and 2.2 with their bounded pair. One library per corner cannot carry the early arrivals,
 because a single output table serves late and early paths. Read alone, the late view gives the early arrivals of the
 latest path less 5%, up to 188.2 ps later than flat timing at SS (``ray_ready``) and 110.1 ps at FF, while its checks
 and late arrivals stay bounded. The bounded views hold at the constraints' boundary, and were not

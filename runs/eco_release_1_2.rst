@@ -239,7 +239,76 @@ clean-15; the grade: +10.5 / +10.2 ps and +12.4 / +9.3 ps). The new cells took u
 each top, listed in ``reports/eco_change.txt``. The router left no marker at any of the four levels, so the repair
 stage again had nothing to repair.
 
-Not done: the hand-off views of releases 1.2 and 2.2 (``make eco12-handoff``, ``make grade22-handoff``) and the
-per-port timing were not made, the period sweep (``make bench-sweep``) did not run on release 1.2, and no mutant was
-drawn on purpose in the changed lines, which rest on the three bad copies. The ID still reads revision 1, so software
-cannot tell release 1.2 from 1.1 by it.
+Not done in clean-16: the hand-off views of releases 1.2 and 2.2 and the per-port timing (made in clean-17, below),
+the period sweep (``make bench-sweep``) on release 1.2, and a mutant drawn on purpose in the changed lines, which rest
+on the three bad copies. The ID still reads revision 1, so software cannot tell release 1.2 from 1.1 by it.
+
+Run clean-17
+------------
+
+The build folder of a new machine of the same kind started empty at 20:01 on 25 December. These make targets ran from
+the checkout at ``dfaa366`` in two chains of 8 threads side by side: ``build/ogu_slice/6_final.gds`` with the slice's
+views, ``build/ogu_top/6_final.gds``, ``release-files``, ``eco-slice``, ``eco-top``, ``eco12-slice``, ``eco12-top`` and
+``eco12-handoff``; and ``grade-slice``, ``grade-top``, ``grade-release-files``, ``grade22-slice``, ``grade22-top`` and
+``grade22-handoff``. Each chain then ran the sign-off of its release with ``--out build/<release>/signoff/<level>``
+and, with the make targets of ``2ac8c29``, ``eco12-handoff-bound`` or ``grade22-handoff-bound`` and
+``eco12-handoff-check-bad`` or ``grade22-handoff-check-bad``. The chains took from 20:01 to 22:44.
+
+.. code-block:: text
+
+   check: release_files PASS 4 files of runs/release_1_0.sha256 are identical to the released ones (GDS apart from its dates)
+   check: release_files PASS 6 files of runs/release_2_0.sha256 are identical to the released ones (GDS apart from its dates)
+   SIGNOFF PASS ogu_slice_eco12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every sign-off figure in the table above came out the same: setup, hold, cells added, nets routed again, cells moved,
+mutants and IR. Each run's record check compared its figures with the rows of ``runs/signoff.csv`` from clean-16. No
+checksum list of the final files of releases 1.2 and 2.2 was kept in clean-16, so the files were not compared byte
+for byte.
+
+Hand-off views. ``make eco12-handoff`` and ``make grade22-handoff`` wrote the views into ``build/eco12/handoff`` and
+``build/grade22/handoff``. Every view was read back at both levels. Every hand-off SDC passed its 9 mode and corner
+runs at both levels, with no endpoint lost, added or changed in slack. Their worst slacks in func, SS setup and FF
+hold, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - slice setup (SS)
+     - slice hold (FF)
+     - top setup (SS)
+     - top hold (FF)
+   * - 1.2
+     - +11.484
+     - +8.079
+     - +16.636
+     - +9.857
+   * - 2.2
+     - +10.487
+     - +10.191
+     - +11.923
+     - +9.308
+
+The views were built before the sign-off runs. The SDC check's aside, which sets these beside sign-off's figures,
+therefore printed that the sign-off report could not be read. The check's own compare is against the project's
+constraints, and it passed. ``make eco12-handoff-check-bad`` and ``make grade22-handoff-check-bad`` failed on every bad
+case as they must.
+
+Bounded views. ``make eco12-handoff-bound`` and ``make grade22-handoff-bound`` measured flat timing at the top's ports
+and the slice's pins in every mode, at SS and FF (and TT at the slice), on the sign-off netlists and parasitics. They
+wrote the late and early views, and held them to flat timing:
+
+.. code-block:: text
+
+   check: view_compare PASS ogu_top, 6 mode and corner runs       (releases 1.2 and 2.2)
+   check: view_compare PASS ogu_slice, 6 mode and corner runs     (releases 1.2 and 2.2)
+
+- The constraints' drivers stayed within the bounds: at most 82.0 ps of clock slew and 170.3 ps of input slew on
+  release 1.2, against bounds of 90 and 175 ps.
+- On release 2.2 the drivers gave at most 82.8 and 197.1 ps, against the grade's bounds of 90 and 205 ps.
+- The per-port figures of the hand-off set's Liberty against flat timing (``make handoff-compare-flat`` on the
+  hand-off set) were not measured.
+- No own check of ``make signoff`` other than those named ran in clean-17.

@@ -730,3 +730,17 @@ after it.
      - +15 a slice, +4 at the top
      - n/a
      - eco_release_1_2.rst
+   * - clean-17
+     - all five designs
+     - build folder from empty on a new machine; releases 1.0, 1.1, 1.2, the grade and 2.2 laid out through their make
+       targets on dfaa366 (1.0 and 2.0 byte-identical); SIGNOFF PASS on the four configurations of releases 1.2 and
+       2.2 with clean-16's figures; hand-off views and bounded views of 1.2 and 2.2, every check passed
+     - func, shift, bist
+     - 2.2 +10.5
+     - 0
+     - 1.2 +8.3 (FF)
+     - 0
+     - 0
+     - +15 a slice, +4 at the top
+     - n/a
+     - eco_release_1_2.rst

@@ -38,6 +38,14 @@ clean-16's build. Release 1.1 was signed off again on its rebuilt ECO (`ogu_slic
 stay from run clean-15 (runs/clean_rebuild_15.rst), which clean-16 matched where it ran the same step. The hand-off
 notes are in doc/integration.rst and doc/slice_abstract.rst.
 
+Run clean-17 laid out releases 1.0, 1.1, 1.2, the grade and 2.2 again on a new machine, from an empty build folder,
+through their make targets at 8 threads on commit `dfaa366` with the hand-off targets of `2ac8c29` (which change no
+layout step): release 1.0's final DEF and netlists and release 2.0's final files are byte-identical to the released
+ones, and `ogu_slice_eco12`, `ogu_top_eco12`, `ogu_slice_1200_eco` and `ogu_top_1200_eco` gave SIGNOFF PASS again with
+clean-16's figures (their record checks compare them with `runs/signoff.csv`). It made the hand-off views of releases
+1.2 and 2.2 and their views bounded by flat timing, which passed every check (runs/eco_release_1_2.rst). It ran no own
+check besides those and no sign-off of releases 1.0, 1.1 and 2.1.
+
 ## Releases
 
 | release | commit | run | what it is |
@@ -46,8 +54,8 @@ notes are in doc/integration.rst and doc/slice_abstract.rst.
 | 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14, clean-15 and clean-16 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
 | 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1, rebuilt by clean-12 | release 1.1 laid out again at 0.833 ns in release 1.1's slot; SIGNOFF OPEN on two testbench faults, released with them listed |
 | 2.1, 1.2 GHz grade | `7cd8cde` | clean-15; signed off again by clean-16 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench; a first sign-off on `5205483` (clean-14) left top mutant 21 alive on `ogu_top_eco` |
-| 1.2 | `a26c619` | clean-16 | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
-| 2.2, 1.2 GHz grade | `a26c619` | clean-16 | the same ECO on release 2.1's routed databases |
+| 1.2 | `a26c619` | clean-16; rebuilt and signed off again by clean-17, which made its hand-off views | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
+| 2.2, 1.2 GHz grade | `a26c619` | clean-16; rebuilt and signed off again by clean-17, which made its hand-off views | the same ECO on release 2.1's routed databases |
 
 Releases 1.0 and 1.1 first passed sign-off on the testbench as it was, whose `test=resets` and `test=bist` passed or
 failed by their seed and core period (runs/bench_corrections.rst). They were signed off again with the corrected
@@ -161,7 +169,8 @@ missing. `build/` holds every result and is rebuilt by make from the committed f
 | `signoff run signoff/<configuration>.toml` | sign-off of one configuration: `ogu_slice`, `ogu_top` (1.0), `ogu_slice_eco`, `ogu_top_eco` (1.1), `ogu_slice_1200`, `ogu_top_1200` (the grade, 2.1), `ogu_slice_eco12`, `ogu_top_eco12` (1.2), `ogu_slice_1200_eco`, `ogu_top_1200_eco` (2.2); `--release` at a release |
 | `make eco12-slice eco12-top`, `make grade22-slice grade22-top` | releases 1.2 and 2.2 as ECOs on the routed databases of releases 1.1 and 2.1; `make eco12-<check>` and `make grade22-<check>` run the own checks on them |
 | `make release-files`, `make grade-release-files` | release 1.0's and release 2.0's final files against their checksums in `runs/` |
-| `make handoff`, `make eco-handoff`, `make grade-handoff` | the hand-off views of each release, read back and with the SDC timed against the project's |
+| `make handoff`, `make eco-handoff`, `make grade-handoff`, `make eco12-handoff`, `make grade22-handoff` | the hand-off views of each release, read back and with the SDC timed against the project's |
+| `make eco12-handoff-bound`, `make grade22-handoff-bound` | the views of releases 1.2 and 2.2 bounded by flat timing, held to flat timing at every top port and slice pin |
 | `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, with the bad copies that must fail at every period |
 
 doc/build_targets.rst lists every target.
@@ -197,8 +206,8 @@ Closed:
   (run bench-sweep-4).
 * Sign-off's mutant draw catches 30 of 30 and 20 of 20 at all six configurations, slice mutant 96 and top mutant 21
   (walker 4's filter term, runs/filter_walkers.rst) among them (run clean-15).
-* Hand-off views of every release, read back (runs handoff-3, handoff-4 and handoff-7); integration notes and slice
-  abstract in doc/.
+* Hand-off views of every release, read back (runs handoff-3, handoff-4 and handoff-7, and clean-17 for releases 1.2
+  and 2.2, with views bounded by flat timing); integration notes and slice abstract in doc/.
 
 Open and seen:
 
@@ -208,9 +217,10 @@ Open and seen:
   they last passed in clean-15.
 * The machine ran out of memory once in clean-16, with two tops routing, four sign-offs and a CI run beside each other;
   the kernel ended one record run of `ogu_top_1200_eco`, which was run again.
-* The hand-off views and per-port timing of releases 1.2 and 2.2 were not made (`make eco12-handoff`,
-  `make grade22-handoff`), the period sweep did not run on release 1.2, and no mutant was drawn on purpose in the lines
-  that release 1.2 changes; they rest on the three bad copies of `make eco12-bench-bad`.
+* The per-port figures of the hand-off set's Liberty against flat timing were not measured on releases 1.2 and 2.2;
+  their bounded views, which passed that compare in run clean-17, are the ones to time with. The period sweep did not
+  run on release 1.2, and no mutant was drawn on purpose in the lines that release 1.2 changes; they rest on the three
+  bad copies of `make eco12-bench-bad`. No checksum list is kept for the final files of releases 1.2 and 2.2.
 * The top's ID reads revision 1 in releases 1.1, 1.2 and 2.x, so software cannot tell them apart by it.
 * Seen and left as they are: the interface guide's row on ring writes while the core is busy still says that a slice
   COMMAND is refused whenever the core is busy (a slice refuses only while it is busy or not drained); ring registers
