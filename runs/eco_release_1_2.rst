@@ -263,6 +263,16 @@ and, with the make targets of ``2ac8c29``, ``eco12-handoff-bound`` or ``grade22-
    SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+``signoff run --release`` then ran on the four configurations from a clean checkout of ``55b3a0a`` on this build,
+from 23:03 to 23:34, and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ogu_slice_eco12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Every sign-off figure in the table above came out the same: setup, hold, cells added, nets routed again, cells moved,
 mutants and IR. Each run's record check compared its figures with the rows of ``runs/signoff.csv`` from clean-16. No
 checksum list of the final files of releases 1.2 and 2.2 was kept in clean-16, so the files were not compared byte

@@ -43,8 +43,9 @@ through their make targets at 8 threads on commit `dfaa366` with the hand-off ta
 layout step): release 1.0's final DEF and netlists and release 2.0's final files are byte-identical to the released
 ones, and `ogu_slice_eco12`, `ogu_top_eco12`, `ogu_slice_1200_eco` and `ogu_top_1200_eco` gave SIGNOFF PASS again with
 clean-16's figures (their record checks compare them with `runs/signoff.csv`). It made the hand-off views of releases
-1.2 and 2.2 and their views bounded by flat timing, which passed every check (runs/eco_release_1_2.rst). It ran no own
-check besides those and no sign-off of releases 1.0, 1.1 and 2.1.
+1.2 and 2.2 and their views bounded by flat timing, which passed every check (runs/eco_release_1_2.rst), and
+`signoff run --release` passed on all four configurations from a clean checkout of `55b3a0a` on its build. It ran no
+own check besides those and no sign-off of releases 1.0, 1.1 and 2.1.
 
 ## Releases
 
@@ -247,6 +248,8 @@ Open and seen:
   it was stopped. With the queues, `.ci/run` passed on a clean clone of 8d87ed9 with this `scripts/ci.sh` and an
   empty HOME, on an idle machine: 36 passed, 0 failed, in 1,122 s, with at least 19 GB free. Its longest steps were
   the CI part of the period sweep (829 s) and the bad copies of release 1.2's and 1.0's testbenches (668 s and 538 s).
+  It passed again on a clean clone of 55b3a0a, on an idle machine: 36 passed, 0 failed, in 1,130 s, with at least
+  20 GB free.
 * Release 1.1's ECO, made again in clean-14 and clean-15 with equal figures, differs from clean-11's by under 0.3 ps of
   slack and 19 um of wire (runs/clean_rebuild_14.rst); no checksum list was kept for release 1.1's files.
   Release 1.1's rows of runs/signoff.csv were written again from clean-15's build by `signoff run --record`; the rows
