@@ -8,9 +8,14 @@ a second valid/ready port, and configuration, status and memory BIST go over a 1
 clock. The core runs at 1.1 GHz at SS (0.63 V, 100 C). The function is in *Cresset-OGU specification*, and what you see
 at the ports in *Cresset-OGU interface*.
 
-The figures in these notes are those of release 1.0, which was signed off by run clean-8. Except where a section names
-another run, they come from run clean-10, which rebuilt release 1.0's layout from an empty build folder
-(``make signoff`` on commit ``ac01932``) and gave the same sign-off figures. Release 1.1 adds 8 cells in each
+Integrate release 1.2 (1.1 GHz, built as ``ogu_slice_eco12`` and ``ogu_top_eco12``, hand-off views in
+``build/eco12/handoff``) or release 2.2 (the 1.2 GHz grade, ``ogu_slice_1200_eco`` and ``ogu_top_1200_eco``, views in
+``build/grade22/handoff``). Releases 1.0, 1.1, 2.0 and 2.1 lack the ring stations' load repair. Their layouts are kept
+only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
+
+Except where a section names another run, the figures in these notes were measured on release 1.0's layout, which
+releases 1.1 and 1.2 keep with their ECO cells added, in run clean-10, which rebuilt it from an empty build folder
+(``make signoff`` on commit ``ac01932``). Release 1.1 adds 8 cells in each
 slice and 8 at the top by an ECO, which moved the worst sign-off slack of either level by at most 0.8 ps. Its
 sign-off figures and its hand-off views (``make eco-handoff``, in ``build/eco/handoff``, read back and checked as below)
 come from run clean-11, and the ECO's run record gives them. The per-port figures below were not measured again on
@@ -555,8 +560,7 @@ After both resets the block comes up with rays disabled (top CONTROL.RAY_ENABLE 
 STATUS.CORE_BUSY to read 0, writes HIT_INC, FREE_INC and THRESHOLD and a CLEAR command in each slice whose configuration
 differs from the defaults, and then writes 0x0001 to CONTROL. The steps and the outcome of a reset of one domain alone
 are in *Cresset-OGU interface*, under Start-up. Once rays have been sent, stop them and drain the slice before a CLEAR
-or BIST command, as for BIST (section Test modes, Memory BIST), and discard your map after it. In release 1.0, CONTROL
-reset to 0x0001, the defaults were +7, -3 and +8, and the top's ID read 0x4F08.
+or BIST command, as for BIST (section Test modes, Memory BIST), and discard your map after it.
 
 Test modes
 ----------

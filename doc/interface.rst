@@ -243,9 +243,10 @@ Where the order is free, any order gives the stated result.
    * - a full changed-cell list
      - The banks stop issuing reads, their queues fill, and back-pressure reaches ray_ready. No record or word is lost,
        and traffic resumes when chg_ready takes records.
-   * - ring writes while the core is in reset, loading, clearing or in BIST
-     - A write to a core-side register (top CONTROL, slice COMMAND) is refused. The header returns with A and E set,
-       the register keeps its value and STATUS.REFUSED is set. A staged write is taken, except during a configuration
+   * - ring writes while the core is in reset or loading, or a slice clears or runs BIST
+     - A CONTROL write is refused while the top's STATUS.CORE_BUSY is 1, and a COMMAND while that slice's STATUS.BUSY
+       is 1 or its STATUS.DRAINED is 0. The header returns with A and E set, the register keeps its value and
+       STATUS.REFUSED is set. A staged write is taken, except during a configuration
        load (below).
    * - two core-side writes to one station close together
      - The second is refused while the first handshake is still in progress. Writes whose headers are at least 10 ring

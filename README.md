@@ -16,53 +16,35 @@ east column, and the spine between them with its cells and fill.
 
 ## Status
 
-Releases 1.2 and 2.2 are signed off. Both ring station types used to start a due configuration load (a slice) or
-RAY_ENABLE reload (the top) only in a ring cycle with no frame of their own in flight, so frames sent back to back to
-one station held the block closed after a core reset, a CLEAR or BIST. Release 1.2 repairs this on release 1.1 and
-release 2.2 on the 1.2 GHz grade, each by an ECO on the routed databases: 15 cells in each slice and 4 at the top, no
-cell moved (runs/eco_release_1_2.rst). A due load now starts at most one ring cycle later than on an idle ring,
-whatever frames arrive, and `test=busy_poll` (run with `test=reset_edge`) fails on release 1.1's RTL and passes on the
-repaired RTL at 0.800 to 1.000 ns.
+Releases 1.2 and 2.2 are not signed off yet by the definition of the requirements (Verification and sign-off): one
+`make signoff` run from a clean checkout giving SIGNOFF PASS at every level with every own check passing. Every step of
+them passed, but in separate runs: run clean-16 (a `make signoff` whose chains were stopped, and the rest run by hand
+in the script's order) and run clean-17 (layouts, the four sign-offs of releases 1.2 and 2.2, their hand-off views and
+`signoff run --release`), both recorded in runs/eco_release_1_2.rst.
 
-Run clean-16 is `make signoff` on the build folder of an earlier machine of the same kind, which started empty at 11:58 on 25 December: releases
-1.0, 1.1 and the grade were laid out again through the same make targets, and `make signoff` was started at 12:43 on
-commit `1a1a6c9` and took the stages already built. It gave SIGNOFF PASS on `ogu_slice`, `ogu_top`, `ogu_slice_1200`
-and `ogu_top_1200`, with release 1.0's final DEF and netlists byte-identical to the released ones and the grade's files
-equal to release 2.0's, and its two chains were stopped before their last checks so that the session could finish
-releases 1.2 and 2.2. Their ECOs, sign-offs and own checks were run by hand in the script's order, and then the steps
-that the chains had left, all but three checks of release 1.1, on commits up to
-`2f21ca4` (whose changes after `1a1a6c9` are the testbench patch's run list, records and documents): SIGNOFF PASS on
-`ogu_slice_eco12`, `ogu_top_eco12`, `ogu_slice_1200_eco` and `ogu_top_1200_eco`, and every own check of both releases
-passed beside its bad case. `signoff run --release` passed on all four, from a clean checkout of `2f21ca4` on
-clean-16's build. Release 1.1 was signed off again on its rebuilt ECO (`ogu_slice_eco` and `ogu_top_eco`, SIGNOFF PASS). The tables of releases 1.2 and 2.2 come from clean-16; those of releases 1.0, 1.1 and 2.1
-stay from run clean-15 (runs/clean_rebuild_15.rst), which clean-16 matched where it ran the same step. The hand-off
-notes are in doc/integration.rst and doc/slice_abstract.rst.
-
-Run clean-17 laid out releases 1.0, 1.1, 1.2, the grade and 2.2 again on a new machine, from an empty build folder,
-through their make targets at 8 threads on commit `dfaa366` with the hand-off targets of `2ac8c29` (which change no
-layout step): release 1.0's final DEF and netlists and release 2.0's final files are byte-identical to the released
-ones, and `ogu_slice_eco12`, `ogu_top_eco12`, `ogu_slice_1200_eco` and `ogu_top_1200_eco` gave SIGNOFF PASS again with
-clean-16's figures (their record checks compare them with `runs/signoff.csv`). It made the hand-off views of releases
-1.2 and 2.2 and their views bounded by flat timing, which passed every check (runs/eco_release_1_2.rst), and
-`signoff run --release` passed on all four configurations from a clean checkout of `55b3a0a` on its build. It ran no
-own check besides those and no sign-off of releases 1.0, 1.1 and 2.1.
+Both ring station types used to start a due configuration load (a slice) or RAY_ENABLE reload (the top) only in a ring
+cycle with no frame of their own in flight, so frames sent back to back to one station held the block closed after a
+core reset, a CLEAR or BIST. Releases 1.2 and 2.2 repair this on release 1.1 and on the 1.2 GHz grade by an ECO on the
+routed databases: 15 cells in each slice and 4 at the top, no cell moved. A due load now starts at most one ring
+cycle later than on an idle ring, whatever frames arrive, and `test=busy_poll` (run with `test=reset_edge`) fails on
+release 1.1's RTL and passes on the repaired RTL at 0.800 to 1.000 ns.
 
 ## Releases
 
-| release | commit | run | what it is |
-|---|---|---|---|
-| 1.0 | `16c5ebb` (built by run clean-8), released at `7365740` | clean-8; signed off again with the corrected testbench by clean-14, clean-15 and clean-16 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
-| 1.1 | `4258a0b` | clean-11; signed off again with the corrected testbench by clean-14, clean-15 and clean-16 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
-| 2.0, 1.2 GHz grade | `229c312`, not signed off | grade-1, rebuilt by clean-12 | release 1.1 laid out again at 0.833 ns in release 1.1's slot; SIGNOFF OPEN on two testbench faults, released with them listed |
-| 2.1, 1.2 GHz grade | `7cd8cde` | clean-15; signed off again by clean-16 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench; a first sign-off on `5205483` (clean-14) left top mutant 21 alive on `ogu_top_eco` |
-| 1.2 | `a26c619` | clean-16; rebuilt and signed off again by clean-17, which made its hand-off views | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
-| 2.2, 1.2 GHz grade | `a26c619` | clean-16; rebuilt and signed off again by clean-17, which made its hand-off views | the same ECO on release 2.1's routed databases |
+Releases 1.2 and 2.2 replace releases 1.0, 1.1, 2.0 and 2.1, which lack the ring stations' load repair. Those four
+layouts are kept only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
 
-Releases 1.0 and 1.1 first passed sign-off on the testbench as it was, whose `test=resets` and `test=bist` passed or
-failed by their seed and core period (runs/bench_corrections.rst). They were signed off again with the corrected
-testbench in runs clean-14 and clean-15: release 1.0's layout byte-identical, release 1.1's made again by the same ECO
-on it. Releases 1.0, 1.1 and 2.1 lack the load repair; 1.2 and 2.2 replace 1.1 and 2.1. Release 1.1's ECO scripts stay
-in the build, because release 1.2 starts from its databases. Older status notes and the tables of releases 1.1 and 2.0
+| release | commit | integrate | what it is |
+|---|---|---|---|
+| 1.2 | `a26c619` | yes, at 1.1 GHz | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
+| 2.2, 1.2 GHz grade | `a26c619` | yes, at 1.2 GHz | the same ECO on release 2.1's routed databases |
+| 1.0 | `16c5ebb`, released at `7365740` | no: start of release 1.1 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
+| 1.1 | `4258a0b` | no: start of release 1.2 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
+| 2.0, 1.2 GHz grade | `229c312` | no: its layout is release 2.1's | release 1.1 laid out again at 0.833 ns in release 1.1's slot; released with two testbench faults listed |
+| 2.1, 1.2 GHz grade | `7cd8cde` | no: start of release 2.2 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench |
+
+Every release is built by `make signoff`, since each ECO starts from the routed databases of the one before it.
+Release 1.1's ECO scripts stay in the build for that reason. Older status notes and the tables of releases 1.1 and 2.0
 are in doc/release_history.rst.
 
 ## Targets of releases 1.2 and 2.2
@@ -223,9 +205,7 @@ Open and seen:
   run on release 1.2, and no mutant was drawn on purpose in the lines that release 1.2 changes; they rest on the three
   bad copies of `make eco12-bench-bad`. No checksum list is kept for the final files of releases 1.2 and 2.2.
 * The top's ID reads revision 1 in releases 1.1, 1.2 and 2.x, so software cannot tell them apart by it.
-* Seen and left as they are: the interface guide's row on ring writes while the core is busy still says that a slice
-  COMMAND is refused whenever the core is busy (a slice refuses only while it is busy or not drained); ring registers
-  says that counters and status cross through a snapshot loop (status crosses through synchronizers); the ring delay
+* Seen and left as they are: ring registers says that counters and status cross through a snapshot loop (status crosses through synchronizers); the ring delay
   is given as six ring cycles in ring registers and the integration notes and as 5 ring edges in the specification.
 * The timing views are kinder than flat timing at the slice pins and the top's ports (runs/handoff_flat_compare.rst,
   runs/handoff_grade_1.rst). Views bounded by flat timing need an early library for each corner, which the top's
