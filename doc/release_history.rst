@@ -2,7 +2,8 @@ Release history
 ===============
 
 Tables and notes that the README carried for releases 1.0, 1.1 and 2.0, kept as they stood at commit e77c0db, before
-release 2.1. Each figure names the run that made it. The README keeps only the current tables.
+release 2.1, and its tables of releases 1.0, 1.1 and 2.1 as they stood at commit 453a4b5. Each figure names the run
+that made it. The README keeps only the tables of the releases to integrate.
 
 Status at release 2.0
 ---------------------
@@ -202,3 +203,216 @@ Closed through release 2.0
   the top's scan inputs and 170.6 ps of early arrival at ray_ready. Views bounded by flat timing, with an early library
   for ``read_liberty -min``, were never kinder on that build.
 
+
+Releases 1.0, 1.1 and 2.1
+-------------------------
+
+The README's tables of releases 1.0, 1.1 and 2.1, kept as they stood at commit 453a4b5. Releases 1.2 and 2.2 replace
+these releases, whose layouts are kept only as the start of the ECOs. Every figure of the first table is from run
+clean-15 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.1
+   * - sign-off, slice (``ogu_slice``, ``ogu_slice_eco``)
+     - SIGNOFF PASS
+     - PASS, 29 checks; setup +11.5 ps (SS), hold +8.8 ps (FF)
+     - PASS, 30 checks with ``frozen``; setup +11.5 ps, hold +8.0 ps
+   * - sign-off, top (``ogu_top``, ``ogu_top_eco``)
+     - SIGNOFF PASS
+     - PASS, 30 checks; setup +16.6 ps (SS), hold +10.1 ps (FF)
+     - PASS, 31 checks with ``frozen`` and ``levels``; setup +16.6 ps, hold +9.9 ps
+   * - ``signoff run --release``
+     - PASS
+     - PASS at both levels
+     - PASS at both levels
+   * - layout unchanged
+     - final DEF and netlists as released
+     - byte-identical (``make release-files``)
+     - not compared file for file (no checksum list was kept for release 1.1); sign-off's frozen check finds no change of pins, outline, clock tree or placement against release 1.0
+   * - ECO goals (slice; top)
+     - cells added at most 16, nets routed again at most 40 (56 at the top), cells moved 0
+     - n/a
+     - 8, 16, 0; 8, 32, 0
+   * - flat timing, both levels, func, shift and bist at SS and FF
+     - slack not negative
+     - pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF)
+     - pass in all 6 runs; setup +11.5 ps (SS), hold +8.8 ps (FF) (``make eco-flat-timing``)
+   * - ray port, 360 ps outside the block (run clean-11)
+     - slack not negative
+     - setup +124.9 ps (SS), hold +15.9 ps (FF)
+     - not measured apart
+   * - changed-cell port, 450 ps outside the block (run clean-11)
+     - slack not negative
+     - setup +108.2 ps (SS), hold +41.8 ps (FF)
+     - not measured apart
+   * - walker rate over a scan from the window centre
+     - at least 0.75 (0.80 for margin)
+     - 0.89 (``test=workload``)
+     - 0.89
+   * - walker output to bank write-back, no contention
+     - at most 9 cycles
+     - 8 (``test=latency``)
+     - 8
+   * - bank read, update and write-back
+     - exactly 3 cycles
+     - 3, every write checked
+     - 3
+   * - clock insertion at SS with 5% late derate, to every flop and macro clock pin
+     - at most 595 ps
+     - 380.8 ps at the latest sink (top flops); slice flops up to 366.4 ps, slice macros 319.0 to 330.8 ps; ring_clk 248.1 ps
+     - 380.8 ps at the latest sink; ring_clk 249.5 ps (``make eco-clock-insertion``)
+   * - slice clock tree at SS with derate, from the slice's clk pin
+     - at most 290 ps
+     - latest 222.8 ps at the slice's registers (run clean-11, flow's final report)
+     - unchanged by the ECO
+   * - BIST or scan muxing before a macro input
+     - at most one gate
+     - one AOI22 on every functional path (``make check-one-gate``)
+     - the same (``make eco-check-one-gate``)
+   * - SLVT share
+     - at most 28% of cells
+     - slice 17.4%, top 14.8%, whole block 16.9%
+     - slice 17.4%, top 14.8%, whole block 16.9%
+   * - static IR drop per rail
+     - 3% (1.0% slice, 2.0% top)
+     - slice 0.612%, top 1.425%, sum 2.037% (VSS); VDD 1.709%
+     - slice 0.610%, top 1.423%, sum 2.034% (VSS); VDD 1.707%
+   * - slice outline
+     - at most 9,450 um2, height/width 1.48 to 1.52
+     - 79.488 x 118.800 um, 9,443.2 um2, 1.495
+     - the same
+   * - top outline
+     - at most 45,000 um2
+     - 183.600 x 244.350 um, 44,862.7 um2
+     - the same
+   * - slice starting utilization
+     - 54%
+     - 54.0% at the floorplan (``make check-floorplan``)
+     - the same
+   * - channel between slices of a column
+     - at most 10 um
+     - 4.32 um
+     - the same
+   * - layers
+     - slice M1 to M6, top signals to M7, M8 and M9 power
+     - as required, no top signal on M7 over a slice
+     - the same
+   * - scan chains
+     - at most 500 flops, balanced within 2%
+     - slice 7 x 454/455 + 122 (ring_clk), top 6 x 466/467 + 142; all 39 shift (``make scan-check``)
+     - 39 shift (``make eco-scan-check``)
+   * - MBIST passes on every macro, injected fault flagged
+     - required
+     - pass; single and double faults at the right macro, row and bit (``test=bist``, ``make unit``)
+     - the same
+   * - no control output unknown after reset
+     - required
+     - none, in Icarus with four states (``make reset-xcheck``)
+     - none (``make eco-reset-xcheck``)
+   * - sign-off mutants caught
+     - 26 of 30 drawn, 14 of 20 in control logic
+     - slice 30 and 20, top 30 and 20
+     - slice 30 and 20, top 30 and 20
+   * - coverage of lines and branches
+     - at least 90%
+     - slice 99.7% / 99.6%, top 99.8% / 99.8%
+     - slice 99.7% / 99.6%, top 99.8% / 99.8%
+   * - repeatable placement
+     - same DEF from the same inputs
+     - top placed twice, 17,855 components, DEF identical (``make placement-repeat``)
+     - n/a
+   * - cells (estimates, see the specification's Size section)
+     - about 25,000 a slice and 16,000 at the top
+     - slice 14,894 synthesized, 18,351 placed; top 15,723 and 18,239; 91,643 placed in all
+     - 16 more
+
+The grade's layout was made by run grade-1 and reproduced by clean-12, clean-14 and clean-15 (runs/grade_full_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.2 GHz grade, release 2.1
+     - run
+   * - sign-off, slice (``ogu_slice_1200``)
+     - SIGNOFF PASS
+     - PASS, 29 checks; setup +10.5 ps (SS), hold +10.2 ps (FF); ``--release`` PASS
+     - clean-15
+   * - sign-off, top (``ogu_top_1200``)
+     - SIGNOFF PASS
+     - PASS, 30 checks with ``levels``; setup +12.4 ps (SS), hold +9.3 ps (FF); ``--release`` PASS
+     - clean-15
+   * - layout unchanged
+     - release 2.0's final DEF, netlists and GDS
+     - equal (GDS with its dates zeroed), ``make grade-release-files``
+     - clean-15 against clean-12
+   * - sign-off mutants caught
+     - 26 of 30 drawn, 14 of 20 in control logic
+     - slice 30 and 20, top 30 and 20
+     - clean-15
+   * - coverage of lines and branches
+     - at least 90%
+     - slice 99.7% / 99.6%, top 99.8% / 99.8%
+     - clean-15
+   * - flat timing, both levels, every mode at SS and FF
+     - slack not negative
+     - pass in all 6 runs; setup +10.5 ps (SS), hold +9.3 ps (FF)
+     - clean-15, ``make grade-flat-timing``
+   * - ray port, 360 ps outside
+     - slack not negative
+     - setup +109.4 ps (SS), hold +18.8 ps (FF)
+     - grade-1
+   * - changed-cell port, 450 ps outside
+     - slack not negative
+     - setup +12.4 ps (SS), hold +34.2 ps (FF)
+     - grade-1
+   * - walker to write-back, walker rate
+     - exactly 8 cycles, 0.884 to 0.894
+     - 8, 0.89
+     - clean-15 (bench)
+   * - every output port cycle for cycle release 1.1's
+     - equal in every cycle of every testbench run
+     - equal in all 12 runs at 0.909 ns and at 0.833 ns (``make grade-lockstep``, ``grade-lockstep-833``)
+     - clean-15
+   * - outline, pins
+     - release 1.1's to 1 nm
+     - slice 79.488 x 118.800 um, top 183.600 x 244.350 um; 227 of 227 top pins equal (``make grade-check-pins``)
+     - clean-15
+   * - slice starting utilization
+     - 54%
+     - 53.9% at the floorplan, release 1.1's netlist
+     - grade-1
+   * - clock insertion at SS with the late derate
+     - at most 595 ps
+     - 393.7 ps (top flops); slice flops up to 377.0 ps, slice macros 315.6 to 331.6 ps
+     - clean-15, ``make grade-clock-insertion``
+   * - SLVT share
+     - at most 28% of each level
+     - slice 20.6%, top 14.6%, block 19.4%
+     - clean-15, ``make grade-check-vt-share``
+   * - static IR drop (VSS)
+     - 1.0% slice, 2.0% top, 3% in all
+     - 0.365%, 1.563%, sum 1.93%
+     - clean-15, ``make grade-check-ir-share``
+   * - scan chains
+     - existing chains, at most 500 flops
+     - 39 chains shift (``make grade-scan-check``), no flop added
+     - clean-15
+   * - BIST at full speed
+     - every macro, fault located
+     - pass at 0.833 ns; the phase sweep ends BIST on every clk cycle of the ring period
+     - clean-15 (bench)
+   * - DRC, LVS, routing markers
+     - clean
+     - clean at both levels, 0 markers
+     - clean-15 (sign-off)
+   * - hand-off views
+     - built and read back
+     - read back at both levels, and the stand-alone SDC gives the project's slack at every endpoint in 9 mode and corner runs a level; ``make grade-handoff-check-bad`` fails on all three bad cases
+     - handoff-7, on clean-14's build, whose grade layout equals clean-15's

@@ -744,3 +744,17 @@ after it.
      - +15 a slice, +4 at the top
      - n/a
      - eco_release_1_2.rst
+   * - clean-18
+     - all five designs
+     - make signoff from an empty build folder on a clean clone of 4c633da, uninterrupted, 13,832 s: 110 steps passed,
+       0 failed; SIGNOFF PASS on all ten configurations; releases 1.2 and 2.2 signed off; final files of 1.2 and 2.2
+       byte-identical to clean-17's
+     - func, shift, bist
+     - 2.2 +10.5
+     - 0
+     - 1.2 +8.3 (FF)
+     - 0
+     - 0
+     - +15 a slice, +4 at the top
+     - n/a
+     - clean_rebuild_18.rst
