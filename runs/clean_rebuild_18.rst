@@ -101,8 +101,8 @@ Final files against clean-17
 
 The final DEF and netlists of releases 1.2 and 2.2 at both levels are byte-identical to those of run clean-17, and
 their GDS equal clean-17's with the dates zeroed (``scripts/gds_sum.py``): 9b491293… (1.2 slice), 725735f3… (1.2 top),
-e7f8b243… (2.2 slice), b2cfb2e9… (2.2 top). ``signoff run --release`` and the hand-off targets ran on clean-17's build of
-these files (runs/eco_release_1_2.rst) and were not run again on clean-18's.
+e7f8b243… (2.2 slice), b2cfb2e9… (2.2 top). The hand-off targets ran on clean-17's build of these files
+(runs/eco_release_1_2.rst) and were not run again on clean-18's.
 
 Step durations (s)
 ------------------
@@ -114,9 +114,23 @@ Grade: slice build 1,283, sign-off 483; top build 2,805, sign-off 716; ``grade-b
 241 and 231. Release 2.2: slice ECO 627, sign-off 445; top ECO 417, sign-off 731; ``grade22-bench-bad`` 394,
 ``grade22-flat-timing`` 335.
 
+Release runs
+------------
+
+``signoff run --release`` ran on clean-18's build from a clean checkout of ``e7e0b89`` (which changes only documents
+and run records after ``4c633da``), each configuration with an output folder of its own, two at a time, from 04:56 to
+05:24 on 26 December:
+
+.. code-block:: text
+
+   SIGNOFF PASS ogu_slice_eco12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 What was not run
 ----------------
 
-``make signoff`` does not run the hand-off targets, ``signoff run --release``, the period sweep or ``signoff run
---record``; none of them ran on this build. The step logs are in ``build/signoff_steps`` of the run's build folder,
+``make signoff`` does not run the hand-off targets, the period sweep or ``signoff run --record``; none of them ran on
+this build, and ``--release`` ran only on the four configurations above. The step logs are in ``build/signoff_steps`` of the run's build folder,
 which is not kept in the repository.

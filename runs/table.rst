@@ -748,7 +748,7 @@ after it.
      - all five designs
      - make signoff from an empty build folder on a clean clone of 4c633da, uninterrupted, 13,832 s: 110 steps passed,
        0 failed; SIGNOFF PASS on all ten configurations; releases 1.2 and 2.2 signed off; final files of 1.2 and 2.2
-       byte-identical to clean-17's
+       byte-identical to clean-17's; --release PASS on the four configurations of 1.2 and 2.2
      - func, shift, bist
      - 2.2 +10.5
      - 0

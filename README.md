@@ -66,7 +66,7 @@ the ECOs keep.
 | sign-off, slice (`ogu_slice_eco12`, `ogu_slice_1200_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.3 ps (FF) | PASS, 30 checks with `frozen`; setup +10.5 ps (SS), hold +10.1 ps (FF) |
 | sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 31 checks with `frozen` and `levels`; setup +12.4 ps, hold +9.3 ps |
 | sign-off of the layouts they start from | SIGNOFF PASS | `ogu_slice`, `ogu_top` (1.0) and `ogu_slice_eco`, `ogu_top_eco` (1.1) PASS | `ogu_slice_1200`, `ogu_top_1200` (2.1) PASS |
-| `signoff run --release` | PASS | PASS at both levels (run clean-17, on final DEF, netlists and GDS equal to clean-18's) | the same |
+| `signoff run --release` | PASS | PASS at both levels, from a clean checkout of `e7e0b89` on clean-18's build | the same |
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
 | start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF, netlists and GDS equal, GDS with its dates zeroed (`make grade-release-files`) |
@@ -130,9 +130,8 @@ Closed:
 
 * Releases 1.2 and 2.2 are signed off by run clean-18, one `make signoff` from a clean clone of `4c633da` with an
   empty build folder: SIGNOFF PASS on all ten configurations and every own check passing beside its bad case, 110
-  steps passed, 0 failed (runs/clean_rebuild_18.rst). `signoff run --release` passed on their four configurations in
-  run clean-17, whose final DEF, netlists and GDS of releases 1.2 and 2.2 are byte-identical to clean-18's (GDS with
-  its dates zeroed).
+  steps passed, 0 failed (runs/clean_rebuild_18.rst). `signoff run --release` passed on their four configurations
+  from a clean checkout of `e7e0b89` on clean-18's build.
 * The ring stations' load (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one
   ring cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in
   which its load is due. Releases 1.2 and 2.2 carry it as ECOs on the routed databases of releases 1.1 and 2.1 (15
@@ -162,8 +161,8 @@ Closed:
 
 Open and seen:
 
-* `signoff run --release` and the hand-off targets did not run on clean-18's build; they ran on clean-17's, whose final
-  files of releases 1.2 and 2.2 are byte-identical.
+* The hand-off targets did not run on clean-18's build; they ran on clean-17's, whose final files of releases 1.2 and
+  2.2 are byte-identical to clean-18's (GDS with its dates zeroed).
 * The per-port figures of the hand-off set's Liberty against flat timing were not measured on releases 1.2 and 2.2;
   their bounded views, which passed that compare in run clean-17, are the ones to time with. The period sweep did not
   run on release 1.2, and no mutant was drawn on purpose in the lines that release 1.2 changes; they rest on the three
