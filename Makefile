@@ -142,7 +142,10 @@ $(BUILD)/%/reports/6_final_timing.rpt: $(BUILD)/%/6_final.odb flow/lib/final_rep
 
 # Stream out with KLayout. The technology file is a run-time copy that names
 # the LEFs by absolute path, because KLayout reads them from the DEF's folder.
-# The kit has no layout for the fakeregfiles, so they stay empty cells.
+# The kit has no layout for the fakeregfiles, so they stay empty cells. A top,
+# which merges the slice's GDS (LEVEL_GDS), is streamed by
+# scripts/stream_merge.py, which keeps the top's via cells apart from the
+# slice's cells of the same name; a slice by the flow's own merge script.
 KIT_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -151,7 +154,8 @@ define stream_gds
 	  $(PLATFORM)/KLayout/asap7.lyt > $(@D)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS) $(LEVEL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1 || (tail -20 $(@D)/6_final_gds.log; false)
+	  -r $(if $(LEVEL_GDS),scripts/stream_merge.py,$(FLOW_HOME)/util/def2stream.py) > $(@D)/6_final_gds.log 2>&1 || \
+	  (tail -20 $(@D)/6_final_gds.log; false)
 	@grep -E "ERROR|WARNING|All LEF" $(@D)/6_final_gds.log || true
 endef
 
@@ -161,7 +165,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def
 # The top merges the routed slice's layout
 $(TOP)/6_final.gds: private LEVEL_LEF = $(SLICE)/ogu_slice.lef
 $(TOP)/6_final.gds: private LEVEL_GDS = $(abspath $(SLICE)/6_final.gds)
-$(TOP)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/ogu_slice.lef
+$(TOP)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/ogu_slice.lef scripts/stream_merge.py
 
 # Timing by mode at the slow corner
 $(BUILD)/%/reports/3_place_func.rpt $(BUILD)/%/reports/3_place_bist.rpt: $(BUILD)/%/3_place.odb flow/lib/report.tcl \
@@ -326,6 +330,49 @@ check-ir-share-bad:
 	  echo "$$output" | grep -qF "$${case#*:}" || { echo "check-ir-share-bad: $${case%%:*} lacks '$${case#*:}'"; exit 1; }; \
 	done; \
 	echo "check-ir-share-bad: both bad reports failed as they must"
+
+# Gaps at short edges and bends of the metal, over the whole die of each
+# level's GDS (scripts/short_edge_gaps.py). LAYOUT_GAPS_DIR names another
+# release's build folder: eco-, grade-, eco12- and grade22-layout-gaps.
+LAYOUT_GAPS_DIR ?= $(BUILD)
+.PHONY: layout-gaps layout-gaps-bad eco-layout-gaps grade-layout-gaps eco12-layout-gaps grade22-layout-gaps
+layout-gaps:
+	@mkdir -p $(LAYOUT_GAPS_DIR)/layout_gaps
+	status=0; \
+	python3 scripts/short_edge_gaps.py $(LAYOUT_GAPS_DIR)/ogu_slice/6_final.gds $(LAYOUT_GAPS_DIR)/layout_gaps/ogu_slice.txt \
+	  --layers M1,M2,M3,M4,M5,M6 || status=1; \
+	python3 scripts/short_edge_gaps.py $(LAYOUT_GAPS_DIR)/ogu_top/6_final.gds $(LAYOUT_GAPS_DIR)/layout_gaps/ogu_top.txt \
+	  --layers M1,M2,M3,M4,M5,M6,M7 || status=1; \
+	grep -h -E "^(miss|count|faults)" $(LAYOUT_GAPS_DIR)/layout_gaps/ogu_slice.txt $(LAYOUT_GAPS_DIR)/layout_gaps/ogu_top.txt; \
+	exit $$status
+
+eco-layout-gaps:
+	$(MAKE) layout-gaps LAYOUT_GAPS_DIR=$(ECO)
+
+grade-layout-gaps:
+	$(MAKE) layout-gaps LAYOUT_GAPS_DIR=$(GRADE)
+
+eco12-layout-gaps:
+	$(MAKE) layout-gaps LAYOUT_GAPS_DIR=$(BUILD)/eco12
+
+grade22-layout-gaps:
+	$(MAKE) layout-gaps LAYOUT_GAPS_DIR=$(BUILD)/grade22
+
+# The same check must name each fault drawn in the bad case, one of each rule
+# it measures, and pass the good case, which draws the same shapes at legal gaps
+layout-gaps-bad:
+	@mkdir -p $(BUILD)/layout_gaps_bad
+	python3 scripts/short_edge_gaps_cases.py $(BUILD)/layout_gaps_bad/good.gds $(BUILD)/layout_gaps_bad/bad.gds \
+	  > $(BUILD)/layout_gaps_bad/rules.txt
+	python3 scripts/short_edge_gaps.py $(BUILD)/layout_gaps_bad/good.gds $(BUILD)/layout_gaps_bad/good.txt
+	if python3 scripts/short_edge_gaps.py $(BUILD)/layout_gaps_bad/bad.gds $(BUILD)/layout_gaps_bad/bad.txt; then \
+	  echo "layout-gaps-bad: the bad case passed"; exit 1; fi
+	while read rule; do \
+	  grep -q "^count $$rule 1$$" $(BUILD)/layout_gaps_bad/bad.txt || { echo "layout-gaps-bad: $$rule not found"; exit 1; }; \
+	done < $(BUILD)/layout_gaps_bad/rules.txt
+	@[ $$(grep -c . $(BUILD)/layout_gaps_bad/rules.txt) -eq $$(grep -c "^count " $(BUILD)/layout_gaps_bad/bad.txt) ] || \
+	  { echo "layout-gaps-bad: faults beyond the drawn ones"; exit 1; }
+	@echo "layout-gaps-bad: every drawn fault was named and the good case passed, as they must"
 
 .PHONY: signoff
 
@@ -706,7 +753,7 @@ ECO_SLICE_VIEWS := $(addprefix $(ECO)/ogu_slice/,ogu_slice.lef ogu_slice_ss.lib 
 $(ECO)/ogu_top/5_route_drt.odb: $(ECO_SLICE_VIEWS)
 $(ECO)/ogu_top/6_final.gds: private LEVEL_LEF = $(ECO)/ogu_slice/ogu_slice.lef
 $(ECO)/ogu_top/6_final.gds: private LEVEL_GDS = $(abspath $(ECO)/ogu_slice/6_final.gds)
-$(ECO)/ogu_top/6_final.gds: $(ECO)/ogu_slice/6_final.gds $(ECO)/ogu_slice/ogu_slice.lef
+$(ECO)/ogu_top/6_final.gds: $(ECO)/ogu_slice/6_final.gds $(ECO)/ogu_slice/ogu_slice.lef scripts/stream_merge.py
 
 .PHONY: eco-slice eco-top
 eco-slice: $(ECO)/ogu_slice/1_synth.v $(ECO)/ogu_slice/6_final.gds $(ECO)/ogu_slice/reports/6_final_timing.rpt \
@@ -893,18 +940,38 @@ PINS_REFERENCE ?= $(ECO)/ogu_top/6_final.odb
 
 .PHONY: grade-release-files grade-release-files-bad grade-release-list
 
-# The grade's final DEF, netlists and GDS against release 2.0's checksums
-grade-release-files:
-	scripts/check_release_files.sh runs/release_2_0.sha256
+# The grade's final DEF, netlists and GDS against release 2.0's checksums.
+# Release 2.0 streamed its top by the flow's own merge script, before the top's
+# via cells were kept apart from the slice's (scripts/stream_merge.py), so the
+# check reads a folder that holds the grade's files as they are and its top
+# DEF streamed again by that script.
+GRADE_RELEASE_VIEW := $(BUILD)/grade_release_2_0
+.PHONY: grade-release-view
+grade-release-view:
+	@[ -f $(GRADE)/ogu_top/6_final.def ] && [ -f $(GRADE)/ogu_top/klayout.lyt ] || \
+	  { echo "grade-release-view: the grade's top is not built"; exit 1; }
+	rm -rf $(GRADE_RELEASE_VIEW)
+	mkdir -p $(GRADE_RELEASE_VIEW)/grade/ogu_slice $(GRADE_RELEASE_VIEW)/grade/ogu_top
+	for file in ogu_slice/6_final.def ogu_slice/6_final.v ogu_slice/6_final.gds ogu_top/6_final.def ogu_top/6_final.v; do \
+	  ln -s $(abspath $(GRADE))/$$file $(GRADE_RELEASE_VIEW)/grade/$$file || exit 1; \
+	done
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -rd design_name=ogu_top -rd in_def=$(GRADE)/ogu_top/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(abspath $(GRADE)/ogu_slice/6_final.gds)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(GRADE)/ogu_top/klayout.lyt -rd out_file=$(GRADE_RELEASE_VIEW)/grade/ogu_top/6_final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(GRADE_RELEASE_VIEW)/stream.log 2>&1 || (tail -20 $(GRADE_RELEASE_VIEW)/stream.log; false)
+
+grade-release-files: grade-release-view
+	BUILD_DIR=$(GRADE_RELEASE_VIEW) scripts/check_release_files.sh runs/release_2_0.sha256
 
 # The same check must fail on a list with one checksum changed, and on a copy
 # of the slice's GDS with one byte changed in its middle, while a copy with
 # only its dates changed still matches
-grade-release-files-bad:
+grade-release-files-bad: grade-release-view
 	@mkdir -p $(BUILD)/release_bad/grade/ogu_slice
 	awk '/^#/ {next} !done {$$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1} {print}' \
 	  runs/release_2_0.sha256 > $(BUILD)/release_bad/changed.sha256
-	scripts/check_release_files.sh $(BUILD)/release_bad/changed.sha256 > $(BUILD)/release_bad/changed.log 2>&1; \
+	BUILD_DIR=$(GRADE_RELEASE_VIEW) scripts/check_release_files.sh $(BUILD)/release_bad/changed.sha256 \
+	  > $(BUILD)/release_bad/changed.log 2>&1; \
 	status=$$?; grep "^check:" $(BUILD)/release_bad/changed.log; \
 	if [ $$status -eq 0 ]; then echo "grade-release-files-bad: the changed checksum passed"; exit 1; fi; \
 	grep -q "differs from the released one" $(BUILD)/release_bad/changed.log || \
@@ -1193,7 +1260,7 @@ $(REPAIR)/ogu_slice/ogu_slice_%.lib: $(REPAIR)/ogu_slice/6_final.odb flow/lib/ab
 $(REPAIR)/ogu_top/5_route_drt.odb: $(REPAIR_SLICE_VIEWS)
 $(REPAIR)/ogu_top/6_final.gds: private LEVEL_LEF = $(REPAIR)/ogu_slice/ogu_slice.lef
 $(REPAIR)/ogu_top/6_final.gds: private LEVEL_GDS = $(abspath $(REPAIR)/ogu_slice/6_final.gds)
-$(REPAIR)/ogu_top/6_final.gds: $(REPAIR)/ogu_slice/6_final.gds $(REPAIR)/ogu_slice/ogu_slice.lef
+$(REPAIR)/ogu_top/6_final.gds: $(REPAIR)/ogu_slice/6_final.gds $(REPAIR)/ogu_slice/ogu_slice.lef scripts/stream_merge.py
 
 # The project's own checks on releases 1.2 and 2.2, on the ECO's databases,
 # sign-off files and patched sources, each beside its bad case where the

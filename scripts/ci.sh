@@ -141,6 +141,10 @@ step scan_shift_bad make scan-check-bad THREADS=4
 # Judge constraints and taps on the placed slice
 step slice_early signoff run signoff/ogu_slice.toml --early build/ogu_slice/3_place.odb
 
+# The whole-die check of gaps at short edges and bends, on its drawn good and
+# bad cases
+step layout_gaps_bad make layout-gaps-bad
+
 wait $(jobs -p | grep -vx $sampler)
 kill $sampler
 echo "ci: least memory available: $(sort -k2 -n $out/memory.log | head -1 | cut -d' ' -f2) GB"

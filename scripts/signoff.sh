@@ -39,7 +39,7 @@ grade_chain() {
   step grade_slice_signoff signoff run signoff/ogu_slice_1200.toml --out build/grade/signoff/ogu_slice
   step grade_top_build make grade-top THREADS=$threads
   step grade_top_signoff signoff run signoff/ogu_top_1200.toml --out build/grade/signoff/ogu_top
-  for target in grade-release-files grade-release-files-bad grade-lockstep grade-lockstep-833 grade-lockstep-bad grade-scan-check \
+  for target in grade-layout-gaps grade-release-files grade-release-files-bad grade-lockstep grade-lockstep-833 grade-lockstep-bad grade-scan-check \
       grade-check-floorplan grade-check-one-gate grade-check-vt-share grade-check-ir-share grade-reset-xcheck \
       grade-reset-xcheck-bad grade-reset-xcheck-ray-bad grade-unit grade-unit-bad grade-bench-bad grade-flat-timing \
       grade-clock-insertion; do
@@ -52,7 +52,7 @@ grade_chain() {
   step grade22_slice_signoff signoff run signoff/ogu_slice_1200_eco.toml --out build/grade22/signoff/ogu_slice
   step grade22_top_build make grade22-top THREADS=$threads
   step grade22_top_signoff signoff run signoff/ogu_top_1200_eco.toml --out build/grade22/signoff/ogu_top
-  for target in grade22-scan-check grade22-check-floorplan grade22-check-one-gate grade22-check-vt-share \
+  for target in grade22-layout-gaps grade22-scan-check grade22-check-floorplan grade22-check-one-gate grade22-check-vt-share \
       grade22-check-ir-share grade22-reset-xcheck grade22-reset-xcheck-bad grade22-reset-xcheck-ray-bad grade22-unit \
       grade22-unit-bad grade22-bench-bad grade22-flat-timing grade22-clock-insertion; do
     step $target make $target THREADS=$threads
@@ -70,7 +70,7 @@ step top_build make build/ogu_top/6_final.gds build/ogu_top/reports/6_final_timi
 step top_signoff signoff run signoff/ogu_top.toml
 
 # Run the project's own checks, each beside its bad case
-for target in release-files release-files-bad placement-repeat placement-repeat-bad check-floorplan check-floorplan-bad scan-check scan-check-bad check-one-gate check-one-gate-bad \
+for target in layout-gaps layout-gaps-bad release-files release-files-bad placement-repeat placement-repeat-bad check-floorplan check-floorplan-bad scan-check scan-check-bad check-one-gate check-one-gate-bad \
     route-repair-bad check-vt-share check-vt-share-bad check-ir-share check-ir-share-bad reset-xcheck reset-xcheck-bad \
     reset-xcheck-ray-bad unit unit-bad bench-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad; do
   step $target make $target THREADS=$threads
@@ -84,7 +84,7 @@ step eco_top_build make eco-top THREADS=$threads
 step eco_top_signoff signoff run signoff/ogu_top_eco.toml --out build/eco/signoff/ogu_top
 
 # Run the project's own checks on release 1.1
-for target in eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
+for target in eco-layout-gaps eco-check-resets eco-check-resets-bad eco-scan-check eco-check-floorplan eco-check-one-gate eco-check-vt-share \
     eco-check-ir-share eco-reset-xcheck eco-reset-xcheck-bad eco-reset-xcheck-ray-bad eco-unit eco-unit-bad eco-bench-bad \
     eco-flat-timing eco-clock-insertion; do
   step $target make $target THREADS=$threads
@@ -96,7 +96,7 @@ step eco12_slice_build make eco12-slice THREADS=$threads
 step eco12_slice_signoff signoff run signoff/ogu_slice_eco12.toml --out build/eco12/signoff/ogu_slice
 step eco12_top_build make eco12-top THREADS=$threads
 step eco12_top_signoff signoff run signoff/ogu_top_eco12.toml --out build/eco12/signoff/ogu_top
-for target in eco12-scan-check eco12-check-floorplan eco12-check-one-gate eco12-check-vt-share eco12-check-ir-share \
+for target in eco12-layout-gaps eco12-scan-check eco12-check-floorplan eco12-check-one-gate eco12-check-vt-share eco12-check-ir-share \
     eco12-reset-xcheck eco12-reset-xcheck-bad eco12-reset-xcheck-ray-bad eco12-unit eco12-unit-bad eco12-bench-bad \
     eco12-flat-timing eco12-clock-insertion; do
   step $target make $target THREADS=$threads
