@@ -48,11 +48,13 @@ is rebuilt by make from the committed files.
    * - ``make release-files``
      - the rebuilt DEF and netlists of release 1.0 against the checksums in ``runs/release_1_0.sha256``; ``make release-files-bad`` must fail
    * - ``make grade-release-files``
-     - the grade's final DEF, netlists and GDS against release 2.0's checksums in ``runs/release_2_0.sha256`` (GDS with its dates zeroed); ``make grade-release-files-bad`` must fail, and ``make grade-release-list`` writes the list
+     - the grade's final DEF, netlists and GDS against release 2.0's checksums in ``runs/release_2_0.sha256`` (GDS with its dates zeroed), read from ``build/grade_release_2_0/`` (``make grade-release-view``), which holds the grade's files as they are and its top DEF streamed again by the flow's own merge script, as release 2.0 streamed it; ``make grade-release-files-bad`` must fail, and ``make grade-release-list`` writes the list
+   * - ``make layout-gaps``, ``make eco-layout-gaps``, ``make eco12-layout-gaps``, ``make grade-layout-gaps``, ``make grade22-layout-gaps``
+     - gaps at short edges and bends of the metal over the whole die of both levels of releases 1.0, 1.1, 1.2, the grade and 2.2 (``scripts/short_edge_gaps.py``, reports in ``layout_gaps/`` of each build folder): every gap at facing edges on M1 to M7 against the design rule manual's spacing for their lengths, tip to tip on adjacent tracks on M4 to M7, and every bend on M2 to M7; fails on any fault, and lists apart, with their counts, the misses inside kit cells, on M1 beside kit cell pins and beside the power grid's via arrays; ``make layout-gaps-bad`` draws one fault of each rule measured, all of which must be named, beside a good case that must pass
    * - ``make final gds views``
      - the slice's clock tree, routing, fill, GDS and views
    * - ``make build/ogu_top/6_final.gds``
-     - the top on the slice's views, with its repair stage
+     - the top on the slice's views, with its repair stage; every top's GDS is streamed by ``scripts/stream_merge.py``, which keeps the top's via cells apart from the slice's cells of the same name
    * - ``make flat-timing``, ``make clock-insertion``
      - flat timing and insertion on both levels' sign-off netlists and parasitics
    * - ``make scan-check``, ``make check-one-gate``, ``make check-vt-share``, ``make check-ir-share``, ``make reset-xcheck``, ``make placement-repeat``

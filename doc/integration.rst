@@ -10,7 +10,9 @@ at the ports in *Cresset-OGU interface*.
 
 Integrate release 1.2 (1.1 GHz, built as ``ogu_slice_eco12`` and ``ogu_top_eco12``, hand-off views in
 ``build/eco12/handoff``) or release 2.2 (the 1.2 GHz grade, ``ogu_slice_1200_eco`` and ``ogu_top_1200_eco``, views in
-``build/grade22/handoff``). Releases 1.0, 1.1, 2.0 and 2.1 lack the ring stations' load repair. Their layouts are kept
+``build/grade22/handoff``). Take release 2.2's hand-off set from commit ``68dd42d`` or later: before it, the top's GDS
+carried a bend of an M6 strap, where the slice's via cells had been merged into the top's (runs/stream_merge_1.rst).
+Releases 1.0, 1.1, 2.0 and 2.1 lack the ring stations' load repair. Their layouts are kept
 only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
 
 Except where a section names another run, the figures in these notes were measured on release 1.0's layout, which
@@ -25,7 +27,9 @@ outline, clock tree or placement. They are signed off by run clean-18, one ``mak
 the sign-off figures of their run record (runs/eco_release_1_2.rst). Their
 hand-off views (``make eco12-handoff`` and ``make grade22-handoff``, in ``build/eco12/handoff`` and
 ``build/grade22/handoff``) and their views bounded by flat timing (``make eco12-handoff-bound`` and ``make
-grade22-handoff-bound``, in ``handoff_bound/`` of the same folders) come from run clean-17 and were checked as below.
+grade22-handoff-bound``, in ``handoff_bound/`` of the same folders) come from run clean-17 and were checked as below;
+release 2.2's hand-off set was made again in run stream-1, with its top's GDS as streamed since ``68dd42d``, and
+passed the same read-back and constraint checks.
 The per-port figures below were not measured again for them.
 
 Run clean-10 built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own

@@ -758,3 +758,18 @@ after it.
      - +15 a slice, +4 at the top
      - n/a
      - clean_rebuild_18.rst
+   * - stream-1
+     - all five designs
+     - every release built from an empty build folder by the chains' make targets on c1a7b08's sources, tops streamed
+       again by scripts/stream_merge.py at 68dd42d: the M6 bend of the grade's tops (releases 2.1 and 2.2) gone;
+       SIGNOFF PASS on all ten configurations; drc --seed 1 fails on release 2.0's stream and passes on 2.1 and 2.2;
+       make layout-gaps: 0 faults in every release
+     - func, shift, bist
+     - 2.2 +10.5
+     - 0
+     - 1.2 +8.3 (FF)
+     - 0
+     - 0, and 0 faults over the whole die
+     - +15 a slice, +4 at the top
+     - n/a
+     - stream_merge_1.rst

@@ -17,12 +17,21 @@ them with its cells and fill.
 
 ## Status
 
-Releases 1.2 and 2.2 are signed off. Run clean-18 is `make signoff THREADS=8` on a clean clone of commit `4c633da`
-with an empty build folder, uninterrupted: 110 steps passed, 0 failed, in 13,832 s (runs/clean_rebuild_18.rst). It
-built every release from sources, gave SIGNOFF PASS on all ten configurations, among them `ogu_slice_eco12` and
-`ogu_top_eco12` (release 1.2) and `ogu_slice_1200_eco` and `ogu_top_1200_eco` (release 2.2), and passed every own
-check beside its bad case. The figures below are from clean-18 unless a row names another run; the commits after
-`4c633da` change only documents and run records.
+Releases 1.2 and 2.2 are signed off. Every top's GDS is streamed by `scripts/stream_merge.py` since commit `68dd42d`.
+The grade's top DEF and the slice's DEF define a power via of one name with different M6 pads, and the flow's own
+merge script had made the two via cells one, so in the GDS of releases 2.1 and 2.2 a top via reached 2 nm past an M6
+strap and the strap bent (M6.AUX.3 at (100.688, 122.409) um). The databases were right; the new stream changes the
+GDS of the grade's top and release 2.2's top only. Run stream-1 (runs/stream_merge_1.rst) built every release from an
+empty build folder with the chains' make targets, streamed the tops again and gave SIGNOFF PASS on all ten
+configurations. Sign-off's drc with `--seed 1`, whose windows hold that place, fails on release 2.0's stream and
+passes on the new GDS of releases 2.1 and 2.2. `make layout-gaps` measures the gaps at short edges and the bends over
+the whole die, which sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that
+the flow's stock block shares are listed under Open.
+
+Run clean-18 is the last single `make signoff` (`THREADS=8`, a clean clone of commit `4c633da`, an empty build
+folder, 110 steps passed, 0 failed, runs/clean_rebuild_18.rst). The final DEF and netlists of every release in run
+stream-1 are those of clean-18, so its timing, power and own-check figures hold. The figures below are from clean-18
+unless a row names another run.
 
 Both ring station types used to start a due configuration load (a slice) or RAY_ENABLE reload (the top) only in a ring
 cycle with no frame of their own in flight, so frames sent back to back to one station held the block closed after a
@@ -34,18 +43,18 @@ are in doc/integration.rst and doc/slice_abstract.rst.
 
 ## Releases
 
-Releases 1.2 and 2.2, signed off at commit `4c633da` by run clean-18, replace releases 1.0, 1.1, 2.0 and 2.1, which
-lack the ring stations' load repair. Those four
-layouts are kept only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
+Releases 1.2 and 2.2, signed off by run clean-18 and, with the tops streamed by `scripts/stream_merge.py`, by run
+stream-1, replace releases 1.0, 1.1, 2.0 and 2.1, which lack the ring stations' load repair. Those four layouts are
+kept only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
 
 | release | commit | integrate | what it is |
 |---|---|---|---|
 | 1.2 | `a26c619` | yes, at 1.1 GHz | ECO on release 1.1's routed databases: the ring stations' load repaired (runs/eco_release_1_2.rst) |
-| 2.2, 1.2 GHz grade | `a26c619` | yes, at 1.2 GHz | the same ECO on release 2.1's routed databases |
+| 2.2, 1.2 GHz grade | `a26c619`, top streamed again at `68dd42d` | yes, at 1.2 GHz | the same ECO on release 2.1's routed databases; its top's GDS from `68dd42d` on (the GDS of earlier commits has the M6 bend) |
 | 1.0 | `16c5ebb`, released at `7365740` | no: start of release 1.1 | both levels at 1.1 GHz, RTL frozen and locked; final DEF and netlists byte-identical in every rebuild since (`make release-files`) |
 | 1.1 | `4258a0b` | no: start of release 1.2 | ECO on release 1.0's routed databases: CONTROL resets to 0 so that rays wait for software, configuration defaults +9, -2 and +16, revision 1 in the ID (runs/eco_release_1_1.rst) |
 | 2.0, 1.2 GHz grade | `229c312` | no: its layout is release 2.1's | release 1.1 laid out again at 0.833 ns in release 1.1's slot; released with two testbench faults listed |
-| 2.1, 1.2 GHz grade | `7cd8cde` | no: start of release 2.2 | release 2.0's layout, unchanged (`make grade-release-files`), signed off with the corrected testbench |
+| 2.1, 1.2 GHz grade | `7cd8cde` | no: start of release 2.2 | release 2.0's database, unchanged (`make grade-release-files`), signed off with the corrected testbench; its top streamed again at `68dd42d`, without the M6 bend of release 2.0's GDS |
 
 Every release is built by `make signoff`, since each ECO starts from the routed databases of the one before it.
 Release 1.1's ECO scripts stay in the build for that reason. Older status notes and the tables of releases 1.0, 1.1,
@@ -69,8 +78,9 @@ the ECOs keep.
 | `signoff run --release` | PASS | PASS at both levels, from a clean checkout of `e7e0b89` on clean-18's build | the same |
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
-| start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF, netlists and GDS equal, GDS with its dates zeroed (`make grade-release-files`) |
-| DRC, LVS, router markers | clean, none | clean at both levels, 0 markers | clean at both levels, 0 markers |
+| start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`, run stream-1) |
+| DRC, LVS, router markers | clean, none | clean at both levels, 0 markers (run stream-1); sign-off's drc reads 36 of the slice's 96 windows of 10 um and 95 of the top's 475 | clean at both levels, 0 markers (run stream-1); the top's drc also passes with `--seed 1`, which holds the place of the former M6 bend |
+| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`, run stream-1); misses shared with the flow's stock block listed under Open | 0 faults at both levels (`make grade22-layout-gaps`, run stream-1); 1 bend (M6.AUX.3) in the top before the stream repair |
 | load start under back-to-back frames | bounded | at most one ring cycle later than on an idle ring; ray_ready 166 to 189 clk cycles after a core reset under a read stream, 0.800 to 1.000 ns (run bench-poll-1) | the same RTL |
 | `test=busy_poll` | passes on the repair, fails without it | passes in `test=reset_edge` at sign-off; fails on release 1.1's RTL (run bench-poll-1) and on the three bad copies of `make eco12-bench-bad` | passes at sign-off; the three bad copies fail (`make grade22-bench-bad`) |
 | sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
@@ -96,7 +106,7 @@ the ECOs keep.
 | no control output unknown after reset | required | none, in Icarus with four states, and rays taken after the RAY_ENABLE write (`make eco12-reset-xcheck`) | the same (`make grade22-reset-xcheck`) |
 | repeatable placement | same DEF from the same inputs | release 1.0's top placed twice, DEF identical (`make placement-repeat`) | n/a |
 | cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 18,374 placed, top 18,251, 91,747 in all | slice 18,518, top 18,554, 92,626 in all |
-| hand-off views | built and read back | read back at both levels, 9 SDC mode and corner runs a level, bad cases fail, bounded views never kinder than flat timing (run clean-17, `make eco12-handoff`, `eco12-handoff-check-bad`, `eco12-handoff-bound`) | the same (`make grade22-handoff` and its two companions) |
+| hand-off views | built and read back | read back at both levels, 9 SDC mode and corner runs a level, bad cases fail, bounded views never kinder than flat timing (run clean-17, `make eco12-handoff`, `eco12-handoff-check-bad`, `eco12-handoff-bound`) | the same; `make grade22-handoff` again on run stream-1's build, whose hand-off GDS is the new stream (its two companions on clean-17's, as they read no GDS) |
 
 Bench figures come from the twelve runs of `tb/ogu_tb.sv` on each release's RTL. The SRAM views are typical only, so
 every timing figure that includes a macro is an estimate under a 10% derate. The macro power in the IR figures is the
@@ -120,6 +130,7 @@ missing. `build/` holds every result and is rebuilt by make from the committed f
 | `make release-files`, `make grade-release-files` | release 1.0's and release 2.0's final files against their checksums in `runs/` |
 | `make handoff`, `make eco-handoff`, `make grade-handoff`, `make eco12-handoff`, `make grade22-handoff` | the hand-off views of each release, read back and with the SDC timed against the project's |
 | `make eco12-handoff-bound`, `make grade22-handoff-bound` | the views of releases 1.2 and 2.2 bounded by flat timing, held to flat timing at every top port and slice pin |
+| `make layout-gaps`, `make eco12-layout-gaps`, `make grade22-layout-gaps` | gaps at short edges and bends of the metal over the whole die of both levels (`scripts/short_edge_gaps.py`), failing on any fault and listing the misses that the flow's stock block shares; `make layout-gaps-bad` must name each drawn fault |
 | `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, with the bad copies that must fail at every period |
 
 doc/build_targets.rst lists every target.
@@ -154,15 +165,36 @@ Closed:
   walker; the lockstep compare has a bad copy that differs only in mid-traffic. Every testbench run passes at seven
   core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, and every bad copy marked for the sweep fails at each
   (run bench-sweep-4).
+* The M6 bend (M6.AUX.3) in the GDS of the grade's top, releases 2.1 and 2.2, at (100.688, 122.409) and (100.792,
+  122.409) um: the tops are streamed by `scripts/stream_merge.py`, which keeps the top's via cells apart from the
+  slice's cells of the same name. Sign-off's drc with `--seed 1` fails on release 2.0's stream at those two places and
+  passes on the new GDS; `make grade22-layout-gaps` finds no fault over the whole die (run stream-1).
 * Sign-off's mutant draw catches 30 of 30 and 20 of 20 in control logic at all ten configurations (run clean-18).
 * Hand-off views of releases 1.2 and 2.2, read back, with their SDC timed in 9 mode and corner runs a level, their bad
-  cases failing, and views bounded by flat timing that were never kinder than flat timing (run clean-17); integration
-  notes and slice abstract in doc/.
+  cases failing, and views bounded by flat timing that were never kinder than flat timing (run clean-17; release
+  2.2's hand-off set made again in run stream-1, with the new GDS of its top); integration notes and slice abstract in
+  doc/.
 
 Open and seen:
 
-* The hand-off targets did not run on clean-18's build; they ran on clean-17's, whose final files of releases 1.2 and
-  2.2 are byte-identical to clean-18's (GDS with its dates zeroed).
+* Gaps at short edges that break the design rule manual and that the flow's stock ASAP7 block (gcd) has too, counted
+  by `make layout-gaps` as misses and not changed (run stream-1; a top's count holds its four slices'): tips of the
+  power grid's via-array pads on M3 (90 x 34 nm) 21 nm from the side of a signal wire, where 25 nm is asked (M3.S.2:
+  1,929 in release 1.2's slice and 9,656 in its top; 2,018 and 10,085 in release 2.2); the via arrays' M4 pads, off
+  the M4 tracks, 42 nm across and 15 or 21 nm along from a signal wire's tip (M4.S.3 as the check reads adjacent
+  tracks: 29 and 135; 16 and 80); gaps on M1 beside kit cell pins and the via pads on them (6,256 and 30,798; 6,176
+  and 30,567); and gaps inside one kit cell (213 and 1,067; 207 and 1,048). Each needs another power grid or pin
+  access, that is, every level laid out again.
+* Sign-off's drc reads 36 of the slice's 96 windows and 95 of the top's 475, and the project reads the deck's other
+  rules over the whole die nowhere: its own whole-die check covers the gaps at short edges and the bends only.
+  `--seed 1` ran on the grade's tops alone.
+* The hand-off targets of release 1.2 and the bounded views and bad cases of release 2.2 ran on clean-17's build, not
+  on a later one; the final files of release 1.2 in clean-17, clean-18 and stream-1 are the same (GDS with its dates
+  zeroed). Release 2.2's hand-off set from before `68dd42d` holds the top's GDS with the M6 bend: take it from `make
+  grade22-handoff` at `68dd42d` or later.
+* Run stream-1 is no single `make signoff` run: its build was made by the chains' make targets and its tops streamed
+  again, and the testbench steps and own checks other than the whole-die check, the release-file checks and the
+  hand-off set of release 2.2 did not run on it.
 * The per-port figures of the hand-off set's Liberty against flat timing were not measured on releases 1.2 and 2.2;
   their bounded views, which passed that compare in run clean-17, are the ones to time with. The period sweep did not
   run on release 1.2, and no mutant was drawn on purpose in the lines that release 1.2 changes; they rest on the three
