@@ -69,7 +69,8 @@ GDS sums with their dates zeroed (``scripts/gds_sum.py``), first 16 digits:
      - ef43635e12d4d02d
 
 Release 2.2's top DEF streamed by the flow's own script gives clean-18's sum, b2cfb2e909a5ef24, so its database is
-clean-18's. The grade's DEF and netlists still equal release 2.0's, and ``make grade-release-files`` passed on the folder that
+clean-18's. ``make release-files`` passed: release 1.0's final DEF and netlists, 4 of 4 files, are identical to the
+released ones. Release 1.1's files were compared with no list, since none is kept. The grade's DEF and netlists still equal release 2.0's, and ``make grade-release-files`` passed on the folder that
 holds them beside the top DEF streamed again by the flow's own script: 6 of 6 files identical, GDS apart from its
 dates. ``make grade-release-files-bad`` failed on its changed checksum and its changed GDS, as it must.
 
@@ -173,6 +174,11 @@ one, and ``scripts/short_edge_gaps.py`` finds no fault in it.
 
    SIGNOFF PASS ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ogu_slice_eco12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They ran from the working checkout at commit ``d8a61c0``, whose files other than documents equal ``68dd42d``'s, two at
+a time from 20:56 to 21:37.
 
 What was not run
 ----------------

@@ -763,7 +763,7 @@ after it.
      - every release built from an empty build folder by the chains' make targets on c1a7b08's sources, tops streamed
        again by scripts/stream_merge.py at 68dd42d: the M6 bend of the grade's tops (releases 2.1 and 2.2) gone;
        SIGNOFF PASS on all ten configurations; drc --seed 1 fails on release 2.0's stream and passes on 2.1 and 2.2;
-       make layout-gaps: 0 faults in every release
+       make layout-gaps: 0 faults in every release; --release PASS on the four configurations of 1.2 and 2.2
      - func, shift, bist
      - 2.2 +10.5
      - 0

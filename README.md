@@ -29,9 +29,11 @@ the whole die, which sign-off's windows and the flow's deck do not cover: no fau
 the flow's stock block shares are listed under Open.
 
 Run clean-18 is the last single `make signoff` (`THREADS=8`, a clean clone of commit `4c633da`, an empty build
-folder, 110 steps passed, 0 failed, runs/clean_rebuild_18.rst). The final DEF and netlists of every release in run
-stream-1 are those of clean-18, so its timing, power and own-check figures hold. The figures below are from clean-18
-unless a row names another run.
+folder, 110 steps passed, 0 failed, runs/clean_rebuild_18.rst). In run stream-1 the final DEF and netlists of
+releases 1.0 and 2.1 equal their release lists, the GDS of release 1.2 and of release 2.2's slice equal clean-18's
+sums, and release 2.2's top DEF streamed by the old script gives clean-18's sum, so clean-18's timing, power and
+own-check figures hold for those layouts; the ten sign-off runs of stream-1 gave the same figures. The figures below
+are from clean-18 unless a row names another run.
 
 Both ring station types used to start a due configuration load (a slice) or RAY_ENABLE reload (the top) only in a ring
 cycle with no frame of their own in flight, so frames sent back to back to one station held the block closed after a
@@ -75,7 +77,7 @@ the ECOs keep.
 | sign-off, slice (`ogu_slice_eco12`, `ogu_slice_1200_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.3 ps (FF) | PASS, 30 checks with `frozen`; setup +10.5 ps (SS), hold +10.1 ps (FF) |
 | sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 31 checks with `frozen` and `levels`; setup +12.4 ps, hold +9.3 ps |
 | sign-off of the layouts they start from | SIGNOFF PASS | `ogu_slice`, `ogu_top` (1.0) and `ogu_slice_eco`, `ogu_top_eco` (1.1) PASS | `ogu_slice_1200`, `ogu_top_1200` (2.1) PASS |
-| `signoff run --release` | PASS | PASS at both levels, from a clean checkout of `e7e0b89` on clean-18's build | the same |
+| `signoff run --release` | PASS | PASS at both levels on run stream-1's build, with the tops streamed again | the same |
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
 | start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`, run stream-1) |
@@ -141,8 +143,9 @@ Closed:
 
 * Releases 1.2 and 2.2 are signed off by run clean-18, one `make signoff` from a clean clone of `4c633da` with an
   empty build folder: SIGNOFF PASS on all ten configurations and every own check passing beside its bad case, 110
-  steps passed, 0 failed (runs/clean_rebuild_18.rst). `signoff run --release` passed on their four configurations
-  from a clean checkout of `e7e0b89` on clean-18's build.
+  steps passed, 0 failed (runs/clean_rebuild_18.rst). With the tops streamed again, run stream-1 gave SIGNOFF PASS on
+  all ten configurations with the same figures, and `signoff run --release` passed on the four configurations of
+  releases 1.2 and 2.2 (runs/stream_merge_1.rst).
 * The ring stations' load (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one
   ring cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in
   which its load is due. Releases 1.2 and 2.2 carry it as ECOs on the routed databases of releases 1.1 and 2.1 (15
