@@ -10,8 +10,8 @@ at the ports in *Cresset-OGU interface*.
 
 Integrate release 1.2 (1.1 GHz, built as ``ogu_slice_eco12`` and ``ogu_top_eco12``, hand-off views in
 ``build/eco12/handoff``) or release 2.2 (the 1.2 GHz grade, ``ogu_slice_1200_eco`` and ``ogu_top_1200_eco``, views in
-``build/grade22/handoff``). Take release 2.2's hand-off set from commit ``68dd42d`` or later: before it, the top's GDS
-carried a bend of an M6 strap, where the slice's via cells had been merged into the top's (runs/stream_merge_1.rst).
+``build/grade22/handoff``). Take release 2.2's hand-off set from commit ``68dd42d`` or later: an earlier one holds a
+top GDS with a bent M6 strap (runs/stream_merge_1.rst).
 Releases 1.0, 1.1, 2.0 and 2.1 lack the ring stations' load repair. Their layouts are kept
 only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
 

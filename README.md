@@ -17,16 +17,14 @@ them with its cells and fill.
 
 ## Status
 
-Releases 1.2 and 2.2 are signed off. Every top's GDS is streamed by `scripts/stream_merge.py` since commit `68dd42d`.
-The grade's top DEF and the slice's DEF define a power via of one name with different M6 pads, and the flow's own
-merge script had made the two via cells one, so in the GDS of releases 2.1 and 2.2 a top via reached 2 nm past an M6
-strap and the strap bent (M6.AUX.3 at (100.688, 122.409) um). The databases were right; the new stream changes the
-GDS of the grade's top and release 2.2's top only. Run stream-1 (runs/stream_merge_1.rst) built every release from an
-empty build folder with the chains' make targets, streamed the tops again and gave SIGNOFF PASS on all ten
-configurations. Sign-off's drc with `--seed 1`, whose windows hold that place, fails on release 2.0's stream and
-passes on the new GDS of releases 2.1 and 2.2. `make layout-gaps` measures the gaps at short edges and the bends over
-the whole die, which sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that
-the flow's stock block shares are listed under Open.
+Releases 1.2 and 2.2 are signed off. Every top's GDS is streamed by `scripts/stream_merge.py`, which keeps the top's
+via cells apart from the slice's cells of the same name; a GDS of release 2.1's or 2.2's top from before commit
+`68dd42d` has an M6 strap that bends at (100.688, 122.409) um (M6.AUX.3) and is not to be used. Run stream-1
+(runs/stream_merge_1.rst) built every release from an empty build folder with the chains' make targets and gave
+SIGNOFF PASS on all ten configurations; sign-off's drc with `--seed 1`, whose windows hold that place, passes on the
+tops of releases 2.1 and 2.2. `make layout-gaps` measures the gaps at short edges and the bends over the whole die,
+which sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that the flow's
+stock block shares are listed under Open.
 
 Run clean-18 is the last single `make signoff` (`THREADS=8`, a clean clone of commit `4c633da`, an empty build
 folder, 110 steps passed, 0 failed, runs/clean_rebuild_18.rst). In run stream-1 the final DEF and netlists of
@@ -81,8 +79,8 @@ the ECOs keep.
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
 | start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`, run stream-1) |
-| DRC, LVS, router markers | clean, none | clean at both levels, 0 markers (run stream-1); sign-off's drc reads 36 of the slice's 96 windows of 10 um and 95 of the top's 475 | clean at both levels, 0 markers (run stream-1); the top's drc also passes with `--seed 1`, which holds the place of the former M6 bend |
-| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`, run stream-1); misses shared with the flow's stock block listed under Open | 0 faults at both levels (`make grade22-layout-gaps`, run stream-1); 1 bend (M6.AUX.3) in the top before the stream repair |
+| DRC, LVS, router markers | clean, none | clean at both levels, 0 markers (run stream-1); sign-off's drc reads 36 of the slice's 96 windows of 10 um and 95 of the top's 475 | clean at both levels, 0 markers (run stream-1); the top's drc also passes with `--seed 1`, whose windows hold (100.69, 122.41) um |
+| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`, run stream-1); misses shared with the flow's stock block listed under Open | 0 faults at both levels (`make grade22-layout-gaps`, run stream-1) |
 | load start under back-to-back frames | bounded | at most one ring cycle later than on an idle ring; ray_ready 166 to 189 clk cycles after a core reset under a read stream, 0.800 to 1.000 ns (run bench-poll-1) | the same RTL |
 | `test=busy_poll` | passes on the repair, fails without it | passes in `test=reset_edge` at sign-off; fails on release 1.1's RTL (run bench-poll-1) and on the three bad copies of `make eco12-bench-bad` | passes at sign-off; the three bad copies fail (`make grade22-bench-bad`) |
 | sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
@@ -168,10 +166,9 @@ Closed:
   walker; the lockstep compare has a bad copy that differs only in mid-traffic. Every testbench run passes at seven
   core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, and every bad copy marked for the sweep fails at each
   (run bench-sweep-4).
-* The M6 bend (M6.AUX.3) in the GDS of the grade's top, releases 2.1 and 2.2, at (100.688, 122.409) and (100.792,
-  122.409) um: the tops are streamed by `scripts/stream_merge.py`, which keeps the top's via cells apart from the
-  slice's cells of the same name. Sign-off's drc with `--seed 1` fails on release 2.0's stream at those two places and
-  passes on the new GDS; `make grade22-layout-gaps` finds no fault over the whole die (run stream-1).
+* The tops of releases 2.1 and 2.2 have no M6 bend: sign-off's drc with `--seed 1` passes on them, and fails at
+  (100.69, 122.41) and (100.79, 122.41) um on release 2.0's stream of the same DEF; `make grade-layout-gaps` and
+  `make grade22-layout-gaps` find no fault over the whole die (run stream-1).
 * Sign-off's mutant draw catches 30 of 30 and 20 of 20 in control logic at all ten configurations (run clean-18).
 * Hand-off views of releases 1.2 and 2.2, read back, with their SDC timed in 9 mode and corner runs a level, their bad
   cases failing, and views bounded by flat timing that were never kinder than flat timing (run clean-17; release
