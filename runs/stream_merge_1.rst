@@ -158,6 +158,9 @@ signal wire on the next M3 track, where the manual asks 25 nm, and the arrays' M
 the router's via pads on them. None was changed: each needs another power grid or pin access, that is, every level
 laid out again.
 
+``.ci/run`` passed on a clean clone of ``618e4c3`` with an empty HOME, on an otherwise idle machine: 37 passed,
+0 failed, in 962 s, with at least 16 GB free; ``layout_gaps_bad`` is one of its steps.
+
 What was not run
 ----------------
 
@@ -179,6 +182,9 @@ one, and ``scripts/short_edge_gaps.py`` finds no fault in it.
 
 They ran from the working checkout at commit ``d8a61c0``, whose files other than documents equal ``68dd42d``'s, two at
 a time from 20:56 to 21:37.
+
+``.ci/run`` passed on a clean clone of ``618e4c3`` with an empty HOME, on an otherwise idle machine: 37 passed,
+0 failed, in 962 s, with at least 16 GB free; ``layout_gaps_bad`` is one of its steps.
 
 What was not run
 ----------------

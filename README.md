@@ -220,7 +220,7 @@ Open and seen:
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
 * `.ci/run` starts its steps in two queues (two sign-off runs and four testbench steps at a time, each started only
   with 12 GB of memory free), since steps all started at once filled the machine's 47 GB. It passed on a clean
-  clone of `4c633da` with an empty HOME, on an idle machine: 36 passed, 0 failed, in 1,004 s, with at least 16 GB free.
+  clone of `618e4c3` with an empty HOME, on an idle machine: 37 passed, 0 failed, in 962 s, with at least 16 GB free.
 * No checksum list was kept for release 1.1's files. The rows of runs/signoff.csv of releases 1.2 and 2.2 come from
   run clean-16, those of release 1.1 from clean-15, and those of release 1.0 and the grade from runs clean-10 and
   grade-1; clean-18's record checks compared its figures with them and passed.
