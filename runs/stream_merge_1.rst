@@ -109,8 +109,9 @@ does not find these gaps.
 
 The flow's stock ASAP7 block (gcd, built by the flow's own Makefile and configuration) shows three kinds of such
 gaps, which come from the kit's cells and the platform's power grid: 8 of M3.S.2 beside the power grid's via arrays,
-111 on M1 beside kit cell pins, and 2 inside one kit cell. The check counts these kinds apart as misses and fails
-on any other gap under its rule. Its bad case draws one fault of each rule measured (M2.S.2, M2.S.4, M3.S.3, M4.S.2,
+111 on M1 beside kit cell pins, and 2 inside one kit cell; it shows no M4.S.3. The check counts these kinds apart
+as misses, and the gaps of the grid's via arrays' M4 pads with them, since sign-off's drc counts M4.S.3 among the
+rules that stock blocks break (``signoff help decks``); it fails on any other gap under its rule. Its bad case draws one fault of each rule measured (M2.S.2, M2.S.4, M3.S.3, M4.S.2,
 M6.S.3, M7.S.3, M6.AUX.3); ``make layout-gaps-bad`` named all seven and passed the good case.
 
 Counts on this build (a top's count holds its four slices'):
@@ -157,12 +158,6 @@ signal wire on the next M3 track, where the manual asks 25 nm, and the arrays' M
 42 nm across from a signal wire's tip and 15 or 21 nm along it. The misses on M1 are the kit cells' pin shapes with
 the router's via pads on them. None was changed: each needs another power grid or pin access, that is, every level
 laid out again.
-
-``.ci/run`` passed on a clean clone of ``618e4c3`` with an empty HOME, on an otherwise idle machine: 37 passed,
-0 failed, in 962 s, with at least 16 GB free; ``layout_gaps_bad`` is one of its steps.
-
-What was not run
-----------------
 
 Hand-off and release
 --------------------

@@ -23,12 +23,14 @@ direction for the tip-to-tip rule, so it misses such gaps; sign-off also runs
 the deck on a share of a large die's windows only.
 
 Three kinds of gap are counted apart, as misses, and listed with their counts
-rather than as faults, since the flow's stock ASAP7 block (gcd) shows them too
-and they come from the kit's cells and the platform's power grid, not from the
-routing: a gap inside one kit cell; a gap on M1 beside a kit cell's pin (pin
-shapes and the via pads on them); and a gap beside a power-grid via array (its
-M3 and M4 pads, which sit off the tracks). Every other gap under its rule is
-a fault.
+rather than as faults, since they come from the kit's cells and the platform's
+power grid, not from the routing: a gap inside one kit cell; a gap on M1 beside
+a kit cell's pin (pin shapes and the via pads on them); and a gap beside a
+power-grid via array (its M3 and M4 pads, which sit off the tracks). The flow's
+stock ASAP7 block (gcd) has gaps inside one kit cell, on M1 beside pins and on
+M3 beside the grid's via arrays; it has none on M4 beside them, and those are
+counted apart because sign-off's drc counts M4.S.3 among the rules that stock
+blocks break. Every other gap under its rule is a fault.
 
 Usage: short_edge_gaps.py GDS REPORT [--layers M1,M2,...]
 
@@ -53,7 +55,7 @@ LAYERS = {
 # The power grid's via arrays, named by the grid generator with their rows,
 # columns and cut pitches
 GRID_VIA = re.compile(r"^VIA_.*_[0-9]+_[0-9]+_[0-9]+_[0-9]+$")
-# Gaps that the check lists apart, as the flow's stock block also has them
+# Gaps that the check lists apart, from the kit's cells and the power grid
 CLASSES = {
     "kit": "miss inside one kit cell (the kit's own layout)",
     "pin": "miss on M1 beside a kit cell's pin (pin access)",

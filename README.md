@@ -17,14 +17,16 @@ them with its cells and fill.
 
 ## Status
 
-Releases 1.2 and 2.2 are signed off. Every top's GDS is streamed by `scripts/stream_merge.py`, which keeps the top's
+Releases 1.2 and 2.2 are the releases to integrate. Their tops as streamed now have not been through a single `make
+signoff` run: run clean-18, the last one, signed off the tops streamed before commit `68dd42d`, and run stream-1,
+which gave SIGNOFF PASS on the tops streamed now, was no `make signoff` run (see Open). Every top's GDS is streamed by `scripts/stream_merge.py`, which keeps the top's
 via cells apart from the slice's cells of the same name; a GDS of release 2.1's or 2.2's top from before commit
 `68dd42d` has an M6 strap that bends at (100.688, 122.409) um (M6.AUX.3) and is not to be used. Run stream-1
 (runs/stream_merge_1.rst) built every release from an empty build folder with the chains' make targets and gave
 SIGNOFF PASS on all ten configurations; sign-off's drc with `--seed 1`, whose windows hold that place, passes on the
 tops of releases 2.1 and 2.2. `make layout-gaps` measures the gaps at short edges and the bends over the whole die,
-which sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that the flow's
-stock block shares are listed under Open.
+which sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that it counts
+apart are listed under Open.
 
 Run clean-18 is the last single `make signoff` (`THREADS=8`, a clean clone of commit `4c633da`, an empty build
 folder, 110 steps passed, 0 failed, runs/clean_rebuild_18.rst). In run stream-1 the final DEF and netlists of
@@ -43,8 +45,8 @@ are in doc/integration.rst and doc/slice_abstract.rst.
 
 ## Releases
 
-Releases 1.2 and 2.2, signed off by run clean-18 and, with the tops streamed by `scripts/stream_merge.py`, by run
-stream-1, replace releases 1.0, 1.1, 2.0 and 2.1, which lack the ring stations' load repair. Those four layouts are
+Releases 1.2 and 2.2 (SIGNOFF PASS in run clean-18 and, with the tops streamed by `scripts/stream_merge.py`, in run
+stream-1) replace releases 1.0, 1.1, 2.0 and 2.1, which lack the ring stations' load repair. Those four layouts are
 kept only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
 
 | release | commit | integrate | what it is |
@@ -80,7 +82,7 @@ the ECOs keep.
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
 | start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`, run stream-1) |
 | DRC, LVS, router markers | clean, none | clean at both levels, 0 markers (run stream-1); sign-off's drc reads 36 of the slice's 96 windows of 10 um and 95 of the top's 475 | clean at both levels, 0 markers (run stream-1); the top's drc also passes with `--seed 1`, whose windows hold (100.69, 122.41) um |
-| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`, run stream-1); misses shared with the flow's stock block listed under Open | 0 faults at both levels (`make grade22-layout-gaps`, run stream-1) |
+| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`, run stream-1); misses counted apart listed under Open | 0 faults at both levels (`make grade22-layout-gaps`, run stream-1) |
 | load start under back-to-back frames | bounded | at most one ring cycle later than on an idle ring; ray_ready 166 to 189 clk cycles after a core reset under a read stream, 0.800 to 1.000 ns (run bench-poll-1) | the same RTL |
 | `test=busy_poll` | passes on the repair, fails without it | passes in `test=reset_edge` at sign-off; fails on release 1.1's RTL (run bench-poll-1) and on the three bad copies of `make eco12-bench-bad` | passes at sign-off; the three bad copies fail (`make grade22-bench-bad`) |
 | sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
@@ -130,7 +132,7 @@ missing. `build/` holds every result and is rebuilt by make from the committed f
 | `make release-files`, `make grade-release-files` | release 1.0's and release 2.0's final files against their checksums in `runs/` |
 | `make handoff`, `make eco-handoff`, `make grade-handoff`, `make eco12-handoff`, `make grade22-handoff` | the hand-off views of each release, read back and with the SDC timed against the project's |
 | `make eco12-handoff-bound`, `make grade22-handoff-bound` | the views of releases 1.2 and 2.2 bounded by flat timing, held to flat timing at every top port and slice pin |
-| `make layout-gaps`, `make eco12-layout-gaps`, `make grade22-layout-gaps` | gaps at short edges and bends of the metal over the whole die of both levels (`scripts/short_edge_gaps.py`), failing on any fault and listing the misses that the flow's stock block shares; `make layout-gaps-bad` must name each drawn fault |
+| `make layout-gaps`, `make eco12-layout-gaps`, `make grade22-layout-gaps` | gaps at short edges and bends of the metal over the whole die of both levels (`scripts/short_edge_gaps.py`), failing on any fault and listing apart the misses beside kit cells and the power grid's via arrays; `make layout-gaps-bad` must name each drawn fault |
 | `make bench-sweep` | every testbench run at core periods from 0.800 to 1.000 ns on releases 1.0 and 1.1, with the bad copies that must fail at every period |
 
 doc/build_targets.rst lists every target.
@@ -139,11 +141,11 @@ doc/build_targets.rst lists every target.
 
 Closed:
 
-* Releases 1.2 and 2.2 are signed off by run clean-18, one `make signoff` from a clean clone of `4c633da` with an
-  empty build folder: SIGNOFF PASS on all ten configurations and every own check passing beside its bad case, 110
-  steps passed, 0 failed (runs/clean_rebuild_18.rst). With the tops streamed again, run stream-1 gave SIGNOFF PASS on
-  all ten configurations with the same figures, and `signoff run --release` passed on the four configurations of
-  releases 1.2 and 2.2 (runs/stream_merge_1.rst).
+* Run clean-18, one `make signoff` from a clean clone of `4c633da` with an empty build folder, gave SIGNOFF PASS on
+  all ten configurations with every own check passing beside its bad case, 110 steps passed, 0 failed
+  (runs/clean_rebuild_18.rst), on the tops as streamed before `68dd42d`. With the tops streamed again, run stream-1
+  gave SIGNOFF PASS on all ten configurations with the same figures, and `signoff run --release` passed on the four
+  configurations of releases 1.2 and 2.2 (runs/stream_merge_1.rst).
 * The ring stations' load (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one
   ring cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in
   which its load is due. Releases 1.2 and 2.2 carry it as ECOs on the routed databases of releases 1.1 and 2.1 (15
@@ -177,14 +179,16 @@ Closed:
 
 Open and seen:
 
-* Gaps at short edges that break the design rule manual and that the flow's stock ASAP7 block (gcd) has too, counted
-  by `make layout-gaps` as misses and not changed (run stream-1; a top's count holds its four slices'): tips of the
+* Gaps at short edges that break the design rule manual, from the kit's cells and the power grid, counted by `make
+  layout-gaps` as misses and not changed (run stream-1; a top's count holds its four slices'): tips of the
   power grid's via-array pads on M3 (90 x 34 nm) 21 nm from the side of a signal wire, where 25 nm is asked (M3.S.2:
   1,929 in release 1.2's slice and 9,656 in its top; 2,018 and 10,085 in release 2.2); the via arrays' M4 pads, off
   the M4 tracks, 42 nm across and 15 or 21 nm along from a signal wire's tip (M4.S.3 as the check reads adjacent
   tracks: 29 and 135; 16 and 80); gaps on M1 beside kit cell pins and the via pads on them (6,256 and 30,798; 6,176
-  and 30,567); and gaps inside one kit cell (213 and 1,067; 207 and 1,048). Each needs another power grid or pin
-  access, that is, every level laid out again.
+  and 30,567); and gaps inside one kit cell (213 and 1,067; 207 and 1,048). The flow's stock ASAP7 block (gcd),
+  built by the flow's own Makefile, has the M3.S.2 kind (8), the M1 kind (111) and the kit kind (2), and no M4.S.3;
+  M4.S.3 is one of the rules that sign-off's drc allows because stock blocks break it (`signoff help decks`). Each
+  needs another power grid or pin access, that is, every level laid out again.
 * Sign-off's drc reads 36 of the slice's 96 windows and 95 of the top's 475, and the project reads the deck's other
   rules over the whole die nowhere: its own whole-die check covers the gaps at short edges and the bends only.
   `--seed 1` ran on the grade's tops alone.
