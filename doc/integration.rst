@@ -23,13 +23,13 @@ sign-off figures and its hand-off views (``make eco-handoff``, in ``build/eco/ha
 come from run clean-11, and the ECO's run record gives them. The per-port figures below were not measured again on
 release 1.1. Releases 1.2 and 2.2 add 15 cells in each slice and 4 at the top by an ECO on the databases of release
 1.1 and of the 1.2 GHz grade, which repairs when the ring stations start a configuration load, with no change of pins,
-outline, clock tree or placement. They are signed off by run clean-18, one ``make signoff`` from an empty build folder (runs/clean_rebuild_18.rst), with
-the sign-off figures of their run record (runs/eco_release_1_2.rst). Their
+outline, clock tree or placement. They are signed off by run clean-19, one ``make signoff`` from an empty build folder with every top streamed as
+now (runs/clean_rebuild_19.rst), with the sign-off figures of their run record (runs/eco_release_1_2.rst). Their
 hand-off views (``make eco12-handoff`` and ``make grade22-handoff``, in ``build/eco12/handoff`` and
 ``build/grade22/handoff``) and their views bounded by flat timing (``make eco12-handoff-bound`` and ``make
 grade22-handoff-bound``, in ``handoff_bound/`` of the same folders) come from run clean-17 and were checked as below;
-release 2.2's hand-off set was made again in run stream-1, with its top's GDS as streamed since ``68dd42d``, and
-passed the same read-back and constraint checks.
+release 2.2's hand-off set was made again in run stream-1, whose final files equal clean-19's, and passed the same
+read-back and constraint checks.
 The per-port figures below were not measured again for them.
 
 Run clean-10 built both levels to GDS, ran ``signoff run`` on the slice and then the top, and then ran the project's own

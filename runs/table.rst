@@ -773,3 +773,18 @@ after it.
      - +15 a slice, +4 at the top
      - n/a
      - stream_merge_1.rst
+   * - clean-19
+     - all five designs
+     - make signoff from an empty build folder on a clean clone of e714127, uninterrupted, 15,032 s: 116 steps passed,
+       0 failed; every top streamed by scripts/stream_merge.py; SIGNOFF PASS on all ten configurations; make
+       layout-gaps: 0 faults in every release; releases 1.2 and 2.2 signed off as streamed now; final files of 1.2,
+       2.1 and 2.2 equal stream-1's
+     - func, shift, bist
+     - 2.2 +10.5
+     - 0
+     - 1.2 +8.3 (FF)
+     - 0
+     - 0, and 0 faults over the whole die
+     - +15 a slice, +4 at the top
+     - n/a
+     - clean_rebuild_19.rst

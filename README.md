@@ -17,23 +17,18 @@ them with its cells and fill.
 
 ## Status
 
-Releases 1.2 and 2.2 are the releases to integrate. Their tops as streamed now have not been through a single `make
-signoff` run: run clean-18, the last one, signed off the tops streamed before commit `68dd42d`, and run stream-1,
-which gave SIGNOFF PASS on the tops streamed now, was no `make signoff` run (see Open). Every top's GDS is streamed by `scripts/stream_merge.py`, which keeps the top's
-via cells apart from the slice's cells of the same name; a GDS of release 2.1's or 2.2's top from before commit
-`68dd42d` has an M6 strap that bends at (100.688, 122.409) um (M6.AUX.3) and is not to be used. Run stream-1
-(runs/stream_merge_1.rst) built every release from an empty build folder with the chains' make targets and gave
-SIGNOFF PASS on all ten configurations; sign-off's drc with `--seed 1`, whose windows hold that place, passes on the
-tops of releases 2.1 and 2.2. `make layout-gaps` measures the gaps at short edges and the bends over the whole die,
-which sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that it counts
-apart are listed under Open.
+Releases 1.2 and 2.2 are signed off by run clean-19 (runs/clean_rebuild_19.rst): one `make signoff` (`THREADS=8`)
+from a clean clone of commit `e714127` with an empty build folder, uninterrupted, 116 steps passed, 0 failed,
+SIGNOFF PASS on all ten configurations. Every top's GDS is streamed by `scripts/stream_merge.py`, which keeps the
+top's via cells apart from the slice's cells of the same name; a GDS of release 2.1's or 2.2's top from before commit
+`68dd42d` has an M6 strap that bends at (100.688, 122.409) um (M6.AUX.3) and is not to be used. `make layout-gaps`
+and its variants, part of `make signoff`, measure the gaps at short edges and the bends over the whole die, which
+sign-off's windows and the flow's deck do not cover: no fault in any release, and the misses that the check counts
+apart are listed under Open. Sign-off's drc with `--seed 1`, whose windows hold the place of the old bend, passes on
+the tops of releases 2.1 and 2.2 (run stream-1, on the same GDS as clean-19's).
 
-Run clean-18 is the last single `make signoff` (`THREADS=8`, a clean clone of commit `4c633da`, an empty build
-folder, 110 steps passed, 0 failed, runs/clean_rebuild_18.rst). In run stream-1 the final DEF and netlists of
-releases 1.0 and 2.1 equal their release lists, the GDS of release 1.2 and of release 2.2's slice equal clean-18's
-sums, and release 2.2's top DEF streamed by the old script gives clean-18's sum, so clean-18's timing, power and
-own-check figures hold for those layouts; the ten sign-off runs of stream-1 gave the same figures. The figures below
-are from clean-18 unless a row names another run.
+The figures below are from clean-19 unless a row names another run. Commits after `e714127` change run records and
+documents only.
 
 Both ring station types used to start a due configuration load (a slice) or RAY_ENABLE reload (the top) only in a ring
 cycle with no frame of their own in flight, so frames sent back to back to one station held the block closed after a
@@ -45,8 +40,7 @@ are in doc/integration.rst and doc/slice_abstract.rst.
 
 ## Releases
 
-Releases 1.2 and 2.2 (SIGNOFF PASS in run clean-18 and, with the tops streamed by `scripts/stream_merge.py`, in run
-stream-1) replace releases 1.0, 1.1, 2.0 and 2.1, which lack the ring stations' load repair. Those four layouts are
+Releases 1.2 and 2.2, signed off by run clean-19, replace releases 1.0, 1.1, 2.0 and 2.1, which lack the ring stations' load repair. Those four layouts are
 kept only as the start of the ECOs that make releases 1.2 and 2.2, and are not to be integrated.
 
 | release | commit | integrate | what it is |
@@ -69,7 +63,7 @@ Release 1.2 is release 1.1's layout with 15 cells added in each slice and 4 at t
 slice and 8 at the top (runs/eco_release_1_1.rst), and release 2.1 is the grade: release 1.1's RTL laid out again at
 0.833 ns in release 1.1's outline, ports and pin positions (doc/specification.rst, section 1.2 GHz grade). Each ECO
 configuration carries sign-off's frozen check against the start database and the ECO's goals. Every figure is from run
-clean-18 unless a row names another run; a figure measured on release 1.0's or 2.1's layout holds for the layout that
+clean-19 unless a row names another run; a figure measured on release 1.0's or 2.1's layout holds for the layout that
 the ECOs keep.
 
 | target | limit | release 1.2 (1.1 GHz) | release 2.2 (1.2 GHz) |
@@ -77,12 +71,12 @@ the ECOs keep.
 | sign-off, slice (`ogu_slice_eco12`, `ogu_slice_1200_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.3 ps (FF) | PASS, 30 checks with `frozen`; setup +10.5 ps (SS), hold +10.1 ps (FF) |
 | sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 31 checks with `frozen` and `levels`; setup +12.4 ps, hold +9.3 ps |
 | sign-off of the layouts they start from | SIGNOFF PASS | `ogu_slice`, `ogu_top` (1.0) and `ogu_slice_eco`, `ogu_top_eco` (1.1) PASS | `ogu_slice_1200`, `ogu_top_1200` (2.1) PASS |
-| `signoff run --release` | PASS | PASS at both levels on run stream-1's build, with the tops streamed again | the same |
+| `signoff run --release` | PASS | PASS at both levels on run stream-1's build, whose final files equal clean-19's | the same |
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
-| start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`, run stream-1) |
-| DRC, LVS, router markers | clean, none | clean at both levels, 0 markers (run stream-1); sign-off's drc reads 36 of the slice's 96 windows of 10 um and 95 of the top's 475 | clean at both levels, 0 markers (run stream-1); the top's drc also passes with `--seed 1`, whose windows hold (100.69, 122.41) um |
-| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`, run stream-1); misses counted apart listed under Open | 0 faults at both levels (`make grade22-layout-gaps`, run stream-1) |
+| start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`) |
+| DRC, LVS, router markers | clean, none | clean at both levels, 0 markers; sign-off's drc reads 36 of the slice's 96 windows of 10 um and 95 of the top's 475 | clean at both levels, 0 markers; the top's drc also passes with `--seed 1`, whose windows hold (100.69, 122.41) um (run stream-1) |
+| gaps at short edges and bends over the whole die, M1 to M7 | none, by the design rule manual's rules for the edges' lengths | 0 faults at both levels (`make eco12-layout-gaps`); misses counted apart listed under Open | 0 faults at both levels (`make grade22-layout-gaps`) |
 | load start under back-to-back frames | bounded | at most one ring cycle later than on an idle ring; ray_ready 166 to 189 clk cycles after a core reset under a read stream, 0.800 to 1.000 ns (run bench-poll-1) | the same RTL |
 | `test=busy_poll` | passes on the repair, fails without it | passes in `test=reset_edge` at sign-off; fails on release 1.1's RTL (run bench-poll-1) and on the three bad copies of `make eco12-bench-bad` | passes at sign-off; the three bad copies fail (`make grade22-bench-bad`) |
 | sign-off mutants caught | 26 of 30 drawn, 14 of 20 in control logic | slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
@@ -108,7 +102,7 @@ the ECOs keep.
 | no control output unknown after reset | required | none, in Icarus with four states, and rays taken after the RAY_ENABLE write (`make eco12-reset-xcheck`) | the same (`make grade22-reset-xcheck`) |
 | repeatable placement | same DEF from the same inputs | release 1.0's top placed twice, DEF identical (`make placement-repeat`) | n/a |
 | cells (estimates, see the specification's Size section) | about 25,000 a slice and 16,000 at the top | slice 18,374 placed, top 18,251, 91,747 in all | slice 18,518, top 18,554, 92,626 in all |
-| hand-off views | built and read back | read back at both levels, 9 SDC mode and corner runs a level, bad cases fail, bounded views never kinder than flat timing (run clean-17, `make eco12-handoff`, `eco12-handoff-check-bad`, `eco12-handoff-bound`) | the same; `make grade22-handoff` again on run stream-1's build, whose hand-off GDS is the new stream (its two companions on clean-17's, as they read no GDS) |
+| hand-off views | built and read back | read back at both levels, 9 SDC mode and corner runs a level, bad cases fail, bounded views never kinder than flat timing (run clean-17, `make eco12-handoff`, `eco12-handoff-check-bad`, `eco12-handoff-bound`) | the same; `make grade22-handoff` again on run stream-1's build, whose GDS equals clean-19's (its two companions on clean-17's, as they read no GDS) |
 
 Bench figures come from the twelve runs of `tb/ogu_tb.sv` on each release's RTL. The SRAM views are typical only, so
 every timing figure that includes a macro is an estimate under a 10% derate. The macro power in the IR figures is the
@@ -141,10 +135,10 @@ doc/build_targets.rst lists every target.
 
 Closed:
 
-* Run clean-18, one `make signoff` from a clean clone of `4c633da` with an empty build folder, gave SIGNOFF PASS on
-  all ten configurations with every own check passing beside its bad case, 110 steps passed, 0 failed
-  (runs/clean_rebuild_18.rst), on the tops as streamed before `68dd42d`. With the tops streamed again, run stream-1
-  gave SIGNOFF PASS on all ten configurations with the same figures, and `signoff run --release` passed on the four
+* Releases 1.2 and 2.2 are signed off by run clean-19, one `make signoff` from a clean clone of `e714127` with an
+  empty build folder, uninterrupted: SIGNOFF PASS on all ten configurations, with every own check, the whole-die gap
+  check among them, passing beside its bad case, 116 steps passed, 0 failed (runs/clean_rebuild_19.rst). Its final
+  files of releases 1.2, 2.1 and 2.2 equal run stream-1's, on whose build `signoff run --release` passed on the four
   configurations of releases 1.2 and 2.2 (runs/stream_merge_1.rst).
 * The ring stations' load (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one
   ring cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in
@@ -170,17 +164,17 @@ Closed:
   (run bench-sweep-4).
 * The tops of releases 2.1 and 2.2 have no M6 bend: sign-off's drc with `--seed 1` passes on them, and fails at
   (100.69, 122.41) and (100.79, 122.41) um on release 2.0's stream of the same DEF; `make grade-layout-gaps` and
-  `make grade22-layout-gaps` find no fault over the whole die (run stream-1).
-* Sign-off's mutant draw catches 30 of 30 and 20 of 20 in control logic at all ten configurations (run clean-18).
+  `make grade22-layout-gaps` find no fault over the whole die (run clean-19).
+* Sign-off's mutant draw catches 30 of 30 and 20 of 20 in control logic at all ten configurations (run clean-19).
 * Hand-off views of releases 1.2 and 2.2, read back, with their SDC timed in 9 mode and corner runs a level, their bad
   cases failing, and views bounded by flat timing that were never kinder than flat timing (run clean-17; release
-  2.2's hand-off set made again in run stream-1, with the new GDS of its top); integration notes and slice abstract in
+  2.2's hand-off set made again in run stream-1, whose GDS equals clean-19's); integration notes and slice abstract in
   doc/.
 
 Open and seen:
 
 * Gaps at short edges that break the design rule manual, from the kit's cells and the power grid, counted by `make
-  layout-gaps` as misses and not changed (run stream-1; a top's count holds its four slices'): tips of the
+  layout-gaps` as misses and not changed (run clean-19; a top's count holds its four slices'): tips of the
   power grid's via-array pads on M3 (90 x 34 nm) 21 nm from the side of a signal wire, where 25 nm is asked (M3.S.2:
   1,929 in release 1.2's slice and 9,656 in its top; 2,018 and 10,085 in release 2.2); the via arrays' M4 pads, off
   the M4 tracks, 42 nm across and 15 or 21 nm along from a signal wire's tip (M4.S.3 as the check reads adjacent
@@ -192,13 +186,11 @@ Open and seen:
 * Sign-off's drc reads 36 of the slice's 96 windows and 95 of the top's 475, and the project reads the deck's other
   rules over the whole die nowhere: its own whole-die check covers the gaps at short edges and the bends only.
   `--seed 1` ran on the grade's tops alone.
-* The hand-off targets of release 1.2 and the bounded views and bad cases of release 2.2 ran on clean-17's build, not
-  on a later one; the final files of release 1.2 in clean-17, clean-18 and stream-1 are the same (GDS with its dates
-  zeroed). Release 2.2's hand-off set from before `68dd42d` holds the top's GDS with the M6 bend: take it from `make
+* The hand-off targets of release 1.2 and the bounded views and bad cases of release 2.2 ran on clean-17's build, and
+  release 2.2's hand-off set on stream-1's, not on clean-19's; the final files of release 1.2 in clean-17, clean-18,
+  stream-1 and clean-19 are the same, and those of release 2.2 in stream-1 and clean-19 (GDS with its dates zeroed).
+  `make signoff` does not run the hand-off targets or `signoff run --release`. Release 2.2's hand-off set from before `68dd42d` holds the top's GDS with the M6 bend: take it from `make
   grade22-handoff` at `68dd42d` or later.
-* Run stream-1 is no single `make signoff` run: its build was made by the chains' make targets and its tops streamed
-  again, and the testbench steps and own checks other than the whole-die check, the release-file checks and the
-  hand-off set of release 2.2 did not run on it.
 * The per-port figures of the hand-off set's Liberty against flat timing were not measured on releases 1.2 and 2.2;
   their bounded views, which passed that compare in run clean-17, are the ones to time with. The period sweep did not
   run on release 1.2, and no mutant was drawn on purpose in the lines that release 1.2 changes; they rest on the three
@@ -227,7 +219,7 @@ Open and seen:
   clone of `618e4c3` with an empty HOME, on an idle machine: 37 passed, 0 failed, in 962 s, with at least 16 GB free.
 * No checksum list was kept for release 1.1's files. The rows of runs/signoff.csv of releases 1.2 and 2.2 come from
   run clean-16, those of release 1.1 from clean-15, and those of release 1.0 and the grade from runs clean-10 and
-  grade-1; clean-18's record checks compared its figures with them and passed.
+  grade-1; clean-19's record checks compared its figures with them and passed.
 * clean-9's build was lost with an earlier machine, so release 1.0 is compared with clean-10's checksums. Four figures
   of the hand-off notes were measured only in run clean-7 and keep that run's name.
 * The top's own testbench in `tests/unit` runs on slice stand-ins, so its walker rate shows the top alone.
