@@ -137,9 +137,27 @@ Grade: slice build 1,293, sign-off 565; top build 2,930, sign-off 731; ``grade-b
 244 and 219. Release 2.2: slice ECO 658, sign-off 483; top ECO 487, sign-off 743; ``grade22-bench-bad`` 436,
 ``grade22-flat-timing`` 422. Each whole-die gap check of a release took 157 to 179 s for both levels.
 
+Release runs
+------------
+
+``signoff run --release`` ran on clean-19's build from a clean checkout of ``af109b6`` (which changes only documents
+and run records after ``e714127``), each configuration with an output folder of its own, two at a time, from 05:02 to
+05:34 on 27 December:
+
+.. code-block:: text
+
+   SIGNOFF PASS ogu_slice_eco12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_slice_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ogu_top_eco12: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ogu_top_1200_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``.ci/run`` passed on a clean clone of ``e714127`` with an empty HOME, after clean-19 and before the release runs, on an
+otherwise idle machine: 37 passed, 0 failed, in 1,043 s.
+
 What was not run
 ----------------
 
 ``make signoff`` does not run the hand-off targets, the period sweep, ``signoff run --release``, ``signoff run
---record`` or sign-off's drc with another ``--seed``; none of them ran on this build. The step logs are in
+--record`` or sign-off's drc with another ``--seed``. Of these, only ``--release`` ran on this build, on the four
+configurations above. The step logs are in
 ``build/signoff_steps`` of the run's build folder, which is not kept in the repository.

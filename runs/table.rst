@@ -778,7 +778,7 @@ after it.
      - make signoff from an empty build folder on a clean clone of e714127, uninterrupted, 15,032 s: 116 steps passed,
        0 failed; every top streamed by scripts/stream_merge.py; SIGNOFF PASS on all ten configurations; make
        layout-gaps: 0 faults in every release; releases 1.2 and 2.2 signed off as streamed now; final files of 1.2,
-       2.1 and 2.2 equal stream-1's
+       2.1 and 2.2 equal stream-1's; --release PASS on the four configurations of 1.2 and 2.2
      - func, shift, bist
      - 2.2 +10.5
      - 0

@@ -71,7 +71,7 @@ the ECOs keep.
 | sign-off, slice (`ogu_slice_eco12`, `ogu_slice_1200_eco`) | SIGNOFF PASS | PASS, 30 checks with `frozen`; setup +11.5 ps (SS), hold +8.3 ps (FF) | PASS, 30 checks with `frozen`; setup +10.5 ps (SS), hold +10.1 ps (FF) |
 | sign-off, top (`ogu_top_eco12`, `ogu_top_1200_eco`) | SIGNOFF PASS | PASS, 31 checks with `frozen` and `levels`; setup +16.6 ps, hold +9.9 ps | PASS, 31 checks with `frozen` and `levels`; setup +12.4 ps, hold +9.3 ps |
 | sign-off of the layouts they start from | SIGNOFF PASS | `ogu_slice`, `ogu_top` (1.0) and `ogu_slice_eco`, `ogu_top_eco` (1.1) PASS | `ogu_slice_1200`, `ogu_top_1200` (2.1) PASS |
-| `signoff run --release` | PASS | PASS at both levels on run stream-1's build, whose final files equal clean-19's | the same |
+| `signoff run --release` | PASS | PASS at both levels on run clean-19's build | the same |
 | ECO goals (slice; top) | cells added at most 30 (8 at the top), nets routed again at most 82 (22), cells moved 0 | 15, 49, 0; 4, 11, 0 | 15, 44, 0; 4, 11, 0 |
 | layout unchanged by the ECO | no change of pins, outline, clock tree or placement against the start | frozen check passes at both levels | frozen check passes at both levels |
 | start layout as released | release 1.0's and 2.0's final files | release 1.0's final DEF and netlists byte-identical (`make release-files`) | release 2.0's final DEF and netlists equal, and its top DEF streamed by the flow's own script gives release 2.0's GDS, dates zeroed (`make grade-release-files`) |
@@ -137,9 +137,8 @@ Closed:
 
 * Releases 1.2 and 2.2 are signed off by run clean-19, one `make signoff` from a clean clone of `e714127` with an
   empty build folder, uninterrupted: SIGNOFF PASS on all ten configurations, with every own check, the whole-die gap
-  check among them, passing beside its bad case, 116 steps passed, 0 failed (runs/clean_rebuild_19.rst). Its final
-  files of releases 1.2, 2.1 and 2.2 equal run stream-1's, on whose build `signoff run --release` passed on the four
-  configurations of releases 1.2 and 2.2 (runs/stream_merge_1.rst).
+  check among them, passing beside its bad case, 116 steps passed, 0 failed (runs/clean_rebuild_19.rst). `signoff run
+  --release` passed on its build on the four configurations of releases 1.2 and 2.2.
 * The ring stations' load (runs/eco_release_1_2.rst): a due configuration load or CONTROL reload starts at most one
   ring cycle later than on an idle ring, whatever frames arrive, and a slice refuses staged writes from the cycle in
   which its load is due. Releases 1.2 and 2.2 carry it as ECOs on the routed databases of releases 1.1 and 2.1 (15
@@ -189,7 +188,7 @@ Open and seen:
 * The hand-off targets of release 1.2 and the bounded views and bad cases of release 2.2 ran on clean-17's build, and
   release 2.2's hand-off set on stream-1's, not on clean-19's; the final files of release 1.2 in clean-17, clean-18,
   stream-1 and clean-19 are the same, and those of release 2.2 in stream-1 and clean-19 (GDS with its dates zeroed).
-  `make signoff` does not run the hand-off targets or `signoff run --release`. Release 2.2's hand-off set from before `68dd42d` holds the top's GDS with the M6 bend: take it from `make
+  `make signoff` does not run the hand-off targets. Release 2.2's hand-off set from before `68dd42d` holds the top's GDS with the M6 bend: take it from `make
   grade22-handoff` at `68dd42d` or later.
 * The per-port figures of the hand-off set's Liberty against flat timing were not measured on releases 1.2 and 2.2;
   their bounded views, which passed that compare in run clean-17, are the ones to time with. The period sweep did not
@@ -216,7 +215,8 @@ Open and seen:
   core periods it is not known to hold. A phase whose configuration request waits behind a ring frame fails the run.
 * `.ci/run` starts its steps in two queues (two sign-off runs and four testbench steps at a time, each started only
   with 12 GB of memory free), since steps all started at once filled the machine's 47 GB. It passed on a clean
-  clone of `618e4c3` with an empty HOME, on an idle machine: 37 passed, 0 failed, in 962 s, with at least 16 GB free.
+  clone of `e714127` with an empty HOME, on an otherwise idle machine: 37 passed, 0 failed, in 1,043 s, with 34 GB
+  free at its end.
 * No checksum list was kept for release 1.1's files. The rows of runs/signoff.csv of releases 1.2 and 2.2 come from
   run clean-16, those of release 1.1 from clean-15, and those of release 1.0 and the grade from runs clean-10 and
   grade-1; clean-19's record checks compared its figures with them and passed.
